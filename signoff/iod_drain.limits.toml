@@ -1,0 +1,33 @@
+# In-order delivery unit, partition iod_drain
+kind = "block"
+kit = "asap7"
+
+# Planned cells: 20,000
+cells = 40000
+
+# Static IR drop: 3% per rail, shared as 2.0% top and 1.0% partition
+[limits]
+ir_drop_pct = 1.0
+
+# Partitions own M1 to M6, supply pins on M6
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Each fakeregfile_128x64 draws 5 mW
+[power]
+macro_mw.fakeregfile_128x64 = 5.0
+
+# Core clock, 937.5 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.066667
+uncertainty_ns = [0.008, 0.032]
+
+# Scan shift, 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.032]
