@@ -291,3 +291,78 @@ request that was in progress when ``core_rst_n`` fell is answered SLVERR.
 ``axi_rst_n`` clears the AXI slave alone. A request in progress is dropped
 without a response; the core finishes any operation that it had started.
 ``axi_awready`` and ``axi_arready`` stay low while ``axi_rst_n`` is low.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+Eight 64GFC ports of minimum-size frames offer 907 million descriptors a
+second to a slice. At 937.5 MHz the slice takes one descriptor a cycle, so
+907 / 937.5 = 96.7% of its cycles carry descriptors and 3.3% are left. A
+route change costs two slots in every slice for its SNAPSHOT marker, so the
+margin holds while route changes come no more often than one in 67 cycles
+(71 ns) on average. A route change takes five register writes, each a full
+AXI4-Lite round trip across the clock crossing, and its SNAPSHOT waits for
+the previous one to be armed. Released descriptors need no slot of their own,
+because each held descriptor leaves its output cycle free.
+
+Latency
+~~~~~~~
+
+An unheld descriptor takes 4 cycles from ``descriptor_in`` to
+``enqueue_out``, against the limit of 5. The spare cycle is not spent: the
+marker is inserted into slots that ``descriptor_in_ready`` leaves empty, and
+released descriptors yield to unheld ones.
+
+A drained event passes the five stages of u_drain, the station beside u_drain
+and the station beside the slice on the buses to the end slices, and the
+slice's input register. It reaches the slice's input register 8 cycles after
+its notice enters u_drain (7 for the inner slices), against the limit of 10.
+
+Held store
+~~~~~~~~~~
+
+At one descriptor a cycle, the 128 rows last 137 ns of new-path traffic for
+one slice. A route processor that writes SNAPSHOT later than that fills the
+store, and the slice then takes no descriptor until rows are released. The
+ready rule keeps a row for every descriptor already accepted, so that the
+marker still passes and the route change completes.
+
+Counts
+~~~~~~
+
+Counts are 16 bits and wrap. A remaining count is the difference of two
+counts taken as a signed number, which is right while fewer than 2^15 frames
+of a pair are in flight.
+
+Floorplan
+---------
+
+The unit is a strip of about 593 x 100 um, north up, between ingress route
+lookup on the north and the buffer manager on the south. The partitions stand
+in one row between a north band and a south band, each 10 um high.
+
+==============  ================  =============  =====================================================
+Region          x (um)            y (um)         Contents
+==============  ================  =============  =====================================================
+south band      2 to 591          2 to 12        enqueue_out and departure buffers, ``drained_`` stations
+top control     2 to 42           12 to 88       AXI slave, registers, sequencer, timers
+u_slice0        47 to 147         12 to 88       partition, R0
+u_slice1        152 to 252        12 to 88       partition, R0
+u_drain         257 to 381        12 to 88       partition, R0
+u_slice2        386 to 486        12 to 88       partition, R0
+u_slice3        491 to 591        12 to 88       partition, R0
+north band      2 to 591          88 to 98       descriptor_in buffers, clock trunk, ``table_``, ``snapshot_`` and ``status_`` stations
+==============  ================  =============  =====================================================
+
+The partitions own M1 to M6, so the top cannot route east to west over
+them. Every top bus runs in a band. At 8 entries the north band carries the
+table bus (about 70 wires), the snapshot buses (about 270) and the status
+buses (about 50), and the south band the drained buses (256). A 10 um band
+offers about 360 tracks on M4 and M6 together.
+
+These outlines are a first cut. At RTL freeze each partition's outline is set
+from its placed cell and macro area at 52% utilization, and the strip is
+recomputed.
