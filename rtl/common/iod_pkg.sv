@@ -3,7 +3,7 @@
 package iod_pkg;
 
   // Table size
-  localparam int TABLE_ENTRIES = 8;
+  localparam int TABLE_ENTRIES = 16;
   localparam int ENTRY_BITS = $clog2(TABLE_ENTRIES);
 
   // Strip organisation
