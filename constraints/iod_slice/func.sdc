@@ -1,0 +1,56 @@
+# Slice constraints, functional mode
+
+# Core clock
+set core_period 1066.667
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 32 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Hold scan_en low because shift paths are timed in the shift mode alone
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the register files by 10% because their Liberty is a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Outside drivers and loads
+# Leave the drivers out while the timing views are written (::timing_views),
+# because the views would count the clock port's driver into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Descriptor interface, north edge, through the top's port buffers
+set descriptor_inputs [get_ports {descriptor_in_valid descriptor_in_data*}]
+set_input_delay {*}$outside -max 500 $descriptor_inputs
+set_input_delay {*}$outside -min 0 $descriptor_inputs
+set_output_delay {*}$outside -max 510 [get_ports descriptor_in_ready]
+set_output_delay {*}$outside -min 0 [get_ports descriptor_in_ready]
+
+# Enqueue interface, south edge, through the top's port buffers
+set enqueue_outputs [get_ports {enqueue_out_valid enqueue_out_data*}]
+set_output_delay {*}$outside -max 510 $enqueue_outputs
+set_output_delay {*}$outside -min 0 $enqueue_outputs
+set_input_delay {*}$outside -max 500 [get_ports enqueue_out_ready]
+set_input_delay {*}$outside -min 0 [get_ports enqueue_out_ready]
+
+# Table broadcast, drained events, reset and scan, from top stations
+set station_inputs [get_ports {core_rst_n table_* drained_event* scan_en scan_in*}]
+set_input_delay {*}$outside -max 100 $station_inputs
+set_input_delay {*}$outside -min 0 $station_inputs
+
+# Snapshot counts, status and scan, to top stations
+set station_outputs [get_ports {snapshot_* status_* scan_out*}]
+set_output_delay {*}$outside -max 100 $station_outputs
+set_output_delay {*}$outside -min 0 $station_outputs

@@ -1,0 +1,58 @@
+# In-order delivery unit, top level
+include = "signoff/iod_top.limits.toml"
+design = "designs/iod_top.json"
+
+[files]
+synth = "build/iod_top/synth/iod_top.v"
+def = "build/iod_top/layout/iod_top.def"
+gds = "build/iod_top/layout/iod_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iod_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iod_top/shift.sdc"]
+
+# Core reset from the chip's synchronizer
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+# Scan ports carry no data in the functional mode and keep the shift rule
+[[timing.port]]
+name = ["scan_en", "scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# The kit's model of the register file has other ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# Hardened partitions, from their own layouts
+[[macro]]
+name = "iod_slice"
+lef = "build/iod_slice/views/iod_slice.lef"
+gds = "build/iod_slice/layout/iod_slice.gds"
+lib = { slow = "build/iod_slice/views/iod_slice_ss.lib", typical = "build/iod_slice/views/iod_slice_tt.lib", fast = "build/iod_slice/views/iod_slice_ff.lib" }
+
+[[macro]]
+name = "iod_drain"
+lef = "build/iod_drain/views/iod_drain.lef"
+gds = "build/iod_drain/layout/iod_drain.gds"
+lib = { slow = "build/iod_drain/views/iod_drain_ss.lib", typical = "build/iod_drain/views/iod_drain_tt.lib", fast = "build/iod_drain/views/iod_drain_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains by location"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no register has a writable bit above 23, and unlisted bits are ignored on write"
