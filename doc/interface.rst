@@ -6,8 +6,9 @@ its register slave (``axi_clk``, 468.75 MHz, rising with every other rising
 edge of ``core_clk``). Every port is sampled or driven by a register on the
 rising edge of its clock. Both resets are synchronous and active low.
 
-``TABLE_ENTRIES`` (T below) is set in ``rtl/common/iod_pkg.sv``. E is
-``$clog2(T)``.
+``TABLE_ENTRIES`` is 16, set in ``rtl/common/iod_pkg.sv``, and an
+entry number takes 4 bits. The partition port widths below are for that
+value.
 
 Top-level ports
 ---------------
@@ -105,8 +106,8 @@ Port                           Dir    Width      Use
 ``enqueue_out_data``           out    96
 ``enqueue_out_ready``          in     1
 ``table_valid``                in     1          One command in this cycle
-``table_command``              in     2          ARM (0), SNAPSHOT (1), CANCEL (2)
-``table_entry``                in     E          Entry t of the command
+``table_command``              in     2          ARM (0), SNAPSHOT (1), CANCEL (2), 3 unused
+``table_entry``                in     4          Entry t of the command
 ``table_value``                in     24         Entry t's value
 ``table_mask``                 in     24         Entry t's mask, 1 compares the bit
 ``table_old_port``             in     6          Entry t's old egress port
@@ -114,12 +115,12 @@ Port                           Dir    Width      Use
 ``table_enable``               in     1          Level, high once every sweep has ended
 ``snapshot_valid``             out    1          One beat in this cycle
 ``snapshot_beat``              out    1          Beat b carries ports 4b to 4b+3
-``snapshot_entry``             out    E          Entry of the SNAPSHOT
+``snapshot_entry``             out    4          Entry of the SNAPSHOT
 ``snapshot_count``             out    64         Port 4b+j's enqueue count on bits 16j+15 to 16j
-``drained_event``              in     8T         Bit p*T+t: pair (port p, entry t) drained
+``drained_event``              in     128        Bit 16p+t: pair (port p, entry t) drained
 ``status_sweep_done``          out    1          Level, the counter sweep has ended
-``status_busy``                out    T          Level, bit t: some port of t is held
-``status_multiple_hit``        out    1          Pulse, a descriptor matched two active entries
+``status_busy``                out    16         Level, bit t: some port of t is held
+``status_multiple_hit``        out    1          Pulse, once for each descriptor that matched two or more active entries
 ``status_full``                out    1          Level, the held store refuses descriptors
 =============================  =====  =========  =============================================
 
@@ -138,21 +139,21 @@ Port                           Dir    Width      Use
 ``departure_data``             in     128        As at the top
 ``table_valid``                in     1
 ``table_command``              in     2
-``table_entry``                in     E
+``table_entry``                in     4
 ``table_old_port``             in     6
 ``snapshot_valid``             in     4          Slice s on bit s
-``snapshot_beat``              in     4
-``snapshot_entry``             in     4E
+``snapshot_beat``              in     4          Slice s on bit s
+``snapshot_entry``             in     16         Slice s on bits 4s+3 to 4s
 ``snapshot_count``             in     256        Slice s on bits 64s+63 to 64s
-``drained_event``              out    32T        Slice s on bits 8Ts+8T-1 to 8Ts
+``drained_event``              out    512        Slice s on bits 128s+127 to 128s
 ``status_sweep_done``          out    1          Level, the bank sweep has ended
 ``status_armed``               out    1          Pulse, the pending snapshot is armed in full
 ``status_cancel_done``         out    1          Pulse, a CANCEL has been carried out
 =============================  =====  =========  =============================================
 
 Every table command carries all fields of entry t, so that neither partition
-keeps more of the table than it needs. The drain leaves ``table_value``,
-``table_mask`` and ``table_new_port`` unconnected at the top.
+keeps more of the table than it needs. u_drain has no pins for the value, the
+mask and the new port.
 
 Registers
 ---------
@@ -163,28 +164,29 @@ to an address not listed, with ``addr[1:0]`` not zero, or a write whose
 ``axi_wstrb`` is not ``4'b1111``, is answered SLVERR, has no effect and sets
 ``ERROR.decode``.
 
-==========  ===============  ======  =======================================================
+==========  ===============  ======  ==============================================================
 Address     Name             Access  Contents
-==========  ===============  ======  =======================================================
-0x000       IDENTITY         RO      [31:16] 0x10D0, [7:0] TABLE_ENTRIES
+==========  ===============  ======  ==============================================================
+0x000       IDENTITY         RO      [31:16] 0x10D0, [7:0] TABLE_ENTRIES (16)
 0x004       CONTROL          RW      [0] ``allow_overlap``: ARM skips the overlap test
 0x008       STATUS           RO      [0] ``ready``: every sweep has ended,
-                                     [1] ``snapshot_busy``: u_drain holds a pending snapshot,
-                                     [2] ``cancel_busy``: a CANCEL is being carried out,
+                                     [1] ``snapshot_busy``: a SNAPSHOT is sent and not yet armed or cancelled,
+                                     [2] ``cancel_busy``: a CANCEL is sent and not yet reported done,
                                      [7:4] ``store_full``: slice s's held store refuses descriptors
 0x00C       ERROR            RW1C    Sticky error bits, see below
 0x010       IRQ_ENABLE       RW      Same layout as ERROR
-0x014       TIMEOUT          RW      [15:0] hold timeout in units of 1024 ``core_clk`` cycles,
-                                     0 stops the timers, reset value 0x0040
-0x018       COMMAND          WO      [3:0] entry t, [9:8] operation: ARM (1) or SNAPSHOT (2)
-0x01C       ACTIVE           RO      [T-1:0] bit t: entry t is not idle
+0x014       TIMEOUT          RW      [15:0] hold timeout (see the specification), reset value 0x0040
+0x018       COMMAND          WO      [3:0] entry t, [9:8] operation: ARM (1) or SNAPSHOT (2), reads as 0
+0x01C       ACTIVE           RO      [15:0] bit t: entry t is not idle
 0x100+16t   ENTRY_VALUE      RW      [23:0] value of entry t
 0x104+16t   ENTRY_MASK       RW      [23:0] mask of entry t, 1 compares the D_ID bit
 0x108+16t   ENTRY_PORTS      RW      [5:0] old egress port, [13:8] new egress port
-0x10C+16t   ENTRY_STATE      RO      [2:0] state of entry t, see the specification
-==========  ===============  ======  =======================================================
+0x10C+16t   ENTRY_STATE      RO      [2:0] state code of entry t, as in the specification's entry states
+==========  ===============  ======  ==============================================================
 
-``axi_irq`` is high while ``ERROR & IRQ_ENABLE`` is not zero.
+The entry registers cover t = 0 to 15, at 0x100 to 0x1FC. Apart from
+TIMEOUT, every writable register, the entry registers included, resets to 0
+with ``core_rst_n``. ``axi_rst_n`` leaves them all.
 
 =====  ===================  ===========================================================
 Bit    ERROR name           Set when
@@ -197,10 +199,66 @@ Bit    ERROR name           Set when
 5      ``timeout``          A hold timer expired and its entry was aborted
 6      ``multiple_hit``     A slice matched one descriptor against two or more active entries
 7      ``decode``           Access to an unlisted address, unaligned, or with partial strobes
-8      ``command``          COMMAND written with an unknown operation or an entry of T or more
+8      ``command``          COMMAND written with an unknown operation
 =====  ===================  ===========================================================
 
-Writes to ENTRY_VALUE, ENTRY_MASK and ENTRY_PORTS of an entry that is not
-idle, and refused commands, are answered SLVERR and change nothing but ERROR.
-A write to COMMAND is answered after its outcome is known: an ARM once the
-entry is in force in every slice, a SNAPSHOT once it has been broadcast.
+An ARM of an entry that is not idle sets ``arm_busy`` alone. An ARM of an
+idle entry can set ``arm_overlap`` and ``arm_old_port`` together.
+``multiple_hit`` is set only while ``STATUS.ready`` is high.
+
+Register access
+---------------
+
+The slave serves one access at a time. It takes a write when ``axi_awvalid``
+and ``axi_wvalid`` are both high, and then raises ``axi_awready`` and
+``axi_wready`` together for one cycle. It takes a read when ``axi_arvalid`` is
+high and no write can be taken. A write therefore goes first when all three
+valids are high, and a read goes first while only one of ``axi_awvalid`` and
+``axi_wvalid`` is high. Ready rises one ``axi_clk`` cycle after the slave sees
+valid, and only while ``STATUS.ready`` is high and the core has finished the
+previous access.
+
+Writes to the read-only registers (IDENTITY, STATUS, ACTIVE and ENTRY_STATE)
+are ignored and answered OKAY. Writes to ENTRY_VALUE, ENTRY_MASK and
+ENTRY_PORTS of an entry that is not idle, and refused commands, are answered
+SLVERR and change nothing but ERROR. A read answered SLVERR returns 0.
+
+Below, n is the ``axi_clk`` cycle in which ``axi_awready`` or ``axi_arready``
+is high, and c0 is the first ``core_clk`` cycle of it. A read returns the
+registers as they stand in c0, and a write takes effect at the end of c0. A
+write to COMMAND is answered once its outcome is known: an ARM once the entry
+is in force in every slice, a SNAPSHOT once it has been broadcast.
+
+===============================================  ====================================  ================
+Access                                           ``axi_bvalid`` or ``axi_rvalid``      ``axi_irq``
+===============================================  ====================================  ================
+Read or write of a register                      n+1
+Decode error, refused entry write, unknown       n+1, SLVERR                           n+2
+COMMAND operation
+SNAPSHOT refused                                 n+2, SLVERR                           n+3
+SNAPSHOT broadcast at once                       n+3
+SNAPSHOT that waits for the pending slot         First cycle that begins at s+2 or
+                                                 later
+SNAPSHOT aborted while it waits                  First cycle that begins at y+3 or     With the response
+                                                 later, SLVERR
+ARM refused                                      n+4, SLVERR                           n+4
+ARM accepted                                     n+5
+===============================================  ====================================  ================
+
+Here s is the ``core_clk`` cycle in which the SNAPSHOT is in the table
+register, and y the first cycle in which its entry is cancelling (see the
+specification). The ``axi_irq`` column applies when the error's bit is
+enabled in IRQ_ENABLE.
+
+A SNAPSHOT aborted while it waits sets ``ERROR.timeout`` only. While a
+SNAPSHOT waits, the slave takes no other access. With TIMEOUT at 0 and a
+pending slot that is never freed, it waits until a core reset.
+
+When the response is taken in cycle r, the next ``axi_awready`` or
+``axi_arready`` comes in r+2 at the earliest.
+
+``axi_irq`` is a register on ``axi_clk`` and is high while
+``ERROR & IRQ_ENABLE`` is not zero. It changes in the first ``axi_clk`` cycle
+that begins 2 or more ``core_clk`` cycles after ERROR or IRQ_ENABLE changes,
+so a write that clears the last enabled bit in cycle n drops ``axi_irq`` in
+n+2.

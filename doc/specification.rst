@@ -17,20 +17,22 @@ follow.
 Levels
 ------
 
-==========  =========  ==============================================  =======  ======
-Level       Kind       Instances, west to east                         Cells    Macros
-==========  =========  ==============================================  =======  ======
-iod_slice   partition  u_slice0, u_slice1, u_slice2, u_slice3          22,000   3
-iod_drain   partition  u_drain                                         20,000   8
-iod_top     top        one, with the partitions between its regions    10,000   0
-==========  =========  ==============================================  =======  ======
+==========  =========  ==============================================  =============  ======
+Level       Kind       Instances, west to east                         Planned cells  Macros
+==========  =========  ==============================================  =============  ======
+iod_slice   partition  u_slice0, u_slice1, u_slice2, u_slice3          22,000         3
+iod_drain   partition  u_drain                                         20,000         8
+iod_top     top        one, with the partitions between its regions    10,000         0
+==========  =========  ==============================================  =============  ======
 
 Slice s serves unit ingress ports 8s to 8s+7. Its descriptor interface
 carries all eight ports, one descriptor a cycle, and the descriptor's source
 field names the port. Unit ingress port i is on slice ``i[4:3]`` as slice port
 ``i[2:0]``.
 
-``TABLE_ENTRIES`` (T) is 8 in ``iod_pkg``; 4 to 16 are accepted.
+``TABLE_ENTRIES`` (T) is 16 in ``iod_pkg``, chosen by trial synthesis within
+the accepted range of 4 to 16. An entry number therefore takes 4 bits, and a
+slice keeps 8T = 128 queues.
 
 Route change sequence
 ---------------------
@@ -89,7 +91,7 @@ Code   State           Meaning
 2      snapshot_wait   SNAPSHOT written; waiting for u_drain's pending slot
 3      snapshot_sent   SNAPSHOT broadcast; waiting for the armed report
 4      draining        Armed in u_drain; waiting until no slice holds a port of t
-5      cancelling      CANCEL sent; waiting for u_drain's report
+5      cancelling      Aborted; CANCEL queued or sent, waiting for u_drain's report
 6      releasing       Cancel done; waiting until no slice holds a port of t
 =====  ==============  ==============================================================
 
@@ -103,8 +105,17 @@ Assumptions about the neighbours
 * Each departure link is idle in at least one cycle of every 32.
 * The route processor follows the sequence above and writes SNAPSHOT t only
   after the slices have accepted the last descriptor routed by t's old route.
-* The buffer manager is reset with ``core_rst_n``, so that no frame counted
-  before a core reset departs after it.
+* The buffer manager and the route lookup are reset with ``core_rst_n``, so
+  that no frame counted before a core reset departs after it, and no
+  descriptor lost in a core reset is missed.
+
+Cycle numbers
+-------------
+
+Timing counts ``core_clk`` cycles. Cycle n begins at rising edge n, and a
+signal in cycle n is sampled at edge n+1, so a register shows its new value
+one cycle after its inputs. A partition's figures count at its own pins. The
+stations between the partitions and the top are listed under Top.
 
 Slice
 -----
@@ -112,25 +123,35 @@ Slice
 Descriptor pipeline
 ~~~~~~~~~~~~~~~~~~~
 
-An unheld descriptor passes four registers. Counting the cycle in which it is
-taken on ``descriptor_in`` as cycle 0, it is on ``enqueue_out`` in cycle 4
-whenever ``enqueue_out_ready`` has been high, against the limit of 5.
+An unheld descriptor taken on ``descriptor_in`` in cycle 0 is on
+``enqueue_out`` in cycle 4 when nothing ahead of it is waiting.
 
-=======  =================  ==================================================================
-Cycle    Register           Work
-=======  =================  ==================================================================
-0        input skid         Descriptor taken on the pins, or the SNAPSHOT marker inserted
-1        match              Ternary compare of the D_ID against every active entry
-2        decision           First match, multiple-hit flag, hold decision, release arbitration
-3        output skid        Two-entry buffer that drives ``enqueue_out``
-4        pins               ``enqueue_out_valid`` high
-=======  =================  ==================================================================
+=====  =================  ==================================================================
+Cycle  Descriptor is in   Work in the cycle
+=====  =================  ==================================================================
+0      the pins           Taken while ``descriptor_in_valid`` and ``descriptor_in_ready`` are high
+1      input buffer       D_ID compared against every entry in force
+2      match register     Hold decision: appended to its queue, or passed on
+3      decision register  Moved into the output buffer
+4      output buffer      ``enqueue_out_valid`` high; the transfer starts the count update
+=====  =================  ==================================================================
 
-Every interface uses valid and ready: a transfer takes place in a cycle in
-which both are high. Outputs are driven from registers. ``descriptor_in_ready``
-is registered and backed by a two-entry skid buffer, and
-``enqueue_out_ready`` only pops the output skid buffer, so that no path runs
-from one port to another.
+The input and output buffers hold two entries each. Every interface uses
+valid and ready, and a transfer takes place in a cycle in which both are
+high. Outputs are driven from registers, and no path runs from one port to
+another.
+
+``descriptor_in_ready`` is a register. It is high in cycle k only if all of
+these hold:
+
+* ``status_sweep_done`` was high in cycle k-1 and ``table_enable`` in k-2.
+* No marker beat is waiting for its slot.
+* The second entry of the input buffer will be empty in cycle k.
+* The held store keeps a row for the descriptor (see Held store).
+
+Backpressure reaches the input through the buffers. With
+``enqueue_out_ready`` held low, the slice takes at most six unheld
+descriptors before ready falls.
 
 Match and hold decision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,46 +159,62 @@ Match and hold decision
 Entry t matches a D_ID when ``((d_id ^ value_t) & mask_t) == 0`` and t is
 active in the slice. The first matching entry is the one of lowest index, as
 a ternary CAM gives its first match (Bandi et al., *Hardware Acceleration of
-Database Operations Using Content-Addressable Memories*, section 2). Two or
-more matches raise ``status_multiple_hit`` for one cycle; the first match
-still decides.
+Database Operations Using Content-Addressable Memories*, section 2). A
+descriptor that matches two or more entries raises ``status_multiple_hit``
+for one cycle, in cycle 3 of the table above, once for each such
+descriptor. The first match still decides.
 
 A descriptor from port p whose first match is t is held when its egress port
 is t's new port and pair (p, t) is held. It then joins the tail of queue
 (p, t). Every other descriptor passes.
 
-An entry is active in a slice from the ARM until none of its ports is held.
-ARM t sets held for all eight ports of t.
+ARM t on the table pins in cycle X loads entry t and sets held for all eight
+ports of t at the end of X, and ``status_busy[t]`` is high from X+1. A
+descriptor is matched in the cycle in which it leaves the input buffer,
+against the entries in force in that cycle. Every descriptor taken from cycle
+X on is therefore subject to t, and an earlier one only if it is still in the
+input buffer in X+1. An entry is active in a slice until none of its ports is
+held. The slice ignores CANCEL.
 
 Held store
 ~~~~~~~~~~
 
-Queue (p, t) for each port and entry, 8T in all, is a linked list in a store
-of 128 rows. The store is two ``sram_1r1w_128x64`` side by side; a row holds
-the 96-bit descriptor. The links (128 x 7 bits), each queue's head and tail,
-and the free list are registers, so that all 128 rows serve any queue.
+Queue (p, t) for each port and entry is a linked list in a store of 128 rows.
+The store is two ``sram_1r1w_128x64`` side by side, and a row holds the
+96-bit descriptor. The links (128 x 7 bits), each queue's head and tail, and
+the free list are registers, so that all 128 rows serve any queue.
 
-``descriptor_in_ready`` is high only while the free rows outnumber the
-descriptors accepted that have not yet passed the decision. An accepted
+The slice counts spare rows: the free rows less the descriptors that have
+been accepted and have not yet passed the hold decision. The count is 128
+after reset, and ready is high only while it is at least 1. An accepted
 descriptor therefore always finds a row, the pipeline never waits for a row,
-and a SNAPSHOT marker can always pass. With held traffic alone, exactly 128
-descriptors are accepted before ready stays low. ``status_full`` is high
-while this rule holds ready low.
+and a SNAPSHOT marker can always pass.
+With held traffic alone, exactly 128 descriptors are accepted before ready
+stays low. ``status_full`` is registered in the same cycle as ready and is
+high while this rule holds ready low.
 
 Release
 ~~~~~~~
 
-A drained event (p, t) for a held pair marks it released. A released queue
-that is not empty sends its head to the output, oldest first. A released pair
-whose queue is empty, with no append in the same cycle, is no longer held. A
-drained event for a pair that is not held is ignored.
+A drained event on the pins in cycle D is registered in D+1 and marks pair
+(p, t) released if it is held. The first released descriptor is on
+``enqueue_out`` in D+4 at the earliest. A drained event for a pair that is not
+held is ignored.
 
 Unheld descriptors and markers take the output before released descriptors.
 Released descriptors use the cycles that the pipeline leaves free, among them
-the cycle of every held descriptor. Released queues take turns round robin.
+the cycle of every held descriptor. Released queues take turns round robin,
+one descriptor a turn, in the order of their ``drained_event`` bits. After a
+queue is chosen, the queues above it come first. A chosen queue keeps its
+turn until a free cycle issues its head. A chosen queue of one row sits out
+the choice made while its row issues, even when a descriptor is appended to
+it in that cycle.
 
-When an append and a release of one queue fall in one cycle, both take
-place: the appended descriptor becomes the tail and the released one leaves.
+A pair stops being held at the end of the first cycle, after its last
+release, in which its queue is empty and nothing is appended to it. With an
+empty queue, a drained event on the pins in D ends the hold at the end of
+D+1. ``status_busy[t]`` falls in the cycle after the last held port of t
+stops being held, so in D+2 for an empty queue.
 
 Enqueue counter
 ~~~~~~~~~~~~~~~
@@ -193,14 +230,42 @@ count wraps at 2^16.
 SNAPSHOT marker
 ~~~~~~~~~~~~~~~
 
-SNAPSHOT t on the table bus makes the slice drop ``descriptor_in_ready`` for
-two cycles and put a two-slot marker into the input skid buffer behind every
-descriptor already accepted. The marker passes the match and decision
-registers in order. Once every descriptor ahead of it has transferred on
-``enqueue_out``, it reads rows ``{old port, 0}`` and ``{old port, 1}`` through
-the counter pipeline and sends them as beats 0 and 1 on the snapshot bus. The
-marker neither waits for a free row nor delays an unheld descriptor while
-``enqueue_out_ready`` is high.
+SNAPSHOT t on the table pins in cycle X puts a two-beat marker into the
+descriptor stream behind every descriptor taken up to and including cycle X.
+With the pipeline flowing, it runs as follows.
+
+===========  ====================================================================
+Cycle        Event
+===========  ====================================================================
+X+1, X+2     ``descriptor_in_ready`` low, longer while the input buffer is full
+X+1, X+2     Beats 0 and 1 enter the input buffer at the end of the cycle, if it has room
+X+5, X+6     Beats 0 and 1 at the head of the output buffer, ``enqueue_out_valid`` low
+X+7, X+8     Beats 0 and 1 on the snapshot bus (``snapshot_valid`` high)
+===========  ====================================================================
+
+Each beat holds the head of the output buffer for one cycle and then leaves
+without waiting for ``enqueue_out_ready``. There it reads row
+``{old port, b}`` for beat b through the counter pipeline, and it is on the
+snapshot bus 2 cycles later. The counts therefore include every descriptor
+that transferred on ``enqueue_out`` ahead of the marker: every unheld
+descriptor taken up to and including cycle X, and every released descriptor
+that left before it. The marker neither waits for a free row nor delays an
+unheld descriptor while ``enqueue_out_ready`` is high.
+
+Reset and sweep
+~~~~~~~~~~~~~~~
+
+Let r be the first cycle in which the slice's ``core_rst_n`` pin is high.
+The counter rows 0 to 127 are written to zero in cycles r to r+127, and
+``status_sweep_done`` is high from r+128. ``descriptor_in_ready`` can rise
+from r+129. A descriptor transferred in the first cycle in which the pin is
+low is lost, because ready is a register and is still high then.
+
+The reset clears the valid bits of every stage, the held, released and
+occupied bits of the queues, the spare count and the free list. The queue
+heads and tails, the links, the release candidate and the single-row flags
+are not reset. They are read only under valid or occupied bits that the reset
+clears, and the sweep sets the links.
 
 Drain engine
 ------------
@@ -212,56 +277,192 @@ the two ingress ports of that row, each with a 16-bit departure count and a
 (departures in 15 to 0), the other in bits 63 to 32. Which pairs are armed,
 and for which entry, is kept in registers.
 
-==========  ==================  ====================================================
-Cycle       Stage               Work
-==========  ==================  ====================================================
-0           input               Notice registered from ``departure_*``
-1           read                Memory read of the row
-2           update              Counts updated, with forwarding; pending rows armed
-3           write-back          Row written; drained test
-4           event               Drained events registered on ``drained_event``
-==========  ==================  ====================================================
+A notice on ``departure_*`` in cycle n that drains its pair gives the drained
+event on ``drained_event`` in exactly n+5.
+
+=====  ==================  ====================================================
+Cycle  Stage               Work
+=====  ==================  ====================================================
+n      pins                Notice on ``departure_*``
+n+1    input               Notice, or else an arming operation, sent to the memory
+n+2    read                Row read, with forwarding
+n+3    update              Counts updated, with forwarding; pending rows armed
+n+4    write-back          Row written; drained test
+n+5    event               Drained events on ``drained_event``
+=====  ==================  ====================================================
 
 Every notice increments its pair's departure count. If the pair is armed, its
 remaining count is decremented, and the pair drains when it reaches zero or
-less.
+less. An unarmed pair counts the departure only.
 
-u_drain holds one pending snapshot: the entry, its old egress port and 32
-counts, with the beats received so far. A row of the old egress port's bank
-is armed once its beat has arrived: in the update stage of a notice that
-reads the row, or else in a cycle in which the bank's link carries no notice.
-A notice never waits. When all 16 rows are armed, u_drain raises
-``status_armed`` and the pending slot is free. The top sends the next
-SNAPSHOT only after that, or after a cancel of the pending entry is done.
+Arming
+~~~~~~
 
-CANCEL t clears t's armed pairs and stops any arming of t. If the pending
-snapshot is t's, u_drain waits for all eight beats, discards them and frees
-the slot. It then sends drained for all ports of t in one cycle and raises
-``status_cancel_done``.
+SNAPSHOT t on the table pins opens the pending slot with entry t and the old
+egress port from ``table_old_port``. Beats are accepted from 2 cycles after
+the SNAPSHOT on the table pins until the slot is freed. ARM does not concern
+u_drain.
 
-Departure notices are ignored from the cycle ``core_rst_n`` reaches u_drain
-until its sweep ends.
+Only the old egress port's bank arms, at most one row a cycle. A row can be
+armed once its beat has arrived, in one of two ways:
+
+* In the update stage of a notice that reads the row. A notice on the pins
+  in n arms its row in n+3, if the row's beat was on the snapshot pins by
+  n+2.
+* By an arming operation, which enters the input stage in a cycle in which
+  the link's input register holds no notice. The lowest free row goes first.
+
+A notice never waits. ``status_armed`` pulses 2 cycles after the update stage
+that arms the last of the 16 rows, in the same cycle as any drained events of
+that arming, and the slot is then free. With the link idle, the last beat's
+two rows make ``status_armed`` come 6 cycles after that beat is on the pins.
+Because every link is idle at least once in 32 cycles, arming ends within
+about 512 cycles of the last beat.
+
+CANCEL
+~~~~~~
+
+CANCEL t on the table pins in cycle S clears t's armed pairs. If the pending
+snapshot is t's, arming stops from S+2 and u_drain waits for all eight beats,
+discards them and frees the slot. ``status_cancel_done`` pulses, and
+``drained_event`` carries (p, t) for all 32 ports, in the same cycle: S+3, or
+2 cycles after the last awaited beat on the pins if that is later.
+
+Sweep
+~~~~~
+
+Let r be the first cycle in which u_drain's ``core_rst_n`` pin is high. The
+bank rows are written to zero in cycles r to r+127, and
+``status_sweep_done`` is high from r+128. A notice counts only if
+``status_sweep_done`` is high in the cycle in which the notice is on the
+pins.
 
 Top
 ---
 
 The top holds the AXI4-Lite slave, the register file, the sequencer, the hold
 timers, the table broadcast, the stations and the reset registers. The slave
-and its request and response registers use ``axi_clk``; everything else uses
-``core_clk``. Requests and responses cross between the clocks by a
+and its request and response registers use ``axi_clk``, and everything else
+uses ``core_clk``. Requests and responses cross between the clocks by a
 four-phase handshake on timed paths, which works in either phase of
 ``axi_clk``.
-
-One command a cycle leaves on the table bus, carrying every field of its
-entry. Snapshots are sent one at a time, and cancels one at a time.
 
 Stations
 ~~~~~~~~
 
 Every bus between the top and a partition is registered by a station beside
 the partition's pins. The buses between u_drain and an end slice have a
-second station. ``table_`` and ``status_`` run in the north band and
-``drained_`` in the south band.
+second station beside u_drain. ``table_``, ``snapshot_`` and ``status_`` run
+in the north band and ``drained_`` in the south band.
+
+==========================  ===============  ========  ========  =======  ========  ========
+Bus                         From             u_slice0  u_slice1  u_drain  u_slice2  u_slice3
+==========================  ===============  ========  ========  =======  ========  ========
+``core_rst_n``              reset register   1         1         1        1         1
+``table_``                  table register   1         1         1        1         1
+``snapshot_``               slice            2         1                  1         2
+``drained_``                u_drain          2         1                  1         2
+``status_``                 partition        1         1         1        1         1
+==========================  ===============  ========  ========  =======  ========  ========
+
+The top registers each status bus once more as it receives it. A status on
+a partition's pins in cycle b is in the receive register in b+2, and the
+sequencer's registers (entry states, STATUS, ERROR) change in b+3.
+``table_enable`` is ``STATUS.ready`` carried on the table bus.
+
+Commands
+~~~~~~~~
+
+The table register carries one command a cycle, with every field of its
+entry. ARM goes first, then CANCEL, then SNAPSHOT. AXI cycle n and its first
+``core_clk`` cycle c0 are defined with the response latencies in the
+interface document.
+
+* ARM t is checked in c0+1 to c0+4 and is in the table register in
+  e = c0+5, when the entry turns armed and its timer starts. It is on the
+  table pins in e+1, so every descriptor taken from e+1 on is subject to t.
+  An earlier one is subject to t only if backpressure keeps it in the input
+  buffer until e+2, so a testbench that applies backpressure must accept
+  either outcome for it. The slices' busy bits for t reach the sequencer
+  from e+4.
+* SNAPSHOT t is in the table register in s = c0+3 when the pending slot and
+  the table bus are free. Otherwise it waits in snapshot_wait. The next
+  SNAPSHOT is in the table register 4 cycles after ``status_armed`` on
+  u_drain's pins, or 4 cycles after ``status_cancel_done`` of the pending
+  entry. With the pipelines flowing and the old port's link idle,
+  ``status_armed`` comes in s+29.
+* CANCEL goes to one aborted entry at a time, the lowest first. The next
+  CANCEL is in the table register 4 cycles after ``status_cancel_done`` on
+  u_drain's pins.
+
+An entry turns draining 3 cycles after ``status_armed`` on u_drain's pins,
+and releasing 3 cycles after ``status_cancel_done``. It turns idle 3 cycles
+after ``status_busy`` of the last slice that held a port of it falls. Its
+busy bits are seen from e+4 and its SNAPSHOT leaves no earlier than e+12, so
+completion never acts on status from before the ARM.
+
+Hold timeout
+------------
+
+``TIMEOUT`` counts in units of 1024 ``core_clk`` cycles. Values of 1 to 65,535
+give 1,024 cycles (1.09 us) to 67,107,840 cycles (71.6 ms), and 0 stops the
+timers. The reset value of 64 units is 65,536 cycles, or 69.9 us.
+
+Each entry has its own timer, which works as follows.
+
+==============================================  ===================
+Entry state                                     Timer
+==============================================  ===================
+idle                                            Cleared
+armed, snapshot_wait, snapshot_sent, draining   Counts while ``TIMEOUT`` is not 0
+cancelling, releasing                           Holds its count
+==============================================  ===================
+
+``TIMEOUT`` = 0 holds every count without clearing it. The entry expires when
+its count reaches 1024 x ``TIMEOUT``, so a ``TIMEOUT`` written below a count
+already reached expires the entry at once. With ARM in the table register in
+cycle e and ``TIMEOUT`` steady and not 0, the entry turns cancelling in
+e + 1024 x TIMEOUT + 2, ``ERROR.timeout`` is set in the next cycle, and CANCEL
+is in the table register in e + 1024 x TIMEOUT + 4 when the table bus and
+u_drain's cancel are free.
+
+An abort sends the entry to cancelling, sets ``ERROR.timeout`` and queues
+CANCEL t. A SNAPSHOT of t that is still waiting is answered SLVERR.
+
+Where requests meet
+-------------------
+
+=================================================  ==============================================================================
+Case                                               Outcome
+=================================================  ==============================================================================
+Two drained events for one pair in one cycle       u_drain merges them into one bit, and the slice releases the pair once.
+ARM t and a drained event (p, t) at a slice        ARM wins over an event that is on the drained pins in the cycle before ARM. An event in ARM's cycle or later acts on the new hold. The top never arms an entry with events in flight.
+ARM and a departure on one pair                    No interaction. ARM does not reach u_drain, and the departure is counted.
+A departure and the arming of its row              Both in one update. The departure is counted before the remaining count is formed.
+An append and a release of one queue               Both take place. The appended descriptor becomes the tail and the released one leaves.
+AXI write to ENTRY_* of an active entry            SLVERR, ``ERROR.entry_write``, no change. The state is taken in c0.
+CANCEL t and drained events of t                   Events before the cancel are sent as usual, and one in its cycle merges with it. No event of t follows ``status_cancel_done``.
+Completion and expiry in one cycle of draining     Completion wins, with no error.
+A read and a write arriving together               The write goes first (see the interface document).
+A new ERROR event and its write-1-to-clear         The bit stays set.
+=================================================  ==============================================================================
+
+Unexpected messages
+~~~~~~~~~~~~~~~~~~~
+
+The top never sends these, but the partitions treat them as follows.
+
+=================================================  =================================================================
+Message                                            Outcome
+=================================================  =================================================================
+Snapshot beat with no pending snapshot             Ignored
+Snapshot beat of another entry than the pending    Ignored
+Beat that repeats one already received             Overwrites its counts. Rows already armed stay armed.
+SNAPSHOT while another snapshot is pending         Replaces the pending snapshot and starts again
+CANCEL while another CANCEL waits for beats        Replaces the waiting one, which is never reported
+Table command code 3                               Ignored by every partition
+SNAPSHOT at a slice before its marker has entered  Restarts the marker
+=================================================  =================================================================
 
 Clocks
 ------
@@ -281,16 +482,74 @@ Both resets are synchronous, active low, and arrive synchronized to their own
 clock. ``core_rst_n`` must be low for at least 2 ``core_clk`` cycles, and
 ``axi_rst_n`` for at least 1 ``axi_clk`` cycle.
 
-``core_rst_n`` clears every control register of the partitions and of the
-top's core side, the table, the timers and ERROR. The slices and u_drain then
-sweep their counter memories to zero in 128 cycles. ``descriptor_in_ready``
-stays low, departure notices are ignored, and the AXI slave holds
-``axi_awready`` and ``axi_arready`` low, until every sweep has ended. An AXI
-request that was in progress when ``core_rst_n`` fell is answered SLVERR.
+Core reset
+~~~~~~~~~~
 
-``axi_rst_n`` clears the AXI slave alone. A request in progress is dropped
-without a response; the core finishes any operation that it had started.
-``axi_awready`` and ``axi_arready`` stay low while ``axi_rst_n`` is low.
+``core_rst_n`` passes the top's reset register and then one station to each
+partition, so the top's logic sees it one cycle after the port and the
+partitions two cycles after. Below, F is the first edge that samples
+``core_rst_n`` low and R the first that samples it high, and cycle F+k begins
+k edges after F.
+
+==============  ================================================================
+Cycle           Event
+==============  ================================================================
+F-1 to F+1      ``descriptor_in_ready`` can still be high
+F+1             Top logic holds its reset values; partition reset pins low until R
+F+2             Partition registers hold their reset values; ready and valids low
+R+1             Top logic runs; partition reset pins high; the sweeps write rows 0 to 127 until R+128
+R+129           ``status_sweep_done`` on the partition pins; departure notices count
+R+132           ``STATUS.ready``
+R+133           ``table_enable`` on the slice pins
+R+133 or R+134  ``axi_awready`` and ``axi_arready`` can rise, at the first ``axi_clk`` edge
+R+135           ``descriptor_in_ready`` can rise
+==============  ================================================================
+
+The top ignores ``status_sweep_done`` for 15 cycles after R, because the
+stations still carry status from before the reset.
+
+The core reset clears every control register of the partitions and of the
+top's core side: the entry states, the writable registers (entry registers
+included, to the reset values in the interface document), the hold timers,
+and the pending snapshot and cancel. The sweeps then zero the counter
+memories. It does not touch the AXI slave, but ``axi_irq`` falls with the
+cleared ERROR.
+
+Every descriptor that has not transferred on ``enqueue_out`` by the end of
+F+1 is lost, among them any taken on ``descriptor_in`` in F-1 to F+1. A
+notice before R+129 has no lasting effect. The buffer manager and the route
+lookup must be reset with the unit.
+
+An AXI request that the slave has accepted and not yet answered at the first
+``axi_clk`` edge at or after F+2 is answered there with SLVERR, and a read
+with ``axi_rdata`` 0. No request is accepted from that edge until
+``axi_awready`` and ``axi_arready`` rise again.
+
+AXI reset
+~~~~~~~~~
+
+``axi_rst_n`` clears the AXI slave alone. Below, Q is the first ``axi_clk``
+edge that samples it low and A the first that samples it high. From Q to A,
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+``axi_rvalid`` and ``axi_irq`` are low and ``axi_rdata`` is 0.
+
+A request that the slave has accepted is always carried out by the core,
+because the core takes it before the next ``axi_clk`` edge, but a response
+still owed at Q is dropped. From A the slave follows its usual rule, except
+that it accepts nothing before the ``axi_clk`` cycle after the one in which
+the dropped response would have come. After a SNAPSHOT that waits for the
+pending slot, that can be long. ``axi_irq`` follows the error bits again from
+A. ERROR, the table and the entry states are not affected.
+
+Both resets and power-up
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Apply both resets at power-up, and release ``axi_rst_n`` no earlier than
+``core_rst_n``. In cycle F+1 the partitions' table pins carry an unknown value
+for one cycle, while their reset pins are low. After both resets no control
+output of the top is unknown: ``descriptor_in_ready`` and
+``enqueue_out_valid`` from F+2, and the AXI outputs from Q. Applied together
+at any other time, each reset acts as described above.
 
 Sizes and margins
 -----------------
@@ -316,13 +575,19 @@ An unheld descriptor takes 4 cycles from ``descriptor_in`` to
 marker is inserted into slots that ``descriptor_in_ready`` leaves empty, and
 released descriptors yield to unheld ones.
 
-A drained event passes the five stages of u_drain, the station beside u_drain
-and the station beside the slice on the buses to the end slices, and the
-slice's input register. It reaches the slice's input register 8 cycles after
-its notice enters u_drain (7 for the inner slices), against the limit of 10.
+A drained event passes the five stages of u_drain and the stations of its
+bus. For a notice on ``departure_*`` in cycle n, the event arrives as follows,
+against the limit of 10 cycles to the slice's input register.
 
-Held store
-~~~~~~~~~~
+==================  =================  ======================  ==================================
+Slice               On the slice pins  In the input register   First released descriptor, earliest
+==================  =================  ======================  ==================================
+u_slice0, u_slice3  n+7                n+8                     n+11
+u_slice1, u_slice2  n+6                n+7                     n+10
+==================  =================  ======================  ==================================
+
+Store depth
+~~~~~~~~~~~
 
 At one descriptor a cycle, the 128 rows last 137 ns of new-path traffic for
 one slice. A route processor that writes SNAPSHOT later than that fills the
@@ -358,10 +623,24 @@ north band      2 to 591          88 to 98       descriptor_in buffers, clock tr
 ==============  ================  =============  =====================================================
 
 The partitions own M1 to M6, so the top cannot route east to west over
-them. Every top bus runs in a band. At 8 entries the north band carries the
-table bus (about 70 wires), the snapshot buses (about 270) and the status
-buses (about 50), and the south band the drained buses (256). A 10 um band
-offers about 360 tracks on M4 and M6 together.
+them. Every top bus runs in a band. The wires below follow from the partition
+port widths at T = 16. The table bus is one bundle from the top control
+region that every station taps, and the other buses run from their partition
+to u_drain or to the top control region. The busiest cut of each band lies
+beside u_drain.
+
+======  =============  =============  ======  =====  ==================
+Band    Bus            Wires per bus  Buses   Wires  At the busiest cut
+======  =============  =============  ======  =====  ==================
+North   ``table_``     68             1       68     68
+North   ``snapshot_``  70             4       280    140
+North   ``status_``    19 or 3        4 + 1   79     41
+North   all                                   427    249
+South   ``drained_``   128            4       512    256
+======  =============  =============  ======  =====  ==================
+
+A 10 um band offers about 360 tracks on M4 and M6 together, so the north band
+uses 69% of them at its busiest cut and the south band 71%.
 
 These outlines are a first cut. At RTL freeze each partition's outline is set
 from its placed cell and macro area at 52% utilization, and the strip is
