@@ -1,0 +1,151 @@
+# Layout flow through placement
+
+-include tools/layout.mk
+
+FLOW_LEVELS := iod_slice iod_drain iod_top
+FLOW_PARTITIONS := iod_slice iod_drain
+FLOW_THREADS ?= 4
+PROJECT_ROOT := $(CURDIR)
+PICTURE_EXE ?= $(shell command -v openroad)
+
+# Name the netlists as synthesis writes them, through the build link
+FLOW_SYNTH_HOME := $(shell realpath -m $(BUILD))
+
+# The platform replaces DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin of its polarity.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Scripts of each stage; a change starts the level over from that stage
+iod_slice_floorplan_scripts := flow/scripts/floorplan_slice.tcl flow/scripts/pdn_partition.tcl
+iod_drain_floorplan_scripts := flow/scripts/floorplan_drain.tcl flow/scripts/pdn_partition.tcl
+iod_top_floorplan_scripts := flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl \
+	flow/scripts/set_rc_top.tcl
+FLOORPLAN_SCRIPTS := flow/scripts/floorplan_common.tcl flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+
+flow_home = $(PROJECT_ROOT)/$(BUILD)/$(1)/layout
+flow_results = $(call flow_home,$(1))/results/asap7/$(1)/base
+
+# Call the flow for one level, one stage at a time, never remaking synthesis
+flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(call flow_home,$(1)) \
+	PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(call flow_results,$(1))/1_2_yosys.v \
+	-o $(call flow_results,$(1))/1_2_yosys.sdc
+
+# The top is placed with the partitions' abstracts and timing views
+iod_top_views := $(foreach level,$(FLOW_PARTITIONS),\
+	$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_ss.lib)
+
+.PHONY: floorplan place check-floorplan check-floorplan-faults ci-place-iod_slice ci-place-faults
+floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
+place: $(addprefix place-,$(FLOW_LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
+
+define flow_level
+
+$(1)_netlist ?= $(FLOW_SYNTH_HOME)/$(1)/synth/$(1).v
+$(1)_constraints ?= constraints/$(1)/func.sdc
+$(1)_results := $(call flow_results,$(1))
+$(1)_layout := $(BUILD)/$(1)/layout
+$(1)_views_home := $(BUILD)/$(1)/views
+
+# Take in a new netlist or constraint set and start the level over
+$$($(1)_results)/1_2_yosys.v: $$($(1)_netlist) $$($(1)_constraints)
+	@echo "flow: new netlist or constraints for $(1)"
+	mkdir -p $$(dir $$@)
+	cp $$($(1)_netlist) $$@
+	cp $$($(1)_constraints) $$(dir $$@)1_2_yosys.sdc
+	rm -f $$(dir $$@)1_synth.odb
+
+$$($(1)_results)/2_floorplan.odb: $$($(1)_results)/1_2_yosys.v flow/$(1)/config.mk \
+		$(FLOORPLAN_SCRIPTS) $$($(1)_floorplan_scripts) $$($(1)_views)
+	@echo "flow: floorplan of $(1)"
+	$(call flow_make,$(1)) clean_floorplan clean_place
+	$(call flow_make,$(1)) floorplan
+
+$$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb $(PLACE_SCRIPTS)
+	@echo "flow: placement of $(1)"
+	$(call flow_make,$(1)) clean_place
+	$(call flow_make,$(1)) place
+
+# Write the placed level, its report and its picture
+$$($(1)_layout)/$(1).def: $$($(1)_results)/3_place.odb flow/scripts/write_placed.tcl \
+		flow/scripts/placed_figures.tcl
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_placed.tcl \
+		PLACED_HOME=$(PROJECT_ROOT)/$$($(1)_layout) RUN_LOG_NAME_STEM=write_placed
+	$(MAKE) --no-print-directory picture-$(1)
+
+# Write a placed partition's abstract and its timing views, one corner a session
+$$($(1)_views_home)/$(1).lef $$($(1)_views_home)/$(1)_ss.lib &: $$($(1)_results)/3_place.odb \
+		flow/scripts/write_abstract.tcl
+	$$(foreach corner,ss tt ff,$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_abstract.tcl \
+		VIEW_HOME=$(PROJECT_ROOT)/$$($(1)_views_home) VIEW_CORNER=$$(corner) RUN_LOG_NAME_STEM=view_$$(corner) &&) true
+
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) picture-$(1) abstract-$(1)
+floorplan-$(1): $$($(1)_results)/2_floorplan.odb
+place-$(1): $$($(1)_layout)/$(1).def
+abstract-$(1): $$($(1)_views_home)/$(1).lef
+
+picture-$(1):
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/picture.tcl \
+		DEF_FILE=$(PROJECT_ROOT)/$$($(1)_layout)/$(1).def \
+		PICTURE_FILE=$(PROJECT_ROOT)/doc/images/$(1)_placed.png RUN_LOG_NAME_STEM=picture
+
+check-floorplan-$(1):
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl \
+		CHECK_DEF=$(PROJECT_ROOT)/$$($(1)_layout)/$(1).def RUN_LOG_NAME_STEM=check_floorplan
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# The slice as CI places it, through global placement
+CI_PLACED := $(BUILD)/iod_slice/layout/iod_slice_global_place.def
+$(CI_PLACED):
+	$(MAKE) --no-print-directory ci-place-iod_slice
+
+# Show that the floorplan check fails on a slice with known faults, and on
+# settings that route the slice up to M7
+check-floorplan-faults: $(CI_PLACED)
+	@echo "check: faults of tests/cases/floorplan_faults.tcl"
+	$(call flow_make,iod_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/floorplan_faults.tcl \
+		CHECK_DEF=$(PROJECT_ROOT)/$(CI_PLACED) \
+		FAULT_DEF=$(PROJECT_ROOT)/$(BUILD)/iod_slice/layout/iod_slice_faults.def RUN_LOG_NAME_STEM=faults
+	! $(call flow_make,iod_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl \
+		CHECK_DEF=$(PROJECT_ROOT)/$(BUILD)/iod_slice/layout/iod_slice_faults.def \
+		MAX_ROUTING_LAYER=M7 RUN_LOG_NAME_STEM=check_faults > $(BUILD)/iod_slice/layout/check_faults.txt
+	@for item in layers:setting pins:descriptor_in_ memory:.*count.*facing scan:chain3 scan:coverage; do \
+		grep -q "check: $$item.*FAIL" $(BUILD)/iod_slice/layout/check_faults.txt \
+			|| { echo "check: the fault at $$item went unseen"; exit 1; }; \
+		grep "check: $$item.*FAIL" $(BUILD)/iod_slice/layout/check_faults.txt; \
+	done
+	@echo "check: every fault was seen"
+
+# Through global placement, with the checks that CI holds the slice to
+ci-place-iod_slice: $(iod_slice_results)/1_2_yosys.v
+	$(call flow_make,iod_slice) 3_3_place_gp
+	$(call flow_make,iod_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/ci_place.tcl \
+		PLACED_HOME=$(PROJECT_ROOT)/$(BUILD)/iod_slice/layout RUN_LOG_NAME_STEM=ci_place
+	$(call flow_make,iod_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl \
+		CHECK_DEF=$(PROJECT_ROOT)/$(BUILD)/iod_slice/layout/iod_slice_global_place.def \
+		RUN_LOG_NAME_STEM=check_floorplan_ci
+
+# Show that the CI checks fail on constraints with known faults
+ci-place-faults: $(CI_PLACED)
+	@echo "ci: faults of tests/cases/slice_unconstrained.sdc"
+	mkdir -p $(BUILD)/iod_slice/layout/faults
+	! $(call flow_make,iod_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/ci_place.tcl \
+		SDC_FILE=$(PROJECT_ROOT)/tests/cases/slice_unconstrained.sdc \
+		PLACED_HOME=$(PROJECT_ROOT)/$(BUILD)/iod_slice/layout/faults RUN_LOG_NAME_STEM=ci_faults \
+		> $(BUILD)/iod_slice/layout/ci_faults.txt
+	@for item in "constraints that match nothing" "unconstrained endpoints"; do \
+		grep -q "ci: FAIL $$item" $(BUILD)/iod_slice/layout/ci_faults.txt \
+			|| { echo "ci: the fault '$$item' went unseen"; exit 1; }; \
+		grep "ci: FAIL $$item" $(BUILD)/iod_slice/layout/ci_faults.txt; \
+	done
+	@echo "ci: every fault was seen"

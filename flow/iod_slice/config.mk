@@ -1,0 +1,40 @@
+# Slice partition
+
+export DESIGN_NAME = iod_slice
+export DESIGN_NICKNAME = iod_slice
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/$(BUILD)/iod_slice/synth/iod_slice.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/iod_slice/func.sdc
+
+# Memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: setup at SS, hold at FF, and TT for the typical view
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIB)
+
+# Floorplan: 100.224 x 75.6 um outline, 8 rows and 3 sites of margin
+export DIE_AREA = 0 0 100.224 75.6
+export CORE_AREA = 1.296 2.16 98.928 73.44
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan_slice.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_partition.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl

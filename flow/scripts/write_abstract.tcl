@@ -1,0 +1,32 @@
+# Abstract and timing view of a placed partition
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set name $::env(DESIGN_NAME)
+set home $::env(VIEW_HOME)
+set corner $::env(VIEW_CORNER)
+file mkdir $home
+
+# Read one corner alone, since a session with several gives every view the
+# slow corner's clock to output
+set libraries [dict get {ss SLOW_LIB_FILES tt TYPICAL_LIB_FILES ff FAST_LIB_FILES} $corner]
+foreach library $::env($libraries) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Leave the outside drivers out of the constraints, because the view would
+# count the clock port's driver into every arc
+set ::timing_views 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${name}_${corner} -cell_name $name $home/${name}_${corner}.lib
+puts "abstract: wrote $home/${name}_${corner}.lib"
+
+# Write the abstract once, from the slow session
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $home/$name.lef
+  puts "abstract: wrote $home/$name.lef"
+}
