@@ -55,21 +55,21 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 tools-force:
 
-# Equivalence of the slice netlist with its RTL. Point EQCHECK_NETLIST at the
+# Equivalence of the slice netlist with its RTL. Point EQUIVALENCE_NETLIST at the
 # placed, scan-stitched netlist to prove the layout's copy.
-EQCHECK_NETLIST ?= $(SYNTH_OUT_iod_slice)/iod_slice.v
-EQCHECK_STAGES ?= $(SYNTH_OUT_iod_slice)/stages
-EQCHECK_DIR := $(BUILD_REAL)/iod_slice/eqcheck
-EQCHECK_LIBRARIES := $(shell sed -n 's/^ *- *\(\/.*\.lib.*\)$$/\1/p' tools/eqcheck/iod_slice.yaml)
+EQUIVALENCE_NETLIST ?= $(SYNTH_OUT_iod_slice)/iod_slice.v
+EQUIVALENCE_STAGES ?= $(SYNTH_OUT_iod_slice)/stages
+EQUIVALENCE_DIR := $(BUILD_REAL)/iod_slice/eqcheck
+EQUIVALENCE_LIBRARIES := $(shell sed -n 's/^ *- *\(\/.*\.lib.*\)$$/\1/p' tools/eqcheck/iod_slice.yaml)
 
-equivalence-iod_slice: $(EQCHECK_NETLIST)
-	@echo "equivalence: iod_slice against $(EQCHECK_NETLIST)"
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/inputs
-	$(SYNTHESIS) ref --top iod_slice $(addprefix --lib ,$(EQCHECK_LIBRARIES)) --remove-port scan_out \
-	    --findings $(EQCHECK_DIR)/inputs/reference.findings -o $(EQCHECK_DIR)/inputs/reference.v $(RTL_iod_slice)
-	tclsh tools/eqcheck/remove_ports.tcl $(EQCHECK_NETLIST) $(EQCHECK_DIR)/inputs/netlist.v iod_slice scan_out
-	cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/inputs/stages
-	cp tools/eqcheck/iod_slice.yaml $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && $(EQUIVALENCE) --config job.yaml
+equivalence-iod_slice: $(EQUIVALENCE_NETLIST)
+	@echo "equivalence: iod_slice against $(EQUIVALENCE_NETLIST)"
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	$(SYNTHESIS) ref --top iod_slice $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) --remove-port scan_out \
+	    --findings $(EQUIVALENCE_DIR)/inputs/reference.findings -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_iod_slice)
+	tclsh tools/eqcheck/remove_ports.tcl $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v iod_slice scan_out
+	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/inputs/stages
+	cp tools/eqcheck/iod_slice.yaml $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml
 	@echo "equivalence: iod_slice passed"
