@@ -13,9 +13,39 @@ help:
 	@echo "make synth      synthesis of every level"
 	@echo "make place      floorplan and placement of every level"
 	@echo "make check      the project's own checks on the placed levels"
-	@echo "make ci         what CI runs"
+	@echo "make test       sign-off of the lock, design files and testbench"
+	@echo "make early      early sign-off of every level's constraints"
 
 -include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+
+# Sign-off checks that need only the sources
+TEST_CHECKS ?= lock,design,bench
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test early $(addprefix early-,$(LEVELS))
+test:
+	signoff run signoff/iod_top.toml --only $(TEST_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/test-iod_top
+	signoff run signoff/iod_slice.toml --only lock,design --out $(BUILD)/signoff/test-iod_slice
+	signoff run signoff/iod_drain.toml --only lock,design --out $(BUILD)/signoff/test-iod_drain
+
+# Judge the slice on its placed layout and the others on their netlists
+EARLY_iod_slice ?= $(BUILD)/iod_slice/layout/iod_slice_global_place.def
+EARLY_iod_drain ?= $(BUILD)/iod_drain/synth/iod_drain.v
+EARLY_iod_top ?= $(BUILD)/iod_top/synth/iod_top.v
+
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%:
+	@test -f $(EARLY_$*) || { echo "early: $(EARLY_$*) is missing"; exit 1; }
+	signoff run signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/signoff/early-$*
+early-iod_drain: synth-iod_drain
+early-iod_top: synth-iod_top
+
+# Prove the slice as CI places it, scan chains stitched, equal to its RTL
+.PHONY: ci-equivalence
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence-iod_slice \
+	    EQUIVALENCE_NETLIST=$(BUILD_REAL)/iod_slice/layout/iod_slice_global_place.v
