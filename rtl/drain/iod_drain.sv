@@ -64,17 +64,6 @@ module iod_drain
   assign snapshot_open = command_valid && command == COMMAND_SNAPSHOT;
   assign cancel_request = command_valid && command == COMMAND_CANCEL;
 
-  // Keep each entry's old egress port from its SNAPSHOT
-  logic [T*EGRESS_BITS-1:0] old_ports;
-
-  always_ff @(posedge core_clk) begin
-    for (int entry = 0; entry < T; entry++) begin
-      if (snapshot_open && command_entry == ENTRY_BITS'(entry)) begin
-        old_ports[entry*EGRESS_BITS +: EGRESS_BITS] <= command_old_port;
-      end
-    end
-  end
-
   // Sweep the banks to zero after reset
   logic       sweep_active;
   logic [6:0] sweep_address;
@@ -108,12 +97,14 @@ module iod_drain
   logic [LINKS*4-1:0]      read_rows;
   logic [LINKS-1:0]        arm_enable;
   logic [2:0]              arm_egress;
-  logic [15:0]             arm_rows_ready;
+  logic [LINKS-1:0]        arm_pending;
+  logic [2*SLICES-1:0]     arm_beats;
+  logic [15:0]             arm_rows;
   logic [2*COUNT_BITS-1:0] arm_counts;
-  logic [T-1:0]            arm_entry;
   logic [LINKS-1:0]        update_arming;
   logic [LINKS*4-1:0]      update_rows;
-  logic [T-1:0]            cancel_entries;
+  logic                    cancel_fire;
+  logic [ENTRY_BITS-1:0]   cancel_entry;
 
   iod_drain_pending u_pending (
     .core_clk           (core_clk),
@@ -136,18 +127,20 @@ module iod_drain
     .inject_row         (inject_row),
     .arm_enable         (arm_enable),
     .arm_egress         (arm_egress),
-    .arm_rows_ready     (arm_rows_ready),
+    .arm_pending        (arm_pending),
+    .arm_beats          (arm_beats),
+    .arm_rows           (arm_rows),
     .arm_counts         (arm_counts),
-    .arm_entry          (arm_entry),
-    .cancel_entries     (cancel_entries),
+    .cancel_fire        (cancel_fire),
+    .cancel_entry       (cancel_entry),
     .status_armed       (status_armed),
     .status_cancel_done (status_cancel_done)
   );
 
   // Count the departures, one bank for each link
-  logic [PAIRS-1:0]      armed;
-  logic [UNIT_PORTS-1:0] bank_armed_ports [LINKS];
-  logic [PAIRS-1:0]      bank_drained [LINKS];
+  logic [1:0]            bank_drained_pairs [LINKS];
+  logic [3:0]            bank_drained_row [LINKS];
+  logic [ENTRY_BITS-1:0] bank_drained_entry [LINKS];
 
   for (genvar link = 0; link < LINKS; link++) begin : g_bank
     iod_drain_bank #(
@@ -168,52 +161,44 @@ module iod_drain
       .read_row          (read_rows[link*4 +: 4]),
       .arm_enable        (arm_enable[link]),
       .arm_egress        (arm_egress),
-      .arm_rows_ready    (arm_rows_ready),
+      .arm_pending       (arm_pending[link]),
+      .arm_beats         (arm_beats),
+      .arm_rows          (arm_rows),
       .arm_counts        (arm_counts),
-      .arm_entry         (arm_entry),
       .update_arming     (update_arming[link]),
       .update_row        (update_rows[link*4 +: 4]),
-      .old_ports         (old_ports),
-      .armed             (armed),
-      .cancel_entries    (cancel_entries),
-      .armed_ports       (bank_armed_ports[link]),
-      .drained           (bank_drained[link])
+      .snapshot_open     (snapshot_open),
+      .command_entry     (command_entry),
+      .command_old_port  (command_old_port),
+      .cancel_fire       (cancel_fire),
+      .cancel_entry      (cancel_entry),
+      .drained_pairs     (bank_drained_pairs[link]),
+      .drained_row       (bank_drained_row[link]),
+      .drained_entry     (bank_drained_entry[link])
     );
   end
 
-  // Gather the drained pairs of every bank and of a cancel
-  logic [PAIRS-1:0]      drained_next;
-  logic [UNIT_PORTS-1:0] armed_ports;
-  logic [PAIRS-1:0]      armed_next;
+  // Spread the banks' drained pairs and a cancel over the event bits
+  logic [PAIRS-1:0] drained_next;
 
   always_comb begin
-    drained_next = '0;
-    armed_ports = '0;
-    for (int link = 0; link < LINKS; link++) begin
-      drained_next = drained_next | bank_drained[link];
-      armed_ports = armed_ports | bank_armed_ports[link];
-    end
     for (int port = 0; port < UNIT_PORTS; port++) begin
-      drained_next[port*T +: T] = drained_next[port*T +: T] | cancel_entries;
-    end
-  end
-
-  // Set pairs as they arm, clear them as they drain
-  // arm_entry changes only when the next SNAPSHOT opens the slot, after the armed
-  // report, so it still names the entry of an arming operation in write-back.
-  always_comb begin
-    for (int port = 0; port < UNIT_PORTS; port++) begin
-      armed_next[port*T +: T] = (armed[port*T +: T] | ({T{armed_ports[port]}} & arm_entry))
-                                & ~drained_next[port*T +: T];
+      for (int entry = 0; entry < T; entry++) begin
+        drained_next[port*T+entry] = cancel_fire && cancel_entry == ENTRY_BITS'(entry);
+        for (int link = 0; link < LINKS; link++) begin
+          if (bank_drained_pairs[link][port%2] && bank_drained_row[link] == 4'(port/2)
+              && bank_drained_entry[link] == ENTRY_BITS'(entry)) begin
+            drained_next[port*T+entry] = 1'b1;
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      armed <= '0;
       drained_event <= '0;
     end else begin
-      armed <= armed_next;
       drained_event <= drained_next;
     end
   end

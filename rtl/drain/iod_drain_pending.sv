@@ -27,16 +27,17 @@ module iod_drain_pending
   output logic [3:0]                          inject_row,
   output logic [LINKS-1:0]                    arm_enable,
   output logic [2:0]                          arm_egress,
-  output logic [15:0]                         arm_rows_ready,
+  output logic [LINKS-1:0]                    arm_pending,
+  output logic [2*SLICES-1:0]                 arm_beats,
+  output logic [15:0]                         arm_rows,
   output logic [2*COUNT_BITS-1:0]             arm_counts,
-  output logic [TABLE_ENTRIES-1:0]            arm_entry,
-  output logic [TABLE_ENTRIES-1:0]            cancel_entries,
+  output logic                                cancel_fire,
+  output logic [ENTRY_BITS-1:0]               cancel_entry,
 
   output logic                                status_armed,
   output logic                                status_cancel_done
 );
 
-  localparam int T = TABLE_ENTRIES;
   localparam int BEATS = 2 * SLICES;
   localparam int BEAT_BITS = 4 * COUNT_BITS;
 
@@ -57,12 +58,6 @@ module iod_drain_pending
   always_ff @(posedge pending_clock) begin
     pending_entry <= command_entry;
     pending_old_port <= command_old_port;
-  end
-
-  always_comb begin
-    for (int entry = 0; entry < T; entry++) begin
-      arm_entry[entry] = pending_entry == ENTRY_BITS'(entry);
-    end
   end
 
   // Take each beat of the pending entry straight into its count register
@@ -99,18 +94,23 @@ module iod_drain_pending
   // Row r holds ingress ports 2r and 2r+1, which arrive in beat r/2.
   logic [BEATS-1:0] beat_arrived;
   logic [15:0]      row_armed;
+  logic [15:0]      rows_ready;
   logic [15:0]      row_claimed;
   logic [15:0]      row_free;
   logic             inject_found;
 
   always_comb begin
     for (int row = 0; row < 16; row++) begin
-      arm_rows_ready[row] = beat_arrived[row/2] & ~row_armed[row];
+      rows_ready[row] = beat_arrived[row/2] & ~row_armed[row];
     end
   end
 
-  assign row_free = arm_rows_ready & ~row_claimed;
+  assign row_free = rows_ready & ~row_claimed;
   assign inject_found = row_free != '0;
+
+  // Show the banks the beats in and the rows armed so far
+  assign arm_beats = beat_arrived;
+  assign arm_rows = row_armed;
 
   // Pick the lowest free row for the next idle cycle
   always_comb begin
@@ -132,6 +132,7 @@ module iod_drain_pending
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
+      arm_pending[link] = pending_valid && arm_bank == 3'(link);
       arm_enable[link] = arming_open && arm_bank == 3'(link);
       inject_request[link] = arm_enable[link] & inject_found & notice_enable;
     end
@@ -181,10 +182,8 @@ module iod_drain_pending
   assign all_armed = arming_open && row_armed == '1;
 
   // Cancel once every beat of a pending snapshot of the same entry is in
-  logic                  cancel_active;
-  logic [ENTRY_BITS-1:0] cancel_entry;
-  logic                  cancel_fire;
-  logic                  cancel_pending;
+  logic cancel_active;
+  logic cancel_pending;
 
   assign cancel_pending = pending_valid && command_entry == pending_entry && !all_armed;
   assign cancel_fire = cancel_active && !(pending_valid && pending_cancelled && beat_arrived != '1);
@@ -192,12 +191,6 @@ module iod_drain_pending
   always_ff @(posedge core_clk) begin
     if (cancel_request) begin
       cancel_entry <= command_entry;
-    end
-  end
-
-  always_comb begin
-    for (int entry = 0; entry < T; entry++) begin
-      cancel_entries[entry] = cancel_fire && cancel_entry == ENTRY_BITS'(entry);
     end
   end
 
