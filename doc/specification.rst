@@ -274,8 +274,14 @@ Bank k holds the pairs of egress ports 8k to 8k+7 in its own
 ``sram_1r1w_128x64``. Row ``{egress port [2:0], ingress port [4:1]}`` holds
 the two ingress ports of that row, each with a 16-bit departure count and a
 16-bit remaining count: ingress port with bit 0 clear in bits 31 to 0
-(departures in 15 to 0), the other in bits 63 to 32. Which pairs are armed,
-and for which entry, is kept in registers.
+(departures in 15 to 0), the other in bits 63 to 32. A bank keeps in
+registers which of its rows are armed and which entry owns each of its eight
+egress ports, taken from the SNAPSHOT command. A pair of an armed row is armed
+exactly while its remaining count is above zero: arming leaves a pair that
+drains at once at zero or below, and a drain leaves it at zero. A drained pair
+therefore drains once for each arming. Each bank reports at most the two pairs
+of one row in a cycle, as an entry, a row and two valid bits, and the centre
+decodes the eight reports and any cancel into ``drained_event``.
 
 A notice on ``departure_*`` in cycle n that drains its pair gives the drained
 event on ``drained_event`` in exactly n+5.
@@ -286,8 +292,8 @@ Cycle  Stage               Work
 n      pins                Notice on ``departure_*``
 n+1    input               Notice, or else an arming operation, sent to the memory
 n+2    read                Row read, with forwarding
-n+3    update              Counts updated, with forwarding; pending rows armed
-n+4    write-back          Row written; drained test
+n+3    update              Counts updated, with forwarding; pending rows armed; drained test
+n+4    write-back          Row written; compact drained report
 n+5    event               Drained events on ``drained_event``
 =====  ==================  ====================================================
 
@@ -322,7 +328,9 @@ about 512 cycles of the last beat.
 CANCEL
 ~~~~~~
 
-CANCEL t on the table pins in cycle S clears t's armed pairs. If the pending
+CANCEL t on the table pins in cycle S clears t's armed pairs. An arming of t
+in the same cycle does not take effect, and a row is armed only if it is still
+unarmed in that cycle, so no pair drains twice. If the pending
 snapshot is t's, arming stops from S+2 and u_drain waits for all eight beats,
 discards them and frees the slot. ``status_cancel_done`` pulses, and
 ``drained_event`` carries (p, t) for all 32 ports, in the same cycle: S+3, or
@@ -400,6 +408,14 @@ and releasing 3 cycles after ``status_cancel_done``. It turns idle 3 cycles
 after ``status_busy`` of the last slice that held a port of it falls. Its
 busy bits are seen from e+4 and its SNAPSHOT leaves no earlier than e+12, so
 completion never acts on status from before the ARM.
+
+An aborted entry must not turn idle while one of its forced drained events is
+still on its way, because a slice whose ports were released before the cancel
+is not busy and would not hold the entry back. The forced events are on every
+slice's pins by d+2, where d is the cycle of ``status_cancel_done`` on
+u_drain's pins. The entry turns idle no earlier than d+4, and an ARM of it is
+on a slice's table pins no earlier than 2 cycles after that, so every forced
+event of one use reaches its slice before the ARM of the next.
 
 Hold timeout
 ------------
@@ -576,8 +592,11 @@ marker is inserted into slots that ``descriptor_in_ready`` leaves empty, and
 released descriptors yield to unheld ones.
 
 A drained event passes the five stages of u_drain and the stations of its
-bus. For a notice on ``departure_*`` in cycle n, the event arrives as follows,
-against the limit of 10 cycles to the slice's input register.
+bus. For a notice on ``departure_*`` in cycle n that drains an armed pair, the
+event arrives as follows, against the limit of 10 cycles to the slice's input
+register. A pair that has already drained when its snapshot beat arrives is
+not drained by a notice: it drains when its row is armed, within the arming
+time given under Arming, and the bound does not apply to it.
 
 ==================  =================  ======================  ==================================
 Slice               On the slice pins  In the input register   First released descriptor, earliest
