@@ -44,11 +44,24 @@
       "tb/iod_reference.sv",
       "tb/iod_tb.sv"
     ],
-    "inc": [],
-    "instance": "dut.u_slice0",
+    "inc": [
+      "tb"
+    ],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=store",
+      "+test=order",
+      "+test=abort",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_phases",
+      "+test=wrap",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "instance": "dut.u_slice0"
   },
   "spec": "doc/specification.rst",
   "model": "tb/iod_reference.sv",

@@ -56,9 +56,22 @@
       "tb/iod_reference.sv",
       "tb/iod_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=store",
+      "+test=order",
+      "+test=abort",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_phases",
+      "+test=wrap",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

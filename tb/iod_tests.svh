@@ -1,0 +1,1215 @@
+// Testbench runs
+
+  // ---------------------------------------------------------------------
+  // Shared steps
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != expected) fail($sformatf("%s: %03h read %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected, input string what);
+    logic [1:0] response;
+    bit completed;
+    axi_write(address, data, 4'hF, response, completed);
+    if (!completed || response != expected) fail($sformatf("%s: write of %03h answered %0d, expected %0d", what, address, response, expected));
+    if (completed) model.write_done(address, data, 4'hF, response, cycle);
+  endtask
+
+  task automatic expect_command(int t, int operation, logic [1:0] expected, string what);
+    logic [1:0] response;
+    command(t, operation, response);
+    if (response != expected) fail($sformatf("%s: COMMAND %0d on entry %0d answered %0d, expected %0d", what, operation, t, response, expected));
+  endtask
+
+  task automatic clear_errors();
+    reg_write(ADDRESS_ERROR, 32'h0000_01FF);
+  endtask
+
+  // Background groups 100 to 107 go to port 8k+7 on every link k, so that no link is overloaded
+  function automatic void spread_routes();
+    for (int k = 0; k < LINKS; k++) route_group(100 + k, 8 * k + 7);
+  endfunction
+
+  // Unheld background traffic on the given slices, the given groups and the spread groups
+  task automatic background(bit [SLICES-1:0] slices, int first_group, int groups, int rate);
+    spread_routes();
+    for (int s = 0; s < SLICES; s++) begin
+      if (!slices[s]) continue;
+      pool_clear(s);
+      for (int g = first_group; g < first_group + groups; g++) pool_add(s, g, 4);
+      for (int k = 0; k < LINKS; k++) pool_add(s, 100 + k, 4);
+      source_rate[s] = rate;
+      source_ports[s] = 8'hFF;
+    end
+  endtask
+
+  // Let every entry finish and every descriptor depart
+  task automatic settle_all(int limit);
+    longint started = cycle;
+    logic [31:0] data = '1;
+    stop_sources();
+    while (cycle - started < limit) begin
+      reg_read(ADDRESS_ACTIVE, data);
+      if (data == 0) break;
+      wait_cycles(64);
+    end
+    if (data != 0) fail($sformatf("ACTIVE still %08h after %0d cycles", data, limit));
+    drain_all(limit);
+  endtask
+
+  task automatic report_departures();
+    int busiest = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      int percent = int'((link_busy[k] * 100) / (link_cycles == 0 ? 1 : link_cycles));
+      if (percent > busiest) busiest = percent;
+    end
+    $display("busiest departure link: %0d%% of cycles", busiest);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sustained workload
+
+  int entry_group [ENTRIES];
+  bit processor_done = 0;
+
+  function automatic bit group_moving(int g);
+    for (int t = 0; t < ENTRIES; t++) begin
+      if (model.live[t] != null && entry_group[t] == g) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit old_port_busy(int port);
+    for (int t = 0; t < ENTRIES; t++) begin
+      if (model.live[t] != null && model.live[t].old_port == port) return 1;
+    end
+    return 0;
+  endfunction
+
+  // One route change of a random group that no entry moves
+  task automatic random_route_change(int groups, bit quiet, output bit started);
+    int t = -1;
+    int g = -1;
+    int old_port;
+    int new_port;
+    bit ok;
+    started = 0;
+    for (int a = 0; a < ENTRIES; a++) if (t < 0 && model.live[a] == null) t = a;
+    if (t < 0) return;
+    for (int tries = 0; tries < 16 && g < 0; tries++) begin
+      int pick = $urandom_range(groups - 1);
+      if (!group_moving(pick) && !old_port_busy(group_route(pick))) g = pick;
+    end
+    if (g < 0) return;
+    old_port = group_route(g);
+    do new_port = $urandom_range(EGRESS_PORTS - 1); while (new_port == old_port);
+    entry_group[t] = g;
+    route_change(t, group_value(g), 24'hFFFFF0, old_port, new_port, quiet, $urandom_range(48, 8), ok);
+    started = ok;
+    if (!ok) fail($sformatf("route change of group %0d on entry %0d refused", g, t));
+  endtask
+
+  // Reads that keep the model's view of the entries current
+  task automatic poll_registers(int every);
+    while (!processor_done) begin
+      wait_cycles(every);
+      reg_check(ADDRESS_ACTIVE);
+      case ($urandom_range(3))
+        0: reg_check(ADDRESS_STATUS);
+        1: reg_check(ADDRESS_ERROR);
+        default: reg_check(ADDRESS_ENTRY + 12'(16 * $urandom_range(ENTRIES - 1) + 12));
+      endcase
+    end
+  endtask
+
+  task automatic test_workload();
+    int groups = 64;
+    int duration = 16000;
+    longint traffic_start;
+    longint traffic_end;
+    longint taken_start [SLICES];
+    int changes = 0;
+    real lowest = 1.0e9;
+    watchdog_cycles = 60000;
+    start_run();
+    model.strict_unheld = 1;
+
+    // Destinations spread over every egress port, all offered on every slice
+    for (int g = 0; g < groups; g++) route_group(g, (g * 37 + 11) % EGRESS_PORTS);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int g = 0; g < groups; g++) pool_add(s, g, 4);
+      source_rate[s] = 1000;
+    end
+    bm_delay_min = 8;
+    bm_delay_max = 160;
+    link_gating = 1;
+
+    traffic_start = cycle;
+    for (int s = 0; s < SLICES; s++) taken_start[s] = taken[s];
+    processor_done = 0;
+    fork
+      begin
+        while (cycle < traffic_start + duration) begin
+          bit started;
+          random_route_change(groups, 1, started);
+          if (started) changes++;
+          wait_cycles($urandom_range(160, 40));
+        end
+        processor_done = 1;
+      end
+      poll_registers(96);
+    join
+    traffic_end = cycle;
+
+    // Throughput of the slowest slice
+    for (int s = 0; s < SLICES; s++) begin
+      real rate = real'(taken[s] - taken_start[s]) * 1000.0 / (real'(traffic_end - traffic_start) * period_ns);
+      if (rate < lowest) lowest = rate;
+      $display("slice %0d took %0d descriptors in %0d cycles", s, taken[s] - taken_start[s], traffic_end - traffic_start);
+    end
+    $display("%0d route changes", changes);
+
+    settle_all(20000);
+    reg_check(ADDRESS_ERROR);
+    report_departures();
+    $display("FIGURE min_slice_descriptors_per_us %0d", int'(lowest));
+    $display("FIGURE max_unheld_latency_cycles %0d", model.max_unheld_latency);
+    $display("FIGURE max_drain_release_cycles %0d", model.max_drain_release);
+    $display("drain to release measured on %0d pairs", model.drain_release_count);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Held store: exactly 128 rows, SNAPSHOT through a full store, backpressure, and a full store that times out
+
+  task automatic test_store();
+    bit ok;
+    longint taken_before;
+    logic [31:0] data;
+    watchdog_cycles = 40000;
+    start_run();
+
+    // Old frames of slice 0 toward ports 10 and 20 stay at the buffer manager
+    route_group(1, 10);
+    route_group(2, 20);
+    route_group(3, 30);
+    for (int p = 0; p < SLICE_PORTS; p++) begin
+      queue_directed(0, group_d_id(1, p % 4), 10, p, 3);
+      queue_directed(0, group_d_id(2, p % 4), 20, p, 3);
+    end
+    egress_hold[10] = 1;
+    egress_hold[20] = 1;
+    background(4'b1110, 3, 1, 1000);
+    wait_cycles(80);
+
+    // Two entries hold slice 0's new-path traffic over sixteen queues
+    entry_write(0, group_value(1), 24'hFFFFF0, 10, 11);
+    arm(0, ok);
+    if (!ok) fail("ARM 0 refused");
+    switch_lookup(0);
+    entry_write(1, group_value(2), 24'hFFFFF0, 20, 21);
+    arm(1, ok);
+    if (!ok) fail("ARM 1 refused");
+    switch_lookup(1);
+    pool_clear(0);
+    pool_add(0, 1, 4);
+    pool_add(0, 2, 4);
+    taken_before = taken[0];
+    source_rate[0] = 1000;
+    wait_cycles(400);
+
+    // Ready must stay low after exactly 128 held descriptors
+    $display("store: slice 0 took %0d held descriptors", taken[0] - taken_before);
+    if (taken[0] - taken_before != STORE_ROWS) fail($sformatf("slice 0 took %0d held descriptors, expected %0d", taken[0] - taken_before, STORE_ROWS));
+    if (descriptor_in_ready[0]) fail("descriptor_in_ready[0] high with the store full");
+    reg_read(ADDRESS_STATUS, data);
+    if (data[7:4] != 4'b0001) fail($sformatf("STATUS.store_full reads %b with slice 0 full", data[7:4]));
+
+    // The marker passes a full store and the entries complete without a timeout
+    snapshot(0, 1, 1, ok);
+    if (!ok) fail("SNAPSHOT 0 refused with the store full");
+
+    // A released queue shortens only in cycles without a held arrival, so leave some idle
+    source_rate[0] = 900;
+    wait_cycles(40);
+    egress_hold[10] = 0;
+    snapshot(1, 1, 1, ok);
+    if (!ok) fail("SNAPSHOT 1 refused");
+    wait_cycles(40);
+    egress_hold[20] = 0;
+    wait_idle(0, 6000);
+    wait_idle(1, 6000);
+    settle_all(6000);
+    reg_check(ADDRESS_ERROR);
+
+    // Backpressure on enqueue_out with a route change under way
+    route_group(4, 40);
+    for (int s = 0; s < SLICES; s++) bm_ready_rate[s] = 300 + 200 * s;
+    background(4'b1111, 3, 2, 800);
+    wait_cycles(200);
+    entry_group[2] = 4;
+    route_change(2, group_value(4), 24'hFFFFF0, 40, 42, 1, 30, ok);
+    for (int round = 0; round < 6; round++) begin
+      bm_stall[round % SLICES] = 1;
+      wait_cycles($urandom_range(120, 20));
+      bm_stall[round % SLICES] = 0;
+      wait_cycles($urandom_range(60, 10));
+    end
+    for (int s = 0; s < SLICES; s++) bm_ready_rate[s] = 1000;
+    wait_idle(2, 8000);
+    settle_all(8000);
+
+    // A store filled before SNAPSHOT ends in the timeout abort, with the error and the interrupt
+    reg_write(ADDRESS_TIMEOUT, 32'd2);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000_0020);
+    route_group(5, 44);
+    entry_write(3, 24'h000000, 24'h000000, 44, 45);
+    arm(3, ok);
+    if (!ok) fail("ARM of a full-mask entry refused");
+    switch_lookup(3);
+    pool_clear(1);
+    pool_add(1, 5, 4);
+    source_rate[1] = 1000;
+    wait_cycles(300);
+    if (descriptor_in_ready[1]) fail("descriptor_in_ready[1] high with the store full");
+    source_rate[1] = 0;
+    wait_idle(3, 4000);
+    reg_read(ADDRESS_ERROR, data);
+    if (!data[ERROR_TIMEOUT]) fail("ERROR.timeout clear after the hold timer expired");
+    wait_cycles(8);
+    if (axi_irq !== 1'b1) fail("axi_irq low with ERROR.timeout enabled");
+    settle_all(6000);
+    clear_errors();
+    wait_cycles(64);
+    if (axi_irq !== 1'b0) fail("axi_irq high after ERROR was cleared");
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    check_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Ordering: overlap refusals, moves in sequence, SNAPSHOT under backpressure,
+  // departures ahead of arming, drain latency, unheld latency, a broken sequence and multiple hits
+
+  task automatic test_order();
+    bit ok;
+    logic [31:0] data;
+    longint mark;
+    watchdog_cycles = 60000;
+    start_run();
+    reg_write(ADDRESS_TIMEOUT, 32'd4);
+
+    // Refusals: the same destination moved back while its first move is active
+    route_group(5, 8);
+    route_group(6, 8);
+    background(4'b1111, 5, 1, 600);
+    wait_cycles(50);
+    entry_write(0, group_value(5), 24'hFFFFF0, 8, 9);
+    arm(0, ok);
+    if (!ok) fail("ARM 0 refused");
+    switch_lookup(0);
+    entry_write(1, group_value(5), 24'hFFFFF0, 9, 8);
+    expect_command(1, OPERATION_ARM, SLVERR, "overlapping ARM");
+    expect_read(ADDRESS_ERROR, 32'h1FF, 32'h001, "overlap refusal");
+    clear_errors();
+    entry_write(1, group_value(6), 24'hFFFFF0, 8, 10);
+    expect_command(1, OPERATION_ARM, SLVERR, "ARM with an active old port");
+    expect_read(ADDRESS_ERROR, 32'h1FF, 32'h002, "old-port refusal");
+    clear_errors();
+    snapshot(0, 1, 1, ok);
+    wait_idle(0, 4000);
+
+    // The same destination moved back in sequence keeps its order
+    entry_write(1, group_value(5), 24'hFFFFF0, 9, 8);
+    arm(1, ok);
+    if (!ok) fail("ARM 1 refused after entry 0 completed");
+    switch_lookup(1);
+    wait_cycles(20);
+    snapshot(1, 1, 1, ok);
+    wait_idle(1, 4000);
+    settle_all(4000);
+
+    // SNAPSHOT while old-path descriptors wait behind enqueue backpressure
+    route_group(7, 16);
+    entry_write(2, group_value(7), 24'hFFFFF0, 16, 17);
+    arm(2, ok);
+    switch_lookup(2);
+    bm_stall[2] = 1;
+    queue_directed(2, group_d_id(7, 0), 16, 3, 4);
+    wait_taken(2, taken[2] + 4, 200);
+    queue_directed(2, group_d_id(7, 0), 17, 3, 4);
+    wait_cycles(10);
+    snapshot(2, 0, 0, ok);
+    egress_hold[16] = 1;
+    wait_cycles(60);
+    bm_stall[2] = 0;
+    wait_cycles(200);
+    egress_hold[16] = 0;
+    wait_idle(2, 4000);
+    settle_all(4000);
+
+    // Departures of the old pair pass the snapshot before the pending row is armed
+    route_group(8, 24);
+    route_group(9, 24);
+    route_group(10, 25);
+    bm_delay_min = 1;
+    bm_delay_max = 2;
+    for (int round = 0; round < 6; round++) begin
+      int from = (round % 2 == 0) ? 24 : 25;
+      int to = (round % 2 == 0) ? 25 : 24;
+      int filler = (round % 2 == 0) ? 9 : 10;
+      entry_write(3, group_value(8), 24'hFFFFF0, from, to);
+      arm(3, ok);
+      if (!ok) fail("ARM 3 refused");
+      switch_lookup(3);
+      pool_clear(3);
+      pool_add(3, 8, 4);
+      pool_add(3, filler, 4);
+      pool_add(3, filler, 4);
+      source_ports[3] = 8'b0010_0000;
+      source_rate[3] = 900;
+      wait_cycles(30 + round);
+      snapshot(3, 0, 1, ok);
+      wait_idle(3, 1500);
+      source_rate[3] = 0;
+      wait_cycles(20);
+    end
+    bm_delay_min = 4;
+    bm_delay_max = 40;
+    settle_all(4000);
+
+    // Drained event to released descriptor, with notices arriving while the snapshot is armed
+    route_group(11, 32);
+    route_group(12, 34);
+    for (int p = 0; p < SLICE_PORTS; p++) queue_directed(1, group_d_id(11, p % 4), 32, p, 6);
+    for (int p = 0; p < SLICE_PORTS; p += 2) queue_directed(3, group_d_id(11, p % 4), 32, p, 5);
+    for (int p = 0; p < SLICE_PORTS; p++) queue_directed(0, group_d_id(12, p % 4), 34, p, 8);
+    egress_hold[32] = 1;
+    egress_hold[34] = 1;
+    wait_cycles(120);
+    entry_write(4, group_value(11), 24'hFFFFF0, 32, 33);
+    arm(4, ok);
+    switch_lookup(4);
+    for (int p = 0; p < SLICE_PORTS; p++) queue_directed(1, group_d_id(11, p % 4), 33, p, 3);
+    for (int p = 0; p < SLICE_PORTS; p += 2) queue_directed(3, group_d_id(11, p % 4), 33, p, 3);
+    wait_cycles(60);
+    snapshot(4, 1, 1, ok);
+    egress_hold[32] = 0;
+    egress_hold[34] = 0;
+    wait_idle(4, 3000);
+    settle_all(3000);
+    $display("FIGURE max_drain_release_idle_cycles %0d", model.max_drain_release);
+    $display("order: %0d pairs released %0d to %0d cycles after their draining notice", model.drain_release_count,
+             model.min_drain_release, model.max_drain_release);
+    if (model.drain_release_count == 0) fail("no drained pair was timed");
+    else if (model.max_drain_release > EVENT_LIMIT + RELEASE_PATH) begin
+      fail($sformatf("release came %0d cycles after the draining notice, limit %0d", model.max_drain_release, EVENT_LIMIT + RELEASE_PATH));
+    end
+    for (int s = 1; s < SLICES; s += 2) begin
+      int earliest = (s == 0 || s == SLICES - 1) ? RELEASE_EARLIEST_END : RELEASE_EARLIEST_INNER;
+      $display("order: slice %0d released %0d to %0d cycles after the draining notice", s,
+               model.slice_drain_release[s][0], model.slice_drain_release[s][1]);
+      if (model.slice_drain_release[s][1] < 0) fail($sformatf("no drained pair of slice %0d was timed", s));
+      else if (model.slice_drain_release[s][0] < earliest) begin
+        fail($sformatf("slice %0d released %0d cycles after the draining notice, earlier than %0d", s,
+                       model.slice_drain_release[s][0], earliest));
+      end
+    end
+
+    // Unheld descriptors back to back while a marker is inserted and a long queue is released
+    route_group(13, 40);
+    route_group(14, 44);
+    queue_directed(0, group_d_id(13, 0), 40, 2, 6);
+    egress_hold[40] = 1;
+    wait_cycles(40);
+    entry_write(5, group_value(13), 24'hFFFFF0, 40, 41);
+    arm(5, ok);
+    switch_lookup(5);
+    queue_directed(0, group_d_id(13, 1), 41, 2, 60);
+    wait_cycles(80);
+    pool_clear(0);
+    pool_add(0, 14, 4);
+    source_rate[0] = 1000;
+    wait_cycles(20);
+    snapshot(5, 1, 1, ok);
+    wait_cycles(20);
+    egress_hold[40] = 0;
+    wait_cycles(100);
+    pool_add(0, 13, 1);
+    source_rate[0] = 850;
+    wait_idle(5, 6000);
+    settle_all(4000);
+
+    // A late old-route descriptor after SNAPSHOT: the snapshot counts decide, the late frame does not
+    route_group(15, 48);
+    queue_directed(1, group_d_id(15, 0), 48, 4, 10);
+    wait_cycles(40);
+    entry_write(6, group_value(15), 24'hFFFFF0, 48, 49);
+    arm(6, ok);
+    switch_lookup(6);
+    queue_directed(1, group_d_id(15, 0), 49, 4, 10);
+    wait_cycles(30);
+    snapshot(6, 0, 1, ok);
+    pair_hold_after[12][48] = cycle;
+    queue_directed(1, group_d_id(15, 0), 48, 4, 1);
+    wait_idle(6, 3000);
+    if (model.departed[12][48] >= model.enqueued[12][48]) fail("the late old-route frame departed before the check");
+    pair_hold_after[12][48] = -1;
+    settle_all(3000);
+
+    // Multiple hits with overlap allowed: the first match decides
+    reg_write(ADDRESS_CONTROL, 32'd1);
+    route_group(13, 52);
+    route_group(14, 56);
+    entry_write(0, group_value(13), 24'hFFFFF0, 52, 53);
+    arm(0, ok);
+    if (!ok) fail("ARM 0 refused");
+    switch_lookup(0);
+    entry_write(7, 24'h100000, 24'hFFFF00, 56, 57);
+    arm(7, ok);
+    if (!ok) fail("overlapping ARM refused with allow_overlap set");
+    switch_lookup(7);
+    pool_clear(2);
+    pool_add(2, 13, 4);
+    pool_add(2, 14, 4);
+    source_rate[2] = 700;
+    for (int i = 0; i < 6; i++) queue_directed(2, group_d_id(13, i), 57, i, 1);
+    wait_cycles(200);
+    snapshot(0, 1, 1, ok);
+    snapshot(7, 1, 1, ok);
+    wait_idle(0, 4000);
+    wait_idle(7, 4000);
+    settle_all(4000);
+    expect_read(ADDRESS_ERROR, 32'h040, 32'h040, "multiple hit");
+    clear_errors();
+    reg_write(ADDRESS_CONTROL, 32'd0);
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    check_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Aborts: reuse after a timeout, a cancelled pending snapshot, and a queue that outlives its abort
+
+  task automatic test_abort();
+    bit ok;
+    int state;
+    logic [31:0] data;
+    longint started;
+    watchdog_cycles = 60000;
+    start_run();
+    reg_write(ADDRESS_TIMEOUT, 32'd2);
+
+    // First use times out while its old frames are kept back
+    route_group(20, 2);
+    route_group(21, 2);
+    queue_directed(0, group_d_id(20, 0), 2, 1, 10);
+    egress_hold[2] = 1;
+    wait_cycles(40);
+    entry_write(3, group_value(20), 24'hFFFFF0, 2, 3);
+    arm(3, ok);
+    switch_lookup(3);
+    queue_directed(0, group_d_id(20, 1), 3, 1, 10);
+    wait_cycles(30);
+    snapshot(3, 1, 1, ok);
+    wait_idle(3, 5000);
+    expect_read(ADDRESS_ERROR, 32'h020, 32'h020, "timeout of entry 3");
+    clear_errors();
+
+    // Second use of the entry with the same old port: late departures of the first release nothing
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    entry_write(3, group_value(21), 24'hFFFFF0, 2, 4);
+    arm(3, ok);
+    if (!ok) fail("ARM of the reused entry refused");
+    switch_lookup(3);
+    queue_directed(0, group_d_id(21, 0), 4, 1, 10);
+    wait_cycles(50);
+    egress_hold[2] = 0;
+    wait_cycles(300);
+    snapshot(3, 1, 1, ok);
+    wait_idle(3, 3000);
+    settle_all(3000);
+
+    // A pending snapshot cancelled while one slice is stalled must not lend its counts
+    reg_write(ADDRESS_TIMEOUT, 32'd2);
+    route_group(22, 10);
+    route_group(23, 12);
+    route_group(24, 14);
+    for (int p = 0; p < SLICE_PORTS; p++) queue_directed(0, group_d_id(23, p % 4), 12, p, 4);
+    egress_hold[12] = 1;
+    pool_clear(2);
+    pool_add(2, 24, 4);
+    source_rate[2] = 1000;
+    wait_cycles(60);
+    entry_write(1, group_value(22), 24'hFFFFF0, 10, 11);
+    arm(1, ok);
+    switch_lookup(1);
+    queue_directed(0, group_d_id(22, 0), 11, 0, 4);
+    bm_stall[2] = 1;
+    wait_cycles(20);
+    source_rate[2] = 0;
+    snapshot(1, 0, 0, ok);
+    started = cycle;
+    do begin
+      wait_cycles(64);
+      read_state(1, state);
+    end while (state != STATE_CANCELLING && cycle - started < 5000);
+    if (state != STATE_CANCELLING) fail($sformatf("entry 1 in state %0d, expected cancelling while its beats are stalled", state));
+    reg_read(ADDRESS_STATUS, data);
+    if (data[2:1] != 2'b11) fail($sformatf("STATUS reads %08h, expected snapshot_busy and cancel_busy", data));
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    entry_write(2, group_value(23), 24'hFFFFF0, 12, 13);
+    arm(2, ok);
+    if (!ok) fail("ARM 2 refused");
+    switch_lookup(2);
+    for (int p = 0; p < SLICE_PORTS; p++) queue_directed(0, group_d_id(23, p % 4), 13, p, 2);
+    wait_cycles(40);
+
+    // The slave takes nothing else while SNAPSHOT 2 waits, so the stall ends on a timer
+    fork
+      snapshot(2, 1, 1, ok);
+      begin
+        wait_cycles(300);
+        bm_stall[2] = 0;
+      end
+    join
+    if (!ok) fail("SNAPSHOT 2 refused after the cancel of entry 1");
+    wait_cycles(300);
+    egress_hold[12] = 0;
+    wait_idle(1, 3000);
+    wait_idle(2, 3000);
+    settle_all(3000);
+    expect_read(ADDRESS_ERROR, 32'h020, 32'h020, "timeout of entry 1");
+    clear_errors();
+
+    // An aborted entry stays active while its queues drain, and new arrivals join the tail
+    reg_write(ADDRESS_TIMEOUT, 32'd2);
+    route_group(25, 20);
+    route_group(26, 22);
+    queue_directed(3, group_d_id(25, 0), 20, 6, 4);
+    egress_hold[20] = 1;
+    wait_cycles(40);
+    entry_write(4, group_value(25), 24'hFFFFF0, 20, 21);
+    arm(4, ok);
+    switch_lookup(4);
+    queue_directed(3, group_d_id(25, 0), 21, 6, 100);
+    wait_cycles(120);
+    pool_clear(3);
+    for (int i = 0; i < 9; i++) pool_add(3, 26, 4);
+    pool_add(3, 25, 4);
+    source_rate[3] = 900;
+    started = cycle;
+    do begin
+      wait_cycles(32);
+      read_state(4, state);
+    end while (state != STATE_CANCELLING && state != STATE_RELEASING && cycle - started < 5000);
+    while (model.held_in_entry(4) >= 12) begin
+      reg_read(ADDRESS_ACTIVE, data);
+      if (!data[4] && model.held_in_entry(4) >= 12) fail("ACTIVE bit 4 clear while its queue still holds descriptors");
+      read_state(4, state);
+      if (state != STATE_CANCELLING && state != STATE_RELEASING && model.held_in_entry(4) >= 12) begin
+        fail($sformatf("entry 4 in state %0d while its queue drains after the abort", state));
+      end
+      wait_cycles(40);
+    end
+    source_rate[3] = 0;
+    egress_hold[20] = 0;
+    wait_idle(4, 6000);
+    settle_all(4000);
+    expect_read(ADDRESS_ERROR, 32'h020, 32'h020, "timeout of entry 4");
+    clear_errors();
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    check_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Registers, refusals and every entry active at once
+
+  task automatic test_registers();
+    bit ok;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    watchdog_cycles = 30000;
+    start_run();
+
+    // Values after reset
+    reg_check(ADDRESS_IDENTITY);
+    reg_check(ADDRESS_CONTROL);
+    reg_check(ADDRESS_STATUS);
+    reg_check(ADDRESS_ERROR);
+    reg_check(ADDRESS_IRQ_ENABLE);
+    reg_check(ADDRESS_TIMEOUT);
+    reg_check(ADDRESS_ACTIVE);
+    for (int t = 0; t < ENTRIES; t++) begin
+      for (int f = 0; f < 4; f++) reg_check(ADDRESS_ENTRY + 12'(16 * t + 4 * f));
+    end
+
+    // Read-write registers keep only their listed bits
+    axi_skew = 1;
+    bready_rate = 600;
+    rready_rate = 600;
+    reg_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    reg_check(ADDRESS_CONTROL);
+    reg_write(ADDRESS_CONTROL, 32'h0);
+    reg_check(ADDRESS_CONTROL);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FE00);
+    reg_check(ADDRESS_IRQ_ENABLE);
+    reg_write(ADDRESS_TIMEOUT, 32'hFFFF_1234);
+    reg_check(ADDRESS_TIMEOUT);
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    for (int t = 0; t < ENTRIES; t++) begin
+      reg_write(ADDRESS_ENTRY + 12'(16 * t), 32'hFFFF_FFFF ^ (32'h1111 * t));
+      reg_write(ADDRESS_ENTRY + 12'(16 * t + 4), 32'h5A5A_5A5A + t);
+      reg_write(ADDRESS_ENTRY + 12'(16 * t + 8), 32'hFFFF_FFFF - t);
+      for (int f = 0; f < 3; f++) reg_check(ADDRESS_ENTRY + 12'(16 * t + 4 * f));
+    end
+
+    // Unlisted, unaligned and partial accesses
+    reg_write(12'h020, 32'h1);
+    reg_write(12'h0FC, 32'h1);
+    reg_write(ADDRESS_ENTRY + 12'(16 * ENTRIES), 32'h1);
+    reg_write(12'hFFC, 32'h1);
+    reg_write(12'h006, 32'h1);
+    reg_write(ADDRESS_CONTROL, 32'h1, 4'b0011);
+    reg_write(ADDRESS_TIMEOUT, 32'h7, 4'b1000);
+    reg_check(ADDRESS_CONTROL);
+    reg_check(ADDRESS_TIMEOUT);
+    reg_check(12'h020);
+    reg_check(ADDRESS_ENTRY + 12'(16 * ENTRIES + 4));
+    reg_check(12'hFFC);
+    reg_check(12'h001);
+    reg_check(ADDRESS_ERROR);
+
+    // ERROR is cleared by ones only, and axi_irq follows the enabled bits
+    reg_write(ADDRESS_ERROR, 32'h0);
+    reg_check(ADDRESS_ERROR);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h080);
+    wait_cycles(40);
+    if (axi_irq !== 1'b1) fail("axi_irq low with ERROR.decode set and enabled");
+
+    // The interrupt follows two AXI cycles after the write that changes it
+    reg_write(ADDRESS_ERROR, 32'h080);
+    wait_cycles(8);
+    if (irq_change != write_taken + 4) fail($sformatf("axi_irq fell %0d cycles after the clearing write was taken, not 4", irq_change - write_taken));
+    reg_write(12'h024, 32'h0);
+    wait_cycles(8);
+    if (irq_change != write_taken + 4) fail($sformatf("axi_irq rose %0d cycles after the decode error was taken, not 4", irq_change - write_taken));
+    reg_write(ADDRESS_ERROR, 32'h080);
+    reg_check(ADDRESS_ERROR);
+    wait_cycles(40);
+    if (axi_irq !== 1'b0) fail("axi_irq high after ERROR.decode was cleared");
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h1FF);
+
+    // COMMAND with an unknown operation or entry
+    expect_command(0, 0, SLVERR, "operation 0");
+    expect_command(0, 3, SLVERR, "operation 3");
+    if (ENTRIES < 16) expect_command(ENTRIES, OPERATION_ARM, SLVERR, "entry beyond the table");
+    reg_check(ADDRESS_ERROR);
+    clear_errors();
+
+    // Refusals by entry state
+    route_group(1, 4);
+    route_group(2, 4);
+    route_group(3, 6);
+    background(4'b1111, 1, 3, 500);
+    queue_directed(1, group_d_id(1, 0), 4, 0, 8);
+    egress_hold[4] = 1;
+    wait_cycles(60);
+    expect_command(0, OPERATION_SNAPSHOT, SLVERR, "SNAPSHOT of an idle entry");
+    expect_read(ADDRESS_ERROR, 32'h1FF, 32'h008, "snapshot_state");
+    clear_errors();
+    entry_write(0, group_value(1), 24'hFFFFF0, 4, 5);
+    arm(0, ok);
+    if (!ok) fail("ARM 0 refused");
+    switch_lookup(0);
+    expect_command(0, OPERATION_ARM, SLVERR, "ARM of an armed entry");
+    expect_read(ADDRESS_ERROR, 32'h1FF, 32'h004, "arm_busy");
+    clear_errors();
+    expect_write(ADDRESS_ENTRY + 12'h004, 32'h0, SLVERR, "mask write of an active entry");
+    expect_read(ADDRESS_ERROR, 32'h1FF, 32'h010, "entry_write");
+    clear_errors();
+    reg_check(ADDRESS_ENTRY + 12'h004);
+    entry_write(1, group_value(2), 24'hFFFFF0, 4, 7);
+    expect_command(1, OPERATION_ARM, SLVERR, "ARM with the old port of an active entry");
+    entry_write(1, group_value(1), 24'hFFFF00, 6, 7);
+    expect_command(1, OPERATION_ARM, SLVERR, "ARM that overlaps an active entry");
+    entry_write(1, group_value(1), 24'hFFFF00, 4, 7);
+    expect_command(1, OPERATION_ARM, SLVERR, "ARM with both faults");
+    reg_check(ADDRESS_ERROR);
+    clear_errors();
+    reg_check(ADDRESS_STATUS);
+    snapshot(0, 1, 1, ok);
+    if (!ok) fail("SNAPSHOT 0 refused");
+    expect_command(0, OPERATION_SNAPSHOT, SLVERR, "second SNAPSHOT");
+    expect_read(ADDRESS_ERROR, 32'h1FF, 32'h008, "snapshot_state after SNAPSHOT");
+    clear_errors();
+    egress_hold[4] = 0;
+    wait_idle(0, 3000);
+
+    // Writes to read-only registers are ignored, and COMMAND reads as 0
+    reg_write(ADDRESS_IDENTITY, 32'h0);
+    reg_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDRESS_ACTIVE, 32'hFFFF_FFFF);
+    reg_write(ADDRESS_ENTRY + 12'h00C, 32'h7);
+    reg_check(ADDRESS_IDENTITY);
+    reg_check(ADDRESS_ACTIVE);
+    reg_check(ADDRESS_ENTRY + 12'h00C);
+    reg_check(ADDRESS_COMMAND);
+    reg_check(ADDRESS_ERROR);
+
+    // Every entry active at once
+    axi_skew = 0;
+    bready_rate = 1000;
+    rready_rate = 1000;
+    for (int t = 0; t < ENTRIES; t++) begin
+      route_group(10 + t, 16 + t);
+      for (int s = 0; s < SLICES; s++) queue_directed(s, group_d_id(10 + t, s), 16 + t, t % 8, 2);
+    end
+    background(4'b1111, 10, ENTRIES, 400);
+    egress_hold[16] = 1;
+    wait_cycles(100);
+    for (int t = 0; t < ENTRIES; t++) begin
+      entry_write(t, group_value(10 + t), 24'hFFFFF0, 16 + t, 32 + t);
+      arm(t, ok);
+      if (!ok) fail($sformatf("ARM %0d refused with %0d entries active", t, t));
+      switch_lookup(t);
+    end
+    expect_read(ADDRESS_ACTIVE, '1, (ENTRIES >= 32) ? '1 : ((32'd1 << ENTRIES) - 1), "every entry active");
+    wait_cycles(100);
+    for (int t = 0; t < ENTRIES; t++) begin
+      snapshot(t, 1, 1, ok);
+      if (!ok) fail($sformatf("SNAPSHOT %0d refused", t));
+    end
+    reg_check(ADDRESS_STATUS);
+    egress_hold[16] = 0;
+    for (int t = 0; t < ENTRIES; t++) wait_idle(t, 4000);
+    settle_all(4000);
+    reg_check(ADDRESS_ERROR);
+    check_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets alone and together, in traffic and in route changes
+
+  // AXI read whose request is on the pins in the first cycle after axi_rst_n rises
+  task automatic read_after_axi_reset(input logic [11:0] address, output longint taken_at);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    longint issued = cycle;
+    axi_read(address, data, response, completed);
+    taken_at = read_taken;
+    if (!completed) fail("read after AXI reset not answered");
+    else model.read_done(address, data, response, issued, cycle);
+  endtask
+
+  // Route change whose old frames are kept back until after SNAPSHOT
+  task automatic guarded_change(int t, int g, int from, int to);
+    bit ok;
+    for (int s = 0; s < SLICES; s++) queue_directed(s, group_d_id(g, s), from, s, 6);
+    egress_hold[from] = 1;
+    wait_cycles(40);
+    entry_write(t, group_value(g), 24'hFFFFF0, from, to);
+    arm(t, ok);
+    if (!ok) fail($sformatf("ARM %0d refused", t));
+    switch_lookup(t);
+    for (int s = 0; s < SLICES; s++) queue_directed(s, group_d_id(g, s), to, s, 6);
+    wait_cycles(40);
+    snapshot(t, 1, 1, ok);
+    wait_cycles(150);
+    egress_hold[from] = 0;
+    wait_idle(t, 4000);
+  endtask
+
+  task automatic test_resets();
+    bit ok;
+    logic [31:0] data;
+    longint taken_at;
+    int state;
+    logic [1:0] response;
+    bit completed;
+    watchdog_cycles = 40000;
+    start_run();
+    for (int g = 0; g < 8; g++) route_group(g, 3 * g + 1);
+
+    // Core reset at its minimum length, in traffic and in two route changes
+    reg_write(ADDRESS_TIMEOUT, 32'h41);
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h20);
+    background(4'b1111, 0, 6, 800);
+    for (int e = 0; e < EGRESS_PORTS; e++) egress_hold[e] = (e == 1);
+    wait_cycles(100);
+    entry_write(0, group_value(0), 24'hFFFFF0, 1, 2);
+    arm(0, ok);
+    switch_lookup(0);
+    snapshot(0, 1, 1, ok);
+    entry_write(1, group_value(1), 24'hFFFFF0, 4, 5);
+    arm(1, ok);
+    switch_lookup(1);
+    wait_cycles(100);
+    core_reset(2);
+    egress_hold[1] = 0;
+
+    // A read in the first cycle after the reset, and notices that must not count while the sweeps run
+    junk_notices = 1;
+    axi_immediate = 1;
+    fork
+      read_after_axi_reset(ADDRESS_IDENTITY, taken_at);
+      begin
+        wait_cycles(110);
+        junk_notices = 0;
+      end
+    join
+    if (taken_at < core_rise + AXI_RISE) fail($sformatf("read taken %0d cycles after core reset", taken_at - core_rise));
+    wait_sweeps();
+    reg_check(ADDRESS_TIMEOUT);
+    reg_check(ADDRESS_CONTROL);
+    reg_check(ADDRESS_IRQ_ENABLE);
+    reg_check(ADDRESS_ERROR);
+    reg_check(ADDRESS_ACTIVE);
+    reg_check(ADDRESS_ENTRY);
+    read_state(0, state);
+    wait_cycles(50);
+    guarded_change(2, 2, 7, 9);
+
+    // AXI reset at its minimum length during a write and during an ARM, with a change draining
+    entry_write(3, group_value(3), 24'hFFFFF0, 10, 11);
+    egress_hold[10] = 1;
+    fork
+      reg_write(ADDRESS_TIMEOUT, 32'h55);
+      begin
+        wait_cycles(3);
+        axi_reset(1);
+      end
+    join
+    reg_check(ADDRESS_TIMEOUT);
+    arm_with_axi_reset(3, 5);
+    switch_lookup(3);
+    wait_cycles(50);
+    snapshot(3, 1, 1, ok);
+    axi_reset(1);
+    axi_immediate = 1;
+    read_after_axi_reset(ADDRESS_ENTRY + 12'(16 * 3 + 12), taken_at);
+    $display("resets: read presented with axi_rst_n rising was taken %0d cycles later", taken_at - axi_rise);
+    wait_cycles(100);
+    egress_hold[10] = 0;
+    wait_idle(3, 4000);
+
+    // Both resets at their minimum length together
+    background(4'b1111, 0, 6, 800);
+    guarded_change_start(4, 4, 13, 14);
+    fork
+      core_reset(2);
+      axi_reset(1);
+    join
+    egress_hold[13] = 0;
+    axi_immediate = 1;
+    read_after_axi_reset(ADDRESS_STATUS, taken_at);
+    wait_sweeps();
+    reg_check(ADDRESS_ACTIVE);
+    guarded_change(5, 5, 16, 17);
+
+    // A long core reset with requests waiting on both channels
+    fork
+      core_reset(40);
+      begin
+        wait_cycles(6);
+        fork
+          reg_write(ADDRESS_IRQ_ENABLE, 32'h100);
+          reg_check(ADDRESS_TIMEOUT);
+        join
+        if (write_taken < core_rise + AXI_RISE) fail("write taken before the sweeps ended");
+      end
+    join
+    reg_check(ADDRESS_IRQ_ENABLE);
+    guarded_change(6, 6, 19, 20);
+    settle_all(4000);
+    check_all_idle();
+  endtask
+
+  // ARM whose write is cut by an AXI reset after delay cycles, then settled from ENTRY_STATE
+  task automatic arm_with_axi_reset(int t, int delay);
+    logic [1:0] response;
+    int state;
+    fork
+      command(t, OPERATION_ARM, response);
+      begin
+        wait_cycles(delay);
+        axi_reset(1);
+      end
+    join
+    if (response == 2'b11) begin
+      wait_cycles(16);
+      read_state_raw(t, state);
+      model.arm_settle(t, state, cycle);
+      if (state == STATE_IDLE) begin
+        command(t, OPERATION_ARM, response);
+        if (response != OKAY) fail("ARM refused after an AXI reset");
+      end
+    end
+  endtask
+
+  task automatic read_state_raw(int t, output int state);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    axi_read(ADDRESS_ENTRY + 12'(16 * t + 12), data, response, completed);
+    state = int'(data[2:0]);
+    if (!completed || response != OKAY || (state != STATE_IDLE && state != STATE_ARMED)) begin
+      fail($sformatf("ENTRY_STATE %0d read %0d after a cut ARM", t, state));
+    end
+  endtask
+
+  // First half of a guarded change: armed, held, SNAPSHOT written, old frames kept back
+  task automatic guarded_change_start(int t, int g, int from, int to);
+    bit ok;
+    for (int s = 0; s < SLICES; s++) queue_directed(s, group_d_id(g, s), from, s, 6);
+    egress_hold[from] = 1;
+    wait_cycles(40);
+    entry_write(t, group_value(g), 24'hFFFFF0, from, to);
+    arm(t, ok);
+    switch_lookup(t);
+    for (int s = 0; s < SLICES; s++) queue_directed(s, group_d_id(g, s), to, s, 6);
+    wait_cycles(40);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // A core or AXI reset landing in each cycle of a write and of a read
+
+  // First rising edge of axi_clk at or after core edge at; they fall on even edges
+  function automatic longint axi_edge_from(longint at);
+    return (at % 2 == 0) ? at : at + 1;
+  endfunction
+
+  // A request taken up to the first AXI edge G at or after F+2 and not yet answered is answered SLVERR in the cycle from G
+  function automatic bit taken_after_cut(longint taken_at);
+    return taken_at > axi_edge_from(core_fall + 2);
+  endfunction
+
+  function automatic void check_cut_response(string what, longint taken_at, longint answered, logic [1:0] response);
+    longint cut = axi_edge_from(core_fall + 2);
+    if (trace) $display("%s: F %0d, R %0d, taken %0d, answered %0d, response %0d", what, core_fall, core_rise, taken_at, answered, response);
+    if (taken_after_cut(taken_at)) begin
+      if (response != OKAY) fail($sformatf("%s taken after the core reset answered %0d", what, response));
+    end else if (answered < cut + 2) begin
+      if (response != OKAY) fail($sformatf("%s answered %0d before the core reset reached the slave", what, response));
+    end else if (response != SLVERR || answered != cut + 2) begin
+      fail($sformatf("%s cut by the core reset answered %0d at edge F+%0d, expected SLVERR at F+%0d",
+                     what, response, answered - core_fall, cut + 2 - core_fall));
+    end
+  endfunction
+
+  task automatic test_reset_phases();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    int span = 24;
+    watchdog_cycles = 80000;
+    start_run();
+    axi_limit = 4000;
+
+    // Core reset in each core cycle of a write
+    for (int k = 0; k < span; k++) begin
+      reg_write(ADDRESS_TIMEOUT, 32'h55);
+      fork
+        axi_write(ADDRESS_TIMEOUT, 32'h1000 + k, 4'hF, response, completed);
+        begin
+          wait (write_outstanding);
+          wait_cycles(k);
+          core_reset(2);
+        end
+      join
+      if (!completed) fail($sformatf("write cut by core reset %0d cycles in was never answered", k));
+      else begin
+        check_cut_response("write", write_taken, write_answered, response);
+        if (taken_after_cut(write_taken)) model.write_done(ADDRESS_TIMEOUT, 32'h1000 + k, 4'hF, response, cycle);
+      end
+      wait_sweeps();
+      reg_check(ADDRESS_TIMEOUT);
+    end
+
+    // Core reset in each core cycle of a read
+    for (int k = 0; k < span; k++) begin
+      reg_write(ADDRESS_TIMEOUT, 32'h66);
+      fork
+        axi_read(ADDRESS_TIMEOUT, data, response, completed);
+        begin
+          wait (read_outstanding);
+          wait_cycles(k);
+          core_reset(2);
+        end
+      join
+      if (!completed) fail($sformatf("read cut by core reset %0d cycles in was never answered", k));
+      else begin
+        check_cut_response("read", read_taken, read_answered, response);
+        if (response == OKAY && data != (taken_after_cut(read_taken) ? 32'h40 : 32'h66)) fail($sformatf("read beside a core reset gave %08h", data));
+      end
+      wait_sweeps();
+      reg_check(ADDRESS_TIMEOUT);
+    end
+
+    // AXI reset in each AXI cycle of a write: a write taken is carried out, and the next access works
+    for (int k = 0; k < span / 2; k++) begin
+      reg_write(ADDRESS_TIMEOUT, 32'h77);
+      fork
+        axi_write(ADDRESS_TIMEOUT, 32'h2000 + k, 4'hF, response, completed);
+        begin
+          wait (write_outstanding);
+          repeat (k) @(posedge axi_clk);
+          axi_reset(1);
+        end
+      join
+      if (completed) model.write_done(ADDRESS_TIMEOUT, 32'h2000 + k, 4'hF, response, cycle);
+      else if (write_taken >= 0) model.write_done(ADDRESS_TIMEOUT, 32'h2000 + k, 4'hF, OKAY, cycle);
+      else if (write_taken_at_reset) model.write_unsure(ADDRESS_TIMEOUT, 32'h2000 + k, cycle);
+      axi_immediate = 1;
+      reg_check(ADDRESS_TIMEOUT);
+      reg_write(ADDRESS_IRQ_ENABLE, 32'(k));
+      reg_check(ADDRESS_IRQ_ENABLE);
+    end
+
+    // AXI reset in each AXI cycle of a read
+    for (int k = 0; k < span / 2; k++) begin
+      fork
+        axi_read(ADDRESS_IDENTITY, data, response, completed);
+        begin
+          wait (read_outstanding);
+          repeat (k) @(posedge axi_clk);
+          axi_reset(1);
+        end
+      join
+      if (completed && (response != OKAY || data != model.identity())) fail($sformatf("read beside AXI reset gave %08h, %0d", data, response));
+      axi_immediate = 1;
+      reg_check(ADDRESS_TIMEOUT);
+    end
+
+    // Both resets together in each cycle of a write
+    for (int k = 0; k < span; k += 3) begin
+      fork
+        axi_write(ADDRESS_TIMEOUT, 32'h3000 + k, 4'hF, response, completed);
+        begin
+          wait (write_outstanding);
+          wait_cycles(k);
+          fork
+            core_reset(2);
+            axi_reset(1);
+          join
+        end
+      join
+      if (completed && taken_after_cut(write_taken)) model.write_done(ADDRESS_TIMEOUT, 32'h3000 + k, 4'hF, response, cycle);
+      wait_sweeps();
+      reg_check(ADDRESS_TIMEOUT);
+    end
+    reg_check(ADDRESS_ERROR);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Counts that wrap at 2^16
+
+  task automatic test_wrap();
+    bit ok;
+    int steps [3];
+    int target;
+    watchdog_cycles = 100000;
+    start_run();
+
+    // Snapshots below 2^15 with departures to cross it, past 2^16 with departures below it, and both past it
+    steps[0] = 32768 - 100;
+    steps[1] = 65536 + 100;
+    steps[2] = 65536 + 3000;
+    target = 65536 + 4000;
+
+    // One pair carries nearly every frame, at the offered load of eight minimum-size ports
+    route_group(40, 9);
+    for (int i = 0; i < 3; i++) route_group(41 + i, 9);
+    pool_clear(0);
+    for (int i = 0; i < 30; i++) pool_add(0, 40, 1);
+    source_ports[0] = 8'b0000_0001;
+    source_rate[0] = 970;
+    bm_delay_min = 1;
+    bm_delay_max = 4;
+
+    // Each change holds a small group of the pair while about 300 old frames are in flight
+    for (int i = 0; i < 3; i++) begin
+      while (model.enqueued[0][9] < steps[i] - 300) wait_cycles(32);
+      pool_add(0, 41 + i, 1);
+      entry_write(i, group_value(41 + i), 24'hFFFFF0, 9, 10 + i);
+      arm(i, ok);
+      if (!ok) fail($sformatf("ARM %0d refused", i));
+      switch_lookup(i);
+      egress_hold[9] = 1;
+      while (model.enqueued[0][9] < steps[i]) wait_cycles(8);
+      snapshot(i, 0, 1, ok);
+      $display("wrap: SNAPSHOT %0d with %0d frames of the pair enqueued and %0d departed", i,
+               model.enqueued[0][9], model.departed[0][9]);
+      wait_cycles(100);
+      egress_hold[9] = 0;
+      wait_idle(i, 4000);
+    end
+    while (model.enqueued[0][9] < target) wait_cycles(64);
+    settle_all(4000);
+    $display("wrap: %0d frames of one pair", model.enqueued[0][9]);
+    reg_check(ADDRESS_ERROR);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Random mix
+
+  task automatic test_random();
+    int aborted;
+    int groups = 32;
+    int duration = 12000;
+    longint traffic_start;
+    watchdog_cycles = 60000;
+    start_run();
+    for (int g = 0; g < groups; g++) route_group(g, $urandom_range(EGRESS_PORTS - 1));
+    for (int s = 0; s < SLICES; s++) begin
+      for (int g = 0; g < groups; g++) pool_add(s, g, 2);
+      source_rate[s] = $urandom_range(1000, 300);
+      bm_ready_rate[s] = $urandom_range(1000, 400);
+    end
+    bm_delay_min = $urandom_range(20, 1);
+    bm_delay_max = bm_delay_min + $urandom_range(400, 10);
+    link_gating = $urandom_range(1);
+    axi_skew = 1;
+    bready_rate = 700;
+    rready_rate = 700;
+    if (seed % 2 == 0) reg_write(ADDRESS_TIMEOUT, 32'd1);
+    traffic_start = cycle;
+    processor_done = 0;
+    fork
+      begin
+        while (cycle < traffic_start + duration) begin
+          bit started;
+          random_route_change(groups, $urandom_range(1), started);
+          wait_cycles($urandom_range(300, 20));
+        end
+        processor_done = 1;
+      end
+      poll_registers(80);
+      begin
+        while (!processor_done) begin
+          int s = $urandom_range(SLICES - 1);
+          wait_cycles($urandom_range(400, 50));
+          bm_stall[s] = 1;
+          wait_cycles($urandom_range(150, 5));
+          bm_stall[s] = 0;
+          source_rate[s] = $urandom_range(1000, 300);
+          bm_ready_rate[s] = $urandom_range(1000, 400);
+        end
+      end
+    join
+    for (int s = 0; s < SLICES; s++) begin
+      bm_ready_rate[s] = 1000;
+      bm_stall[s] = 0;
+    end
+    settle_all(20000);
+    reg_check(ADDRESS_ERROR);
+    clear_errors();
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    aborted = 0;
+    for (int i = 0; i < model.history.size(); i++) if (model.history[i].abort_seen) aborted++;
+    $display("random: %0d uses of entries, %0d aborted, %0d reorders across entries tolerated",
+             model.history.size(), aborted, model.tolerated_reorders);
+  endtask
