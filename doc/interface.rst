@@ -203,7 +203,7 @@ Bit    ERROR name           Set when
 =====  ===================  ===========================================================
 
 An ARM of an entry that is not idle sets ``arm_busy`` alone. An ARM of an
-idle entry can set ``arm_overlap`` and ``arm_old_port`` together.
+idle entry sets ``arm_overlap`` and ``arm_old_port`` together when both conditions hold.
 ``multiple_hit`` is set only while ``STATUS.ready`` is high.
 
 Register access

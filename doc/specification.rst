@@ -150,8 +150,8 @@ these hold:
 * The held store keeps a row for the descriptor (see Held store).
 
 Backpressure reaches the input through the buffers. With
-``enqueue_out_ready`` held low, the slice takes at most six unheld
-descriptors before ready falls.
+``enqueue_out_ready`` held low, a slice holds at most six unheld descriptors
+at any time, counting every stage and buffer from the input to the output.
 
 Match and hold decision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,6 +209,13 @@ queue is chosen, the queues above it come first. A chosen queue keeps its
 turn until a free cycle issues its head. A chosen queue of one row sits out
 the choice made while its row issues, even when a descriptor is appended to
 it in that cycle.
+
+Because unheld descriptors come first, a released queue shortens only in
+cycles in which the input carries no unheld descriptor. While every input
+cycle carries a descriptor and the destination's traffic keeps arriving, each
+held arrival frees exactly one release, and the queue keeps its length. It
+empties in the cycles that the input leaves idle, about 3.3% of them at 907
+million descriptors a second, or faster when the lookup sends less.
 
 A pair stops being held at the end of the first cycle, after its last
 release, in which its queue is empty and nothing is appended to it. With an
@@ -531,15 +538,20 @@ and the pending snapshot and cancel. The sweeps then zero the counter
 memories. It does not touch the AXI slave, but ``axi_irq`` falls with the
 cleared ERROR.
 
-Every descriptor that has not transferred on ``enqueue_out`` by the end of
-F+1 is lost, among them any taken on ``descriptor_in`` in F-1 to F+1. A
+Every descriptor that has not transferred on ``enqueue_out`` before F is
+lost, among them any taken on ``descriptor_in`` in F-1 to F+1. A
 notice before R+129 has no lasting effect. The buffer manager and the route
-lookup must be reset with the unit.
+lookup must be reset with the unit. The buffer manager must hold
+``enqueue_out_ready`` low from F until the cycle after it first samples
+``core_rst_n`` high, because with a reset of minimum length a slice can still
+offer a descriptor from before the reset in F+1, and a frame taken then would
+depart after the sweep without an enqueue count.
 
-An AXI request that the slave has accepted and not yet answered at the first
-``axi_clk`` edge at or after F+2 is answered there with SLVERR, and a read
-with ``axi_rdata`` 0. No request is accepted from that edge until
-``axi_awready`` and ``axi_arready`` rise again.
+Let C be the first ``axi_clk`` edge at or after F+2. A request whose
+handshake completes at C, or that the slave has accepted and not yet
+answered at C, is answered with SLVERR, and a read with ``axi_rdata`` 0. No
+request is accepted after C until ``axi_awready`` and ``axi_arready`` rise
+again.
 
 AXI reset
 ~~~~~~~~~
