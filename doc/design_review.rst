@@ -23,82 +23,82 @@ plusargs.
      - serious
      - A preallocated tail row for each of the 8T queues leaves 64 usable rows at 8 entries and none at 16, so ready never rises.
      - Links, heads, tails and the free list are registers, so all 128 rows serve any queue.
-     - pending
+     - Bench run test=store (exactly 128 held descriptors accepted, ready low at the 129th)
    * - R2
      - serious
      - While entry 0 moves D from A to B, entry 1 moves D from B to A. The first match sends frames under the wrong entry, and a new-path frame overtakes an old one.
      - Idle entries do not match. ARM is refused if its value and mask overlap an active entry or it shares an active entry's old port.
-     - pending
+     - Bench run test=order (overlapping and shared-old-port ARMs refused; one destination moved twice in sequence keeps order); model variant protocol-overlap
    * - R3
      - serious
      - SNAPSHOT arrives while enqueue_out_ready is low. An old-path descriptor inside the slice is not yet counted, the pair drains at arming, and a new-path frame leaves first.
      - The SNAPSHOT enters the input stream as a marker and reads the counts after every earlier descriptor has transferred.
-     - pending
+     - Bench run test=order (SNAPSHOT under enqueue backpressure with old-path descriptors inside the slice)
    * - R4
      - serious
      - Departures pass the snapshot before the row is armed. The remaining count wraps to 0xFFFF and never reaches zero.
      - The drained test is signed: remaining at or below zero, at arming and at every departure.
-     - pending
+     - Bench run test=order (departures pass the snapshot before arming); bench run test=wrap; model variant protocol-zero-test
    * - R5
      - serious
      - An aborted entry is reused while its pairs are still armed in u_drain, whose late drained events release the new use early.
      - CANCEL clears the entry's armed pairs and pending snapshot. The entry is idle only after u_drain reports the cancel done.
-     - pending
+     - Bench run test=abort (timeout, reuse of the entry, late departures of the old use release nothing)
    * - R6
      - serious
      - A wide mask fills the 128 rows before SNAPSHOT, and the timer, started at SNAPSHOT, never runs.
      - Entries carry the new port and hold only descriptors going to it. The timer starts at ARM and its expiry aborts the entry.
-     - pending
+     - Bench run test=store (store full before SNAPSHOT ends in the timeout abort with ERROR.timeout and axi_irq)
    * - R7
      - serious
      - A descriptor taken in the first cycle after core_rst_n is counted in a row that the sweep then clears, and a notice during the sweep is lost.
      - Ready and AXI requests wait until every sweep has ended. Notices are ignored until u_drain's sweep ends. The buffer manager is reset with core_rst_n.
-     - pending
+     - Bench run test=resets (core reset in mid-traffic, descriptors and notices from the first cycle after release, then an ordered route change)
    * - R8
      - serious
      - At 8 entries the north band must carry about 330 wires against about 290 tracks in 8 um.
      - Both bands are 10 um. The drained buses move to the south band.
-     - Top placement, global route overflow 0 in the bands (runs/README.rst, run T7)
+     - Top placement: global-route overflow 0 in both bands (runs/README.rst)
    * - R9
      - serious
      - Arming in idle cycles alone can come 512 cycles after the snapshot, so a notice that empties a pair before its row is armed gives its event far past the 10-cycle bound.
      - A notice that reads a pending row arms it in its own update stage. Idle cycles arm the rest. The next SNAPSHOT waits for the armed report.
-     - pending
+     - Bench runs test=order and test=workload: notice-to-release of 10 cycles (inner slice) and 11 (end slice) with the input idle
    * - R10
      - minor
      - A combinational path from enqueue_out_ready to descriptor_in_ready takes 175 ps against two 430 ps budgets.
      - Every port is registered, with two-entry skid buffers on ready.
-     - Placement timing of every level at SS; no port-to-port path in the RTL
+     - Placement timing of every level at SS; the RTL has no port-to-port path
    * - R11
      - minor
      - The AXI slave takes a table write or SNAPSHOT while the core is in reset.
      - axi_awready and axi_arready stay low during core reset and the sweeps.
-     - pending
+     - Bench run test=resets (AXI access during core reset completes only after the sweeps)
    * - S1
      - serious
      - New-path descriptors fill the held store before SNAPSHOT. Ready drops, the lookup cannot empty, and the SNAPSHOT is never sent. Descriptors already accepted have no row and block the marker.
      - The route processor waits only until the old route's last descriptor is accepted. Ready keeps a row for every descriptor already accepted, so the marker always passes.
-     - pending
+     - Bench run test=store (new-path descriptors fill the store before SNAPSHOT; the marker passes, no timeout)
    * - S2
      - serious
      - SNAPSHOT t waits in a stalled slice while t times out. The next SNAPSHOT u takes t's late beats as its own, and u drains early.
      - u_drain reports a cancel done only after it has received and discarded every beat of t. No other SNAPSHOT is sent before that.
-     - pending
+     - Bench run test=abort (SNAPSHOT t stalled in a slice, t times out, SNAPSHOT u keeps order)
    * - S3
      - serious
      - An aborted entry becomes idle while its queues still hold descriptors. The next descriptor to the same destination passes the queued ones.
      - The entry stays active and matching until the cancel is done and no slice holds a port of it. Completion uses the same condition.
-     - pending
+     - Bench run test=abort (descriptors of an aborted pair that arrive while its queue drains leave after the queued ones)
    * - S4
      - serious
      - A SNAPSHOT marker or a released queue delays an unheld descriptor past 5 cycles.
      - Ready drops ahead of the marker so that it fills empty slots. Unheld descriptors take the output before released ones.
-     - pending
+     - Bench runs test=workload and test=order (every unheld descriptor leaves in exactly 4 cycles through markers and releases)
    * - M1
      - serious
      - An aborted entry turns idle while a forced drained event is still on its way to a slice whose ports were already released. The next ARM of the entry is then released by it.
      - The top turns an aborted entry idle no earlier than 4 cycles after the cancel is done, and an ARM reaches the slices 2 cycles later, after every forced event has arrived.
-     - Model variant protocol-no-flush; latencies in the specification (Commands)
+     - Model variant protocol-no-flush; the latencies in the specification (Top, Commands)
    * - P1
      - serious
      - Placement of u_drain at 16 entries overflows by 2,254 tracks, because every bank takes a 512-bit armed vector and drives a 512-bit drained vector to the centre.
