@@ -13,10 +13,13 @@ help:
 	@echo "make synth      synthesis of every level"
 	@echo "make place      floorplan and placement of every level"
 	@echo "make check      the project's own checks on the placed levels"
+	@echo "make scan-shift scan shift simulation through every chain of every level"
+	@echo "make xcheck     four-state check that no control output is unknown after reset"
 	@echo "make test       sign-off of the lock, design files and testbench"
 	@echo "make early      early sign-off of every level's constraints"
 
 -include tools/tools.mk
+-include tools/scan.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
@@ -49,3 +52,7 @@ early-iod_top: synth-iod_top
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence-iod_slice \
 	    EQUIVALENCE_NETLIST=$(BUILD_REAL)/iod_slice/layout/iod_slice_global_place.v
+
+# The project's own checks on the placed levels
+.PHONY: check
+check: check-floorplan scan-shift xcheck
