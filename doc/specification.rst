@@ -636,22 +636,56 @@ of a pair are in flight.
 Floorplan
 ---------
 
-The unit is a strip of about 593 x 100 um, north up, between ingress route
-lookup on the north and the buffer manager on the south. The partitions stand
-in one row between a north band and a south band, each 10 um high.
+The unit is a strip of 664.4 x 110.2 um (6.0 to 1), north up, between
+ingress route lookup on the north and the buffer manager on the south. The
+partitions stand in one row, 5.2 um apart, between a north band and a south
+band, each 10 um high.
 
 ==============  ================  =============  =====================================================
 Region          x (um)            y (um)         Contents
 ==============  ================  =============  =====================================================
-south band      2 to 591          2 to 12        enqueue_out and departure buffers, ``drained_`` stations
-top control     2 to 42           12 to 88       AXI slave, registers, sequencer, timers
-u_slice0        47 to 147         12 to 88       partition, R0
-u_slice1        152 to 252        12 to 88       partition, R0
-u_drain         257 to 381        12 to 88       partition, R0
-u_slice2        386 to 486        12 to 88       partition, R0
-u_slice3        491 to 591        12 to 88       partition, R0
-north band      2 to 591          88 to 98       descriptor_in buffers, clock trunk, ``table_``, ``snapshot_`` and ``status_`` stations
+south band      2 to 662          2 to 12        enqueue_out and departure buffers, ``drained_`` stations
+top control     2 to 44           12 to 98       AXI slave, registers, sequencer, timers
+u_slice0        47 to 164         13 to 97       partition, R0
+u_slice1        169 to 286        13 to 97       partition, R0
+u_drain         292 to 418        13 to 97       partition, R0
+u_slice2        423 to 540        13 to 97       partition, R0
+u_slice3        545 to 662        13 to 97       partition, R0
+north band      2 to 662          98 to 108      descriptor_in buffers, clock trunk, ``table_``, ``snapshot_`` and ``status_`` stations
 ==============  ================  =============  =====================================================
+
+Each partition's core is sized for 52% utilization, which counts standard
+cells, taps and memories over the core. A placed slice holds 4,754 um2 of
+them and the drain engine 5,134 um2, so their cores need 9,143 and 9,874 um2.
+Heights step
+by 2.16 um (eight rows, and 45 M4 tracks) and widths by 0.432 um, and the
+core stands 2.16 um in from the north and south edges and 1.296 um from the
+east and west edges. The strip is 25.92 um higher than a partition, and its
+length is the five partition widths, four channels of 5.184 um and 49.248 um
+of margin and control region. The height is chosen for the ratio nearest 6
+to 1:
+
+================  ============  ===================  ===================  =====
+Partition height  Slice         Drain engine         Strip                Ratio
+================  ============  ===================  ===================  =====
+82.08 um          120.528 um    129.600 um           681.696 x 108.00 um  6.31
+84.24 um          117.072 um    126.144 um           664.416 x 110.16 um  6.03
+86.40 um          114.048 um    123.120 um           649.296 x 112.32 um  5.78
+================  ============  ===================  ===================  =====
+
+If the netlists change before RTL freeze, the outlines are derived again in
+the same way.
+
+A slice's three memories stand on the south edge of its 79.92 um core. The
+high half of the held store is placed against the west side of the core and
+the counter memory against the east side, both facing in, and the low half
+faces the high half across the output stage. In u_drain each row of four
+banks has a bank at each side of the core, facing in, and two inner banks
+that face them across the pair's link pipelines. The inner banks of the two
+rows are staggered, so that the wires between the pipelines and the centre
+can pass in the half of the core that holds no bank. No logic is left behind
+a bank at the end of a row, where its wires would have to cross the bank on
+M6, the only horizontal layer over a memory.
 
 The partitions own M1 to M6, so the top cannot route east to west over
 them. Every top bus runs in a band. The wires below follow from the partition
@@ -672,7 +706,3 @@ South   ``drained_``   128            4       512    256
 
 A 10 um band offers about 360 tracks on M4 and M6 together, so the north band
 uses 69% of them at its busiest cut and the south band 71%.
-
-These outlines are a first cut. At RTL freeze each partition's outline is set
-from its placed cell and macro area at 52% utilization, and the strip is
-recomputed.

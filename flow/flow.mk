@@ -53,6 +53,9 @@ $(1)_results := $(call flow_results,$(1))
 $(1)_layout := $(BUILD)/$(1)/layout
 $(1)_views_home := $(BUILD)/$(1)/views
 
+# Draw a partition as JPEG, because a PNG of its standard cells is over 200 KB
+$(1)_picture_type := $(if $(filter $(1),$(FLOW_PARTITIONS)),jpg,png)
+
 # Take in a new netlist or constraint set and start the level over
 $$($(1)_results)/1_2_yosys.v: $$($(1)_netlist) $$($(1)_constraints)
 	@echo "flow: new netlist or constraints for $(1)"
@@ -94,7 +97,7 @@ picture-$(1):
 	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/picture.tcl \
 		DEF_FILE=$(PROJECT_ROOT)/$$($(1)_layout)/$(1).def \
-		PICTURE_FILE=$(PROJECT_ROOT)/doc/images/$(1)_placed.png RUN_LOG_NAME_STEM=picture
+		PICTURE_FILE=$(PROJECT_ROOT)/doc/images/$(1)_placed.$$($(1)_picture_type) RUN_LOG_NAME_STEM=picture
 
 check-floorplan-$(1):
 	$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl \

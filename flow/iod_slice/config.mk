@@ -21,9 +21,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIB)
 
-# Floorplan: 100.224 x 75.6 um outline, 8 rows and 3 sites of margin
-export DIE_AREA = 0 0 100.224 75.6
-export CORE_AREA = 1.296 2.16 98.928 73.44
+# Floorplan: 117.072 x 84.24 um outline, 8 rows and 3 sites of margin
+export DIE_AREA = 0 0 117.072 84.24
+export CORE_AREA = 1.296 2.16 115.776 82.08
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan_slice.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

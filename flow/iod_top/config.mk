@@ -24,9 +24,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_PARTITION_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_PARTITION_LIBS)
 
-# Floorplan: 594.864 x 101.52 um strip, 2.16 um of margin, 10.8 um bands
-export DIE_AREA = 0 0 594.864 101.52
-export CORE_AREA = 2.16 2.16 592.704 99.36
+# Floorplan: 664.416 x 110.16 um strip, 2.16 um of margin, 10.8 um bands
+export DIE_AREA = 0 0 664.416 110.16
+export CORE_AREA = 2.16 2.16 662.256 108.0
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan_top.tcl
 export MACRO_ROWS_HALO_X = 2.592
 export MACRO_ROWS_HALO_Y = 0.54

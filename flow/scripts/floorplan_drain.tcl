@@ -30,45 +30,51 @@ proc departure_links {first} {
 
 # North edge: snapshots from the west slices, table and clock, snapshots from the east slices
 place_edge_pins [snapshot_bus 0 $entry_bits] north M5 2.0 30.0
-place_edge_pins [snapshot_bus 1 $entry_bits] north M5 30.0 58.0
+place_edge_pins [snapshot_bus 1 $entry_bits] north M5 30.0 59.0
 set north_middle [concat \
   [ports_in_order table_valid] [ports_in_order table_command*] \
   [ports_in_order table_entry*] [ports_in_order table_old_port*] \
   [ports_in_order core_rst_n] [ports_in_order core_clk] [ports_in_order scan_en] \
   [ports_in_order status_*]]
-place_edge_pins $north_middle north M5 58.0 66.0
-place_edge_pins [snapshot_bus 2 $entry_bits] north M5 66.0 94.0
-place_edge_pins [snapshot_bus 3 $entry_bits] north M5 94.0 122.0
+place_edge_pins $north_middle north M5 59.0 67.0
+place_edge_pins [snapshot_bus 2 $entry_bits] north M5 67.0 96.0
+place_edge_pins [snapshot_bus 3 $entry_bits] north M5 96.0 124.0
 
 # South edge: each slice's drained events toward its side, departure links in the channels
 place_edge_pins [port_bits drained_event 0 [expr {$events - 1}]] south M5 4.0 22.0
 place_edge_pins [departure_links 0] south M5 22.0 40.0
-place_edge_pins [port_bits drained_event $events [expr {2 * $events - 1}]] south M5 40.0 58.0
-place_edge_pins [port_bits drained_event [expr {2 * $events}] [expr {3 * $events - 1}]] south M5 66.0 84.0
-place_edge_pins [departure_links 4] south M5 84.0 102.0
-place_edge_pins [port_bits drained_event [expr {3 * $events}] [expr {4 * $events - 1}]] south M5 102.0 120.0
+place_edge_pins [port_bits drained_event $events [expr {2 * $events - 1}]] south M5 40.0 59.0
+place_edge_pins [port_bits drained_event [expr {2 * $events}] [expr {3 * $events - 1}]] south M5 67.0 86.0
+place_edge_pins [departure_links 4] south M5 88.0 106.0
+place_edge_pins [port_bits drained_event [expr {3 * $events}] [expr {4 * $events - 1}]] south M5 106.0 122.0
 
 # Scan chains enter on the west edge and leave on the east edge
 place_scan_pins scan_in* west M4
 place_scan_pins scan_out* east M4
 
 # Banks: a row of four on the south edge of the core and a row of four on the
-# north edge, staggered so that no two banks share an x range. Every row of
-# the core then has a way across the partition in the half that holds no
-# bank, because each drained event gathers from all eight banks. The banks
-# alternate south and north from west to east, the outer two flush with the
-# core's sides, and each pair faces the logic between them, where the link
-# pipelines of its banks are placed.
+# north edge. Each row has a bank at each side of the core, facing in, and
+# two inner banks that face the outer ones across the link pipelines of the
+# pair, so that no logic is left behind a bank at the end of a row. A
+# pipeline placed there crossed its own bank on M6. The inner banks of the two
+# rows are staggered, so that the wires between the pipelines and the centre
+# can cross in the half of the core that holds no bank.
 set banks [find_memories fakeregfile_128x64]
 if {[llength $banks] != 8} {
   utl::error FLW 904 "expected eight bank memories, found: $banks"
 }
 set memory_width 8.36
 set memory_height 33.6
-set pitch [expr {($core_right - $core_left - $memory_width) / 7}]
+
+# Stand every bank at 2.91 um plus a multiple of 5.4 um, so that each pin
+# column keeps 1 um from the M5 strap pairs at 1.536 um plus multiples of
+# 5.4 um and none loses its vias to a strap.
+set positions {2.91 2.91 35.31 46.11 83.91 73.11 116.31 116.31}
 set orientations {MY MY R0 R0 MY MY R0 R0}
+if {[lindex $positions 0] < $core_left || [lindex $positions end] + $memory_width > $core_right} {
+  utl::error FLW 907 "the banks do not fit between $core_left and $core_right"
+}
 for {set bank 0} {$bank < 8} {incr bank} {
-  set x [format %.3f [expr {$core_left + $bank * $pitch}]]
   set y [expr {$bank % 2 == 0 ? $core_bottom : $core_top - $memory_height}]
-  place_memory [lindex $banks $bank] $x $y [lindex $orientations $bank]
+  place_memory [lindex $banks $bank] [lindex $positions $bank] $y [lindex $orientations $bank]
 }

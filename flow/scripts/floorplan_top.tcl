@@ -257,16 +257,18 @@ foreach key [lsort [array names stations]] {
   set span($fence_key) [list [expr {min($low, $known_low)}] [expr {max($high, $known_high)}]]
 }
 
-# One fence for each partition and band, over the union of its buses' pins,
-# in the rows next to the partition's edge. Its height gives the cells twice
-# their area, so that the rest of the band is left to buffers and wires.
+# One fence for each partition and band, over the union of its buses' pins
+# and 8 um beyond, in the rows next to the partition's edge. Its height gives
+# the cells twice their area, so that the rest of the band is left to buffers
+# and wires. A margin of 4 um made the slices' drained fences 14 rows high,
+# and the bus from u_drain found too few tracks where it entered them.
 set row_height [to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 foreach fence_key [lsort [array names members]] {
   lassign [split $fence_key ,] partition side
   lassign $span($fence_key) low high
   set box [[$block findInst $partition] getBBox]
-  set left [expr {max([to_microns [$box xMin]] - $gap / 2, $low - 4.0)}]
-  set right [expr {min([to_microns [$box xMax]] + $gap / 2, $high + 4.0, $core_right)}]
+  set left [expr {max([to_microns [$box xMin]] - $gap / 2, $low - 8.0)}]
+  set right [expr {min([to_microns [$box xMax]] + $gap / 2, $high + 8.0, $core_right)}]
   set area 0.0
   foreach inst $members($fence_key) {
     set master [$inst getMaster]

@@ -9,10 +9,17 @@ foreach lef [env_var_or_empty ADDITIONAL_LEFS] {
 }
 read_def $::env(DEF_FILE)
 
-# Draw cells, memories and pins without the supply grid, wider for the strip
-set die [[ord::get_db_block] getDieArea]
-set width [expr {int(min(900, 320 * max(1.0, double([$die dx]) / [$die dy])))}]
+# Draw at 4.5 pixels a micron, up to 900 pixels wide. The viewer leaves out
+# standard cells below about 4 pixels a micron, so a partition keeps its cells
+# and the strip shows its partitions and bands.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [expr {int(min(900, 4.5 * [$die dx] / [$block getDbUnitsPerMicron]))}]
+
+# Leave out the supply grid and the hatching of the placement blockages
 save_image -width $width \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
+  -display_option {{Blockages/Placement} false} \
   $::env(PICTURE_FILE)
+puts "picture: $::env(PICTURE_FILE), $width pixels wide"
