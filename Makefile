@@ -25,8 +25,8 @@ help:
 -include flow/flow.mk
 
 # Sign-off checks that need only the sources
-TEST_CHECKS ?= lock,design,bench
-SIGNOFF_JOBS ?= 4
+TEST_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 6
 
 .PHONY: test early $(addprefix early-,$(LEVELS))
 test:

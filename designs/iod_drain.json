@@ -59,7 +59,9 @@
       "+test=reset_phases",
       "+test=wrap",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=release",
+      "+test=timers"
     ],
     "instance": "dut.u_drain"
   },

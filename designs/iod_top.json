@@ -71,7 +71,9 @@
       "+test=reset_phases",
       "+test=wrap",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=release",
+      "+test=timers"
     ]
   },
   "spec": "doc/specification.rst",

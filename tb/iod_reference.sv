@@ -5,6 +5,7 @@ package iod_reference_pkg;
   import iod_pkg::*;
 
   localparam int ENTRIES = TABLE_ENTRIES;
+  localparam int QUEUES = SLICE_PORTS * TABLE_ENTRIES;
 
   // Edges, counted from the first edge that samples core_rst_n low (F) or high (R)
   localparam int READY_LOW_FROM = 3;
@@ -25,6 +26,15 @@ package iod_reference_pkg;
   localparam int TIMER_SLACK = 8;
   localparam int STATUS_LATENCY = 48;
   localparam int SNAPSHOT_SETTLE = 8;
+  localparam int ISSUED_SLOTS = 3;
+  localparam int IDLE_LIMIT = 600;
+
+  // Abort timing, counted from the edge that samples the ARM's awready: cancelling from
+  // +1024 x TIMEOUT + 5 for 9 cycles, the first forced release sampled 12 or 13 cycles on
+  localparam int ARM_TO_CANCELLING = 5;
+  localparam int CANCELLING_CYCLES = 9;
+  localparam int CANCEL_RELEASE_INNER = 12;
+  localparam int CANCEL_RELEASE_END = 13;
 
   // Register addresses
   localparam logic [11:0] ADDRESS_IDENTITY = 12'h000;
@@ -95,6 +105,10 @@ package iod_reference_pkg;
     bit closed;
     longint drain_notice [UNIT_PORTS];
     bit released [UNIT_PORTS];
+    longint first_release [SLICES];
+    longint last_departure;
+    longint last_release;
+    longint last_ahead;
 
     function new(int number, int entry);
       this.number = number;
@@ -105,6 +119,10 @@ package iod_reference_pkg;
       snap_done = -1;
       window_end = -1;
       abort_certain_cycle = -1;
+      last_departure = -1;
+      last_release = -1;
+      last_ahead = -1;
+      for (int s = 0; s < SLICES; s++) first_release[s] = -1;
       for (int p = 0; p < UNIT_PORTS; p++) begin
         low[p] = 0;
         high[p] = 0;
@@ -196,6 +214,9 @@ package iod_reference_pkg;
     int drain_release_count;
     int tolerated_reorders;
     bit strict_unheld;
+    bit release_strict [SLICES];
+    int release_next [SLICES];
+    int release_checked;
 
     function new();
       errors = 0;
@@ -211,6 +232,11 @@ package iod_reference_pkg;
       drain_release_count = 0;
       tolerated_reorders = 0;
       strict_unheld = 0;
+      release_checked = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        release_strict[s] = 0;
+        release_next[s] = -1;
+      end
       reset_core(0);
     endfunction
 
@@ -314,6 +340,95 @@ package iod_reference_pkg;
         end while (flight.next(key));
       end
       return count;
+    endfunction
+
+    // Descriptors of e certainly held in one slice, taken before a cycle and not yet gone
+    function int held_in_slice(epoch_record e, int slice, longint taken_before);
+      int count = 0;
+      longint key;
+      if (flight.first(key)) begin
+        do begin
+          descriptor_record d = flight[key];
+          if (d.held_in == e && d.slice == slice && d.accepted < taken_before) count++;
+        end while (flight.next(key));
+      end
+      return count;
+    endfunction
+
+    // At most three released descriptors wait between a queue and the pins, so a
+    // fourth one still inside keeps its port held and t active
+    function bit queue_certain(int t, longint taken_before);
+      if (live[t] == null || live[t].arm_done < 0) return 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (held_in_slice(live[t], s, taken_before) > ISSUED_SLOTS) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Cycle by which a use that has nothing left to hold must read idle, or -1 if unknown
+    function longint idle_due(int t);
+      epoch_record e = live[t];
+      longint due;
+      longint key;
+      if (e == null || e.arm_done < 0 || e.window_end < 0 || abort_possible(e)) return -1;
+      for (int p = 0; p < UNIT_PORTS; p++) begin
+        if (departed[p][e.old_port] < e.high[p]) return -1;
+      end
+
+      // Held descriptors still to release, and unheld ones still ahead of the marker
+      if (flight.first(key)) begin
+        do begin
+          descriptor_record d = flight[key];
+          if (d.may_hold && d.queues[t]) return -1;
+          if (d.held_in == null && d.accepted <= e.window_end) return -1;
+        end while (flight.next(key));
+      end
+
+      // Arming ends within about 512 cycles of the last beat
+      due = e.window_end;
+      if (e.last_departure > due) due = e.last_departure;
+      if (e.last_release > due) due = e.last_release;
+      if (e.last_ahead > due) due = e.last_ahead;
+      return due + IDLE_LIMIT;
+    endfunction
+
+    // Queue of a certainly held descriptor, numbered as its drained_event bit
+    static function int queue_index(descriptor_record d);
+      return (d.port % SLICE_PORTS) * ENTRIES + d.held_in.entry;
+    endfunction
+
+    // Learn the release candidate from the next released descriptor, then predict every later one
+    function void release_order_start(int slice);
+      release_strict[slice] = 1;
+      release_next[slice] = -1;
+    endfunction
+
+    function void release_order_stop(int slice);
+      release_strict[slice] = 0;
+      release_next[slice] = -1;
+    endfunction
+
+    // Round robin over the queues that keep a row once d has issued, the queues above d's first
+    function void check_release_order(descriptor_record d);
+      int rows [QUEUES];
+      int queue = queue_index(d);
+      int next = -1;
+      longint key;
+      if (release_next[d.slice] >= 0 && queue != release_next[d.slice]) begin
+        fail($sformatf("slice %0d released queue %0d (port %0d, entry %0d), expected queue %0d", d.slice, queue,
+                       d.port % SLICE_PORTS, d.held_in.entry, release_next[d.slice]));
+      end
+      release_checked++;
+      foreach (rows[i]) rows[i] = 0;
+      if (flight.first(key)) begin
+        do begin
+          descriptor_record other = flight[key];
+          if (other != d && other.slice == d.slice && other.held_in != null) rows[queue_index(other)]++;
+        end while (flight.next(key));
+      end
+      for (int i = queue + 1; i < QUEUES && next < 0; i++) if (rows[i] > 0) next = i;
+      for (int i = 0; i <= queue && next < 0; i++) if (rows[i] > 0) next = i;
+      release_next[d.slice] = next;
     endfunction
 
     // An entry that ends while old frames are still out can only have been aborted
@@ -537,6 +652,18 @@ package iod_reference_pkg;
         end
       end
 
+      // Release order and the times that bound completion
+      if (d.held_in != null) begin
+        if (release_strict[slice]) check_release_order(d);
+        if (d.held_in.first_release[slice] < 0) d.held_in.first_release[slice] = cycle;
+      end
+      for (int t = 0; t < ENTRIES; t++) begin
+        epoch_record e = live[t];
+        if (e == null) continue;
+        if (d.may_hold && d.queues[t]) e.last_release = cycle;
+        if (d.held_in == null && e.window_end >= 0 && d.accepted <= e.window_end) e.last_ahead = cycle;
+      end
+
       if (d.may_hold) held_possible[slice]--;
       if (!d.may_hold) begin
         inside_unheld[d.port][d.egress]--;
@@ -578,6 +705,7 @@ package iod_reference_pkg;
       for (int t = 0; t < ENTRIES; t++) begin
         epoch_record e = live[t];
         if (e == null) continue;
+        if (e.old_port == egress) e.last_departure = cycle;
         if (e.old_port != egress || e.window_end < 0) continue;
         if (e.low[port] != e.high[port]) continue;
         if (cycle < e.snap_done + 2 * SNAPSHOT_SETTLE) continue;
@@ -833,6 +961,7 @@ package iod_reference_pkg;
     function bit state_allowed(int t, int state, longint issued);
       epoch_record e = live[t];
       bit [7:0] allowed = '0;
+      longint due;
       if (e == null) begin
         allowed[STATE_IDLE] = 1;
       end else if (e.arm_done < 0 || e.arm_done > issued) begin
@@ -859,6 +988,9 @@ package iod_reference_pkg;
           allowed[STATE_SNAPSHOT_SENT] = 0;
           allowed[STATE_DRAINING] = 0;
         end
+        if (queue_certain(t, issued)) allowed[STATE_IDLE] = 0;
+        due = idle_due(t);
+        if (due >= 0 && issued > due) allowed = 8'(1 << STATE_IDLE);
       end
       return state < 7 && allowed[state];
     endfunction
@@ -985,6 +1117,13 @@ package iod_reference_pkg;
         int activity = entry_active(t, issued);
         if (activity == YES && !data[t]) fail($sformatf("ACTIVE bit %0d read 0 while the entry is active", t));
         if (activity == NO && data[t]) fail($sformatf("ACTIVE bit %0d read 1 while the entry is idle", t));
+        if (!data[t] && queue_certain(t, issued)) begin
+          fail($sformatf("ACTIVE bit %0d read 0 while a slice still holds its descriptors", t));
+        end
+        if (data[t]) begin
+          longint due = idle_due(t);
+          if (due >= 0 && issued > due) fail($sformatf("ACTIVE bit %0d still 1 with nothing left to hold since cycle %0d", t, due - IDLE_LIMIT));
+        end
         if (!data[t] && live[t] != null) begin
           if (live[t].arm_done >= 0) close_epoch(live[t]);
         end

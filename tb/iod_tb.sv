@@ -952,7 +952,8 @@ module iod_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("run %s, seed %0d, core_clk period %f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload", "store", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random": run_go = 1;
+      "workload", "store", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random", "release", "timers":
+        run_go = 1;
       default: begin
         fail($sformatf("no run named %s", test_name));
         finish_run();
@@ -1028,6 +1029,22 @@ module iod_tb;
     wait (run_go);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "release") begin
+      test_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "timers") begin
+      test_timers();
       finish_run();
     end
   end

@@ -1213,3 +1213,348 @@
     $display("random: %0d uses of entries, %0d aborted, %0d reorders across entries tolerated",
              model.history.size(), aborted, model.tolerated_reorders);
   endtask
+
+  // ---------------------------------------------------------------------
+  // Entries for the release and timer runs
+
+  localparam logic [23:0] PLUG_D_ID = 24'h0F0123;
+
+  // Entry t moves from port 8k + t/8 to 8k + 2 + t/8 on link k = t % 8
+  function automatic int moved_from(int t);
+    return 8 * (t % 8) + t / 8;
+  endfunction
+
+  function automatic int moved_to(int t);
+    return 8 * (t % 8) + 2 + t / 8;
+  endfunction
+
+  // Values repeat t in three nibbles, so that two entries differ in three bits or more
+  function automatic logic [23:0] moved_value(int t, logic [11:0] low);
+    return {4'(t), 4'(t), 4'(t), low};
+  endfunction
+
+  // Wait until every directed descriptor is taken and every unheld one has left
+  task automatic wait_slices_empty(int limit);
+    longint started = cycle;
+    bit busy = 1;
+    while (busy && cycle - started < limit) begin
+      busy = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (directed[s].size() != 0 || descriptor_in_valid[s] || model.unheld_inside[s] != 0) busy = 1;
+      end
+      if (busy) @(negedge core_clk);
+    end
+    if (busy) fail($sformatf("directed descriptors still waiting after %0d cycles", limit));
+  endtask
+
+  // Fill every stage of each stalled slice with unheld descriptors, which must take exactly six.
+  // Offer them 8 cycles apart, so that each one moves as far as it can before the next arrives.
+  task automatic plug_slices(bit [SLICES-1:0] slices);
+    longint taken_start [SLICES];
+    for (int s = 0; s < SLICES; s++) begin
+      if (slices[s]) bm_stall[s] = 1;
+      taken_start[s] = taken[s];
+    end
+    wait_cycles(4);
+    for (int i = 0; i <= PIPELINE_SLOTS; i++) begin
+      for (int s = 0; s < SLICES; s++) if (slices[s]) queue_directed(s, PLUG_D_ID, 8 * s + 7, 7, 1);
+      wait_cycles(8);
+    end
+    wait_cycles(16);
+    for (int s = 0; s < SLICES; s++) begin
+      if (!slices[s]) continue;
+      if (taken[s] - taken_start[s] != PIPELINE_SLOTS) begin
+        fail($sformatf("stalled slice %0d took %0d unheld descriptors, expected %0d", s, taken[s] - taken_start[s], PIPELINE_SLOTS));
+      end
+      if (descriptor_in_ready[s]) fail($sformatf("descriptor_in_ready[%0d] high with every stage full", s));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Release order: queues held in every slice, released together behind a stalled output
+
+  function automatic void shuffle_fields(ref logic [32:0] list [$]);
+    for (int i = list.size() - 1; i > 0; i--) begin
+      int j = $urandom_range(i);
+      logic [32:0] swap = list[i];
+      list[i] = list[j];
+      list[j] = swap;
+    end
+  endfunction
+
+  // One use of the entries that own queues: old frames kept back, rows held, then every queue released at once
+  task automatic release_round(string name, logic [23:0] mask [ENTRIES], logic [11:0] low, int rows [SLICES][QUEUES], bit probes);
+    bit ok;
+    bit [ENTRIES-1:0] used = '0;
+    int checked = model.release_checked;
+    int total = 0;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < QUEUES; q++) if (rows[s][q] > 0) used[q % ENTRIES] = 1;
+    end
+    if (probes) used = '1;
+    for (int t = 0; t < ENTRIES; t++) begin
+      if (used[t]) entry_write(t, moved_value(t, low), mask[t], moved_from(t), moved_to(t));
+    end
+
+    // Send one old frame for every pair that will hold rows, and keep it at the buffer manager
+    for (int t = 0; t < ENTRIES; t++) egress_hold[moved_from(t)] = used[t];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (rows[s][q] > 0) queue_directed(s, moved_value(q % ENTRIES, low), moved_from(q % ENTRIES), q / ENTRIES, 1);
+      end
+    end
+    wait_slices_empty(2000);
+
+    for (int t = 0; t < ENTRIES; t++) begin
+      if (!used[t]) continue;
+      arm(t, ok);
+      if (!ok) fail($sformatf("release round %s: ARM %0d refused", name, t));
+    end
+
+    // Held rows, and probes that differ from a value in one compared bit and must pass
+    for (int s = 0; s < SLICES; s++) begin
+      logic [32:0] list [$];
+      for (int q = 0; q < QUEUES; q++) begin
+        int t = q % ENTRIES;
+        logic [23:0] free_bits = ~mask[t];
+        for (int r = 0; r < rows[s][q]; r++) begin
+          logic [23:0] d_id = moved_value(t, low);
+          if ((q + r) % 2 == 1) d_id = d_id ^ free_bits;
+          list.push_back(fields(int'(d_id), moved_to(t), q / ENTRIES));
+          total++;
+        end
+      end
+      if (probes) begin
+        for (int t = 0; t < ENTRIES; t++) begin
+          for (int b = 0; b < D_ID_BITS; b++) begin
+            if (mask[t][b]) list.push_back(fields(int'(moved_value(t, low) ^ (24'd1 << b)), moved_to(t), b % SLICE_PORTS));
+          end
+        end
+      end
+      shuffle_fields(list);
+      foreach (list[i]) directed[s].push_back(list[i]);
+    end
+    wait_slices_empty(4000);
+
+    for (int t = 0; t < ENTRIES; t++) begin
+      if (!used[t]) continue;
+      snapshot(t, 0, 0, ok);
+      if (!ok) fail($sformatf("release round %s: SNAPSHOT %0d refused", name, t));
+    end
+    reg_check(ADDRESS_ACTIVE);
+
+    // Drain every pair while the outputs are blocked, then let the queues issue
+    plug_slices('1);
+    for (int t = 0; t < ENTRIES; t++) egress_hold[moved_from(t)] = 0;
+    begin
+      longint started = cycle;
+      while (frames_waiting() != 0 && cycle - started < 2000) wait_cycles(4);
+    end
+    wait_cycles(40);
+    for (int s = 0; s < SLICES; s++) begin
+      model.release_order_start(s);
+      bm_stall[s] = 0;
+    end
+    for (int t = 0; t < ENTRIES; t++) if (used[t]) wait_idle(t, 4000);
+    drain_all(4000);
+    for (int s = 0; s < SLICES; s++) model.release_order_stop(s);
+    $display("release: round %s, %0d held rows, %0d releases in order", name, total, model.release_checked - checked);
+    if (model.release_checked - checked < total - SLICES) fail($sformatf("release round %s checked too few releases", name));
+  endtask
+
+  task automatic test_release();
+    logic [23:0] mask [ENTRIES];
+    int rows [SLICES][QUEUES];
+    int starts [9] = '{0, 14, 28, 42, 56, 70, 84, 98, 113};
+    watchdog_cycles = 40000;
+    start_run();
+
+    // A row in every queue of ports 0 to 3, every D_ID bit compared
+    for (int t = 0; t < ENTRIES; t++) mask[t] = 24'hFFFFFF;
+    foreach (rows[s, q]) rows[s][q] = (q < QUEUES / 2) ? 1 : 0;
+    release_round("single low", mask, 12'hA5C, rows, 1);
+
+    // A row in every queue of ports 4 to 7, one bit of 0 to 15 left out by each entry
+    for (int t = 0; t < ENTRIES; t++) mask[t] = ~(24'd1 << t);
+    foreach (rows[s, q]) rows[s][q] = (q >= QUEUES / 2) ? 1 : 0;
+    release_round("single high", mask, 12'h5A3, rows, 1);
+
+    // Random queues of one to four rows, bits 16 to 23 left out in turn
+    for (int t = 0; t < ENTRIES; t++) mask[t] = (t < 8) ? ~(24'd1 << (16 + t)) : 24'hFFFFFF;
+    for (int s = 0; s < SLICES; s++) begin
+      int total = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        rows[s][q] = ($urandom_range(2) == 0 && total < 96) ? $urandom_range(4, 1) : 0;
+        total += rows[s][q];
+      end
+    end
+    release_round("random", mask, 12'h3C6, rows, 1);
+
+    // Staircases of 15 queues with 1 to 15 rows, so that each turn round starts one queue higher.
+    // The windows move between rounds, so that every slice covers all 128 queues.
+    for (int t = 0; t < ENTRIES; t++) mask[t] = 24'hFFFFFF;
+    for (int round = 0; round < 9; round++) begin
+      foreach (rows[s, q]) rows[s][q] = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        int first = starts[(round + 2 * s) % 9];
+        for (int i = 0; i < 15; i++) rows[s][first + i] = i + 1;
+      end
+      release_round($sformatf("staircase %0d", round), mask, 12'h9E1, rows, 0);
+    end
+    reg_check(ADDRESS_ERROR);
+    check_all_idle();
+    $display("FIGURE releases_in_order %0d", model.release_checked);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Hold timers: the exact abort cycle of every entry, expiry in draining, and no second expiry
+
+  // Read at the first AXI edge at or after cycle first, and return the access's c0
+  int read_lead = -1;
+
+  task automatic read_at(input logic [11:0] address, input longint first, output logic [31:0] data, output longint c0);
+    while (cycle + read_lead < first) @(negedge core_clk);
+    reg_read(address, data);
+    c0 = read_taken - 2;
+  endtask
+
+  // Measure the shortest lead from calling a read to its c0, over both phases of axi_clk
+  task automatic calibrate_reads();
+    logic [31:0] data;
+    read_lead = 1000;
+    for (int phase = 0; phase < 2; phase++) begin
+      longint called;
+      while (cycle % 2 != phase) @(negedge core_clk);
+      called = cycle;
+      reg_read(ADDRESS_IDENTITY, data);
+      if (read_taken - 2 - called < read_lead) read_lead = int'(read_taken - 2 - called);
+    end
+  endtask
+
+  // Check ENTRY_STATE against the state before the abort and cancelling from cycle cancelling_from
+  task automatic check_expiry(int t, longint cancelling_from, int earlier_state, int offset);
+    logic [31:0] data;
+    longint c0;
+    int expected;
+    read_at(ADDRESS_ENTRY + 12'(16 * t + 12), cancelling_from + offset, data, c0);
+    if (c0 != cancelling_from + offset) begin
+      fail($sformatf("entry %0d: state read landed in cycle %0d, not %0d", t, c0, cancelling_from + offset));
+    end
+    if (c0 >= cancelling_from + CANCELLING_CYCLES) return;
+    expected = (c0 < cancelling_from) ? earlier_state : STATE_CANCELLING;
+    if (data[2:0] != 3'(expected)) begin
+      fail($sformatf("entry %0d read state %0d in cycle %0d, expected %0d with cancelling from cycle %0d",
+                     t, data[2:0], c0, expected, cancelling_from));
+    end
+  endtask
+
+  // The first descriptor released by the CANCEL cannot leave before the CANCEL has crossed u_drain
+  int release_margin = 1 << 30;
+
+  function automatic void check_cancel_release(epoch_record record, longint cancelling_from, bit [SLICES-1:0] slices);
+    for (int s = 0; s < SLICES; s++) begin
+      longint earliest = cancelling_from + ((s == 0 || s == SLICES - 1) ? CANCEL_RELEASE_END : CANCEL_RELEASE_INNER);
+      if (!slices[s]) continue;
+      if (record.first_release[s] < 0) begin
+        fail($sformatf("entry %0d released nothing in slice %0d after its abort", record.entry, s));
+      end else if (record.first_release[s] < earliest) begin
+        fail($sformatf("entry %0d released in slice %0d in cycle %0d, before the abort allows (%0d)",
+                       record.entry, s, record.first_release[s], earliest));
+      end else if (record.first_release[s] - earliest < release_margin) begin
+        release_margin = int'(record.first_release[s] - earliest);
+      end
+    end
+  endfunction
+
+  task automatic test_timers();
+    bit ok;
+    logic [31:0] data;
+    longint cancelling_from [ENTRIES];
+    epoch_record uses [ENTRIES];
+    int pending_entry = 7;
+    longint last_armed;
+    watchdog_cycles = 20000;
+    start_run();
+    calibrate_reads();
+    reg_write(ADDRESS_TIMEOUT, 32'd1);
+
+    // Every entry armed in turn, each holding one descriptor in every slice, aborted 1024 cycles on
+    for (int t = 0; t < ENTRIES; t++) entry_write(t, moved_value(t, 12'h6B1), 24'hFFFFFF, moved_from(t), moved_to(t));
+    for (int t = 0; t < ENTRIES; t++) begin
+      arm(t, ok);
+      if (!ok) fail($sformatf("ARM %0d refused", t));
+      cancelling_from[t] = write_taken + TIMER_UNIT + ARM_TO_CANCELLING;
+      uses[t] = model.live[t];
+      for (int s = 0; s < SLICES; s++) queue_directed(s, moved_value(t, 12'h6B1), moved_to(t), t % SLICE_PORTS, 1);
+    end
+    for (int t = 0; t < ENTRIES; t++) check_expiry(t, cancelling_from[t], STATE_ARMED, 1);
+    for (int t = 0; t < ENTRIES; t++) wait_idle(t, 2000);
+    for (int t = 0; t < ENTRIES; t++) check_cancel_release(uses[t], cancelling_from[t], '1);
+    expect_read(ADDRESS_ERROR, 32'h020, 32'h020, "timeout of every entry");
+    clear_errors();
+    drain_all(2000);
+    $display("timers: every entry read cancelling in its cycle, forced releases at least %0d cycles after the earliest", release_margin);
+
+    // Every entry drains with its old frames kept back, and expires 2048 cycles after its ARM.
+    // Slices 2 and 3 are then plugged, so entries held there stay in releasing, and the SNAPSHOT
+    // of the pending entry cannot pass, so its CANCEL and every later one wait in cancelling.
+    reg_write(ADDRESS_TIMEOUT, 32'd2);
+    for (int t = 0; t < ENTRIES; t++) begin
+      queue_directed(t % SLICES, moved_value(t, 12'h6B1), moved_from(t), t / SLICES, 2);
+      egress_hold[moved_from(t)] = 1;
+    end
+    wait_slices_empty(500);
+    foreach (uses[t]) uses[t] = null;
+    for (int t = 0; t < ENTRIES; t++) begin
+      arm(t, ok);
+      if (!ok) fail($sformatf("ARM %0d refused", t));
+      cancelling_from[t] = write_taken + 2 * TIMER_UNIT + ARM_TO_CANCELLING;
+      uses[t] = model.live[t];
+      queue_directed(t % SLICES, moved_value(t, 12'h6B1), moved_to(t), t / SLICES, 8);
+    end
+    last_armed = cycle;
+    wait_slices_empty(500);
+    for (int t = 0; t < ENTRIES; t++) begin
+      if (t == pending_entry) continue;
+      snapshot(t, 0, 0, ok);
+      if (!ok) fail($sformatf("SNAPSHOT %0d refused", t));
+    end
+    plug_slices(4'b1100);
+    snapshot(pending_entry, 0, 0, ok);
+    if (!ok) fail("SNAPSHOT of the pending entry refused");
+    reg_check(ADDRESS_ACTIVE);
+    if (cycle + read_lead >= cancelling_from[0] - 1) fail("route changes set up too late for the first expiry");
+
+    // Read free slices' entries just after the abort and plugged ones just before
+    for (int t = 0; t < ENTRIES; t++) begin
+      bit plugged = (t % SLICES) >= 2;
+      check_expiry(t, cancelling_from[t], (t == pending_entry) ? STATE_SNAPSHOT_SENT : STATE_DRAINING, plugged ? -1 : 1);
+    end
+
+    // Past every expiry, no held count may expire again
+    while (cycle < last_armed + 2 * TIMER_UNIT + 2 * STATUS_LATENCY + 64) wait_cycles(8);
+    clear_errors();
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(64);
+      for (int t = 0; t < ENTRIES; t++) begin
+        bit plugged = (t % SLICES) >= 2;
+        if (t >= pending_entry) expect_read(ADDRESS_ENTRY + 12'(16 * t + 12), 32'h7, STATE_CANCELLING, "entry waiting for its CANCEL");
+        else if (plugged) expect_read(ADDRESS_ENTRY + 12'(16 * t + 12), 32'h7, STATE_RELEASING, "entry held in releasing");
+      end
+      expect_read(ADDRESS_ERROR, 32'h020, 32'h000, "no second expiry");
+      expect_read(ADDRESS_STATUS, 32'h6, 32'h6, "snapshot and cancel still busy");
+    end
+    $display("timers: cycle %0d, entries 0 to %0d releasing or idle, %0d to %0d cancelling, no second expiry",
+             cycle, pending_entry - 1, pending_entry, ENTRIES - 1);
+
+    // Unplug: the pending marker passes, the CANCELs complete in turn and every queue drains
+    for (int s = 0; s < SLICES; s++) bm_stall[s] = 0;
+    for (int t = 0; t < ENTRIES; t++) egress_hold[moved_from(t)] = 0;
+    for (int t = 0; t < ENTRIES; t++) wait_idle(t, 3000);
+    for (int t = 0; t < ENTRIES; t++) if ((t % SLICES) < 2) check_cancel_release(uses[t], cancelling_from[t], 4'(1 << (t % SLICES)));
+    expect_read(ADDRESS_ERROR, 32'h020, 32'h000, "no expiry after the release");
+    settle_all(3000);
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    check_all_idle();
+  endtask
