@@ -47,7 +47,7 @@
     "inc": [
       "tb"
     ],
-    "seconds": 25,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -150,8 +150,10 @@ these hold:
 * The held store keeps a row for the descriptor (see Held store).
 
 Backpressure reaches the input through the buffers. With
-``enqueue_out_ready`` held low, a slice holds at most six unheld descriptors
-at any time, counting every stage and buffer from the input to the output.
+``enqueue_out_ready`` held low from before the first of them, a slice takes
+six unheld descriptors before ``descriptor_in_ready`` stays low, and it never holds
+more than six, counting every stage and buffer from the input to the
+output.
 
 Match and hold decision
 ~~~~~~~~~~~~~~~~~~~~~~~
