@@ -20,7 +20,7 @@ clock trees and the full sign-off come next.
 Figures are from commit a978cf6: layout runs P14, P15 and T9 in
 `runs/README.rst` (placed, ideal clocks, wires estimated from the placement,
 memory timing from its typical view with a 10% derate, so estimates), and the
-testbench's workload run. Nothing below has been through routing or the full
+testbench runs of commit d4bf720. Nothing below has been through routing or the full
 sign-off yet.
 
 | Target | Requirement | Measured | Source | State |
@@ -42,6 +42,8 @@ sign-off yet.
 | Scan chains | eight a level, lockup latch at each partition end | every chain shifts its pattern | `make scan-shift` | met |
 | Control outputs after reset | never unknown | none unknown | `make xcheck` | met |
 | Equivalence of the placed slice | proved | proved | `make ci-equivalence` | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | both bars met (survivors of the first draw answered by the release and timers runs) | `make test` | met |
+| Testbench time | under 40 s for all runs | 32 s for twelve runs | `make bench` | met |
 
 Closed: the specification, the models, the RTL at full size with
 `TABLE_ENTRIES` = 16, the testbench, the constraints and first budgets, and
@@ -64,6 +66,7 @@ folder `build/` may be a link to a scratch disk.
 | `make synth` | Synthesis of every level |
 | `make place` | Floorplan, power grid, scan and placement of every level, with pictures |
 | `make early` | Early sign-off of every level's constraints |
+| `make check` | Floorplan check, scan shift through every chain, four-state reset check |
 | `bash .ci/run` | Everything that CI runs |
 
 ## Documents
