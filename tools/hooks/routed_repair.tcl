@@ -1,0 +1,7 @@
+# Timing repair on the routed level, from extracted parasitics, before fill.
+# The place-and-route tool routes and extracts again after each round and
+# undoes a round that loses.
+repair_routed_timing -rounds 3 -hold_margin 6 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+report_worst_slack -max
+report_worst_slack -min
