@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow: floorplan, placement, clock tree, routing, fill and GDS
 
 -include tools/layout.mk
 
@@ -22,6 +22,8 @@ iod_top_floorplan_scripts := flow/scripts/floorplan_top.tcl flow/scripts/pdn_top
 	flow/scripts/set_rc_top.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan_common.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl tools/layout.mk
+ROUTE_SCRIPTS := $(wildcard tools/hooks/*.tcl) tools/layout.mk
 
 flow_home = $(PROJECT_ROOT)/$(BUILD)/$(1)/layout
 flow_results = $(call flow_home,$(1))/results/asap7/$(1)/base
@@ -39,6 +41,9 @@ flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The top is placed with the partitions' abstracts and timing views
 iod_top_views := $(foreach level,$(FLOW_PARTITIONS),\
 	$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_ss.lib)
+
+# The top's GDS takes in the partitions' own
+iod_top_gds_inputs := $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/final/$(level).def)
 
 .PHONY: floorplan place check-floorplan check-floorplan-faults ci-place-iod_slice ci-place-faults
 floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
@@ -75,6 +80,28 @@ $$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(call flow_make,$(1)) clean_place
 	$(call flow_make,$(1)) place
 
+$$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $(CTS_SCRIPTS)
+	@echo "flow: clock tree of $(1)"
+	$(call flow_make,$(1)) clean_cts clean_route clean_finish
+	$(call flow_make,$(1)) cts
+
+$$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb $(ROUTE_SCRIPTS)
+	@echo "flow: routing of $(1)"
+	$(call flow_make,$(1)) clean_route clean_finish
+	$(call flow_make,$(1)) route
+
+$$($(1)_results)/6_final.odb: $$($(1)_results)/5_route.odb $$($(1)_gds_inputs)
+	@echo "flow: fill, parasitics and GDS of $(1)"
+	$(call flow_make,$(1)) clean_finish
+	$(call flow_make,$(1)) finish
+
+# Hand-off files of the routed level: GDS, DEF, netlist, SPEF and SDC
+$(1)_final := $(BUILD)/$(1)/final
+$$($(1)_final)/$(1).def: $$($(1)_results)/6_final.odb
+	mkdir -p $$(dir $$@)
+	for kind in def gds v spef; do cp $$($(1)_results)/6_final.$$$$kind $$($(1)_final)/$(1).$$$$kind; done
+	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $$($(1)_final)/
+
 # Write the placed level, its report and its picture
 $$($(1)_layout)/$(1).def: $$($(1)_results)/3_place.odb flow/scripts/write_placed.tcl \
 		flow/scripts/placed_figures.tcl
@@ -82,14 +109,17 @@ $$($(1)_layout)/$(1).def: $$($(1)_results)/3_place.odb flow/scripts/write_placed
 		PLACED_HOME=$(PROJECT_ROOT)/$$($(1)_layout) RUN_LOG_NAME_STEM=write_placed
 	$(MAKE) --no-print-directory picture-$(1)
 
-# Write a placed partition's abstract and its timing views, one corner a session
-$$($(1)_views_home)/$(1).lef $$($(1)_views_home)/$(1)_ss.lib &: $$($(1)_results)/3_place.odb \
+# Write a routed partition's abstract and its timing views, one corner a session
+$$($(1)_views_home)/$(1).lef $$($(1)_views_home)/$(1)_ss.lib &: $$($(1)_results)/6_final.odb \
 		flow/scripts/write_abstract.tcl
 	$$(foreach corner,ss tt ff,$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_abstract.tcl \
 		VIEW_HOME=$(PROJECT_ROOT)/$$($(1)_views_home) VIEW_CORNER=$$(corner) RUN_LOG_NAME_STEM=view_$$(corner) &&) true
 
-.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) picture-$(1) abstract-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1) picture-$(1) abstract-$(1)
 floorplan-$(1): $$($(1)_results)/2_floorplan.odb
+cts-$(1): $$($(1)_results)/4_cts.odb
+route-$(1): $$($(1)_results)/5_route.odb
+final-$(1): $$($(1)_final)/$(1).def
 place-$(1): $$($(1)_layout)/$(1).def
 abstract-$(1): $$($(1)_views_home)/$(1).lef
 

@@ -4,8 +4,8 @@ design = "designs/iod_drain.json"
 
 [files]
 synth = "build/iod_drain/synth/iod_drain.v"
-def = "build/iod_drain/layout/iod_drain.def"
-gds = "build/iod_drain/layout/iod_drain.gds"
+def = "build/iod_drain/final/iod_drain.def"
+gds = "build/iod_drain/final/iod_drain.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ design = "designs/iod_slice.json"
 
 [files]
 synth = "build/iod_slice/synth/iod_slice.v"
-def = "build/iod_slice/layout/iod_slice.def"
-gds = "build/iod_slice/layout/iod_slice.gds"
+def = "build/iod_slice/final/iod_slice.def"
+gds = "build/iod_slice/final/iod_slice.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ design = "designs/iod_top.json"
 
 [files]
 synth = "build/iod_top/synth/iod_top.v"
-def = "build/iod_top/layout/iod_top.def"
-gds = "build/iod_top/layout/iod_top.gds"
+def = "build/iod_top/final/iod_top.def"
+gds = "build/iod_top/final/iod_top.gds"
 
 [[mode]]
 name = "func"
@@ -37,13 +37,13 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 [[macro]]
 name = "iod_slice"
 lef = "build/iod_slice/views/iod_slice.lef"
-gds = "build/iod_slice/layout/iod_slice.gds"
+gds = "build/iod_slice/final/iod_slice.gds"
 lib = { slow = "build/iod_slice/views/iod_slice_ss.lib", typical = "build/iod_slice/views/iod_slice_tt.lib", fast = "build/iod_slice/views/iod_slice_ff.lib" }
 
 [[macro]]
 name = "iod_drain"
 lef = "build/iod_drain/views/iod_drain.lef"
-gds = "build/iod_drain/layout/iod_drain.gds"
+gds = "build/iod_drain/final/iod_drain.gds"
 lib = { slow = "build/iod_drain/views/iod_drain_ss.lib", typical = "build/iod_drain/views/iod_drain_tt.lib", fast = "build/iod_drain/views/iod_drain_ff.lib" }
 
 [[inserted]]

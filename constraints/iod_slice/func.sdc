@@ -6,8 +6,12 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Hold scan_en low because shift paths are timed in the shift mode alone
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan_en low because shift paths are timed in the shift mode alone.
+# The layout flow leaves it free (LAYOUT_SCAN_EN_FREE), so that its hold
+# repair also mends the shift paths, which share this mode's clock tree.
+if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -10,8 +10,12 @@ create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [
 set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold scan_en low because shift paths are timed in the shift mode alone
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan_en low because shift paths are timed in the shift mode alone.
+# The layout flow leaves it free (LAYOUT_SCAN_EN_FREE), so that its hold
+# repair also mends the shift paths, which share this mode's clock tree.
+if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

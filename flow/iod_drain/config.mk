@@ -38,3 +38,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+
+# Clock tree: register files on the register tree, then the port budgets
+# read again against the tree and setup and hold repaired
+export LEVEL_SDC = $(PROJECT_ROOT)/constraints/iod_drain/func.sdc
+export LAYOUT_SCAN_EN_FREE = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5

@@ -18,6 +18,11 @@ export SLOW_PARTITION_LIBS = $(PARTITION_HOME)/iod_slice/views/iod_slice_ss.lib 
 export FAST_PARTITION_LIBS = $(PARTITION_HOME)/iod_slice/views/iod_slice_ff.lib \
 	$(PARTITION_HOME)/iod_drain/views/iod_drain_ff.lib
 
+# Partitions' GDS for the merge; their register files are black boxes
+export ADDITIONAL_GDS = $(PARTITION_HOME)/iod_slice/final/iod_slice.gds \
+	$(PARTITION_HOME)/iod_drain/final/iod_drain.gds
+export GDS_ALLOW_EMPTY = fake.*
+
 # Corners: setup at SS, hold at FF
 export CORNER = WC
 export CORNERS = slow fast
@@ -42,3 +47,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+
+# Clock tree: register files on the register tree, then the port budgets
+# read again against the tree and setup and hold repaired
+export LEVEL_SDC = $(PROJECT_ROOT)/constraints/iod_top/func.sdc
+export LAYOUT_SCAN_EN_FREE = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5

@@ -66,10 +66,12 @@ if {[llength $banks] != 8} {
 set memory_width 8.36
 set memory_height 33.6
 
-# Stand every bank at 2.91 um plus a multiple of 5.4 um, so that each pin
-# column keeps 1 um from the M5 strap pairs at 1.536 um plus multiples of
-# 5.4 um and none loses its vias to a strap.
-set positions {2.91 2.91 35.31 46.11 83.91 73.11 116.31 116.31}
+# Stand every bank at 2.91 um plus about a multiple of 5.4 um, so that each
+# pin column keeps 1 um from the M5 strap pairs at 1.536 um plus multiples of
+# 5.4 um and none loses its vias to a strap. The offsets are also multiples of
+# 0.144 um, the common pitch of the M3 and M5 tracks: a bank half an M5 track
+# off left its pins without access and the router with 1,200 violations.
+set positions {2.91 2.91 35.31 46.11 83.982 73.182 116.382 116.382}
 set orientations {MY MY R0 R0 MY MY R0 R0}
 if {[lindex $positions 0] < $core_left || [lindex $positions end] + $memory_width > $core_right} {
   utl::error FLW 907 "the banks do not fit between $core_left and $core_right"

@@ -278,6 +278,11 @@ foreach chain $scan_inputs order $chain_orders target $targets {
     if {$old_net ne "NULL"} {
       $port disconnect
       lappend old_nets $old_net
+      # Rename a tie net that keeps other loads, since a net named as the
+      # port reads as a second driver of the port in the written netlist
+      if {[$old_net getName] eq [$port getName]} {
+        $old_net rename "scan_out_tie_$chain"
+      }
     }
     set output_net [odb::dbNet_create $block "scan_chain_out_$chain"]
     $port connect $output_net

@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed partition
+# Abstract and timing views of a routed partition
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -13,14 +13,16 @@ set libraries [dict get {ss SLOW_LIB_FILES tt TYPICAL_LIB_FILES ff FAST_LIB_FILE
 foreach library $::env($libraries) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Leave the outside drivers out of the constraints, because the view would
 # count the clock port's driver into every arc
 set ::timing_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 write_timing_model -library_name ${name}_${corner} -cell_name $name $home/${name}_${corner}.lib
 puts "abstract: wrote $home/${name}_${corner}.lib"
