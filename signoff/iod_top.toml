@@ -56,3 +56,9 @@ reason = "the layout swaps the flops for scan flops and stitches the chains by l
 what = "unread_input"
 names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no register has a writable bit above 23, and unlisted bits are ignored on write"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "iod_sequencer"
+text = ["default: begin"]
+reason = "entry states reset to idle and are only written with the seven defined codes, so code 7 cannot occur"

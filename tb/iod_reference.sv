@@ -841,6 +841,12 @@ package iod_reference_pkg;
       if (response == OKAY) begin
         if (!o.may_okay) fail($sformatf("SNAPSHOT %0d answered OKAY but must be refused", t));
         if (e != null && e.snap_done < 0) e.snap_done = cycle;
+      end else if (o.certain_reasons == '0 && e != null) begin
+        // A SNAPSHOT of an armed entry fails only by an abort, before c0 as a refusal or while it waits
+        if (response != SLVERR || !abort_possible(e)) fail($sformatf("SNAPSHOT %0d answered %0d", t, response));
+        e.abort_seen = 1;
+        error_certain(ERROR_TIMEOUT, cycle);
+        error_possible(ERROR_SNAPSHOT_STATE, cycle + 1);
       end else begin
         if (response != SLVERR || !o.may_error) fail($sformatf("SNAPSHOT %0d answered %0d", t, response));
         note_refusal(o.reasons, o.certain_reasons, cycle);

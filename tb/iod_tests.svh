@@ -496,6 +496,7 @@
     int state;
     logic [31:0] data;
     longint started;
+    longint waiting_abort;
     watchdog_cycles = 60000;
     start_run();
     reg_write(ADDRESS_TIMEOUT, 32'd2);
@@ -618,6 +619,46 @@
     settle_all(4000);
     expect_read(ADDRESS_ERROR, 32'h020, 32'h020, "timeout of entry 4");
     clear_errors();
+
+    // A SNAPSHOT that expires while it waits for the pending slot, which the marker of entry 5 holds in a stalled slice.
+    // Entry 6 is armed first, so that its abort is the first error and axi_irq rises with its response.
+    reg_write(ADDRESS_TIMEOUT, 32'd1);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000_0020);
+    route_group(27, 24);
+    route_group(28, 28);
+    entry_write(6, group_value(28), 24'hFFFFF0, 28, 29);
+    entry_write(5, group_value(27), 24'hFFFFF0, 24, 25);
+    arm(6, ok);
+    if (!ok) fail("ARM 6 refused");
+    waiting_abort = write_taken + TIMER_UNIT + ARM_TO_CANCELLING;
+    switch_lookup(6);
+    queue_directed(0, group_d_id(28, 0), 29, 1, 3);
+    plug_slices(4'b0100);
+    wait_cycles(150);
+    arm(5, ok);
+    if (!ok) fail("ARM 5 refused");
+    switch_lookup(5);
+    snapshot(5, 0, 0, ok);
+    if (!ok) fail("SNAPSHOT 5 refused");
+    expect_command(6, OPERATION_SNAPSHOT, SLVERR, "SNAPSHOT expired while waiting");
+    $display("abort: waiting SNAPSHOT answered in cycle %0d, entry 6 cancelling from cycle %0d", write_answered, waiting_abort);
+    if (write_answered != axi_edge_from(waiting_abort + 3) + 2) begin
+      fail($sformatf("waiting SNAPSHOT answered at edge %0d, expected the first AXI cycle from cycle %0d", write_answered, waiting_abort + 3));
+    end
+    if (irq_change != write_answered || axi_irq !== 1'b1) fail($sformatf("axi_irq changed in cycle %0d, not with the response", irq_change));
+    expect_read(ADDRESS_ERROR, 32'h1FF, 32'h020, "waiting SNAPSHOT aborted");
+
+    // Hold entry 5's timer, then let its marker pass, so that it completes without an error
+    reg_write(ADDRESS_TIMEOUT, 32'd0);
+    expect_read(ADDRESS_ENTRY + 12'(16 * 6 + 12), 32'h7, STATE_IDLE, "entry 6 after its cancel");
+    expect_read(ADDRESS_ENTRY + 12'(16 * 5 + 12), 32'h7, STATE_SNAPSHOT_SENT, "entry 5 behind the stalled slice");
+    bm_stall[2] = 0;
+    wait_idle(5, 3000);
+    wait_idle(6, 3000);
+    settle_all(3000);
+    expect_read(ADDRESS_ERROR, 32'h1FF, 32'h020, "entry 5 complete");
+    clear_errors();
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0);
     reg_write(ADDRESS_TIMEOUT, 32'h40);
     check_all_idle();
   endtask
