@@ -23,6 +23,7 @@ help:
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/timing.mk
 
 # Sign-off checks that need only the sources
 TEST_CHECKS ?= lock,design,bench,mutants
@@ -56,3 +57,37 @@ ci-equivalence:
 # The project's own checks on the placed levels
 .PHONY: check
 check: check-floorplan scan-shift xcheck
+
+# Hand-off views of every level: GDS, DEF, netlist, SPEF and SDC of each,
+# and the partitions' LEF and Liberty for each corner
+.PHONY: handoff bumps
+handoff: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(FLOW_PARTITIONS))
+	$(MAKE) --no-print-directory bumps
+
+# Bump feed points of the top for the IR-drop check, from its M9 straps
+bumps: final-iod_top
+	python3 flow/scripts/bump_sources.py $(BUILD)/iod_top/final/iod_top.def --output signoff/iod_top.bumps.toml
+
+# Whole sign-off of every level, one at a time, partitions first, then the
+# project's own checks on the routed levels
+SIGNOFF_RUN_JOBS ?= 4
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff:
+	$(MAKE) --no-print-directory -j1 handoff
+	$(MAKE) --no-print-directory -j1 $(addprefix signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory -j1 signoff-checks
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: final-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(BUILD)/signoff/$*
+
+SCAN_ROUTED_iod_slice := $(BUILD)/iod_slice/final/iod_slice.v
+SCAN_ROUTED_iod_drain := $(BUILD)/iod_drain/final/iod_drain.v
+SCAN_ROUTED_iod_top := $(foreach level,iod_top iod_slice iod_drain,$(BUILD)/$(level)/final/$(level).v)
+
+# Own checks: scan shift and four-state reset on the routed netlists, flat
+# timing and the clock report across the hierarchy, and bump power sources
+.PHONY: signoff-checks
+signoff-checks:
+	$(MAKE) --no-print-directory scan-shift $(foreach level,$(LEVELS),SCAN_NETLISTS_$(level)='$(SCAN_ROUTED_$(level))')
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD)/iod_top/final/iod_top.v
+	$(MAKE) --no-print-directory flat-timing clock-report

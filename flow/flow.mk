@@ -12,8 +12,9 @@ PICTURE_EXE ?= $(shell command -v openroad)
 FLOW_SYNTH_HOME := $(shell realpath -m $(BUILD))
 
 # The platform replaces DONT_USE_CELLS, so it is given on the command line.
-# DFFHQx4 has no scan twin of its polarity.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin of its polarity. Clock gates may be resized: the
+# RTL's ICGx1 drove its registers with a 209 ps slew.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 # Scripts of each stage; a change starts the level over from that stage
 iod_slice_floorplan_scripts := flow/scripts/floorplan_slice.tcl flow/scripts/pdn_partition.tcl

@@ -1,5 +1,5 @@
 # In-order delivery unit, top level
-include = "signoff/iod_top.limits.toml"
+include = ["signoff/iod_top.limits.toml", "signoff/iod_top.bumps.toml"]
 design = "designs/iod_top.json"
 
 [files]

@@ -11,6 +11,9 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # repair also mends the shift paths, which share this mode's clock tree.
 if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only while shifting at 10 ns, where its setup is timed
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # On-chip variation

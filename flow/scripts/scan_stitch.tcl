@@ -160,6 +160,30 @@ proc partition_input {net} {
   return ""
 }
 
+# At the top, the last partition's scan output that reaches scan_out today
+proc partition_output {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 set targets {}
 foreach index $scan_inputs {
   lappend targets [partition_input [stitch_port_net "scan_in\[$index\]"]]
@@ -179,17 +203,44 @@ if {!$top} {
 } else {
   # The control region's flops west of the first partition go first, in
   # stripes and grouped by clock. Then each chain takes one eighth of the band
-  # stations, out along the north band and back along the south band.
+  # stations, out along the north band and back along the south band. The
+  # stations beside the last partition come after it, so that scan_out is
+  # launched by a rising-edge flop of the top and not by that partition's
+  # lockup latch half a cycle early.
   set first [[[lindex $targets 0] getInst] getBBox]
   set middle [expr {([$first yMin] + [$first yMax]) / 2}]
+  set sources {}
+  foreach index $scan_inputs {
+    lappend sources [partition_output [stitch_port_net "scan_out\[$index\]"]]
+  }
+  set tail_left [expr {[lindex $sources 0] eq "" ? 1e12 : [[[[lindex $sources 0] getInst] getBBox] xMin]}]
   set control {}
   set bands {}
+  set tail {}
   foreach flop $flops {
     if {[lindex $flop 1] < [$first xMin]} {
       lappend control $flop
+    } elseif {[lindex $flop 1] >= $tail_left} {
+      lappend tail $flop
     } else {
       lappend bands $flop
     }
+  }
+  set tail [lsort -integer -index 1 $tail]
+  set tail_orders {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set segment [lrange $tail [expr {$chain * [llength $tail] / $chains}] \
+      [expr {($chain + 1) * [llength $tail] / $chains - 1}]]
+    set north {}
+    set south {}
+    foreach flop $segment {
+      if {[lindex $flop 2] > $middle} {
+        lappend north $flop
+      } else {
+        lappend south $flop
+      }
+    }
+    lappend tail_orders [concat [lreverse $south] $north]
   }
   set control [lsort -integer -index 2 $control]
   set bands [lsort -integer -index 1 $bands]
@@ -295,6 +346,38 @@ foreach chain $scan_inputs order $chain_orders target $targets {
   }
 
   puts "scan chain $chain: [llength $order] flops, $crossings clock changes, from scan_in\[$chain\] to $ending"
+}
+
+# Continue each chain at the top from the last partition's scan output
+# through the stations beside it to scan_out
+if {$top && [info exists tail_orders]} {
+  foreach chain $scan_inputs tail $tail_orders source $sources {
+    if {$source eq "" || [llength $tail] == 0} {
+      continue
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    lappend old_nets [$port getNet]
+    $port disconnect
+    set previous [$source getNet]
+    foreach entry $tail {
+      set flop [lindex $entry 0]
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_net_${chain}_[$flop getName]"]
+        [$flop findITerm QN] connect $previous
+      }
+    }
+    set output_net [odb::dbNet_create $block "scan_chain_out_$chain"]
+    $port connect $output_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output_net
+    set box [[lindex $tail end 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "scan chain $chain: [llength $tail] flops after [[$source getInst] getName], to scan_out\[$chain\]"
+  }
 }
 
 remove_dangling $old_nets
