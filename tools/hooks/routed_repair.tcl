@@ -1,6 +1,11 @@
 # Timing repair on the routed level, from extracted parasitics, before fill.
 # The place-and-route tool routes and extracts again after each round and
 # undoes a round that loses.
+
+# Give the flow's list of cells set aside again: the detailed routing step
+# sets none, and the hold repair took the platform's HB delay cells
+set_dont_use $::env(DONT_USE_CELLS)
+
 repair_routed_timing -rounds 3 -hold_margin 6 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 report_worst_slack -max
