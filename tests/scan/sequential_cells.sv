@@ -91,3 +91,10 @@ module DLLx3_ASAP7_75t_R (output Q, input D, CLK); latch_low_model u_model (.*);
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule
 module ICGx2_ASAP7_75t_R (output GCLK, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule
 module ICGx3_ASAP7_75t_R (output GCLK, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule
+module ICGx4_ASAP7_75t_R (output GCLK, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule
+module ICGx5_ASAP7_75t_R (output GCLK, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule
+module ICGx2p67DC_ASAP7_75t_R (output GCLK, IQ, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule
+module ICGx4DC_ASAP7_75t_R (output GCLK, IQ, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule
+module ICGx5p33DC_ASAP7_75t_R (output GCLK, IQ, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule
+module ICGx6p67DC_ASAP7_75t_R (output GCLK, IQ, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule
+module ICGx8DC_ASAP7_75t_R (output GCLK, IQ, input ENA, SE, CLK); clock_gate_model u_model (.*); endmodule

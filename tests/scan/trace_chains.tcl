@@ -79,7 +79,7 @@ foreach file $argv {
     set ::master_of($module,$inst) $cell
     set ::pins_of($module,$inst) $pins
     switch -regexp -- $cell {
-      {^BUF} { set input A; set output Y }
+      {^(BUF|HB)} { set input A; set output Y }
       {^INV} { set input A; set output Y }
       {^SDF} { set input SI; set output QN; lappend ::flops($module) $inst }
       {^DLL} { set input D; set output Q }
@@ -104,7 +104,7 @@ if {$settings(top) ni $modules} {
 proc output_net {module inst bit} {
   set pins $::pins_of($module,$inst)
   switch -regexp -- $::master_of($module,$inst) {
-    {^(BUF|INV)} { set pin Y }
+    {^(BUF|HB|INV)} { set pin Y }
     {^SDF} { set pin QN }
     {^DLL} { set pin Q }
     default { set pin scan_out }
@@ -142,7 +142,7 @@ proc next_element {module net} {
       }
       set cell $::master_of($module,$inst)
       switch -regexp -- $cell {
-        {^BUF} { lappend pending [list [output_net $module $inst 0] $inversions] }
+        {^(BUF|HB)} { lappend pending [list [output_net $module $inst 0] $inversions] }
         {^INV} { lappend pending [list [output_net $module $inst 0] [expr {$inversions + 1}]] }
         {^SDF} { lappend found [list flop $inst $inversions] }
         {^DLL} { lappend found [list latch $inst $inversions] }
