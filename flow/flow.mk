@@ -116,7 +116,7 @@ $$($(1)_views_home)/$(1).lef $$($(1)_views_home)/$(1)_ss.lib &: $$($(1)_results)
 	$$(foreach corner,ss tt ff,$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_abstract.tcl \
 		VIEW_HOME=$(PROJECT_ROOT)/$$($(1)_views_home) VIEW_CORNER=$$(corner) RUN_LOG_NAME_STEM=view_$$(corner) &&) true
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1) picture-$(1) abstract-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1) picture-$(1) picture-routed-$(1) abstract-$(1)
 floorplan-$(1): $$($(1)_results)/2_floorplan.odb
 cts-$(1): $$($(1)_results)/4_cts.odb
 route-$(1): $$($(1)_results)/5_route.odb
@@ -129,6 +129,13 @@ picture-$(1):
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/picture.tcl \
 		DEF_FILE=$(PROJECT_ROOT)/$$($(1)_layout)/$(1).def \
 		PICTURE_FILE=$(PROJECT_ROOT)/doc/images/$(1)_placed.$$($(1)_picture_type) RUN_LOG_NAME_STEM=picture
+
+# Draw the routed level as JPEG, from its final DEF
+picture-routed-$(1): $$($(1)_final)/$(1).def
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/picture.tcl \
+		DEF_FILE=$(PROJECT_ROOT)/$$($(1)_final)/$(1).def \
+		PICTURE_FILE=$(PROJECT_ROOT)/doc/images/$(1)_routed.jpg RUN_LOG_NAME_STEM=picture_routed
 
 check-floorplan-$(1):
 	$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl \

@@ -75,3 +75,8 @@ names = [
     "departure_data[120]", "departure_data[121]", "departure_data[122]", "departure_data[123]", "departure_data[124]", "departure_data[125]", "departure_data[126]", "departure_data[127]",
 ]
 reason = "bits 15 to 8 of each departure notice are reserved by the buffer manager and not read"
+
+# Outline at RTL freeze, 126.144 x 84.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 10626.4

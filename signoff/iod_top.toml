@@ -53,9 +53,24 @@ stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains by location"
 
 [[allow]]
+what = "latch"
+names = ["lockup_latch_*"]
+reason = "lockup latches hold a chain's bit for half a cycle where it changes between axi_clk and core_clk and where it enters u_slice0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, so bit 0 of each response is always 0"
+
+[[allow]]
 what = "unread_input"
 names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no register has a writable bit above 23, and unlisted bits are ignored on write"
+
+# Outline at RTL freeze, 664.416 x 110.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 73192.1
 
 # Coverage exclusions
 [[coverage.exclude]]

@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
