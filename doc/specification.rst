@@ -34,6 +34,13 @@ field names the port. Unit ingress port i is on slice ``i[4:3]`` as slice port
 the accepted range of 4 to 16. An entry number therefore takes 4 bits, and a
 slice keeps 8T = 128 queues.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit dcb769e, and no file under ``rtl/`` has changed
+since. A change to it must give its reason in its commit: a sign-off or run
+report, a design review finding or a failing test.
+
 Route change sequence
 ---------------------
 
@@ -454,6 +461,13 @@ u_drain's cancel are free.
 An abort sends the entry to cancelling, sets ``ERROR.timeout`` and queues
 CANCEL t. A SNAPSHOT of t that is still waiting is answered SLVERR.
 
+A SNAPSHOT of an entry that has already expired is refused like any SNAPSHOT
+of an entry that is not armed: SLVERR two cycles after the write, with
+``ERROR.snapshot_state`` set as well as ``ERROR.timeout``. A SNAPSHOT that
+waits for the pending slot when its entry expires is answered SLVERR no
+earlier than 3 cycles after the entry turns cancelling, and sets only
+``ERROR.timeout``.
+
 Where requests meet
 -------------------
 
@@ -657,9 +671,12 @@ north band      2 to 662          98 to 108      descriptor_in buffers, clock tr
 ==============  ================  =============  =====================================================
 
 Each partition's core is sized for 52% utilization, which counts standard
-cells, taps and memories over the core. A placed slice holds 4,754 um2 of
-them and the drain engine 5,134 um2, so their cores need 9,143 and 9,874 um2.
-Heights step
+cells, taps and memories over the core. At RTL freeze a placed slice holds
+4,752 um2 of them (51.9% of its 9,149 um2 core) and the drain engine
+5,111 um2 (51.8% of 9,874 um2). The drain engine's 52% core would be one
+0.432 um step narrower. It keeps the wider core, because the narrower one
+puts the pin columns of its east banks 0.64 um from a strap pair, where the
+others keep 1 um. Heights step
 by 2.16 um (eight rows, and 45 M4 tracks) and widths by 0.432 um, and the
 core stands 2.16 um in from the north and south edges and 1.296 um from the
 east and west edges. The strip is 25.92 um higher than a partition, and its
@@ -675,8 +692,9 @@ Partition height  Slice         Drain engine         Strip                Ratio
 86.40 um          114.048 um    123.120 um           649.296 x 112.32 um  5.78
 ================  ============  ===================  ===================  =====
 
-If the netlists change before RTL freeze, the outlines are derived again in
-the same way.
+These outlines were derived again at RTL freeze and stand. Each level's
+sign-off configuration holds its die area as a goal: 9,862.2 um2 for a slice,
+10,626.4 um2 for the drain engine and 73,192.1 um2 for the top.
 
 A slice's three memories stand on the south edge of its 79.92 um core. The
 high half of the held store is placed against the west side of the core and
