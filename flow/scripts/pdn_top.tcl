@@ -16,10 +16,13 @@ add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {10.8} -offset {5.04}
 
-# Straps over the whole strip: M7 down to the partitions' M6 pins, M8 and M9 to the bumps
+# Straps over the whole strip: M7 down to the partitions' M6 pins, M8 and M9 to
+# the bumps. M8 and M9 carry no signal: their straps are 2 um wide, the
+# widest the kit allows, and twice as dense as first drawn, since 1.6 um
+# straps left 10.5% of drop under the drain engine.
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.128} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.0} -pitch {20.16} -offset {4.0}
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.0} -pitch {25.0} -offset {6.0}
+add_pdn_stripe -grid {core} -layer {M8} -width {2.0} -spacing {1.0} -pitch {10.08} -offset {4.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {2.0} -spacing {1.0} -pitch {12.5} -offset {6.0}
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
