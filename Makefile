@@ -26,7 +26,7 @@ help:
 -include flow/timing.mk
 
 # Sign-off checks that need only the sources
-TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 6
 
 .PHONY: test early $(addprefix early-,$(LEVELS))

@@ -10,7 +10,10 @@ of each layer held back. No run has reached detailed routing, so the DRC
 column is empty. Area is the cells, taps and memories over the core.
 
 The records that explain a decision are ``partition_placement.rst``,
-``top_placement.rst`` and ``outline_52.rst``.
+``top_placement.rst`` and ``outline_52.rst``. The runs through the clock tree,
+routing and GDS (R, T10 on) are in ``routing_first_pass.rst``, and the whole
+sign-off runs of the final layouts in ``signoff.rst``, with their figures in
+``signoff.csv``.
 
 =====  =========  ================================================  ======  =======  =======  ======  ========  ===  ============
 Run    Level      Netlist and change                                Stage   WNS ns   TNS ns   Hold    Overflow  DRC  Area

@@ -47,7 +47,7 @@ gds = "build/iod_drain/final/iod_drain.gds"
 lib = { slow = "build/iod_drain/views/iod_drain_ss.lib", typical = "build/iod_drain/views/iod_drain_tt.lib", fast = "build/iod_drain/views/iod_drain_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains by location"
