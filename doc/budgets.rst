@@ -17,8 +17,9 @@ u_drain lie under the middle third of the die's south edge, right at u_drain's
 south edge, so they too reach their top ports through a buffer and a short
 wire.
 
-This is the first set, derived from the top's budgets and the station plan.
-It will be revised once from flat timing with extracted parasitics.
+This is the first set, as first written, derived from the top's budgets and
+the station plan. It is revised once, in closure, from the flat timing in the
+last section.
 
 Estimates
 ---------
@@ -108,3 +109,33 @@ included. A timing view written with them would count the clock port's driver
 into every arc. Set the Tcl variable ``::timing_views`` to 1 before you read the
 constraints in the session that writes a partition's views, and the drivers are
 left out.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole unit flat: the final netlists of the top
+and of both partitions, linked under the top, with each level's extracted
+parasitics (the partitions' by instance), in each mode at the slow and the
+fast corner. The table gives the worst paths that cross a partition pin, from
+the routed layouts of the first pass.
+
+======  ======  ==========  =======  ==============================================================
+Mode    Corner  Check       Slack    Path
+======  ======  ==========  =======  ==============================================================
+func    slow    setup       45.9 ps  ``u_reset_station_slice2`` to ``u_slice2`` (``core_rst_n``)
+func    slow    setup       56.3 ps  ``descriptor_in_valid[0]`` to ``u_slice0`` input buffer
+func    fast    hold        -1.2 ps  ``descriptor_in_data[146]`` to ``u_slice1`` input buffer
+func    fast    hold        -0.1 ps  ``descriptor_in_data[374]`` to ``u_slice3`` input buffer
+func    fast    hold        6.7 ps   ``departure_data[99]`` to ``u_drain`` bank 6
+shift   fast    hold        -0.9 ps  ``descriptor_in_data[146]`` to ``u_slice1`` input buffer
+======  ======  ==========  =======  ==============================================================
+
+Two paths drive the rebudget. The descriptor inputs of a slice have no hold
+budget of their own (minimum delay 0 from the mean arrival), and the top's
+tree reaches ``u_slice1`` and ``u_slice3`` later than the top's mean, so flat
+hold misses by about 1 ps there while each level meets hold alone. The next
+set gives these pins a minimum input delay below 0 (the spread of partition
+arrivals, about 20 ps at FF), so that the slice keeps that much hold margin
+itself. The reset station's path to ``u_slice2`` is the tightest setup across
+a partition pin, with 46 ps of slack, so its budget stays.
+

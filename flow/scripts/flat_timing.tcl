@@ -1,0 +1,143 @@
+# Flat timing across the levels
+
+set timing_tool "flat timing"
+set timing_crpr_default 1
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set path_count [timing_setting TIMING_PATHS 10]
+set report [open [file join $timing_home $timing_name.rpt] w]
+set paths_file [file join $timing_home $timing_name.paths]
+file delete $paths_file
+
+proc report_line {{text ""}} {
+  puts $::report $text
+}
+
+proc pin_name {pin} {
+  if {$pin in {"" NULL}} {
+    return "-"
+  }
+  return [get_full_name $pin]
+}
+
+# The worst setup and hold paths of a search as slack, start and end, sorted
+# across the path groups. Path ends die at the next search, so only names
+# are kept.
+proc worst_paths {count args} {
+  set found [dict create max {} min {}]
+  foreach end [find_timing_paths {*}$args -path_delay min_max -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack] {
+    dict lappend found [$end min_max] [list [get_property $end slack] \
+      [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
+  }
+  dict map {delay paths} $found {
+    lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]
+  }
+}
+
+proc path_line {path} {
+  lassign $path slack start end
+  format "%9.1f  %s -> %s" $slack $start $end
+}
+
+report_line "Flat timing of $timing_top, mode $timing_mode, corner $timing_corner"
+report_line "Constraints: $timing_sdc"
+report_line "Parasitics: $timing_annotation"
+report_line "Clock reconvergence credit: [expr {$timing_crpr ? "on" : "off, so slacks are pessimistic"}]"
+report_line
+
+# Report the worst setup and hold paths of the whole design
+timing_progress "$timing_name: timing every path"
+array set worst {}
+set found [worst_paths 1]
+foreach delay {max min} check {setup hold} {
+  set ends [dict get $found $delay]
+  if {![llength $ends]} {
+    timing_fault "$timing_name: no constrained $check path"
+    set worst($check) ""
+    continue
+  }
+  set worst($check) [lindex $ends 0]
+  report_line [format "Worst %-5s %s" $check [path_line $worst($check)]]
+  if {[lindex $worst($check) 0] < 0} {
+    timing_fault "$timing_name: worst $check slack [format %.1f [lindex $worst($check) 0]] ps"
+  }
+}
+report_line
+
+# Take every partition instance, or the top's own ports for a level alone
+set boundaries {}
+foreach partition $timing_partitions {
+  set name [get_full_name $partition]
+  lappend boundaries $name [get_pins $name/*]
+}
+if {![llength $boundaries]} {
+  lappend boundaries "$timing_top ports" [concat [all_inputs] [all_outputs]]
+}
+
+# Report the worst paths through each boundary
+array set crossing {}
+foreach {name pins} $boundaries {
+  timing_progress "$timing_name: paths through $name"
+  set found [worst_paths $path_count -through $pins]
+  foreach delay {max min} check {setup hold} {
+    set ends [dict get $found $delay]
+    report_line "Worst $check paths through $name"
+    if {![llength $ends]} {
+      timing_fault "$timing_name: no $check path through $name"
+      report_line "       none"
+    }
+    foreach end $ends {
+      report_line [path_line $end]
+    }
+    report_line
+    set path [lindex $ends 0]
+    if {$path ne "" && (![info exists crossing($check)] ||
+        [lindex $path 0] < [lindex $crossing($check) 1 0])} {
+      set crossing($check) [list $pins $path]
+    }
+  }
+}
+
+# Write out the worst crossing paths in full
+foreach delay {max min} check {setup hold} {
+  if {[info exists crossing($check)]} {
+    report_checks -path_delay $delay -through [lindex $crossing($check) 0] \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths_file
+  }
+}
+
+# Write the summary row: mode, corner, worst setup and hold, worst crossings
+proc row_fields {path} {
+  if {$path eq ""} {
+    return [list - - -]
+  }
+  lassign $path slack start end
+  list [format %.1f $slack] $start $end
+}
+set row [list $timing_mode $timing_corner]
+foreach check {setup hold} {
+  lappend row [lindex [row_fields $worst($check)] 0]
+}
+foreach check {setup hold} {
+  lappend row {*}[row_fields [expr {[info exists crossing($check)] ? [lindex $crossing($check) 1] : ""}]]
+}
+lappend row [expr {[llength $timing_faults] ? "FAIL" : "PASS"}]
+set channel [open [file join $timing_home $timing_name.row] w]
+puts $channel [join $row \t]
+close $channel
+
+# Close with the verdict
+if {[llength $timing_faults]} {
+  report_line "FAIL: [llength $timing_faults] faults"
+  foreach fault $timing_faults {
+    report_line "  $fault"
+  }
+  close $report
+  timing_progress "$timing_name FAIL"
+  exit 1
+}
+report_line "PASS"
+close $report
+timing_progress "$timing_name PASS"
+exit 0
