@@ -105,6 +105,7 @@ package iod_reference_pkg;
     bit closed;
     longint drain_notice [UNIT_PORTS];
     bit released [UNIT_PORTS];
+    longint release_cycle [UNIT_PORTS];
     longint first_release [SLICES];
     longint last_departure;
     longint last_release;
@@ -128,6 +129,7 @@ package iod_reference_pkg;
         high[p] = 0;
         drain_notice[p] = -1;
         released[p] = 0;
+        release_cycle[p] = -1;
       end
     endfunction
 
@@ -641,6 +643,7 @@ package iod_reference_pkg;
         epoch_record e = d.queue_epoch;
         if (d.may_hold && !e.released[d.port]) begin
           e.released[d.port] = 1;
+          e.release_cycle[d.port] = cycle;
           if (e.drain_notice[d.port] >= 0) begin
             int cycles = int'(cycle - e.drain_notice[d.port]);
             drain_release_count++;

@@ -9,6 +9,7 @@ module iod_tb;
 
   localparam int WIDTH = DESCRIPTOR_BITS;
   localparam int PENDING_WINDOW = 8;
+  localparam int WINDOW_LIMIT = 128;
 
   // Clocks
   real period_ns = 1.066667;
@@ -231,6 +232,7 @@ module iod_tb;
 
   int bm_delay_min = 4;
   int bm_delay_max = 40;
+  int bm_window = PENDING_WINDOW;
   frame_t link_queue [LINKS][$];
   longint pair_ready [UNIT_PORTS][EGRESS_PORTS];
   bit egress_hold [EGRESS_PORTS];
@@ -288,7 +290,7 @@ module iod_tb;
 
     link_cycles++;
     for (int k = 0; k < LINKS; k++) begin
-      int blocked [PENDING_WINDOW];
+      int blocked [WINDOW_LIMIT];
       int blocked_count = 0;
       int chosen = -1;
       link_real[k] = 1'b0;
@@ -311,14 +313,16 @@ module iod_tb;
       if (link_gating && !link_open[k]) continue;
 
       // Oldest departable frame, keeping each pair in order
-      for (int i = 0; i < link_queue[k].size() && i < PENDING_WINDOW; i++) begin
+      for (int i = 0; i < link_queue[k].size() && i < bm_window; i++) begin
         frame_t frame = link_queue[k][i];
         int pair = frame.port * EGRESS_PORTS + frame.egress;
-        bit behind = 0;
-        for (int j = 0; j < blocked_count; j++) if (blocked[j] == pair) behind = 1;
-        if (!behind && !frame_blocked(frame, now)) begin
-          chosen = i;
-          break;
+        if (!frame_blocked(frame, now)) begin
+          bit behind = 0;
+          for (int j = 0; j < blocked_count; j++) if (blocked[j] == pair) behind = 1;
+          if (!behind) begin
+            chosen = i;
+            break;
+          end
         end
         blocked[blocked_count++] = pair;
       end
@@ -842,6 +846,7 @@ module iod_tb;
     for (int e = 0; e < EGRESS_PORTS; e++) egress_hold[e] = 0;
     bm_delay_min = 4;
     bm_delay_max = 40;
+    bm_window = PENDING_WINDOW;
     link_gating = 0;
   endfunction
 
@@ -981,6 +986,7 @@ module iod_tb;
     wait (run_go);
     if (test_name == "order") begin
       test_order();
+      test_drain_map();
       finish_run();
     end
   end
@@ -989,6 +995,7 @@ module iod_tb;
     wait (run_go);
     if (test_name == "abort") begin
       test_abort();
+      test_cancel_leftovers();
       finish_run();
     end
   end
@@ -1005,6 +1012,7 @@ module iod_tb;
     wait (run_go);
     if (test_name == "resets") begin
       test_resets();
+      test_reset_rows();
       finish_run();
     end
   end

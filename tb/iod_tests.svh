@@ -1599,3 +1599,277 @@
     reg_write(ADDRESS_TIMEOUT, 32'h40);
     check_all_idle();
   endtask
+
+  // ---------------------------------------------------------------------
+  // Drained events: every entry on every bank, each pair drained alone
+
+  localparam logic [11:0] MAP_LOW = 12'h7D2;
+  localparam int MAP_ROUNDS = 16;
+  localparam int MAP_SETTLE = 20;
+  localparam int MAP_HELD = 0;
+  localparam int MAP_OPEN = 1;
+  localparam int MAP_DRAINED = 2;
+
+  // Round r puts entries t and t + 8 on bank (t + r) % 8, at ports r and r + 4 of the bank, moving them 2 ports up
+  function automatic int map_port(int t, int round, int offset);
+    return 8 * ((t + round) % LINKS) + (round + 4 * (t / LINKS) + offset) % 8;
+  endfunction
+
+  // Write the ports of an idle entry alone
+  task automatic entry_ports(int t, int old_port, int new_port);
+    reg_write(ADDRESS_ENTRY + 12'(16 * t + 8), {18'd0, 6'(new_port), 2'd0, 6'(old_port)});
+    entry_old[t] = int'(model.entry_old[t]);
+    entry_new[t] = int'(model.entry_new[t]);
+  endtask
+
+  int map_state [UNIT_PORTS];
+  int map_fastest = 1 << 30;
+  int map_slowest = -1;
+
+  // Check that exactly the ports drained so far are released, the given one within the event's latency
+  function automatic void check_map_pairs(epoch_record record, int port);
+    int earliest = (port / SLICE_PORTS == 0 || port / SLICE_PORTS == SLICES - 1) ? RELEASE_EARLIEST_END : RELEASE_EARLIEST_INNER;
+    int cycles;
+    for (int p = 0; p < UNIT_PORTS; p++) begin
+      if (record.released[p] && map_state[p] == MAP_HELD) begin
+        fail($sformatf("entry %0d (port %0d to %0d) released port %0d before its old frame departed", record.entry, record.old_port, record.new_port, p));
+      end else if (!record.released[p] && map_state[p] == MAP_DRAINED) begin
+        fail($sformatf("entry %0d (port %0d to %0d) never released port %0d after its old frame departed", record.entry, record.old_port, record.new_port, p));
+      end
+    end
+    if (!record.released[port]) return;
+    if (record.drain_notice[port] < 0) begin
+      fail($sformatf("entry %0d: no draining notice seen for port %0d", record.entry, port));
+      return;
+    end
+    cycles = int'(record.release_cycle[port] - record.drain_notice[port]);
+    if (cycles < map_fastest) map_fastest = cycles;
+    if (cycles > map_slowest) map_slowest = cycles;
+    if (cycles < earliest || cycles > EVENT_LIMIT + RELEASE_PATH) begin
+      fail($sformatf("entry %0d released port %0d %0d cycles after its draining notice, expected %0d to %0d",
+                     record.entry, port, cycles, earliest, EVENT_LIMIT + RELEASE_PATH));
+    end
+  endfunction
+
+  // One old frame of every pair kept back, one held descriptor in every queue, then one port at a time
+  // drained for all 16 entries a cycle apart, in rising port order and then in falling order
+  task automatic drain_map_round(int round);
+    bit ok;
+    bit rising = round < MAP_ROUNDS / 2;
+    epoch_record uses [ENTRIES];
+
+    // Send one old frame of every pair and hold it at the buffer manager
+    for (int t = 0; t < ENTRIES; t++) begin
+      if (round == 0) entry_write(t, moved_value(t, MAP_LOW), 24'hFFFFFF, map_port(t, round, 0), map_port(t, round, 2));
+      else entry_ports(t, map_port(t, round, 0), map_port(t, round, 2));
+      for (int p = 0; p < UNIT_PORTS; p++) begin
+        pair_hold_after[p][entry_old[t]] = 0;
+        queue_directed(p / SLICE_PORTS, int'(moved_value(t, MAP_LOW)), entry_old[t], p % SLICE_PORTS, 1);
+      end
+    end
+    wait_slices_empty(2000);
+
+    // Hold one descriptor in every queue of every slice, which fills the stores
+    for (int t = 0; t < ENTRIES; t++) begin
+      arm(t, ok);
+      if (!ok) fail($sformatf("drain map round %0d: ARM %0d refused", round, t));
+      uses[t] = model.live[t];
+    end
+    for (int p = 0; p < UNIT_PORTS; p++) begin
+      for (int t = 0; t < ENTRIES; t++) queue_directed(p / SLICE_PORTS, int'(moved_value(t, MAP_LOW)), entry_new[t], p % SLICE_PORTS, 1);
+    end
+    wait_slices_empty(2000);
+    for (int t = 0; t < ENTRIES; t++) begin
+      snapshot(t, 0, 0, ok);
+      if (!ok) fail($sformatf("drain map round %0d: SNAPSHOT %0d refused", round, t));
+    end
+    wait_cycles(40);
+
+    // Drain one port at a time, and check each port two ports later, once its events are due.
+    // The next port may be released by then, and the one after it must not be.
+    foreach (map_state[p]) map_state[p] = MAP_HELD;
+    for (int i = 0; i < UNIT_PORTS + 2; i++) begin
+      int port = rising ? i : UNIT_PORTS - 1 - i;
+      int checked = rising ? i - 2 : UNIT_PORTS + 1 - i;
+      for (int j = 0; j < ENTRIES; j++) begin
+        int t = (round % 2 == 0) ? j : ENTRIES - 1 - j;
+        if (i < UNIT_PORTS) pair_hold_after[port][entry_old[t]] = -1;
+        @(negedge core_clk);
+        if (i >= 2 && j == MAP_SETTLE - ENTRIES) begin
+          map_state[checked] = MAP_DRAINED;
+          for (int u = 0; u < ENTRIES; u++) if (uses[u] != null) check_map_pairs(uses[u], checked);
+        end
+      end
+      if (i < UNIT_PORTS) map_state[port] = MAP_OPEN;
+    end
+    for (int t = 0; t < ENTRIES; t++) wait_idle(t, 2000);
+    drain_all(4000);
+  endtask
+
+  task automatic test_drain_map();
+    longint started = cycle;
+    watchdog_cycles = cycle + 80000;
+    bm_window = WINDOW_LIMIT;
+    bm_delay_min = 1;
+    bm_delay_max = 4;
+    for (int round = 0; round < MAP_ROUNDS; round++) drain_map_round(round);
+    bm_defaults();
+    reg_check(ADDRESS_ERROR);
+    check_all_idle();
+    $display("drain map: %0d rounds in %0d cycles, pairs released %0d to %0d cycles after their draining notice",
+             MAP_ROUNDS, cycle - started, map_fastest, map_slowest);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Pairs that a CANCEL leaves armed with frames in flight stay silent, whatever arms after it
+
+  localparam logic [11:0] LEFTOVER_LOW = 12'h3E5;
+  localparam int LEFTOVER_BATCHES = 8;
+
+  // In batch c bank b has old ports c + b (cancelled), c + b + 4 (armed after the cancel) and
+  // c + b + 2 (the cancelled entry's next use), and the new port c + b + 6
+  function automatic int batch_port(int c, int b, int offset);
+    return 8 * b + (c + b + offset) % 8;
+  endfunction
+
+  function automatic int frames_toward(int egress);
+    int count = 0;
+    foreach (link_queue[egress / 8][i]) if (link_queue[egress / 8][i].egress == egress) count++;
+    return count;
+  endfunction
+
+  task automatic cancel_leftovers(int c);
+    bit ok;
+    epoch_record uses [LINKS];
+    longint started;
+
+    // Let entries 0 to 7 expire with one old frame of every port kept back on their bank
+    reg_write(ADDRESS_TIMEOUT, 32'd1);
+    for (int b = 0; b < LINKS; b++) begin
+      if (c == 0) entry_write(b, moved_value(b, LEFTOVER_LOW), 24'hFFFFFF, batch_port(c, b, 0), batch_port(c, b, 6));
+      else entry_ports(b, batch_port(c, b, 0), batch_port(c, b, 6));
+      egress_hold[entry_old[b]] = 1;
+      for (int p = 0; p < UNIT_PORTS; p++) queue_directed(p / SLICE_PORTS, int'(moved_value(b, LEFTOVER_LOW)), entry_old[b], p % SLICE_PORTS, 1);
+    end
+    wait_slices_empty(2000);
+    for (int b = 0; b < LINKS; b++) begin
+      arm(b, ok);
+      if (!ok) fail($sformatf("leftover batch %0d: ARM %0d refused", c, b));
+    end
+    for (int b = 0; b < LINKS; b++) begin
+      snapshot(b, 0, 0, ok);
+      if (!ok) fail($sformatf("leftover batch %0d: SNAPSHOT %0d refused", c, b));
+    end
+    for (int b = 0; b < LINKS; b++) wait_idle(b, 3000);
+    expect_read(ADDRESS_ERROR, 32'h020, 32'h020, "leftover pairs cancelled");
+    clear_errors();
+
+    // Arm and complete entries 8 to 15 on another port of every bank, one of each low port number
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    for (int b = 0; b < LINKS; b++) begin
+      int t = LINKS + b;
+      if (c == 0) entry_write(t, moved_value(t, LEFTOVER_LOW), 24'hFFFFFF, batch_port(c, b, 4), batch_port(c, b, 6));
+      else entry_ports(t, batch_port(c, b, 4), batch_port(c, b, 6));
+      arm(t, ok);
+      if (!ok) fail($sformatf("leftover batch %0d: ARM %0d refused", c, t));
+      snapshot(t, 0, 0, ok);
+      if (!ok) fail($sformatf("leftover batch %0d: SNAPSHOT %0d refused", c, t));
+    end
+    for (int b = 0; b < LINKS; b++) wait_idle(LINKS + b, 2000);
+
+    // Hold every port again with the cancelled entries, and let the frames left by the cancel depart before their SNAPSHOT
+    for (int b = 0; b < LINKS; b++) begin
+      entry_ports(b, batch_port(c, b, 2), batch_port(c, b, 6));
+      egress_hold[entry_old[b]] = 1;
+      for (int p = 0; p < UNIT_PORTS; p++) queue_directed(p / SLICE_PORTS, int'(moved_value(b, LEFTOVER_LOW)), entry_old[b], p % SLICE_PORTS, 1);
+    end
+    wait_slices_empty(2000);
+    for (int b = 0; b < LINKS; b++) begin
+      arm(b, ok);
+      if (!ok) fail($sformatf("leftover batch %0d: second ARM %0d refused", c, b));
+      uses[b] = model.live[b];
+    end
+    for (int p = 0; p < UNIT_PORTS; p++) begin
+      for (int b = 0; b < LINKS; b++) queue_directed(p / SLICE_PORTS, int'(moved_value(b, LEFTOVER_LOW)), entry_new[b], p % SLICE_PORTS, 1);
+    end
+    wait_slices_empty(2000);
+    for (int b = 0; b < LINKS; b++) egress_hold[batch_port(c, b, 0)] = 0;
+    started = cycle;
+    for (int b = 0; b < LINKS; b++) begin
+      while (frames_toward(batch_port(c, b, 0)) != 0 && cycle - started < 1000) wait_cycles(4);
+    end
+    wait_cycles(MAP_SETTLE);
+    for (int b = 0; b < LINKS; b++) begin
+      for (int p = 0; p < UNIT_PORTS; p++) begin
+        if (uses[b] != null && uses[b].released[p]) begin
+          fail($sformatf("leftover batch %0d: entry %0d released port %0d when the frames of its cancelled use departed", c, b, p));
+        end
+      end
+    end
+
+    // Let the second use complete
+    for (int b = 0; b < LINKS; b++) begin
+      snapshot(b, 0, 0, ok);
+      if (!ok) fail($sformatf("leftover batch %0d: second SNAPSHOT %0d refused", c, b));
+    end
+    for (int b = 0; b < LINKS; b++) egress_hold[entry_old[b]] = 0;
+    for (int b = 0; b < LINKS; b++) wait_idle(b, 3000);
+    drain_all(3000);
+  endtask
+
+  task automatic test_cancel_leftovers();
+    longint started = cycle;
+    watchdog_cycles = cycle + 60000;
+    for (int c = 0; c < LEFTOVER_BATCHES; c++) cancel_leftovers(c);
+    reg_check(ADDRESS_ERROR);
+    check_all_idle();
+    $display("abort: %0d batches of cancelled pairs with frames in flight in %0d cycles", LEFTOVER_BATCHES, cycle - started);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // A core reset leaves no count behind, even in the row that a bank wrote last before it
+
+  localparam logic [11:0] RESET_LOW = 12'h5B4;
+
+  task automatic test_reset_rows();
+    bit ok;
+    watchdog_cycles = cycle + 20000;
+
+    // Make row 0 of port 8b + 3 the last write of bank b, with 3 and 2 frames of ports 0 and 1 departed
+    for (int b = 0; b < LINKS; b++) begin
+      queue_directed(0, int'(moved_value(b, RESET_LOW)), 8 * b + 3, 0, 3);
+      queue_directed(0, int'(moved_value(b, RESET_LOW)), 8 * b + 3, 1, 2);
+    end
+    wait_slices_empty(1000);
+    drain_all(1000);
+    wait_cycles(20);
+    core_reset(2);
+    wait_sweeps();
+
+    // Arm the same rows after the reset, when their counts must start at zero. The lowest row arms
+    // first and the old frames are kept back, so each bank reads that row before it writes any other.
+    for (int b = 0; b < LINKS; b++) begin
+      entry_write(b, moved_value(b, RESET_LOW), 24'hFFFFFF, 8 * b + 3, 8 * b + 5);
+      egress_hold[8 * b + 3] = 1;
+      queue_directed(0, int'(moved_value(b, RESET_LOW)), 8 * b + 3, 0, 4);
+      queue_directed(0, int'(moved_value(b, RESET_LOW)), 8 * b + 3, 1, 4);
+    end
+    wait_slices_empty(1000);
+    for (int b = 0; b < LINKS; b++) begin
+      arm(b, ok);
+      if (!ok) fail($sformatf("reset rows: ARM %0d refused", b));
+      queue_directed(0, int'(moved_value(b, RESET_LOW)), 8 * b + 5, 0, 1);
+      queue_directed(0, int'(moved_value(b, RESET_LOW)), 8 * b + 5, 1, 1);
+    end
+    wait_slices_empty(1000);
+    for (int b = 0; b < LINKS; b++) begin
+      snapshot(b, 0, 0, ok);
+      if (!ok) fail($sformatf("reset rows: SNAPSHOT %0d refused", b));
+    end
+    wait_cycles(40);
+    for (int b = 0; b < LINKS; b++) egress_hold[8 * b + 3] = 0;
+    for (int b = 0; b < LINKS; b++) wait_idle(b, 2000);
+    drain_all(2000);
+    check_all_idle();
+    $display("resets: every bank counted from zero in the row it wrote last before the reset");
+  endtask
