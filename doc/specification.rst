@@ -352,6 +352,10 @@ discards them and frees the slot. ``status_cancel_done`` pulses, and
 ``drained_event`` carries (p, t) for all 32 ports, in the same cycle: S+3, or
 2 cycles after the last awaited beat on the pins if that is later.
 
+Departures on t's pairs after the CANCEL are still counted, but no pair of t
+drains until t is armed again, also when another entry arms a row of the same
+bank or another bank arms the same low port number.
+
 Sweep
 ~~~~~
 
@@ -359,7 +363,8 @@ Let r be the first cycle in which u_drain's ``core_rst_n`` pin is high. The
 bank rows are written to zero in cycles r to r+127, and
 ``status_sweep_done`` is high from r+128. A notice counts only if
 ``status_sweep_done`` is high in the cycle in which the notice is on the
-pins.
+pins. Every count therefore starts at zero after a core reset, the row that a
+bank wrote last before the reset included.
 
 Top
 ---
@@ -632,6 +637,10 @@ Slice               On the slice pins  In the input register   First released de
 u_slice0, u_slice3  n+7                n+8                     n+11
 u_slice1, u_slice2  n+6                n+7                     n+10
 ==================  =================  ======================  ==================================
+
+When several queues of a slice are released together, a pair's first released
+descriptor leaves no later than n+13. Sixteen queues released a cycle apart in
+one slice reach that bound.
 
 Store depth
 ~~~~~~~~~~~
