@@ -114,28 +114,35 @@ Flat timing
 -----------
 
 ``make flat-timing`` times the whole unit flat: the final netlists of the top
-and of both partitions, linked under the top, with each level's extracted
-parasitics (the partitions' by instance), in each mode at the slow and the
-fast corner. The table gives the worst paths that cross a partition pin, from
-the routed layouts of the first pass.
+and of both partitions from their sign-off runs, linked under the top, with
+each level's extracted parasitics (the partitions' by instance), in each mode
+at the slow and the fast corner. The table gives the worst paths that cross a
+partition pin in the first pass (sign-off runs S4, S5 and S6).
 
-======  ======  ==========  =======  ==============================================================
-Mode    Corner  Check       Slack    Path
-======  ======  ==========  =======  ==============================================================
-func    slow    setup       45.9 ps  ``u_reset_station_slice2`` to ``u_slice2`` (``core_rst_n``)
-func    slow    setup       56.3 ps  ``descriptor_in_valid[0]`` to ``u_slice0`` input buffer
-func    fast    hold        -1.2 ps  ``descriptor_in_data[146]`` to ``u_slice1`` input buffer
-func    fast    hold        -0.1 ps  ``descriptor_in_data[374]`` to ``u_slice3`` input buffer
-func    fast    hold        6.7 ps   ``departure_data[99]`` to ``u_drain`` bank 6
-shift   fast    hold        -0.9 ps  ``descriptor_in_data[146]`` to ``u_slice1`` input buffer
-======  ======  ==========  =======  ==============================================================
+======  ======  ======  ========  ==============================================================
+Mode    Corner  Check   Slack     Path
+======  ======  ======  ========  ==============================================================
+func    slow    setup   -22.6 ps  ``descriptor_in_valid[3]`` to ``u_slice3`` (``u_input.spare[7]``)
+func    slow    setup   1.3 ps    ``descriptor_in_valid[2]`` to ``u_slice2`` (``u_input.spare[7]``)
+func    slow    setup   57.4 ps   ``descriptor_in_valid[0]`` to ``u_slice0`` (``u_input.spare[7]``)
+func    slow    setup   120.8 ps  ``u_slice1`` lockup latch to ``u_drain``, scan input
+func    fast    hold    -0.8 ps   ``descriptor_in_data[135]`` to ``u_slice1`` (``u_input.skid_data[39]``)
+func    slow    hold    30.6 ps   ``descriptor_in_data[137]`` to ``u_slice1`` (``u_input.head_data[41]``)
+shift   slow    setup   4469 ps   ``u_slice3`` lockup latch to a station of the top
+======  ======  ======  ========  ==============================================================
 
-Two paths drive the rebudget. The descriptor inputs of a slice have no hold
-budget of their own (minimum delay 0 from the mean arrival), and the top's
-tree reaches ``u_slice1`` and ``u_slice3`` later than the top's mean, so flat
-hold misses by about 1 ps there while each level meets hold alone. The next
-set gives these pins a minimum input delay below 0 (the spread of partition
-arrivals, about 20 ps at FF), so that the slice keeps that much hold margin
-itself. The reset station's path to ``u_slice2`` is the tightest setup across
-a partition pin, with 46 ps of slack, so its budget stays.
-
+Each level meets its own budgets, so these misses lie in what the budgets
+assume of the other level. The setup slack of ``descriptor_in_valid`` falls
+from ``u_slice0`` to ``u_slice3``. Which share of that comes from the top's
+port buffer and wire and which from the slices' clock arrivals against the
+top's mean is not yet read from the paths (``build/timing/flat/*.paths``).
+The two paths that drive the rebudget are these. First,
+``descriptor_in_valid`` into ``u_slice2`` and ``u_slice3`` takes about 25 ps
+more than the two budgets allow, so either the slice's descriptor input delay
+moves from 500 ps to 525 ps, and the slice closes with 25 ps less, or the
+top's side of the path gets 25 ps shorter. Second,
+the descriptor inputs of a slice have no hold budget of their own (minimum
+delay 0 from the mean arrival), and flat hold misses by under 1 ps into
+``u_slice1``, so the next set gives them a minimum input delay of -20 ps, the
+spread of the slices' arrivals at FF, so that the slice keeps that much hold
+margin itself.

@@ -123,27 +123,28 @@ mode times its setup at 10 ns.
 Runs
 ----
 
-=====  =========  =========================================  ========  ========  =======  =========  ====
-Run    Level      Change                                     Setup     Hold      Tree     Hold bufs  DRC
-=====  =========  =========================================  ========  ========  =======  =========  ====
-R1     iod_slice  register files hung on the nearest leaf    +24 ps    +11 ps    10 ps    1,902      0
-R1     iod_drain  the same                                   +71 ps    -49 ps    20 ps    5,413      1,220
-R2     iod_drain  register files left in the tree            +62 ps    +12 ps    12 ps    1,772      --
-R3     iod_drain  the same, routed                           --        --        7 ps     2,600      1,243
-R4     iod_drain  banks on the 0.144 um pitch                +79 ps    +9 ps     14 ps    2,483      0
-R5     iod_slice  clock gates resized, tie net renamed       +43 ps    +10 ps    8 ps     1,524      0
-R5     iod_drain  clock gates resized                        +43 ps    +8 ps     16 ps    1,949      0
-T10    iod_top    over the views of R1 and R4                -488 ps   -134 ps   432 ps   --         stopped
-T11    iod_top    fences removed, gates resized, AXI match   +0 ps     +14 ps    see text 4,696      0
-T12    iod_top    delay cells kept out of the routed repair  +0 ps     +14 ps    see text 4,702      0
-=====  =========  =========================================  ========  ========  =======  =========  ====
+===  =========  =========================================  =======  =======  ========  =========  =======
+Run  Level      Change                                     Setup    Hold     Tree      Hold bufs  DRC
+===  =========  =========================================  =======  =======  ========  =========  =======
+R1   iod_slice  register files hung on the nearest leaf    +24 ps   +11 ps   10 ps     1,902      0
+R1   iod_drain  the same                                   +71 ps   -49 ps   20 ps     5,413      1,220
+R2   iod_drain  register files left in the tree            +62 ps   +12 ps   12 ps     1,772      --
+R3   iod_drain  the same, routed                           --       --       7 ps      2,600      1,243
+R4   iod_drain  banks on the 0.144 um pitch                +79 ps   +9 ps    14 ps     2,483      0
+R5   iod_slice  clock gates resized, tie net renamed       +43 ps   +10 ps   8 ps      1,524      0
+R5   iod_drain  clock gates resized                        +43 ps   +8 ps    16 ps     1,949      0
+T10  iod_top    over the views of R1 and R4                -488 ps  -134 ps  432 ps    --         stopped
+T11  iod_top    fences removed, gates resized, AXI match   +0 ps    +14 ps   see text  4,696      0
+T12  iod_top    delay cells kept out of the routed repair  +0 ps    +14 ps   see text  4,702      0
+T13  iod_top    M8, M9 straps 2 um wide at half the pitch  +8 ps    +13 ps   see text  4,857      0
+===  =========  =========================================  =======  =======  ========  =========  =======
 
 Setup and hold are the flow's last figures on its own extraction (R2 and T10
 after the tree, as neither was routed to the end). R3 stopped with unrouted
 nets, so it has no final slack. The tree column is the clock tree's own skew at the
 registers. The top's setup of +0 ps is the flow's count after repair, which
 stops at zero; sign-off on the partitions' views found setup met at both
-corners (S3).
+corners (S3). T13 is the layout of the whole sign-off run S6.
 
 Sign-off runs
 -------------

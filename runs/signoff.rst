@@ -1,0 +1,102 @@
+Sign-off of the first pass
+==========================
+
+Each level was built by ``make handoff`` from commit f112305 and judged by a
+whole ``signoff run`` with ``--record`` (``make signoff-LEVEL``), partitions
+first. The figures of the last run of each level are in ``signoff.csv``. The
+testbench was that of the commit that records these runs.
+
+=====  =========  =========  ===========================================================
+Run    Level      Verdict    Checks
+=====  =========  =========  ===========================================================
+S4     iod_slice  PASS       28 passed; frozen, antenna, rebuilt, levels, faults, record N/A
+S5     iod_drain  PASS       28 passed; frozen, antenna, rebuilt, levels, faults, record N/A
+S6     iod_top    FAIL       28 passed; ir failed; frozen, antenna, rebuilt, faults, record N/A
+=====  =========  =========  ===========================================================
+
+Main figures
+------------
+
+==================================  ============  ============  ============
+Figure                              iod_slice     iod_drain     iod_top
+==================================  ============  ============  ============
+Setup slack, worst mode and corner  +55.9 ps      +54.3 ps      +2.2 ps
+Hold slack, worst mode and corner   +9.9 ps       +9.3 ps       +12.4 ps
+Synthesized cells                   23,091        16,868        10,219
+Cell area (no fill, taps)           4,118.7 um2   3,027.6 um2   3,469.6 um2
+Wire length                         182,428 um    142,045 um    379,230 um
+Power, workload at TT               38.7 mW       86.3 mW       246.1 mW
+Static IR drop, worst rail          0.81%         0.97%         8.61%
+Line and branch coverage            100%, 100%    100%, 100%    100%, 100%
+Mutants caught, all and control     29/30, 14/20  30/30, 20/20  30/30, 20/20
+==================================  ============  ============  ============
+
+Excerpts
+--------
+
+.. code-block:: text
+
+   iod_slice ir drop/VDD pass 0.79829 % (at most 1), 5.59 mV at u_counter.u_memory.u_macro (111.596, 19.104)
+   iod_drain ir drop/VDD pass 0.96914 % (at most 1), 6.78 mV at g_bank[1].u_bank.u_memory.u_macro (7.09, 65.424)
+   iod_slice mutants control pass 70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+   SIGNOFF PASS iod_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iod_drain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1579 s
+           fail drop/VDD: 7.2239 % (at most 2), 50.6 mV at u_drain (354.672, 53.817)
+           fail drop/VSS: 8.6146 % (at most 2), 60.3 mV at u_drain (354.672, 53.433)
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 4489 s
+   SIGNOFF FAIL iod_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's slack is timed on the partitions' views. Its power counts each
+slice with the 38.67 mW and the drain engine with the 86.25 mW of their own
+runs. The IR check puts each block's current at the middle of each of its
+M6 supply stripes, so it runs up to 63 um along the block's own 0.288 um
+stripes to the top's M7 straps: the drain engine's centre reads 7.2%, the
+slices' 3.2 to 3.7%. Widening and doubling M8 and M9 took the drop under the
+drain engine from 10.5% to 7.2% (``routing_first_pass.rst``). The row in
+``signoff/pending`` names the next step. S6 started before that row was
+written, so it ended FAIL rather than OPEN.
+
+The testbench's last edit came 13 minutes after S4 started, so S4's bench,
+coverage and mutant figures may come from the earlier version. The same
+checks on the final testbench (``--only bench,mutants,coverage``) gave the
+slice the same figures: 29 of 30 and 14 of 20 mutants, 100% coverage.
+
+Flat timing and the clock report
+--------------------------------
+
+``make flat-timing`` and ``make clock-report`` on the folders of S4 to S6:
+
+.. code-block:: text
+
+   func    slow  setup   -22.6  descriptor_in_valid[3] -> u_slice3/u_input.spare[7]$_SDFF_PP1_/D   FAIL
+   func    fast  hold     -0.8  descriptor_in_data[135] -> u_slice1/u_input.skid_data[39]$_DFF_P_/D  FAIL
+   shift   slow  setup  4468.9  hold 30.8                                                            PASS
+   PASS: func_slow: iod_top port registers within 53.3 ps of the mean, farthest 51.9 ps (u_table_station_slice3.data_out[5]$_DFF_P_/CLK)
+   PASS: func_typical: iod_slice clock-pin slew 30.6 ps, limit 60 ps at typical
+
+``doc/budgets.rst`` takes the two flat misses as the paths that drive the
+rebudget.
+
+Mutants that survived
+---------------------
+
+The slice meets both bars, but seven of its mutants survive, six of them in
+control logic, where it catches exactly the 14 of 20 that the bar asks for.
+Each still needs a better test:
+
+======  ===========================================================================================
+Mutant  Place and change
+======  ===========================================================================================
+26      ``iod_slice_output.sv:81``: ``second_valid`` stuck at 1 in ``second_valid | push``
+94      ``iod_slice_match.sv:97``: ``~head_marker`` stuck at 1 in the multiple-hit flag
+97      ``iod_slice_store.sv:68``: ``free_empty`` stuck at 0 in the link update
+99      ``iod_slice_store.sv:64``: ``sweep_index == row`` stuck at 1 in the link update
+103     ``iod_slice_store.sv:68``: ``release_issue & ~free_empty`` stuck at 1 in the link update
+104     ``iod_slice_store.sv:68``: the same term, another row
+110     ``iod_slice_input.sv:114``: bit 0 of the constant in ``beats_left <= 2'd0`` inverted
+======  ===========================================================================================

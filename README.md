@@ -9,47 +9,46 @@ port had already queued toward the old egress port has left the switch. It is
 built in ASAP7 at 937.5 MHz as a strip of four ingress slices and a drain
 engine under one top level, with 20 `fakeregfile_128x64` memories.
 
-![Placed top level](doc/images/iod_top_placed.png)
+![Routed top level](doc/images/iod_top_routed.jpg)
 
-The design is not signed off. This revision is the trial netlist: the whole
-RTL at full size, placed on its designed floorplan at every level. Routing,
-clock trees and the full sign-off come next.
+This revision is the first pass to GDS. The RTL is frozen (commit dcb769e),
+every level is placed, clock-tree built, routed, filled and streamed to GDS,
+and each level has had a whole sign-off run. Both partitions are signed off;
+the top is not, and `signoff/pending` lists what is open.
 
 ## Targets and results
 
-Figures are from commit a978cf6: layout runs P14, P15 and T9 in
-`runs/README.rst` (placed, ideal clocks, wires estimated from the placement,
-memory timing from its typical view with a 10% derate, so estimates), and the
-testbench runs of commit d4bf720. Nothing below has been through routing or the full
-sign-off yet.
+Layout figures are from the layouts that `make handoff` builds at commit
+f112305 and from the sign-off runs S4, S5 and S6 of `runs/signoff.rst` (slow
+corner SS and fast corner FF, extracted parasitics, 5% OCV). Flat timing and
+the clock report are `make flat-timing` and `make clock-report` on the
+folders of those runs. The testbench figures are from the same runs.
 
 | Target | Requirement | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput, slowest slice | at least 907 descriptors/us | 927 | bench `test=workload` | met |
 | Unheld descriptor latency | at most 5 cycles | 4 | bench `test=workload`, `test=order` | met |
-| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification, bench `test=order` (release 11 and 10 cycles after the notice) | met |
-| Counter update seen by the next update one cycle later | forwarding | both pipelines forward from two stages | `make model` (pipeline variants) | met in the model and bench |
-| Setup at SS, 1.066667 ns | slack at least 0 after routing | +56 ps slice, +60 ps drain, -2 ps top (placed) | runs P15, P14, T9 | open: not routed |
-| Hold at FF, setup and hold with extracted parasitics | slack at least 0 | not run | | open |
-| Partition utilization at RTL freeze | 52% | 52.1% slice, 51.7% drain | runs P15, P14 | slice 0.1 point over |
+| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification, bench `test=order` | met |
+| Counter update seen by the next update one cycle later | forwarding | both pipelines forward from two stages | `make model` | met in the model and bench |
+| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +55.9 / +9.9 ps, drain +54.3 / +9.3 ps, top +2.2 / +12.4 ps (on the partitions' views) | S4, S5, S6 | met at each level |
+| Flat setup and hold across the hierarchy | slack at least 0 | setup -22.6 ps at SS into `u_slice3`; hold -0.8 ps at FF into `u_slice1` | `make flat-timing` on S4 to S6 | open: drives the rebudget, `doc/budgets.rst` |
+| Port registers within 5% of the period of the mean clock arrival | 53.3 ps | farthest 51.9 ps (top, SS), partitions at most 21.5 ps | `make clock-report`, sign-off `clocks` | met |
+| Clock-pin slew at TT | at most 60 ps | 29.4 ps (drain), 30.6 ps (slice), 30.2 ps (top) | `make clock-report` | met |
+| Static IR drop | 1.0% partition, 2.0% top | slice 0.81%, drain 0.97%, top 7.22% (VDD), 8.61% (VSS) | S4, S5, S6 | open at the top |
+| Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | sign-off `routing` | met |
+| DRC and LVS | no class beyond a stock block's | passed at every level | sign-off `drc`, `lvs` | met |
+| Partition utilization at RTL freeze | 52% | 51.9% slice, 51.8% drain | `doc/specification.rst`, Floorplan | met |
 | Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | `runs/outline_52.rst` | met |
-| Plain channels at the top | at most 10 um | 5.184 um | `make check-floorplan-iod_top` | met |
-| SLVT share | at most 35% of cells | 0.8% slice, 1.7% drain, 3.6% top | runs P15, P14, T9 | met at placement |
-| Routing layers | partitions M1-M6, top to M7 | set in the flow, held by the floorplan check | `make check-floorplan` | not routed |
-| Static IR drop | 1.0% partition, 2.0% top | not run | | open |
-| Global-route overflow | 0 | 0 at every level | runs P15, P14, T9 | met at placement |
-| Cells | 22,000 / 20,000 / 10,000 planned | 23,094 / 16,876 / 10,224 synthesized | `runs/sizing.rst` | recorded |
-| Scan chains | eight a level, lockup latch at each partition end | every chain shifts its pattern | `make scan-shift` | met |
-| Control outputs after reset | never unknown | none unknown | `make xcheck` | met |
-| Equivalence of the placed slice | proved | proved | `make ci-equivalence` | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | both bars met (survivors of the first draw answered by the release and timers runs) | `make test` | met |
-| Testbench time | under 40 s for all runs | 32 s for twelve runs | `make bench` | met |
+| Coverage over all runs | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 29/30, 14/20; drain 30/30, 20/20; top 30/30, 20/20 | sign-off `mutants` | met, with survivors listed in `runs/signoff.rst` |
+| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` on the routed netlists | met |
+| Control outputs after reset | never unknown | none unknown (RTL and top netlist) | `make xcheck` | met |
+| Testbench time | under 40 s for all runs | 31 s for twelve runs in sign-off; 40 s in `make bench` on a loaded machine | sign-off `bench`, `make bench` | met, no margin under load |
 
-Closed: the specification, the models, the RTL at full size with
-`TABLE_ENTRIES` = 16, the testbench, the constraints and first budgets, and
-placement of every level on its designed floorplan. Open: clock trees,
-routing, GDS, the partition timing views from routed layouts, flat timing,
-the rebudget, IR drop, coverage and the whole sign-off of every level.
+Closed: the specification, the models, the RTL (frozen), the testbench with
+full coverage, constraints, and the whole layout flow to GDS with hand-off
+views for every level. Both partitions pass their whole sign-off. Open, as
+`signoff/pending` and `runs/signoff.rst` say: the top's static IR drop, and flat timing across the partition pins (22.6 ps of setup into `u_slice3`, 0.8 ps of hold into `u_slice1`), which drive the rebudget. Run S6 of the top ended FAIL on IR alone; its row in `signoff/pending` was written after that run, so the next whole run of the top should end OPEN. The slice's mutant survivors in `runs/signoff.rst` still need better tests.
 
 ## Using the repository
 
@@ -66,6 +65,10 @@ folder `build/` may be a link to a scratch disk.
 | `make synth` | Synthesis of every level |
 | `make place` | Floorplan, power grid, scan and placement of every level, with pictures |
 | `make early` | Early sign-off of every level's constraints |
+| `make handoff` | Every level to GDS, with the hand-off views (GDS, DEF, netlist, SPEF, SDC, and the partitions' LEF and Liberty for each corner) in `build/LEVEL/final` and `build/LEVEL/views` |
+| `make signoff` | `make handoff`, then the whole sign-off of each level, partitions first, then scan shift, the four-state check, flat timing and the clock report on the routed levels |
+| `make flat-timing` | Flat timing of the whole unit in both modes at SS and FF, from the sign-off runs' netlists and parasitics |
+| `make clock-report` | Clock insertion, skew at the port registers and clock-pin slew at every corner |
 | `make check` | Floorplan check, scan shift through every chain, four-state reset check |
 | `bash .ci/run` | Everything that CI runs |
 
@@ -78,5 +81,5 @@ folder `build/` may be a link to a scratch disk.
 | `doc/budgets.rst` | Port budgets of the partitions |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `model/README.rst` | What the Murphi models check and leave out |
-| `runs/README.rst` | Every layout run, with its figures |
+| `runs/README.rst` | Every layout run, with its figures; `runs/routing_first_pass.rst` and `runs/signoff.rst` for the first pass to GDS |
 | `tools/README.rst` | Tool versions and which tool runs each step |
