@@ -79,8 +79,11 @@ Flat timing and the clock report
    PASS: func_slow: iod_top port registers within 53.3 ps of the mean, farthest 51.9 ps (u_table_station_slice3.data_out[5]$_DFF_P_/CLK)
    PASS: func_typical: iod_slice clock-pin slew 30.6 ps, limit 60 ps at typical
 
-``doc/budgets.rst`` takes the two flat misses as the paths that drive the
-rebudget.
+The shift mode at FF had not finished on the sign-off folders when this was
+written (its session takes over 30 minutes). On the layout flow's hand-off
+files of the same layouts it read hold -0.9 ps, on the same path as in the
+functional mode. ``doc/budgets.rst`` takes the two flat misses as the paths
+that drive the rebudget.
 
 Mutants that survived
 ---------------------
