@@ -1,53 +1,92 @@
 Layout runs
 ===========
 
-Each run below was placed at SS (0.63 V, 100 C) with OCV, uncertainty, scan
-flops and clock gates, and timed with ideal clocks and wires estimated from
-the placement. Hold is read at FF before any clock tree, so it only shows that
-no path is short by construction. Overflow is the global router's count of
-tracks over capacity on a route of the placed cells, with the platform's 25%
-of each layer held back. No run has reached detailed routing, so the DRC
-column is empty. Area is the cells, taps and memories over the core.
+Every layout run of the unit is listed below with its main figures, one row
+for each run and level. The figures are those of the run's record, and a
+figure that the record does not give is shown as ``-``. The kind of run sets
+how its figures were taken:
+
+* Placement runs (P1 to P15, T1 to T9) were placed at SS (0.63 V, 100 C) with
+  OCV, uncertainty, scan flops and clock gates, and timed with ideal clocks
+  and wires estimated from the placement. Hold is read at FF before any clock
+  tree, so it only shows that no path is short by construction. Overflow is
+  the global router's count of tracks over capacity on a route of the placed
+  cells, with the platform's 25% of each layer held back. Area is the cells,
+  taps and memories over the core.
+* Routed runs (R1 to R5, T10 to T13) went on through the clock tree and
+  routing. Setup and hold are the flow's last figures on its own extraction,
+  and the DRC column is the detailed router's count of violations left.
+* Sign-off runs (S1 and on) are whole ``signoff run`` judgements of a routed
+  layout, unless the row names the checks. Setup and hold are the worst over
+  every mode at SS and FF on extracted parasitics, the DRC column is the
+  verdict of the sign-off ``drc`` check, and area is the cell area without
+  fill and taps.
 
 The records that explain a decision are ``partition_placement.rst``,
-``top_placement.rst`` and ``outline_52.rst``. The runs through the clock tree,
-routing and GDS (R, T10 on) are in ``routing_first_pass.rst``, and the whole
-sign-off runs of the final layouts in ``signoff.rst``, with their figures in
-``signoff.csv``.
+``top_placement.rst`` and ``outline_52.rst`` for placement,
+``routing_first_pass.rst`` for the clock tree, routing and GDS, and
+``signoff.rst`` for the whole sign-off of the final layouts. ``signoff.csv``
+holds the figures of the last sign-off run of each level, and is written
+again by the next one. P1 to P3 have no record but this table.
 
-=====  =========  ================================================  ======  =======  =======  ======  ========  ===  ============
-Run    Level      Netlist and change                                Stage   WNS ns   TNS ns   Hold    Overflow  DRC  Area
-=====  =========  ================================================  ======  =======  =======  ======  ========  ===  ============
-P1     iod_slice  8 entries, first-cut outline                      placed  +0.064   0.000    -0.011  not run   --   50.6% of 6959 um2
-P2     iod_slice  8 entries, scan outputs on nets of their own      placed  +0.065   0.000    -0.001  not run   --   50.7% of 6959 um2
-P3     iod_drain  8 entries, banks in four columns of two           placed  +0.023   0.000    +0.001  not run   --   54.9% of 8653 um2
-P4     iod_slice  16 entries, setup repair after placement          placed  +0.052   0.000    -0.003  6         --   68.3% of 6959 um2
-P5     iod_drain  16 entries, banks in four columns of two          placed  +0.056   0.000    +0.005  4518      --   64.4% of 8653 um2
-P6     iod_drain  16 entries, banks staggered south and north       placed  +0.054   0.000    +0.001  2254      --   65.3% of 8653 um2
-T1     iod_top    scan swap drops the fence groups of the flops     placed  -1.435   -504.2   +0.014  847404    --   77.5% of 57401 um2
-T2     iod_top    fences kept, one fence for each station bus       failed  --       --       --      --        --   --
-T3     iod_top    one fence for each partition and band             placed  -2.782   -917.3   -0.006  1106245   --   77.1% of 57401 um2
-T4     iod_top    control fence holds named registers alone         failed  --       --       --      --        --   --
-T5     iod_top    cells labelled by their neighbours, thin fences   placed  -0.412   -3.517   +0.021  0         --   73.3% of 57401 um2
-T6     iod_top    setup repair after detailed placement             placed  -0.003   -0.003   +0.021  0         --   73.4% of 57401 um2
-T7     iod_top    T6 over the views of P4 and P6                    placed  -0.003   -0.003   +0.021  0         --   73.4% of 57401 um2
-P7     iod_drain  16 entries, armed rows, first-cut outline         placed  +0.057   0.000    -0.005  4         --   59.3% of 8653 um2
-P8     iod_slice  52% outline, high store half at 33.858 um         placed  +0.063   0.000    -0.002  6         --   52.0% of 9149 um2
-P9     iod_drain  52% outline, banks staggered at 16.2 um           placed  +0.087   0.000    -0.003  10        --   52.0% of 9874 um2
-P10    iod_slice  P8 at a placement density of 0.55                 placed  +0.043   0.000    -0.004  4         --   52.3% of 9149 um2
-P11    iod_drain  P9 at a placement density of 0.55                 placed  +0.076   0.000    -0.002  5         --   52.0% of 9874 um2
-P12    iod_slice  P8 at a placement density of 0.50                 placed  +0.042   0.000    -0.003  14        --   52.1% of 9149 um2
-P13    iod_drain  P9 at a placement density of 0.50                 placed  +0.070   0.000    -0.003  11        --   52.0% of 9874 um2
-P14    iod_drain  end banks of each row at the core's sides         placed  +0.060   0.000    +0.002  0         --   51.7% of 9874 um2
-P15    iod_slice  high store half at the core's west side           placed  +0.056   0.000    +0.001  0         --   52.1% of 9149 um2
-T8     iod_top    664.416 um strip over the views of P14 and P15    placed  -0.002   -0.002   +0.022  3         --   75.1% of 69865 um2
-T9     iod_top    station fences 8 um past their pins               placed  -0.002   -0.002   +0.022  0         --   75.1% of 69865 um2
-=====  =========  ================================================  ======  =======  =======  ======  ========  ===  ============
+===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
+Run  Level      Change or layout                                   Stage                 WNS ps  TNS ns  Hold ps  Overflow  DRC      Area                Commit   Record
+===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
+P1   iod_slice  8 entries, first-cut outline                       placed                +64     0.000   -11      not run   -        50.6% of 6959 um2   -        ``README.rst``
+P2   iod_slice  8 entries, scan outputs on nets of their own       placed                +65     0.000   -1       not run   -        50.7% of 6959 um2   -        ``README.rst``
+P3   iod_drain  8 entries, banks in four columns of two            placed                +23     0.000   +1       not run   -        54.9% of 8653 um2   -        ``README.rst``
+P4   iod_slice  16 entries, setup repair after placement           placed                +52     0.000   -3       6         -        68.3% of 6959 um2   -        ``outline_52.rst``
+P5   iod_drain  16 entries, banks in four columns of two           placed                +56     0.000   +5       4518      -        64.4% of 8653 um2   -        ``partition_placement.rst``
+P6   iod_drain  16 entries, banks staggered south and north        placed                +54     0.000   +1       2254      -        65.3% of 8653 um2   -        ``partition_placement.rst``
+P7   iod_drain  16 entries, armed rows, first-cut outline          placed                +57     0.000   -5       4         -        59.3% of 8653 um2   -        ``outline_52.rst``
+P8   iod_slice  52% outline, high store half at 33.858 um          placed                +63     0.000   -2       6         -        52.0% of 9149 um2   -        ``outline_52.rst``
+P9   iod_drain  52% outline, banks staggered at 16.2 um            placed                +87     0.000   -3       10        -        52.0% of 9874 um2   -        ``outline_52.rst``
+P10  iod_slice  P8 at a placement density of 0.55                  placed                +43     0.000   -4       4         -        52.3% of 9149 um2   -        ``outline_52.rst``
+P11  iod_drain  P9 at a placement density of 0.55                  placed                +76     0.000   -2       5         -        52.0% of 9874 um2   -        ``outline_52.rst``
+P12  iod_slice  P8 at a placement density of 0.50                  placed                +42     0.000   -3       14        -        52.1% of 9149 um2   -        ``outline_52.rst``
+P13  iod_drain  P9 at a placement density of 0.50                  placed                +70     0.000   -3       11        -        52.0% of 9874 um2   -        ``outline_52.rst``
+P14  iod_drain  end banks of each row at the core's sides          placed                +60     0.000   +2       0         -        51.7% of 9874 um2   -        ``outline_52.rst``
+P15  iod_slice  high store half at the core's west side            placed                +56     0.000   +1       0         -        52.1% of 9149 um2   -        ``outline_52.rst``
+T1   iod_top    scan swap drops the fence groups of the flops      placed                -1435   -504.2  +14      847404    -        77.5% of 57401 um2  -        ``top_placement.rst``
+T2   iod_top    fences kept, one fence for each station bus        placement failed      -       -       -        -         -        -                   -        ``top_placement.rst``
+T3   iod_top    one fence for each partition and band              placed                -2782   -917.3  -6       1106245   -        77.1% of 57401 um2  -        ``top_placement.rst``
+T4   iod_top    control fence holds named registers alone          placement failed      -       -       -        -         -        -                   -        ``top_placement.rst``
+T5   iod_top    cells labelled by their neighbours, thin fences    placed                -412    -3.517  +21      0         -        73.3% of 57401 um2  -        ``top_placement.rst``
+T6   iod_top    setup repair after detailed placement              placed                -3      -0.003  +21      0         -        73.4% of 57401 um2  -        ``top_placement.rst``
+T7   iod_top    T6 over the views of P4 and P6                     placed                -3      -0.003  +21      0         -        73.4% of 57401 um2  -        ``outline_52.rst``
+T8   iod_top    664.416 um strip over the views of P14 and P15     placed                -2      -0.002  +22      3         -        75.1% of 69865 um2  -        ``outline_52.rst``
+T9   iod_top    station fences 8 um past their pins                placed                -2      -0.002  +22      0         -        75.1% of 69865 um2  -        ``outline_52.rst``
+R1   iod_slice  register files hung on the nearest leaf            routed                +24     -       +11      -         0        -                   -        ``routing_first_pass.rst``
+R1   iod_drain  register files hung on the nearest leaf            routed                +71     -       -49      -         1220     -                   -        ``routing_first_pass.rst``
+R2   iod_drain  register files left in the tree                    clock tree            +62     -       +12      -         -        -                   -        ``routing_first_pass.rst``
+R3   iod_drain  R2, routed                                         routing stopped       -       -       -        -         1243     -                   -        ``routing_first_pass.rst``
+R4   iod_drain  banks on the 0.144 um pitch                        routed                +79     -       +9       -         0        -                   -        ``routing_first_pass.rst``
+R5   iod_slice  clock gates resized, tie net renamed               routed                +43     -       +10      -         0        -                   -        ``routing_first_pass.rst``
+R5   iod_drain  clock gates resized                                routed                +43     -       +8       -         0        -                   -        ``routing_first_pass.rst``
+T10  iod_top    over the views of R1 and R4                        routing stopped       -488    -       -134     -         stopped  -                   -        ``routing_first_pass.rst``
+T11  iod_top    fences removed, gates resized, AXI match           routed                +0      -       +14      -         0        -                   -        ``routing_first_pass.rst``
+T12  iod_top    delay cells kept out of the routed repair          routed                +0      -       +14      -         0        -                   -        ``routing_first_pass.rst``
+T13  iod_top    M8, M9 straps 2 um wide at half the pitch          routed                +8      -       +13      -         0        -                   f112305  ``routing_first_pass.rst``
+S1   iod_slice  layout of R1                                       sign-off, 3 failed    -       -       -        -         -        -                   -        ``routing_first_pass.rst``
+S2   iod_drain  layout of R5                                       sign-off, 1 failed    -       -       -        -         -        -                   -        ``routing_first_pass.rst``
+S3   iod_top    layout of T12, slack, electrical, clocks only      sign-off, partial     -       -       -        -         -        -                   -        ``routing_first_pass.rst``
+S4   iod_slice  ``make handoff``                                   sign-off, PASS        +55.9   -       +9.9     -         passed   4118.7 um2 cells    f112305  ``signoff.rst``
+S5   iod_drain  ``make handoff``                                   sign-off, PASS        +54.3   -       +9.3     -         passed   3027.6 um2 cells    f112305  ``signoff.rst``
+S6   iod_top    ``make handoff``, layout of T13                    sign-off, FAIL (ir)   +2.2    -       +12.4    -         passed   3469.6 um2 cells    f112305  ``signoff.rst``
+===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
-The current placement is P14, P15 and T9, on the outlines sized for 52%
-utilization. Every level meets the placement goal of a worst setup slack
-better than -0.053 ns (5% of the 1.066667 ns period), and the top's worst
-path is 2 ps short at ``scan_out[4]``. The global route estimate shows no
-overflow at any level, and the floorplan check passes on all three. The
-top's area counts the five partitions as memories, so its figure is not the
-52% target, which applies to the partitions.
+S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output
+net, S2 failed ``mutants`` (22 of 30 caught), and S3 passed ``slack`` and
+``electrical``. S6 failed ``ir`` alone, with 7.22% on VDD and 8.61% on VSS
+against 2.0%. The top's WNS of +0 ps in T11 and T12 is the flow's count
+after repair, which stops at zero. T13's commit is that of S6, whose layout
+it is. R3 stopped with unrouted nets and T10 before the end of routing, so
+neither has a final slack.
+
+The layouts of the first pass are those of S4, S5 and S6, built by
+``make handoff`` from commit f112305. The flat timing across the partition
+pins and the clock report of those runs are in ``signoff.rst``.
+
+Add each new run as a row at the end of its group, with its figures taken
+from its own record. Sign-off runs go on as S7 and later, and take setup,
+hold and cell area from the ``signoff.csv`` written by the run.
