@@ -24,6 +24,7 @@ help:
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/timing.mk
+-include flow/checks.mk
 
 # Sign-off checks that need only the sources
 TEST_CHECKS ?= lock,design,bench,mutants,coverage
@@ -91,3 +92,4 @@ signoff-checks:
 	$(MAKE) --no-print-directory scan-shift $(foreach level,$(LEVELS),SCAN_NETLISTS_$(level)='$(SCAN_ROUTED_$(level))')
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD)/iod_top/final/iod_top.v
 	$(MAKE) --no-print-directory flat-timing clock-report
+	$(MAKE) --no-print-directory slvt-share

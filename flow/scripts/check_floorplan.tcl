@@ -372,19 +372,93 @@ foreach inst $cells {
 item taps [expr {$untapped == 0 && [llength $taps] > 0}] \
   "$untapped cells farther than 30 um from a tap in their row, [llength $taps] taps"
 
-# Channels between neighbouring partitions at the top
+# Channels between partitions, bands and row ends at the top
 if {!$partition} {
-  set sorted [lsort -command {apply {{a b} {
-    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
-  }}} $blocks]
-  set widest 0
-  for {set index 1} {$index < [llength $sorted]} {incr index} {
-    set west [[lindex $sorted [expr {$index - 1}]] getBBox]
-    set east [[lindex $sorted $index] getBBox]
-    set widest [expr {max($widest, [$east xMin] - [$west xMax])}]
+  set channels {}
+  set overlapping {}
+  foreach a $blocks {
+    set box_a [box_list [$a getBBox]]
+    lassign $box_a ax0 ay0 ax1 ay1
+    foreach b $blocks {
+      if {$a eq $b} {
+        continue
+      }
+      set box_b [box_list [$b getBBox]]
+      lassign $box_b bx0 by0 bx1 by1
+      if {[string compare [$a getName] [$b getName]] < 0 && [overlaps $box_a $box_b]} {
+        lappend overlapping "[$a getName]/[$b getName]"
+      }
+
+      # Take the gap to a partition east or north of this one, if none stands in it
+      set gap {}
+      if {$bx0 >= $ax1 && min($ay1, $by1) > max($ay0, $by0)} {
+        set gap [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+        set width [expr {$bx0 - $ax1}]
+      } elseif {$by0 >= $ay1 && min($ax1, $bx1) > max($ax0, $bx0)} {
+        set gap [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+        set width [expr {$by0 - $ay1}]
+      }
+      if {$gap eq {}} {
+        continue
+      }
+      set blocked 0
+      foreach other $blocks {
+        if {$other ne $a && $other ne $b && [overlaps $gap [box_list [$other getBBox]]]} {
+          set blocked 1
+        }
+      }
+      if {!$blocked} {
+        lappend channels [list [lindex $gap 0] [lindex $gap 1] "[$a getName]-[$b getName]" $width]
+      }
+    }
   }
-  item channels [expr {[llength $blocks] == 5 && $widest <= 10 * $per_micron}] \
-    "[llength $blocks] partitions, widest channel between them [microns $widest] um (at most 10)"
+
+  set widest 0
+  foreach channel [lsort -integer -index 0 [lsort -integer -index 1 $channels]] {
+    lassign $channel x y name width
+    set widest [expr {max($widest, $width)}]
+    item "channel:$name" [expr {$width <= 10 * $per_micron}] \
+      "[microns $width] um at x [microns $x] (at most 10)"
+  }
+  item channels [expr {[llength $blocks] == 5 && [llength $channels] > 0 && [llength $overlapping] == 0
+    && $widest <= 10 * $per_micron}] \
+    [string trim "[llength $blocks] partitions, [llength $channels] channels between them, widest [microns $widest] um (at most 10), [llength $overlapping] overlapping $overlapping"]
+
+  # Measure the bands and row ends from the die edge
+  if {[llength $blocks] > 0} {
+    lassign [box_list [[lindex $blocks 0] getBBox]] west south east north
+    foreach inst $blocks {
+      lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+      set west [expr {min($west, $x0)}]
+      set south [expr {min($south, $y0)}]
+      set east [expr {max($east, $x1)}]
+      set north [expr {max($north, $y1)}]
+    }
+    item bands 1 "north [microns [expr {[$die yMax] - $north}]] um, south [microns [expr {$south - [$die yMin]}]] um from the die edge"
+    item ends 1 "west [microns [expr {$west - [$die xMin]}]] um (top control), east [microns [expr {[$die xMax] - $east}]] um from the die edge"
+  } else {
+    item bands 0 "no partition to measure from"
+  }
+}
+
+# Top ports in the committed pin order
+if {!$partition} {
+  set order_file [env_var_or_empty PIN_ORDER_FILE]
+  if {$order_file eq ""} {
+    set order_file $::env(PROJECT_ROOT)/views/pin_order/$level.pins
+  }
+  set status [catch {exec python3 $::env(PROJECT_ROOT)/flow/scripts/pin_order.py --check $def_file $order_file 2>@1} output]
+  set aspects 0
+  foreach line [split $output "\n"] {
+    if {[regexp {^pin order: (\S+)\s+(pass|FAIL)\s+(.*)$} $line -> aspect verdict detail]} {
+      item "pins:order:$aspect" [expr {$verdict eq "pass"}] $detail
+      incr aspects
+    }
+  }
+  set verdict none
+  regexp -line {^pin order: (PASS|FAIL)$} $output -> verdict
+  item pins:order [expr {$status == 0 && $verdict eq "PASS" && $aspects > 0}] \
+    "$aspects items against $order_file, verdict $verdict, exit status $status"
 }
 
 # Stations beside their partition at the top

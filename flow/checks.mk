@@ -1,0 +1,78 @@
+# Checks of the routed levels: SLVT share, top channels and pin order
+
+CHECKS_HOME := $(BUILD)/checks
+SLVT_LIMIT ?= 35
+SLVT_NETLISTS ?= $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
+PIN_ORDER_HOME := views/pin_order
+
+.PHONY: slvt-share pin-order check-floorplan-routed $(addprefix check-floorplan-routed-,$(LEVELS))
+
+# Count every level's cells by flavour, partitions included
+slvt-share:
+	@mkdir -p $(CHECKS_HOME)
+	@set -o pipefail; python3 flow/scripts/slvt_share.py --limit $(SLVT_LIMIT) $(SLVT_NETLISTS) \
+	    | tee $(CHECKS_HOME)/slvt_share.txt
+
+# Write the pin order of every level from its routed DEF
+pin-order:
+	@for level in $(LEVELS); do \
+	    python3 flow/scripts/pin_order.py $(BUILD)/$$level/final/$$level.def $(PIN_ORDER_HOME)/$$level.pins || exit 1; \
+	done
+
+# Floorplan check on the routed DEF, which at the top adds the channels
+# and the committed pin order
+check-floorplan-routed: $(addprefix check-floorplan-routed-,$(LEVELS))
+
+$(addprefix check-floorplan-routed-,$(LEVELS)): check-floorplan-routed-%:
+	@test -f $(BUILD)/$*/final/$*.def || { echo "check: $(BUILD)/$*/final/$*.def is missing"; exit 1; }
+	$(call flow_make,$*) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl \
+		CHECK_DEF=$(PROJECT_ROOT)/$(BUILD)/$*/final/$*.def RUN_LOG_NAME_STEM=check_floorplan_routed
+
+# Show that each check fails on the bad inputs of tests/cases/routed_faults.mk
+-include tests/cases/routed_faults.mk
+
+# Run one fault case, which must end in failure with its line: $(1) check, $(2) case
+routed_fault_case = echo "$(1): fault $(2)"; \
+	$(FAULT_$(2)) > $(FAULTS_HOME)/$(2).log 2>&1 && { echo "$(1): fault $(2) passed the check"; exit 1; }; \
+	grep -E -m3 '$(FAULT_$(2)_SEEN)' $(FAULTS_HOME)/$(2).log \
+	  || { echo "$(1): fault $(2) failed without '$(FAULT_$(2)_SEEN)'"; exit 1; }
+
+.PHONY: slvt-share-faults pin-order-faults check-floorplan-routed-faults \
+	$(addprefix slvt-share-fault-,$(SLVT_FAULTS)) $(addprefix pin-order-fault-,$(PIN_ORDER_FAULTS))
+
+$(addprefix slvt-share-fault-,$(SLVT_FAULTS)): slvt-share-fault-%:
+	@mkdir -p $(FAULTS_HOME)
+	@$(call routed_fault_case,slvt,$*)
+slvt-share-fault-slvt_half_slice: $(FAULT_slvt_half_slice_INPUT)
+
+$(addprefix pin-order-fault-,$(PIN_ORDER_FAULTS)): pin-order-fault-%:
+	@mkdir -p $(FAULTS_HOME)
+	@$(call routed_fault_case,pin order,$*)
+pin-order-fault-order_swapped: $(FAULT_order_swapped_INPUT)
+
+slvt-share-faults: $(addprefix slvt-share-fault-,$(SLVT_FAULTS))
+	@echo "slvt: every fault was seen"
+
+pin-order-faults: $(addprefix pin-order-fault-,$(PIN_ORDER_FAULTS))
+	@echo "pin order: every fault was seen"
+
+# Write a faulty copy of the routed top, then check it and look for each item's FAIL:
+# $(1) case, $(2) script, $(3) items
+top_fault_case = echo "check: faults of $(2)"; \
+	$(call flow_make,iod_top) run RUN_SCRIPT=$(PROJECT_ROOT)/$(2) \
+	  CHECK_DEF=$(PROJECT_ROOT)/$(BUILD)/iod_top/final/iod_top.def \
+	  FAULT_DEF=$(PROJECT_ROOT)/$(FAULTS_HOME)/$(1).def RUN_LOG_NAME_STEM=fault_$(1) > $(FAULTS_HOME)/$(1).log 2>&1 \
+	  || { echo "check: $(2) did not write its DEF, see $(FAULTS_HOME)/$(1).log"; exit 1; }; \
+	$(call flow_make,iod_top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl \
+	  CHECK_DEF=$(PROJECT_ROOT)/$(FAULTS_HOME)/$(1).def RUN_LOG_NAME_STEM=check_$(1) > $(FAULTS_HOME)/check_$(1).txt 2>&1 \
+	  && { echo "check: the routed top with $(1) passed"; exit 1; }; \
+	for item in $(3); do \
+	  grep -E -m1 "^check: $$item +FAIL" $(FAULTS_HOME)/check_$(1).txt \
+	    || { echo "check: the fault at $$item went unseen"; exit 1; }; \
+	done
+
+check-floorplan-routed-faults:
+	@mkdir -p $(FAULTS_HOME)
+	@$(call top_fault_case,top_faults,tests/cases/top_floorplan_faults.tcl,$(TOP_FAULT_ITEMS))
+	@$(call top_fault_case,top_bare,tests/cases/top_without_partitions.tcl,$(TOP_BARE_ITEMS))
+	@echo "check: every fault was seen"
