@@ -37,6 +37,8 @@ folders of those runs. The testbench figures are from the same runs.
 | Static IR drop | 1.0% partition, 2.0% top | slice 0.81%, drain 0.97%, top 7.22% (VDD), 8.61% (VSS) | S4, S5, S6 | open at the top |
 | Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | sign-off `routing` | met |
 | DRC and LVS | no class beyond a stock block's | passed at every level | sign-off `drc`, `lvs` | met |
+| SLVT share of cells, each level | at most 35% | slice 0.8%, drain 1.8%, top 10.5% (own cells), whole unit 2.6% | `make slvt-share` on the routed netlists at commit 1674ff4 | met |
+| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge) | `make check-floorplan-routed` on the routed top at commit 1674ff4 | met |
 | Partition utilization at RTL freeze | 52% | 51.9% slice, 51.8% drain | `doc/specification.rst`, Floorplan | met |
 | Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | `runs/outline_52.rst` | met |
 | Coverage over all runs | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
@@ -66,10 +68,12 @@ folder `build/` may be a link to a scratch disk.
 | `make place` | Floorplan, power grid, scan and placement of every level, with pictures |
 | `make early` | Early sign-off of every level's constraints |
 | `make handoff` | Every level to GDS, with the hand-off views (GDS, DEF, netlist, SPEF, SDC, and the partitions' LEF and Liberty for each corner) in `build/LEVEL/final` and `build/LEVEL/views` |
-| `make signoff` | `make handoff`, then the whole sign-off of each level, partitions first, then scan shift, the four-state check, flat timing and the clock report on the routed levels |
+| `make signoff` | `make handoff`, then the whole sign-off of each level, partitions first, then scan shift, the four-state check, flat timing, the clock report and the SLVT share on the routed levels |
 | `make flat-timing` | Flat timing of the whole unit in both modes at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make clock-report` | Clock insertion, skew at the port registers and clock-pin slew at every corner |
 | `make check` | Floorplan check, scan shift through every chain, four-state reset check |
+| `make check-floorplan-routed` | Floorplan check on the routed DEFs, with the top's channels and its ports against `views/pin_order/iod_top.pins` |
+| `make pin-order` | Pin order of every level from its routed DEF into `views/pin_order` |
 | `bash .ci/run` | Everything that CI runs |
 
 ## Documents
