@@ -7,6 +7,8 @@ load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 set_propagated_clock [all_clocks]
 if {[string match 5_* $::env(REPORT_STAGE)] || [string match 6_* $::env(REPORT_STAGE)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(REPORT_STAGE).spef
+  read_spef $::env(REPORT_STAGE).spef
 } else {
   estimate_parasitics -placement
 }

@@ -22,7 +22,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract and read the wires back, since extraction alone leaves the timer
+# with pin loads only (clock latency 50 ps short, views optimistic)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $home/${name}_${corner}.spef
+write_spef $spef
+read_spef $spef
+report_parasitic_annotation
 
 write_timing_model -library_name ${name}_${corner} -cell_name $name $home/${name}_${corner}.lib
 puts "abstract: wrote $home/${name}_${corner}.lib"
