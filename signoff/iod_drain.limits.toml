@@ -31,3 +31,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# Outline at RTL freeze, 126.144 x 84.24 um, from 52% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10626.4

@@ -76,7 +76,3 @@ names = [
 ]
 reason = "bits 15 to 8 of each departure notice are reserved by the buffer manager and not read"
 
-# Outline at RTL freeze, 126.144 x 84.24 um
-[[goal]]
-figure = "die_area_um2"
-max = 10626.4

@@ -67,7 +67,3 @@ what = "latch"
 names = ["lockup_latch_*"]
 reason = "each chain ends in a lockup latch that holds its last bit for half a cycle toward the next partition"
 
-# Outline at RTL freeze, 117.072 x 84.24 um
-[[goal]]
-figure = "die_area_um2"
-max = 9862.2

@@ -79,3 +79,8 @@ output_pct = [0.0, 30.0]
 [[goal]]
 figure = "bench_min_slice_descriptors_per_us"
 min = 907.0
+
+# Outline at RTL freeze, 664.416 x 110.16 um, from 52% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 73192.1

@@ -67,10 +67,6 @@ what = "unread_input"
 names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no register has a writable bit above 23, and unlisted bits are ignored on write"
 
-# Outline at RTL freeze, 664.416 x 110.16 um
-[[goal]]
-figure = "die_area_um2"
-max = 73192.1
 
 # Coverage exclusions
 [[coverage.exclude]]
