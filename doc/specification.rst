@@ -735,3 +735,55 @@ South   ``drained_``   128            4       512    256
 
 A 10 um band offers about 360 tracks on M4 and M6 together, so the north band
 uses 69% of them at its busiest cut and the south band 71%.
+
+Power grid
+----------
+
+The static drop limit of 3% per rail is shared out as 1.0% inside a partition
+and 2.0% in the top, since the two drops add. The top is fed from bumps 50 um
+apart on each rail, on its M9 straps.
+
+==============  ======================  ==========================================================
+Layer           Partition               Top
+==============  ======================  ==========================================================
+M1, M2          followpins              followpins
+M5              0.12 um at 5.4 um       0.12 um at 5.4 um
+M6              0.288 um at 5.4 um      one pair in each band; the partitions' own stripes below
+M7              none                    0.544 um at 5.4 um over a partition, 10.8 um elsewhere
+M8              none                    2.0 um at 10.08 um
+M9              none                    2.0 um at 12.5 um, the bump layer
+==============  ======================  ==========================================================
+
+Pitches are per rail. A partition's supply pins are its M6 stripes, cut into
+pieces 5.2 um long with 0.2 um between them, each centred on one of the top's
+M7 straps. The top draws those straps from each partition's origin (the first
+VSS strap centred 2.0 um in, VDD 0.672 um further), so every placement of the
+slice meets its straps at the same crossings. The pieces matter to the drop
+analysis, which takes a block's current in at the middle of each of its pin
+shapes: with whole stripes as pins, all of u_drain's current entered at the
+middle of its 123 um stripes and read 7.2% on VDD and 8.6% on VSS.
+
+The currents are the partitions' own sign-off power at the workload,
+including 5 mW for each register file: 38.7 mW (55 mA) for a slice and
+86.3 mW (123 mA) for the drain engine, whose eight register files make it the
+densest block at 8.1 mW per 1,000 um2. The estimate for u_drain on VDD,
+segment by segment from its pin pieces to the bumps, is this:
+
+=============================================  ===========  ========  =========
+Segment                                        Resistance   Current   Drop
+=============================================  ===========  ========  =========
+M6 within a pin piece (the partition's share)  6.9 ohm      0.34 mA   0.3 mV
+V6 stack of six cuts at a crossing             1.4 ohm      0.34 mA   0.5 mV
+M7 strap to the next M8 strap, up to 5.0 um    3.7 ohm      0.34 mA   1.3 mV
+M8 and M9 mesh to the bumps                                           9.4 mV
+Top, in all                                                           11.2 mV
+=============================================  ===========  ========  =========
+
+The mesh figure comes from ``doc/scripts/grid_estimate.py``, which solves the
+M8 and M9 mesh with the partitions' M6 stripes and the top's M7 straps in
+parallel and each partition's current spread over its outline. It gives
+9.4 mV (1.35%) over u_drain and 4.6 to 5.9 mV over the slices. M8 alone
+would give 13.4 mV, since the bumps of a rail stand 50 um apart along the
+strip and M8 carries the current across to them. The estimate for the top is
+1.6%, against the 2.0% share. The top's check then read 1.08% on VDD and
+1.17% on VSS at the cells of the south band under u_drain (``runs/closure.rst``).

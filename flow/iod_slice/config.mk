@@ -28,6 +28,7 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan_slice.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_partition.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

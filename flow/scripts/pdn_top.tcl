@@ -32,7 +32,12 @@ add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid {core} -layers {M7 M8}
 add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}
 
-# Partitions take their supply from the M7 straps that cross their M6 pins
+# Partitions take their supply from M7 straps of their own, drawn from each
+# partition's origin at the pitch that its pin pieces follow
+source [file join [file dirname [info script]] partition_straps.tcl]
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro \
-  -cells {iod_slice iod_drain} -orient {R0} -grid_over_pg_pins -halo {0 0 0 0}
+  -cells {iod_slice iod_drain} -orient {R0} -grid_over_boundary -halo {0 0 0 0}
+add_pdn_stripe -grid {partitions} -layer {M7} -width $partition_strap_width \
+  -spacing $partition_strap_spacing -pitch $partition_strap_pitch -offset $partition_strap_offset
 add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {partitions} -layers {M7 M8}
