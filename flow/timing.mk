@@ -56,13 +56,16 @@ $(TIMING_LIBERTY_HOME)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 TIMING_PATHS ?= 10
 TIMING_CRPR ?=
 
+# The top's constraints, one file a mode
+TIMING_CONSTRAINTS ?= constraints/$(TIMING_TOP)
+
 # Environment of one session: $(1) mode, $(2) corner, $(3) output folder
 timing_env = TIMING_TOP=$(TIMING_TOP) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_HOME=$(3) \
 	TIMING_PATHS=$(TIMING_PATHS) TIMING_CRPR=$(TIMING_CRPR) \
 	TIMING_LIBERTY="$(strip $(call timing_liberty,$(2)))" \
 	TIMING_NETLISTS="$(foreach level,$(timing_levels),$(call timing_netlist,$(level)))" \
 	TIMING_PARASITICS="$(strip $(call timing_parasitics,$(2)))" \
-	TIMING_SDC=constraints/$(TIMING_TOP)/$(1).sdc
+	TIMING_SDC=$(TIMING_CONSTRAINTS)/$(1).sdc
 
 # Run one session with one thread: $(1) tool name, $(2) script, $(3) mode,
 # $(4) corner, $(5) output folder, $(6) log, $(7) extra settings. A session
@@ -151,3 +154,6 @@ clock-report-faults:
 	@mkdir -p $(TIMING_HOME)/faults
 	@$(MAKE) --no-print-directory -j$(TIMING_JOBS) $(addprefix clock-report-fault-,$(CLOCK_FAULTS))
 	@echo "clock report: every fault was seen"
+
+# Timing of the top on the partitions' views
+-include flow/view_timing.mk

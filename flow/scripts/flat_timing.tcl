@@ -3,6 +3,7 @@
 set timing_tool "flat timing"
 set timing_crpr_default 1
 source [file join [file dirname [info script]] flat_load.tcl]
+source [file join [file dirname [info script]] pin_groups.tcl]
 
 set path_count [timing_setting TIMING_PATHS 10]
 set report [open [file join $timing_home $timing_name.rpt] w]
@@ -32,6 +33,28 @@ proc worst_paths {count args} {
   }
   dict map {delay paths} $found {
     lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]
+  }
+}
+
+# The same through a partition's pins, from one search that also counts
+# every endpoint's worst path in the pin groups it crosses
+proc boundary_paths {count pins} {
+  set found [dict create max {} min {}]
+  set ends [find_timing_paths -through $pins -path_delay min_max -group_path_count 1000000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set start [clock milliseconds]
+  pin_group_classify $ends
+  foreach end $ends {
+    set delay [$end min_max]
+    if {[llength [dict get $found $delay]] < $count} {
+      dict lappend found $delay [list [get_property $end slack] \
+        [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
+    }
+  }
+  set ::group_time [expr {$::group_time + [clock milliseconds] - $start}]
+  set ::group_ends [expr {$::group_ends + [llength $ends]}]
+  dict map {delay paths} $found {
+    lsort -real -index 0 $paths
   }
 }
 
@@ -75,11 +98,23 @@ if {![llength $boundaries]} {
   lappend boundaries "$timing_top ports" [concat [all_inputs] [all_outputs]]
 }
 
+# Group the partition pins
+set ungrouped [pin_group_map $timing_partitions]
+if {[llength $ungrouped]} {
+  timing_fault "$timing_name: [llength $ungrouped] partition ports are in no pin group, first [lrange $ungrouped 0 4]"
+}
+set group_time 0
+set group_ends 0
+
 # Report the worst paths through each boundary
 array set crossing {}
 foreach {name pins} $boundaries {
   timing_progress "$timing_name: paths through $name"
-  set found [worst_paths $path_count -through $pins]
+  if {[llength $timing_partitions]} {
+    set found [boundary_paths $path_count $pins]
+  } else {
+    set found [worst_paths $path_count -through $pins]
+  }
   foreach delay {max min} check {setup hold} {
     set ends [dict get $found $delay]
     report_line "Worst $check paths through $name"
@@ -97,6 +132,14 @@ foreach {name pins} $boundaries {
       set crossing($check) [list $pins $path]
     }
   }
+}
+
+# Write the worst slack of each partition's pin groups
+if {[llength $timing_partitions]} {
+  pin_group_write [file join $timing_home $timing_name.groups] \
+    "Flat timing of $timing_top, mode $timing_mode, corner $timing_corner"
+  timing_progress [format "%s: %d pin groups from %d endpoints, %.1f s beyond the searches" \
+    $timing_name [llength $pin_group_rows] $group_ends [expr {$group_time / 1000.0}]]
 }
 
 # Write out the worst crossing paths in full
