@@ -17,9 +17,9 @@ u_drain lie under the middle third of the die's south edge, right at u_drain's
 south edge, so they too reach their top ports through a buffer and a short
 wire.
 
-This is the first set, as first written, derived from the top's budgets and
-the station plan. It is revised once, in closure, from the flat timing in the
-last section.
+The first set was derived from the top's budgets and the station plan. It
+was revised once, in closure, from flat timing across the whole unit (last
+section), and the tables below give both.
 
 Estimates
 ---------
@@ -47,37 +47,40 @@ that you should expect between the two mean arrivals.
 Slice
 -----
 
-The last column is the time that the budget leaves inside the slice at
-1,066.7 ps with 32 ps of setup uncertainty.
+The last column is the time that the revised budget leaves inside the slice
+at 1,066.7 ps with 32 ps of setup uncertainty. A minimum delay is the
+earliest arrival after the mean clock arrival that the slice must hold
+against.
 
-==================================================  ======  =======  =====================  ======
-Pins                                                Dir     Budget   Derivation (ps)        Inside
-==================================================  ======  =======  =====================  ======
-``descriptor_in_valid``, ``descriptor_in_data``     in      500 ps   430 + 40 + 10 + 20     535 ps
-``enqueue_out_ready``                               in      500 ps   430 + 40 + 10 + 20     535 ps
-``descriptor_in_ready``                             out     510 ps   430 + 50 + 10 + 20     525 ps
-``enqueue_out_valid``, ``enqueue_out_data``         out     510 ps   430 + 50 + 10 + 20     525 ps
-``table_*``, ``drained_event``                      in      100 ps   65 + 15 + 20           935 ps
-``core_rst_n``, ``scan_en``, ``scan_in``            in      100 ps   65 + 15 + 20           935 ps
-``snapshot_*``, ``status_*``, ``scan_out``          out     100 ps   15 + 35 + 30 + 20      935 ps
-==================================================  ======  =======  =====================  ======
+==================================================  ======  ===============  ===============  ======
+Pins                                                Dir     First (max/min)  Revised          Inside
+==================================================  ======  ===============  ===============  ======
+``descriptor_in_valid``, ``descriptor_in_data``     in      500 / 0 ps       520 / -20 ps     515 ps
+``enqueue_out_ready``                               in      500 / 0 ps       500 / -20 ps     535 ps
+``descriptor_in_ready``                             out     510 / 0 ps       510 / 0 ps       525 ps
+``enqueue_out_valid``, ``enqueue_out_data``         out     510 / 0 ps       510 / 0 ps       525 ps
+``table_*``, ``drained_event``, ``core_rst_n``      in      100 / 0 ps       100 / 25 ps      935 ps
+``scan_en``, ``scan_in``                            in      100 / 0 ps       100 / 0 ps       935 ps
+``snapshot_*``, ``status_*``, ``scan_out``          out     100 / 0 ps       100 / 0 ps       935 ps
+==================================================  ======  ===============  ===============  ======
 
-The descriptor and enqueue budgets are the top's 430 ps plus the top's port
-buffer, the band wire and the mismatch. A station-driven input is the station's
-clock to output, its net and the mismatch. A station-read output leaves room for
-the net, one repeater, the station's setup and the mismatch.
+The first descriptor and enqueue budgets were the top's 430 ps plus the
+top's port buffer, the band wire and the mismatch. A station-driven input was
+the station's clock to output, its net and the mismatch. A station-read
+output left room for the net, one repeater, the station's setup and the
+mismatch.
 
 Drain engine
 ------------
 
-==================================================  ======  =======  =====================  ======
-Pins                                                Dir     Budget   Derivation (ps)        Inside
-==================================================  ======  =======  =====================  ======
-``departure_valid``, ``departure_data``             in      600 ps   530 + 40 + 10 + 20     435 ps
-``table_*``, ``snapshot_*``                         in      100 ps   65 + 15 + 20           935 ps
-``core_rst_n``, ``scan_en``, ``scan_in``            in      100 ps   65 + 15 + 20           935 ps
-``drained_event``, ``status_*``, ``scan_out``       out     100 ps   15 + 35 + 30 + 20      935 ps
-==================================================  ======  =======  =====================  ======
+==================================================  ======  ===============  ===============  ======
+Pins                                                Dir     First (max/min)  Revised          Inside
+==================================================  ======  ===============  ===============  ======
+``departure_valid``, ``departure_data``             in      600 / 0 ps       600 / -20 ps     435 ps
+``table_*``, ``snapshot_*``, ``core_rst_n``         in      100 / 0 ps       100 / 25 ps      935 ps
+``scan_en``, ``scan_in``                            in      100 / 0 ps       100 / 0 ps       935 ps
+``drained_event``, ``status_*``, ``scan_out``       out     100 / 0 ps       100 / 0 ps       935 ps
+==================================================  ======  ===============  ===============  ======
 
 The departure budget is the top's 530 ps plus the same buffer, wire and
 mismatch as on the descriptor inputs.
@@ -114,35 +117,57 @@ Flat timing
 -----------
 
 ``make flat-timing`` times the whole unit flat: the final netlists of the top
-and of both partitions from their sign-off runs, linked under the top, with
-each level's extracted parasitics (the partitions' by instance), in each mode
-at the slow and the fast corner. The table gives the worst paths that cross a
-partition pin in the first pass (sign-off runs S4, S5 and S6).
+and of both partitions, linked under the top, with each level's extracted
+parasitics (the partitions' by instance), in each mode at the slow and the
+fast corner. ``make view-timing`` times the top on the partitions' views, and
+``make timing-compare`` sets the two side by side for every partition
+instance and pin group.
 
-======  ======  ======  ========  ==============================================================
-Mode    Corner  Check   Slack     Path
-======  ======  ======  ========  ==============================================================
-func    slow    setup   -22.6 ps  ``descriptor_in_valid[3]`` to ``u_slice3`` (``u_input.spare[7]``)
-func    slow    setup   1.3 ps    ``descriptor_in_valid[2]`` to ``u_slice2`` (``u_input.spare[7]``)
-func    slow    setup   57.4 ps   ``descriptor_in_valid[0]`` to ``u_slice0`` (``u_input.spare[7]``)
-func    slow    setup   120.8 ps  ``u_slice1`` lockup latch to ``u_drain``, scan input
-func    fast    hold    -0.8 ps   ``descriptor_in_data[135]`` to ``u_slice1`` (``u_input.skid_data[39]``)
-func    slow    hold    30.6 ps   ``descriptor_in_data[137]`` to ``u_slice1`` (``u_input.head_data[41]``)
-shift   slow    setup   4469 ps   ``u_slice3`` lockup latch to a station of the top
-======  ======  ======  ========  ==============================================================
+In the first pass (runs S4 to S6) flat timing missed where each level met its
+own budgets: setup by 22.6 ps on ``descriptor_in_valid[3]`` into
+``u_slice3`` at SS, hold by 0.8 ps on ``descriptor_in_data[135]`` into
+``u_slice1`` at FF. The views were the cause, not the budgets. They had been
+written from a session that extracted the wires but never read them back, so
+each partition was timed with pin loads alone: its clock insertion was 116 to
+159 ps instead of 166 to 200 ps, its hold arcs were up to 37 ps short and its
+input pins lacked their wire capacitance. The top's tree balanced the slices'
+pins against that short insertion, so the slices' registers arrived about
+50 ps after the top's, and the mean clock arrival that every port budget
+counts from moved with them in flat timing. With the views written from the
+extracted wires (run R6), the top on the views predicts flat timing within
+3.6 ps in every pin group at both corners, except the reset pins' hold,
+where the views are 6 to 22 ps pessimistic (``runs/closure.rst``).
 
-Each level meets its own budgets, so these misses lie in what the budgets
-assume of the other level. The setup slack of ``descriptor_in_valid`` falls
-from ``u_slice0`` to ``u_slice3``. Which share of that comes from the top's
-port buffer and wire and which from the slices' clock arrivals against the
-top's mean is not yet read from the paths (``build/timing/flat/*.paths``).
-The two paths that drive the rebudget are these. First,
-``descriptor_in_valid`` into ``u_slice2`` and ``u_slice3`` takes about 25 ps
-more than the two budgets allow, so either the slice's descriptor input delay
-moves from 500 ps to 525 ps, and the slice closes with 25 ps less, or the
-top's side of the path gets 25 ps shorter. Second,
-the descriptor inputs of a slice have no hold budget of their own (minimum
-delay 0 from the mean arrival), and flat hold misses by under 1 ps into
-``u_slice1``, so the next set gives them a minimum input delay of -20 ps, the
-spread of the slices' arrivals at FF, so that the slice keeps that much hold
-margin itself.
+The budgets were then revised once, from the flat timing of R6 and T14 (run
+F2), taking the worst of the four slice positions for the one slice set:
+
+==================================  ==================  =======================================================
+Budget                              Change              Flat path that moved it (F2)
+==================================  ==================  =======================================================
+slice descriptor inputs, max        500 to 520 ps       ``descriptor_in_valid[1]`` into ``u_slice1``
+                                                        (``u_input.spare[7]``) reaches the slice pin 515.7 ps
+                                                        after the mean: 430 ps outside, 4 ps port, a 31.6 ps top
+                                                        hold buffer and 50.0 ps for the input buffer with the
+                                                        pin's 6.4 fF. Slack +16.9 ps at SS.
+slice descriptor inputs, min        0 to -20 ps         ``descriptor_in_data[119]`` into ``u_slice1``
+                                                        (``u_input.skid_data[23]``), +18.1 ps at FF with a top
+                                                        hold buffer, 3.9 ps without. The skid registers sit
+                                                        behind a clock gate, 48 ps after the mean at FF, so the
+                                                        slice now holds their short paths itself and the top's
+                                                        hold buffers leave the descriptor inputs, whose setup is
+                                                        the tightest at the top.
+slice ``enqueue_out_ready``, min    0 to -20 ps         ``enqueue_out_ready[0]`` into ``u_slice0``
+                                                        (``u_counter.read_valid``), +19.2 ps at FF
+drain departure inputs, min         0 to -20 ps         ``departure_data[52]`` into ``u_drain``
+                                                        (``g_bank[3].u_bank.notice_ingress[4]``), +25.3 ps at FF
+station inputs, min                 0 to 25 ps          A station register's clock to output is at least 33 ps
+                                                        at FF (SDFHx1, light load), so these pins never change
+                                                        before 25 ps after the mean. The partitions held them
+                                                        against 0 and spent 315 (slice) and 824 (drain engine)
+                                                        hold buffers on them (``runs/hold_buffers.rst``).
+==================================  ==================  =======================================================
+
+Every other budget stands: its worst flat path in F2 has at least 63 ps of
+setup (``core_rst_n`` into ``u_store.free_head``) and 42 ps of hold
+(``snapshot_count`` into its station). The shift mode keeps 30% of the
+``scan_clk`` period on every port.

@@ -38,10 +38,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Descriptor interface, north edge, through the top's port buffers
+# Descriptor interface, north edge, through the top's port buffers. The
+# slice keeps 20 ps of hold margin itself, so that the top's hold buffers
+# stay off the descriptor inputs, whose setup is the tightest at the top.
 set descriptor_inputs [get_ports {descriptor_in_valid descriptor_in_data*}]
-set_input_delay {*}$outside -max 500 $descriptor_inputs
-set_input_delay {*}$outside -min 0 $descriptor_inputs
+set_input_delay {*}$outside -max 520 $descriptor_inputs
+set_input_delay {*}$outside -min -20 $descriptor_inputs
 set_output_delay {*}$outside -max 510 [get_ports descriptor_in_ready]
 set_output_delay {*}$outside -min 0 [get_ports descriptor_in_ready]
 
@@ -50,12 +52,17 @@ set enqueue_outputs [get_ports {enqueue_out_valid enqueue_out_data*}]
 set_output_delay {*}$outside -max 510 $enqueue_outputs
 set_output_delay {*}$outside -min 0 $enqueue_outputs
 set_input_delay {*}$outside -max 500 [get_ports enqueue_out_ready]
-set_input_delay {*}$outside -min 0 [get_ports enqueue_out_ready]
+set_input_delay {*}$outside -min -20 [get_ports enqueue_out_ready]
 
 # Table broadcast, drained events, reset and scan, from top stations
 set station_inputs [get_ports {core_rst_n table_* drained_event* scan_en scan_in*}]
 set_input_delay {*}$outside -max 100 $station_inputs
-set_input_delay {*}$outside -min 0 $station_inputs
+
+# A station's clock to output is at least 33 ps at FF, so these pins hold
+# 25 ps after the mean clock arrival. Scan inputs may come from a lockup
+# latch, which opens at the same edge, and keep 0.
+set_input_delay {*}$outside -min 25 [get_ports {core_rst_n table_* drained_event*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 
 # Snapshot counts, status and scan, to top stations
 set station_outputs [get_ports {snapshot_* status_* scan_out*}]
