@@ -70,12 +70,22 @@ bumps: final-iod_top
 	python3 flow/scripts/bump_sources.py $(BUILD)/iod_top/final/iod_top.def --output signoff/iod_top.bumps.toml
 
 # Whole sign-off of every level, one at a time, partitions first, then the
-# project's own checks on the routed levels
+# project's own checks on the routed levels. Flat timing takes about half an
+# hour a session, so it starts on the hand-off files as soon as they are
+# built and runs beside the sign-off runs, two sessions at a time.
 SIGNOFF_RUN_JOBS ?= 4
+SIGNOFF_TIMING_JOBS ?= 2
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) --no-print-directory -j1 handoff
-	$(MAKE) --no-print-directory -j1 $(addprefix signoff-,$(LEVELS))
+	@mkdir -p $(TIMING_HOME)
+	@echo "flat timing: started beside the sign-off runs, log $(TIMING_HOME)/flat-timing.log"
+	@$(MAKE) --no-print-directory flat-timing TIMING_FROM=final TIMING_JOBS=$(SIGNOFF_TIMING_JOBS) \
+	    > $(TIMING_HOME)/flat-timing.log 2>&1 & flat=$$!; \
+	  $(MAKE) --no-print-directory -j1 $(addprefix signoff-,$(LEVELS)); levels=$$?; \
+	  wait $$flat; timing=$$?; tail -n 8 $(TIMING_HOME)/flat-timing.log; \
+	  if [ $$timing -ne 0 ]; then echo "flat timing: FAIL, see $(TIMING_HOME)/flat-timing.log"; fi; \
+	  [ $$levels -eq 0 ] && [ $$timing -eq 0 ]
 	$(MAKE) --no-print-directory -j1 signoff-checks
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
@@ -85,11 +95,11 @@ SCAN_ROUTED_iod_slice := $(BUILD)/iod_slice/final/iod_slice.v
 SCAN_ROUTED_iod_drain := $(BUILD)/iod_drain/final/iod_drain.v
 SCAN_ROUTED_iod_top := $(foreach level,iod_top iod_slice iod_drain,$(BUILD)/$(level)/final/$(level).v)
 
-# Own checks: scan shift and four-state reset on the routed netlists, flat
-# timing and the clock report across the hierarchy, and bump power sources
+# Own checks: scan shift and four-state reset on the routed netlists, the
+# clock report across the hierarchy and the SLVT share of every level
 .PHONY: signoff-checks
 signoff-checks:
 	$(MAKE) --no-print-directory scan-shift $(foreach level,$(LEVELS),SCAN_NETLISTS_$(level)='$(SCAN_ROUTED_$(level))')
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD)/iod_top/final/iod_top.v
-	$(MAKE) --no-print-directory flat-timing clock-report
+	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory slvt-share

@@ -28,6 +28,15 @@ PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
 CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl tools/layout.mk
 ROUTE_SCRIPTS := $(wildcard tools/hooks/*.tcl) tools/layout.mk
 
+# A stage's inputs as one stamp, written again only when their content
+# changes, so that a new checkout, which only dates the files, redoes nothing
+.PHONY: FLOW_FORCE
+define flow_stamp
+@mkdir -p $(dir $@)
+@sha256sum $(filter-out FLOW_FORCE,$^) > $@.new
+@cmp -s $@.new $@ && rm -f $@.new || { mv -f $@.new $@; echo "flow: inputs of $(notdir $@) changed"; }
+endef
+
 flow_home = $(PROJECT_ROOT)/$(BUILD)/$(1)/layout
 flow_results = $(call flow_home,$(1))/results/asap7/$(1)/base
 
@@ -65,44 +74,62 @@ $(1)_views_home := $(BUILD)/$(1)/views
 $(1)_picture_type := $(if $(filter $(1),$(FLOW_PARTITIONS)),jpg,png)
 
 # Take in a new netlist or constraint set and start the level over
-$$($(1)_results)/1_2_yosys.v: $$($(1)_netlist) $$($(1)_constraints)
+$$($(1)_results)/netlist.inputs: FLOW_FORCE $$($(1)_netlist) $$($(1)_constraints)
+	$$(flow_stamp)
+
+$$($(1)_results)/1_2_yosys.v: $$($(1)_results)/netlist.inputs
 	@echo "flow: new netlist or constraints for $(1)"
 	mkdir -p $$(dir $$@)
 	cp $$($(1)_netlist) $$@
 	cp $$($(1)_constraints) $$(dir $$@)1_2_yosys.sdc
 	rm -f $$(dir $$@)1_synth.odb
 
-$$($(1)_results)/2_floorplan.odb: $$($(1)_results)/1_2_yosys.v flow/$(1)/config.mk \
+# Each stage starts again when its scripts or settings change in content
+$$($(1)_results)/floorplan.inputs: FLOW_FORCE flow/$(1)/config.mk \
 		$(FLOORPLAN_SCRIPTS) $$($(1)_floorplan_scripts) $$($(1)_views)
+	$$(flow_stamp)
+$$($(1)_results)/place.inputs: FLOW_FORCE $(PLACE_SCRIPTS)
+	$$(flow_stamp)
+$$($(1)_results)/cts.inputs: FLOW_FORCE $(CTS_SCRIPTS)
+	$$(flow_stamp)
+$$($(1)_results)/route.inputs: FLOW_FORCE $(ROUTE_SCRIPTS)
+	$$(flow_stamp)
+$$($(1)_results)/finish.inputs: FLOW_FORCE $$($(1)_gds_inputs)
+	$$(flow_stamp)
+
+$$($(1)_results)/2_floorplan.odb: $$($(1)_results)/1_2_yosys.v $$($(1)_results)/floorplan.inputs
 	@echo "flow: floorplan of $(1)"
 	$(call flow_make,$(1)) clean_floorplan clean_place
 	$(call flow_make,$(1)) floorplan
 
-$$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb $(PLACE_SCRIPTS)
+$$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb $$($(1)_results)/place.inputs
 	@echo "flow: placement of $(1)"
 	$(call flow_make,$(1)) clean_place
 	$(call flow_make,$(1)) place
 
-$$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $(CTS_SCRIPTS)
+$$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_results)/cts.inputs
 	@echo "flow: clock tree of $(1)"
 	$(call flow_make,$(1)) clean_cts clean_route clean_finish
 	$(call flow_make,$(1)) cts
 
-$$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb $(ROUTE_SCRIPTS)
+$$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb $$($(1)_results)/route.inputs
 	@echo "flow: routing of $(1)"
 	$(call flow_make,$(1)) clean_route clean_finish
 	$(call flow_make,$(1)) route
 
-$$($(1)_results)/6_final.odb: $$($(1)_results)/5_route.odb $$($(1)_gds_inputs)
+$$($(1)_results)/6_final.odb: $$($(1)_results)/5_route.odb $$($(1)_results)/finish.inputs
 	@echo "flow: fill, parasitics and GDS of $(1)"
 	$(call flow_make,$(1)) clean_finish
 	$(call flow_make,$(1)) finish
 
-# Hand-off files of the routed level: GDS, DEF, netlist, SPEF and SDC
+# Hand-off files of the routed level: GDS, DEF, netlist, SDC of each mode,
+# and SPEF for each corner. The kit has one set of extraction rules, so the
+# three SPEF files hold the same extraction under each corner's name.
 $(1)_final := $(BUILD)/$(1)/final
 $$($(1)_final)/$(1).def: $$($(1)_results)/6_final.odb
 	mkdir -p $$(dir $$@)
 	for kind in def gds v spef; do cp $$($(1)_results)/6_final.$$$$kind $$($(1)_final)/$(1).$$$$kind; done
+	for corner in ss tt ff; do cp $$($(1)_results)/6_final.spef $$($(1)_final)/$(1)_$$$$corner.spef; done
 	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $$($(1)_final)/
 
 # Write the placed level, its report and its picture
@@ -113,8 +140,11 @@ $$($(1)_layout)/$(1).def: $$($(1)_results)/3_place.odb flow/scripts/write_placed
 	$(MAKE) --no-print-directory picture-$(1)
 
 # Write a routed partition's abstract and its timing views, one corner a session
+$$($(1)_results)/views.inputs: FLOW_FORCE flow/scripts/write_abstract.tcl
+	$$(flow_stamp)
+
 $$($(1)_views_home)/$(1).lef $$($(1)_views_home)/$(1)_ss.lib &: $$($(1)_results)/6_final.odb \
-		flow/scripts/write_abstract.tcl
+		$$($(1)_results)/views.inputs
 	$$(foreach corner,ss tt ff,$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_abstract.tcl \
 		VIEW_HOME=$(PROJECT_ROOT)/$$($(1)_views_home) VIEW_CORNER=$$(corner) RUN_LOG_NAME_STEM=view_$$(corner) &&) true
 

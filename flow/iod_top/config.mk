@@ -55,5 +55,5 @@ export LAYOUT_SCAN_EN_FREE = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
