@@ -47,6 +47,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+export KEEP_PORT_BUFFERS = 1
 
 # Clock tree: register files on the register tree, then the port budgets
 # read again against the tree and setup and hold repaired
