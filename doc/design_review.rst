@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second review of the plan, with the same
 brief, found four more cases (S1 to S4). Model checking of the protocol found
-one more (M1), and the first placement one (P1). Each row gives the failing
+one more (M1), and the first placement one (P1). Closure of the layouts found
+three more (C1 to C3), each from a measured miss. Each row gives the failing
 case, the fix that the plan or the specification took, and the testbench
 run, model or layout run that covers it. Bench runs are named by their
 plusargs.
@@ -104,3 +105,18 @@ plusargs.
      - Placement of u_drain at 16 entries overflows by 2,254 tracks, because every bank takes a 512-bit armed vector and drives a 512-bit drained vector to the centre.
      - Each bank keeps which of its rows are armed and reports at most two drained pairs a cycle in 10 bits. A bank exchanges 112 wires with the centre.
      - Drain placement after the change (runs/README.rst)
+   * - C1
+     - serious
+     - The top closes on the partitions' timing views, yet flat timing of the same layouts misses setup by 22.6 ps and hold by 0.8 ps. The views were written from a session that extracted the wires but never read them back: insertion 40 to 50 ps short, hold arcs up to 37 ps short, pin loads without wire. The top's tree, balanced on that insertion, clocked the slices' registers 50 ps late.
+     - The view session reads the extracted wires back before writing the views. The top on the views now predicts flat timing within 3.6 ps in every pin group but the reset's hold, where the views are pessimistic.
+     - Runs R6, T14 and F2; make timing-compare (runs/closure.rst)
+   * - C2
+     - serious
+     - The drop analysis takes a hardened block's current in at the middle of each of its pin shapes. With whole 123 um M6 stripes as pins, u_drain's current entered at one column and the top read 7.2% and 8.6% against 2.0%.
+     - The top draws M7 straps from each partition's origin at 5.4 um, and each partition cuts its M6 pins into pieces centred on them (doc/specification.rst, Power grid).
+     - Runs S7 and S8, then the whole sign-off runs (runs/closure.rst)
+   * - C3
+     - minor
+     - Hold repair spent 4,857 buffers at the top and 1,524 and 1,949 in the partitions: scan shift paths that missed only the repair margin, station-driven partition inputs held against an arrival at the clock edge, and the top's buffers on descriptor inputs in series with their setup path.
+     - Station inputs hold from 25 ps, top-port inputs of the partitions from -20 ps, and the repair margin is 8 ps (doc/budgets.rst).
+     - Runs R8 and T16 (runs/closure.rst, runs/hold_buffers.rst)

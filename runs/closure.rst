@@ -1,0 +1,150 @@
+Closure
+=======
+
+The first pass (S4 to S6) left the top failing static IR drop and flat
+timing missing where each level met its own budgets. The runs below took
+each miss to its cause. Every layout run is built by the make targets of
+the commit named, with four threads a partition and eight for the top.
+
+=====  =====================  ==========================================================================
+Run    Levels                 Change
+=====  =====================  ==========================================================================
+R6     iod_slice, iod_drain   views written from the extracted wires; supply pins cut at each M7 crossing
+T14    iod_top                on the R6 views; M7 straps at 5.4 um from each partition's origin
+F2     flat                   flat timing of R6 and T14, all four sessions, hand-off files
+S7     iod_top, ir only       T14, with each block's power of S4 and S5 given in a scratch configuration
+S8     iod_drain, ir only     R6
+R7     iod_slice, iod_drain   first revised budgets: descriptor 520 / -20 ps, top-port inputs -20 ps
+T15    iod_top                on the R7 views, with a fifth of each layer held back in global routing
+R8     iod_slice, iod_drain   station inputs hold from 25 ps, hold repair margin 8 ps (commit a6c2519)
+T16    iod_top                on the R8 views, hold repair margin 8 ps (commit a6c2519)
+=====  =====================  ==========================================================================
+
+Views against flat timing
+-------------------------
+
+Flat timing of the first pass missed by 22.6 ps of setup on
+``descriptor_in_valid[3]`` into ``u_slice3`` at SS, where the top on the
+views read +21.9 ps for the same path. Split at the slice pin, the two
+disagreed in four places:
+
+==========================================  ===========  ===========  ======
+Part of the path (SS, ps)                   Views        Flat         Flat
+                                                                      worse by
+==========================================  ===========  ===========  ======
+Mean clock arrival that the budget counts   468.8        519.7        +50.9
+Port to slice pin                           103.9        120.0        +16.1
+Slice pin to register, less its clock       268.3        249.9        -18.4
+Slice clock pin arrival                     1,324.9      1,329.0      -4.1
+==========================================  ===========  ===========  ======
+
+All four trace back to the session that writes the views. It extracted the
+routed wires but never read them back, so the partition was timed with pin
+loads alone. The clock tree of a slice then read 116 to 159 ps of insertion
+instead of 166 to 200 ps, so the top's tree, which balances each partition
+by its view's insertion, clocked the slices' registers about 50 ps after the
+top's own, and the mean over all registers moved with them. The input pins
+lacked their wire capacitance (0.61 fF in the view, 6.25 fF with wires), and
+the hold arcs were up to 37 ps short (87 ps against 124 ps on
+``descriptor_in_valid``). The session now writes the extracted wires to a
+SPEF and reads them back (commit 45e9d5b).
+
+``make timing-compare`` sets the top on the views beside flat timing, for
+every partition instance and pin group, at func SS and FF. The largest
+differences (view less flat, ps):
+
+=================================  ================  ==================================
+Group                              First pass (F1)   R6 and T14 (F2)
+=================================  ================  ==================================
+descriptor setup, u_slice3         +49.0             -0.4
+enqueue setup, worst slice         +70.5             +0.6
+snapshot hold, worst slice         -110.8            +1.3
+status hold, worst                 -117.5            +1.3
+every group but reset hold         up to 201         within 3.6
+reset hold                         -25.3 to +0.7     -6.3 to -22.2 (views pessimistic)
+=================================  ================  ==================================
+
+The first-pass column was taken on the hand-off files of S4 to S6 at func SS
+(``/var/cache`` copies of those files; the flat side reads -31.0 ps on the
+descriptor path there, against -22.6 ps on the sign-off parasitics). The
+reset pins fan out to every register of a partition, and the view keeps the
+worst of them for every arc, so it stays on the safe side. Flat timing
+reports no setup path for the slices' drained group, because every endpoint
+there has a worse path through another group; the views give it more than
+840 ps.
+
+Flat timing of R6 and T14 (F2), worst paths across a partition pin:
+
+======  ======  ===========  =========  ===============================================================
+Mode    Corner  Check        Slack      Path
+======  ======  ===========  =========  ===============================================================
+func    slow    setup        +16.9 ps   ``descriptor_in_valid[1]`` into ``u_slice1`` (``u_input.spare[7]``)
+func    slow    hold         +56.3 ps   ``departure_data[86]`` into ``u_drain``
+func    fast    hold         +18.1 ps   ``descriptor_in_data[119]`` into ``u_slice1`` (``skid_data[23]``)
+======  ======  ===========  =========  ===============================================================
+
+The budgets were revised from F2 (``doc/budgets.rst``).
+
+Top static IR drop
+------------------
+
+The IR check puts a hardened block's current in at the middle of each of its
+pin shapes. With whole M6 stripes as pins, all of u_drain's 123 mA entered
+at the centre column and read 7.22% on VDD and 8.61% on VSS (S6). The top
+now draws its own M7 straps over each partition at 5.4 um from the
+partition's origin, and each partition cuts its M6 pins into 5.2 um pieces
+centred on those straps (360 a rail in u_drain, 330 in a slice). The
+derivation is in ``doc/specification.rst`` (Power grid).
+
+=========  ================  ===============  ====================================
+Run        Level             VDD / VSS        Worst place
+=========  ================  ===============  ====================================
+S6         iod_top           7.22% / 8.61%    u_drain, centre
+S7         iod_top           1.08% / 1.17%    cells of the south band under u_drain
+S5         iod_drain         0.97% / 0.97%    register file g_bank[1]
+S8         iod_drain         0.97% / 0.97%    register file g_bank[1], pins cut
+=========  ================  ===============  ====================================
+
+S7 ran only the ir check, on T14, before the partitions had sign-off runs of
+their own on the new GDS. The check then takes a block's power from the
+block's recorded run, and with none on the same GDS it took 0 mW (a first
+ir-only run read 0.41% that way). The scratch configuration gave the
+blocks the power of S4 and S5 instead. The whole runs that follow measure it
+again.
+
+Global routing of the top keeps M7 at 2.5 to 3.3% of its tracks, so the
+straps take nothing that the bands and channels need. The top's global
+route still ends with one track over on two to five gcell edges on M2 and
+M6: in the south band under u_drain and beside u_slice1, where the bands run
+at 71% of their tracks, and on the gcells that straddle the slices' north
+edge, where a partition leaves 9 horizontal tracks. Holding back a fifth of
+each layer rather than a quarter (T15) moved the overflow but did not clear
+it, and was dropped. Detailed routing finishes each of these runs with no
+violation.
+
+Hold buffers
+------------
+
+Hold buffers by level (cells that the repair named ``hold``):
+
+=========  ===========  =====  ========  ========  ========
+Level      First pass   R6     R7, T15   R8, T16   Change
+=========  ===========  =====  ========  ========  ========
+iod_slice  1,524        1,524  1,525     1,076     -29%
+iod_drain  1,949        1,949  2,032     1,413     -28%
+iod_top    4,857        3,175  1,847     1,902     -61%
+=========  ===========  =====  ========  ========  ========
+
+``runs/hold_buffers.rst`` sorts them by path class. In the partitions three
+classes held nearly all of them: scan shift within a chain, whose paths
+missed only the 12 ps repair margin (the median path would keep 6.8 ps
+without its buffer); partition input pins, held against an arrival at the
+mean clock although a station's clock to output is at least 33 ps; and the
+register files' inputs, which the typical-only model gives 50 ps of hold.
+The first two were fixed at their cause (R8): the station inputs hold from
+25 ps, and the margin is 8 ps, which keeps the 4 to 6 ps by which hold
+inside a block reads worse flat than alone. The register files' 50 ps stays
+with the model. At the top, the correct views removed 1,682 buffers (T14),
+and the revised descriptor and top-port budgets another 1,328 (T15), which
+were the top's hold buffers on the descriptor inputs, in series with their
+setup path.
