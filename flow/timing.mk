@@ -157,3 +157,39 @@ clock-report-faults:
 
 # Timing of the top on the partitions' views
 -include flow/view_timing.mk
+
+# Hold buffers of each level by path class, at the fast corner
+HOLD_HOME := $(TIMING_HOME)/hold
+HOLD_JOBS ?= 2
+HOLD_LEVELS ?= iod_slice iod_drain iod_top
+HOLD_MODES ?= func shift
+HOLD_SESSIONS := $(foreach level,$(HOLD_LEVELS),$(addprefix $(level)_,$(HOLD_MODES)))
+$(foreach level,$(HOLD_LEVELS),$(eval hold-classes-$(level)_%: TIMING_TOP = $(level)))
+.PHONY: hold-classes hold-classes-faults hold-classes-iod_top_views_func $(addprefix hold-classes-,$(HOLD_SESSIONS))
+$(addprefix hold-classes-,$(HOLD_SESSIONS)): hold-classes-%: $(TIMING_SEQUENTIAL)
+	@echo "hold classes: $(lastword $(subst _, ,$*)) mode of $(TIMING_TOP)"
+	@rm -f $(HOLD_HOME)/$*_fast.row
+	@$(call timing_session,hold classes,hold_classes.tcl,$(lastword $(subst _, ,$*)),fast,$(HOLD_HOME),$(HOLD_HOME)/$*.log)
+
+# The top again on the partitions' views, as its layout's repair saw it
+hold-classes-iod_top_views_func: $(TIMING_SEQUENTIAL)
+	@echo "hold classes: func mode of iod_top on views"
+	@rm -f $(HOLD_HOME)/iod_top_views_func_fast.row
+	@$(call timing_session,hold classes,hold_classes.tcl,func,fast,$(HOLD_HOME),$(HOLD_HOME)/iod_top_views_func.log,$(call view_env,fast))
+HOLD_SESSIONS_ALL = $(HOLD_SESSIONS) $(if $(filter iod_top,$(HOLD_LEVELS)),iod_top_views_func)
+
+hold-classes:
+	@mkdir -p $(HOLD_HOME)
+	@$(MAKE) --no-print-directory -k -j$(HOLD_JOBS) $(addprefix hold-classes-,$(HOLD_SESSIONS_ALL)); status=$$?; \
+	for session in $(HOLD_SESSIONS_ALL); do cat $(HOLD_HOME)/$${session}_fast.row 2>/dev/null || \
+	  printf '%s\t-\tFAIL (no result)\n' $$session; done | column -t -s "$$(printf '\t')" > $(HOLD_HOME)/summary.txt; \
+	cat $(HOLD_HOME)/summary.txt; \
+	if [ $$status -eq 0 ] && ! grep -q FAIL $(HOLD_HOME)/summary.txt; then echo "hold classes: PASS"; \
+	else echo "hold classes: FAIL"; exit 1; fi
+
+-include tests/cases/hold_faults.mk
+$(addprefix hold-classes-fault-,$(HOLD_FAULTS)): hold-classes-fault-%: $(TIMING_SEQUENTIAL)
+	@mkdir -p $(TIMING_HOME)/faults
+	@$(call timing_fault_case,hold classes,hold_classes.tcl,$*,$(FAULT_$*_MODE),$(FAULT_$*_CORNER))
+hold-classes-faults: $(addprefix hold-classes-fault-,$(HOLD_FAULTS))
+	@echo "hold classes: every fault was seen"
