@@ -5,13 +5,35 @@ SLVT_LIMIT ?= 35
 SLVT_NETLISTS ?= $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
 PIN_ORDER_HOME := views/pin_order
 
-.PHONY: slvt-share pin-order check-floorplan-routed $(addprefix check-floorplan-routed-,$(LEVELS))
+.PHONY: slvt-share pin-order check-floorplan-routed $(addprefix check-floorplan-routed-,$(LEVELS)) \
+	gds-blackboxes gds-blackboxes-faults
 
 # Count every level's cells by flavour, partitions included
 slvt-share:
 	@mkdir -p $(CHECKS_HOME)
 	@set -o pipefail; python3 flow/scripts/slvt_share.py --limit $(SLVT_LIMIT) $(SLVT_NETLISTS) \
 	    | tee $(CHECKS_HOME)/slvt_share.txt
+
+# List the black boxes of every level's hand-off GDS: the register files
+# alone may hold no layout
+gds-blackboxes:
+	@for level in $(LEVELS); do \
+	    $(PYTHON_EXE) flow/scripts/gds_blackboxes.py $(BUILD)/$$level/final/$$level.gds \
+	        --output $(BUILD)/$$level/final/$$level.blackboxes || exit 1; \
+	done
+
+# Show that the black-box check fails on a stray empty cell and on none
+gds-blackboxes-faults:
+	@mkdir -p $(CHECKS_HOME)/gds_faults
+	@$(PYTHON_EXE) tests/cases/gds/faulty_gds.py $(CHECKS_HOME)/gds_faults
+	@for case in stray_empty:"no register file: lost_macro" no_blackbox:"holds no black box"; do \
+	    name=$${case%%:*}; seen=$${case#*:}; \
+	    $(PYTHON_EXE) flow/scripts/gds_blackboxes.py $(CHECKS_HOME)/gds_faults/$$name.gds \
+	        --output $(CHECKS_HOME)/gds_faults/$$name.blackboxes > $(CHECKS_HOME)/gds_faults/$$name.log 2>&1 \
+	      && { echo "blackboxes: fault $$name passed the check"; exit 1; }; \
+	    grep "$$seen" $(CHECKS_HOME)/gds_faults/$$name.log || { echo "blackboxes: fault $$name failed without '$$seen'"; exit 1; }; \
+	done
+	@echo "blackboxes: every fault was seen"
 
 # Write the pin order of every level from its routed DEF
 pin-order:
