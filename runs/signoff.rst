@@ -103,3 +103,73 @@ Mutant  Place and change
 104     ``iod_slice_store.sv:68``: the same term, another row
 110     ``iod_slice_input.sv:114``: bit 0 of the constant in ``beats_left <= 2'd0`` inverted
 ======  ===========================================================================================
+
+Slice mutants
+-------------
+
+The testbench now checks the enqueue output between transfers, and the order
+run ends with two entries that match every D_ID while their SNAPSHOT markers
+pass. With these, three of the seven survivors fail the bench. The other four
+change no output after a core reset, whatever the inputs, so no test can
+reach them. The RTL and the draw of mutants are unchanged.
+
+======  ==========================================================================  ============
+Mutant  Test that answers it                                                        Caught by
+======  ==========================================================================  ============
+26      An empty output head keeps its data. The mutant loads the decision          test=resets
+        register into the head after a released descriptor leaves, which every
+        run but reset_phases shows.
+94      The order run's last step arms two entries that match every D_ID, with      test=order
+        overlap allowed and no descriptor offered. ERROR.multiple_hit must stay
+        clear through both SNAPSHOTs, because a marker is not a descriptor.
+110     While ``enqueue_out_valid`` is low the data changes only for a marker       test=resets
+        beat, at most twice for each SNAPSHOT since the last core reset. The
+        mutant sends a marker beat after every core reset, which every run shows.
+97      Equivalent (below)                                                          survives
+99      Equivalent (below)                                                          survives
+103     Equivalent (below), row 111                                                 survives
+104     Equivalent (below), row 28                                                  survives
+======  ==========================================================================  ============
+
+Mutant 99 writes row 38's link with 39 in every cycle of the sweep, not only
+in its own. The sweep follows every core reset, and until it has ended no
+descriptor is taken and no queue is occupied, so no append or release reads
+a link. At its end the link holds 39 in both.
+
+Mutants 97, 103 and 104 write the link of the free list's tail when the RTL
+leaves it alone: 97 on a release into an empty free list, 103 and 104 in every
+cycle in which row 111 or row 28 is that tail. The tail's link is read only
+once a later release has put a row behind it, and that release writes it in
+both. When the free list is empty, its tail is the row allocated last, which
+is the tail of a held queue. A queue's tail link is read only after an append
+to that queue has written it. The free list is never empty at an append,
+because the spare count keeps a row for every descriptor taken, and the sweep
+after a core reset sets every link again.
+
+=========  ========================  ========================  ================================
+Level      Before (all, control)     After (all, control)      Run folder after
+=========  ========================  ========================  ================================
+iod_slice  29 of 30, 14 of 20        30 of 30, 16 of 20        build/signoff/h-mutants-slice
+iod_drain  30 of 30, 20 of 20        30 of 30, 20 of 20        build/signoff/h-mutants-drain
+iod_top    30 of 30, 20 of 20        30 of 30, 20 of 20        build/signoff/h-mutants-top
+=========  ========================  ========================  ================================
+
+.. code-block:: text
+
+   iod_slice mutants all     pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   iod_slice mutants control pass 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+   iod_top   coverage        pass 100 % (at least 90), 850 of 850 covered; 100 %, 317 of 317 covered
+
+The figures before are those of S4 to S6. The top's folder also holds the
+bench, which passed every run with the recorded figures (``bench_cycles``
+16536), and the coverage, still 100% of lines and branches.
+
+The added work is 188 cycles at the end of the order run, 0.1% of all runs.
+The new checks cost nothing measurable: the resets run took 717.6 million
+instructions against 719.2 million before. ``make bench`` took 33.0 to 35.2 s
+against 34.0 to 36.4 s before, alternated on the same machine at a load of 5
+to 10. The top run's bench counted 24.6 s of simulation against 31.6 s in S6,
+under a lighter load, so the 35 s budget keeps its margin.
+
+The gate-level runs were not repeated with the new checks. All twelve runs
+pass in the four-state simulator.

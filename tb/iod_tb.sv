@@ -341,6 +341,13 @@ module iod_tb;
   // Real notices as driven for the next edge
   bit link_sent [LINKS];
 
+  // Output heads as last sampled, and the marker beats that may still take them
+  localparam int RESET_ENTRY_EDGES = 4;
+  logic [WIDTH-1:0] head_seen [SLICES];
+  bit offer_waiting [SLICES];
+  int marker_beats_due [SLICES];
+  int head_changes [SLICES];
+
   // ---------------------------------------------------------------------
   // Core-clock monitor and drivers
 
@@ -356,6 +363,7 @@ module iod_tb;
         core_reset_count++;
         model.reset_core(now);
         bm_flush();
+        for (int s = 0; s < SLICES; s++) marker_beats_due[s] = 0;
       end
     end else if (core_low) begin
       core_low = 1'b0;
@@ -396,6 +404,23 @@ module iod_tb;
           bm_take(data, s, now);
         end
       end
+    end
+
+    // An offer stays until it transfers, and an empty head changes only for a SNAPSHOT marker beat.
+    // The partitions still run for a few edges after the reset is sampled, so those edges are skipped.
+    for (int s = 0; s < SLICES; s++) begin
+      automatic logic [WIDTH-1:0] data = enqueue_out_data[s*WIDTH +: WIDTH];
+      if (reset_seen && !core_low && now > core_fall + RESET_ENTRY_EDGES) begin
+        if (offer_waiting[s] && (!enqueue_out_valid[s] || data !== head_seen[s])) begin
+          fail($sformatf("slice %0d withdrew or changed its offer on enqueue_out before the transfer", s));
+        end else if (!enqueue_out_valid[s] && data !== head_seen[s]) begin
+          head_changes[s]++;
+          if (marker_beats_due[s] == 0) fail($sformatf("enqueue_out_data[%0d] changed to %024h with no descriptor and no marker beat due", s, data));
+          else marker_beats_due[s]--;
+        end
+      end
+      head_seen[s] = data;
+      offer_waiting[s] = enqueue_out_valid[s] && !enqueue_out_ready[s];
     end
 
     // Departure notices
@@ -693,12 +718,16 @@ module iod_tb;
     outcome_record outcome;
     bit completed;
     logic [31:0] data = {22'd0, 2'(operation), 4'd0, 4'(t)};
+    int resets = core_reset_count;
     if (operation == OPERATION_ARM && t < ENTRIES) begin
       outcome = model.arm_outcome(t);
       if (outcome.may_okay) model.arm_begin(t, cycle);
     end else if (operation == OPERATION_SNAPSHOT && t < ENTRIES) begin
       outcome = model.snapshot_outcome(t);
-      if (outcome.may_okay) model.snapshot_begin(t, cycle);
+      if (outcome.may_okay) begin
+        model.snapshot_begin(t, cycle);
+        for (int s = 0; s < SLICES; s++) marker_beats_due[s] += 2;
+      end
     end
     axi_write(ADDRESS_COMMAND, data, 4'hF, response, completed);
     if (trace) $display("%0d: COMMAND %0d entry %0d: response %0d", cycle, operation, t, response);
@@ -713,6 +742,11 @@ module iod_tb;
       if (response == OKAY && write_latency < 3) fail($sformatf("SNAPSHOT answered OKAY after %0d AXI cycles", write_latency));
       if (response != OKAY && write_latency != 2 && !outcome.may_okay) fail($sformatf("SNAPSHOT refused after %0d AXI cycles, not 2", write_latency));
       model.snapshot_end(t, response, outcome, cycle);
+
+      // A refused SNAPSHOT was never broadcast, so its marker will not come
+      if (response != OKAY && outcome.may_okay && resets == core_reset_count) begin
+        for (int s = 0; s < SLICES; s++) marker_beats_due[s] = (marker_beats_due[s] > 2) ? marker_beats_due[s] - 2 : 0;
+      end
     end else begin
       if (response != SLVERR || write_latency != 1) fail($sformatf("COMMAND %08h answered %0d after %0d AXI cycles", data, response, write_latency));
       model.error_certain(ERROR_COMMAND, cycle);
@@ -914,9 +948,9 @@ module iod_tb;
     logic [31:0] data;
     model.check_aborts();
     $display("FIGURE cycles %0d", cycle);
-    $display("run %s: %0d descriptors checked, %0d unheld latencies, %0d interrupt checks",
+    $display("run %s: %0d descriptors checked, %0d unheld latencies, %0d interrupt checks, %0d marker beats on enqueue_out",
              test_name, model.left_count[0] + model.left_count[1] + model.left_count[2] + model.left_count[3],
-             model.unheld_checked, irq_checked);
+             model.unheld_checked, irq_checked, head_changes[0] + head_changes[1] + head_changes[2] + head_changes[3]);
     if (error_total() == 0) $display("BENCH PASS");
     else begin
       $error("%0d errors", error_total());
@@ -987,6 +1021,7 @@ module iod_tb;
     if (test_name == "order") begin
       test_order();
       test_drain_map();
+      test_marker_hits();
       finish_run();
     end
   end

@@ -1721,6 +1721,33 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // Markers raise no multiple hit, even through two entries that match every D_ID
+
+  task automatic test_marker_hits();
+    bit ok;
+    stop_sources();
+    reg_write(ADDRESS_CONTROL, 32'd1);
+    entry_write(8, 24'h000000, 24'h000000, 58, 59);
+    arm(8, ok);
+    if (!ok) fail("ARM 8 refused");
+    entry_write(9, 24'h000000, 24'h000000, 60, 61);
+    arm(9, ok);
+    if (!ok) fail("ARM 9 over entry 8 refused with allow_overlap set");
+
+    // No descriptor is offered, so only the markers cross the match stage
+    snapshot(8, 0, 0, ok);
+    if (!ok) fail("SNAPSHOT 8 refused");
+    snapshot(9, 0, 0, ok);
+    if (!ok) fail("SNAPSHOT 9 refused");
+    wait_idle(8, 2000);
+    wait_idle(9, 2000);
+    expect_read(ADDRESS_ERROR, 32'h040, 32'h000, "SNAPSHOT markers through two entries that match every D_ID");
+    reg_write(ADDRESS_CONTROL, 32'd0);
+    check_all_idle();
+    $display("marker hits: two markers crossed entries 8 and 9 with no multiple hit");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Pairs that a CANCEL leaves armed with frames in flight stay silent, whatever arms after it
 
   localparam logic [11:0] LEFTOVER_LOW = 12'h3E5;
