@@ -193,3 +193,12 @@ $(addprefix hold-classes-fault-,$(HOLD_FAULTS)): hold-classes-fault-%: $(TIMING_
 	@$(call timing_fault_case,hold classes,hold_classes.tcl,$*,$(FAULT_$*_MODE),$(FAULT_$*_CORNER))
 hold-classes-faults: $(addprefix hold-classes-fault-,$(HOLD_FAULTS))
 	@echo "hold classes: every fault was seen"
+
+# Write the worst flat slack of every partition and pin group, each mode and
+# corner, into the run record
+FLAT_EXCERPT ?= runs/flat_timing.rst
+FLAT_EXCERPT_TITLE ?= Flat timing by partition and pin group
+.PHONY: flat-excerpt
+flat-excerpt:
+	python3 flow/scripts/flat_excerpt.py $(FLAT_HOME) --title "$(FLAT_EXCERPT_TITLE)" > $(FLAT_EXCERPT).part
+	mv $(FLAT_EXCERPT).part $(FLAT_EXCERPT)
