@@ -287,7 +287,8 @@ proc worst_path {head ends} {
   set capture [expr {[llength $capture_path] ? [dict get [lindex $capture_path end] arrival] : ""}]
 
   # Take the nominal arrivals midway between early and late, so that the
-  # skew excludes the derates. A port launches at its reference, a mean.
+  # skew excludes the derates. A port launches at its input delay, which
+  # counts from the early arrival at its reference pin.
   set launch_middle [expr {$launch * $ps}]
   if {[llength $launch_path]} {
     set launch_middle [pin_middle [dict get [lindex $launch_path end] pin] [dict get $worst source_clock_edge]]
@@ -474,7 +475,8 @@ puts $report ""
 puts $report "Each chain is timed on its worst hold path. Short chains would miss the $hold_margin ps"
 puts $report "repair margin without their own delay. Medians in ps: data is the launch clock pin"
 puts $report "to the endpoint less the chain, skew the capture less the launch clock arrival,"
-puts $report "each midway between early and late, derate the early and late spread of the two"
+puts $report "each midway between early and late (a port launches at its input delay, which"
+puts $report "counts from its reference's early arrival), derate the early and late spread of the two"
 puts $report "clock paths less the reconvergence credit, hold the library hold time, and without"
 puts $report "the slack less the chain's delay: data - skew - derate - hold - uncertainty."
 puts $report ""
