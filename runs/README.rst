@@ -13,7 +13,7 @@ how its figures were taken:
   the global router's count of tracks over capacity on a route of the placed
   cells, with the platform's 25% of each layer held back. Area is the cells,
   taps and memories over the core.
-* Routed runs (R1 to R5, T10 to T13) went on through the clock tree and
+* Routed runs (R1 to R8, T10 to T17) went on through the clock tree and
   routing. Setup and hold are the flow's last figures on its own extraction,
   and the DRC column is the detailed router's count of violations left.
 * Sign-off runs (S1 and on) are whole ``signoff run`` judgements of a routed
@@ -24,8 +24,10 @@ how its figures were taken:
 
 The records that explain a decision are ``partition_placement.rst``,
 ``top_placement.rst`` and ``outline_52.rst`` for placement,
-``routing_first_pass.rst`` for the clock tree, routing and GDS, and
-``signoff.rst`` for the whole sign-off of the final layouts. ``signoff.csv``
+``routing_first_pass.rst`` for the clock tree, routing and GDS,
+``closure.rst`` for the closure runs (R6 to R8, T14 to T17, S7 to S14),
+``hold_buffers.rst`` for the hold buffers by path class, and ``signoff.rst``
+for the whole sign-off of the final layouts. ``signoff.csv``
 holds the figures of the last sign-off run of each level, and is written
 again by the next one. P1 to P3 have no record but this table.
 
@@ -63,16 +65,34 @@ R3   iod_drain  R2, routed                                         routing stopp
 R4   iod_drain  banks on the 0.144 um pitch                        routed                +79     -       +9       -         0        -                   -        ``routing_first_pass.rst``
 R5   iod_slice  clock gates resized, tie net renamed               routed                +43     -       +10      -         0        -                   -        ``routing_first_pass.rst``
 R5   iod_drain  clock gates resized                                routed                +43     -       +8       -         0        -                   -        ``routing_first_pass.rst``
+R6   iod_slice  views from extracted wires, supply pins cut        routed                +43     -       +10      -         0        -                   -        ``closure.rst``
+R6   iod_drain  views from extracted wires, supply pins cut        routed                +43     -       +8       -         0        -                   -        ``closure.rst``
+R7   iod_slice  first revised budgets                              routed                +45     -       +10      -         0        -                   -        ``closure.rst``
+R7   iod_drain  first revised budgets                              routed                +49     -       +10      -         0        -                   -        ``closure.rst``
+R8   iod_slice  station inputs from 25 ps, hold margin 8 ps        routed                +27     -       +8       -         0        -                   a6c2519  ``closure.rst``
+R8   iod_drain  station inputs from 25 ps, hold margin 8 ps        routed                +27     -       +8       -         0        -                   a6c2519  ``closure.rst``
 T10  iod_top    over the views of R1 and R4                        routing stopped       -488    -       -134     -         stopped  -                   -        ``routing_first_pass.rst``
 T11  iod_top    fences removed, gates resized, AXI match           routed                +0      -       +14      -         0        -                   -        ``routing_first_pass.rst``
 T12  iod_top    delay cells kept out of the routed repair          routed                +0      -       +14      -         0        -                   -        ``routing_first_pass.rst``
 T13  iod_top    M8, M9 straps 2 um wide at half the pitch          routed                +8      -       +13      -         0        -                   f112305  ``routing_first_pass.rst``
+T14  iod_top    on R6 views, M7 straps over the partitions         routed                +0      -       +13      2         0        -                   -        ``closure.rst``
+T15  iod_top    on R7 views, a fifth of each layer held back       routed                +0      -       +11      2         0        -                   -        ``closure.rst``
+T16  iod_top    on R8 views, hold margin 8 ps                      routed                +30     -       +9       5         0        -                   a6c2519  ``closure.rst``
+T17  iod_top    port buffers kept                                  routed                +0      -       +10      2         0        -                   d30732c  ``closure.rst``
 S1   iod_slice  layout of R1                                       sign-off, 3 failed    -       -       -        -         -        -                   -        ``routing_first_pass.rst``
 S2   iod_drain  layout of R5                                       sign-off, 1 failed    -       -       -        -         -        -                   -        ``routing_first_pass.rst``
 S3   iod_top    layout of T12, slack, electrical, clocks only      sign-off, partial     -       -       -        -         -        -                   -        ``routing_first_pass.rst``
 S4   iod_slice  ``make handoff``                                   sign-off, PASS        +55.9   -       +9.9     -         passed   4118.7 um2 cells    f112305  ``signoff.rst``
 S5   iod_drain  ``make handoff``                                   sign-off, PASS        +54.3   -       +9.3     -         passed   3027.6 um2 cells    f112305  ``signoff.rst``
 S6   iod_top    ``make handoff``, layout of T13                    sign-off, FAIL (ir)   +2.2    -       +12.4    -         passed   3469.6 um2 cells    f112305  ``signoff.rst``
+S7   iod_top    T14, ir only, block power from S4 and S5           sign-off, partial     -       -       -        -         -        -                   -        ``closure.rst``
+S8   iod_drain  R6, ir only                                        sign-off, partial     -       -       -        -         -        -                   -        ``closure.rst``
+S9   iod_slice  R8, slack, electrical, clocks                      sign-off, 1 failed    +47.5   -       -8.9     -         -        -                   a6c2519  ``closure.rst``
+S10  iod_drain  R8, slack, electrical, clocks                      sign-off, 1 failed    +38.3   -       -20.8    -         -        -                   a6c2519  ``closure.rst``
+S11  iod_top    T16, slack, electrical, clocks                     sign-off, 1 failed    -       -       -        -         -        -                   a6c2519  ``closure.rst``
+S12  iod_slice  R8, slack, electrical                              sign-off, partial     +47.5   -       +7.7     -         -        -                   d30732c  ``closure.rst``
+S13  iod_drain  R8, slack, electrical                              sign-off, partial     +38.3   -       +4.2     -         -        -                   d30732c  ``closure.rst``
+S14  iod_top    T17, slack, electrical                             sign-off, partial     +0      -       +9.0     -         -        -                   d30732c  ``closure.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

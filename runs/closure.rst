@@ -18,7 +18,53 @@ R7     iod_slice, iod_drain   first revised budgets: descriptor 520 / -20 ps, to
 T15    iod_top                on the R7 views, with a fifth of each layer held back in global routing
 R8     iod_slice, iod_drain   station inputs hold from 25 ps, hold repair margin 8 ps (commit a6c2519)
 T16    iod_top                on the R8 views, hold repair margin 8 ps (commit a6c2519)
+S9     iod_slice              R8, slack, electrical and clocks only
+S10    iod_drain              R8, slack, electrical and clocks only
+S11    iod_top                T16, slack, electrical and clocks only
+T17    iod_top                port buffers kept through the setup repairs (commit d30732c)
+S12    iod_slice              R8 with the shift constraints of commit 15d8ff7, slack and electrical only
+S13    iod_drain              as S12
+S14    iod_top                T17, slack and electrical only
 =====  =====================  ==========================================================================
+
+The layouts of R8 and T17 are the ones that ``make signoff`` rebuilt from a
+clean clone for the sign-off runs S15 to S17 (``signoff.rst``): the flow is
+deterministic at a fixed thread count, and a rebuild of R8 through new
+stage stamps gave the same DEF files, byte for byte.
+
+=====  =========  =========  ========  ==========  ==========  ===========
+Run    Level      Setup ps   Hold ps   Hold cells  Overflow    Router DRC
+=====  =========  =========  ========  ==========  ==========  ===========
+R6     iod_slice  +42.9      +9.8      1,524       -           0
+R6     iod_drain  +42.9      +8.0      1,949       -           0
+T14    iod_top    +0.0       +13.3     3,175       2           0
+R7     iod_slice  +45.0      +9.7      1,525       -           0
+R7     iod_drain  +49.3      +9.9      2,032       -           0
+T15    iod_top    +0.0       +11.4     1,847       2           0
+R8     iod_slice  +26.8      +8.2      1,076       -           0
+R8     iod_drain  +27.4      +8.1      1,413       -           0
+T16    iod_top    +29.8      +9.2      1,902       5           0
+T17    iod_top    +0.0       +9.9      2,172       2           0
+=====  =====================  ========  ==========  ==========  ===========
+
+Setup and hold are the flow's last figures on its own extraction. The top's
++0.0 is a lockup latch that borrows its time, which the flow reports as
+zero; the top's registers have more. Overflow is the global router's tracks
+over capacity at the end of global routing. R8 lost about 18 ps of setup
+against R7 inside each partition, on register paths (the slice's
+``u_counter.write_row`` to ``write_count``): the new budgets changed the
+synthesized netlists, and the sign-off runs read +47.5 and +38.3 ps for them.
+
+S9 to S11 found two faults. The partitions' shift mode missed hold on the
+station-driven pins by up to 20.8 ps (drain engine, ``snapshot_count``) and
+8.9 ps (slice, ``table_old_port``), because the shift constraints still held
+those pins against 0 after the functional ones moved to 25 ps; the same
+stations drive them in both modes, so the shift constraints now say so too.
+The top failed ``electrical`` on ``port_buffers``: the setup repairs after
+the tree and after global routing removed the buffer of ``axi_bready``. T17
+keeps each top port's buffer, and S12 to S14 passed slack and electrical at
+every level (slice +47.5 / +7.7 ps, drain engine +38.3 / +4.2 ps, top
++0 / +9.0 ps, the top's setup again a borrowing latch).
 
 Views against flat timing
 -------------------------
@@ -127,13 +173,13 @@ Hold buffers
 
 Hold buffers by level (cells that the repair named ``hold``):
 
-=========  ===========  =====  ========  ========  ========
-Level      First pass   R6     R7, T15   R8, T16   Change
-=========  ===========  =====  ========  ========  ========
-iod_slice  1,524        1,524  1,525     1,076     -29%
-iod_drain  1,949        1,949  2,032     1,413     -28%
-iod_top    4,857        3,175  1,847     1,902     -61%
-=========  ===========  =====  ========  ========  ========
+=========  ===========  =====  ========  ========  ========  ========
+Level      First pass   R6     R7, T15   R8, T16   T17       Change
+=========  ===========  =====  ========  ========  ========  ========
+iod_slice  1,524        1,524  1,525     1,076     1,076     -29%
+iod_drain  1,949        1,949  2,032     1,413     1,413     -28%
+iod_top    4,857        3,175  1,847     1,902     2,172     -55%
+=========  ===========  =====  ========  ========  ========  ========
 
 ``runs/hold_buffers.rst`` sorts them by path class. In the partitions three
 classes held nearly all of them: scan shift within a chain, whose paths
@@ -147,4 +193,38 @@ inside a block reads worse flat than alone. The register files' 50 ps stays
 with the model. At the top, the correct views removed 1,682 buffers (T14),
 and the revised descriptor and top-port budgets another 1,328 (T15), which
 were the top's hold buffers on the descriptor inputs, in series with their
-setup path.
+setup path. Keeping the port buffers at their placed size (T17) cost 270
+of them back, since the repair can no longer resize a port buffer to mend
+a short path.
+
+Clock insertion and skew
+------------------------
+
+The clock report of the first pass (on S4 to S6) and of R8 and T17, in the
+functional mode (``make clock-report``; skew is between the registers' mean
+arrivals, the port offset the farthest port register from the overall mean):
+
+==========  ==========================  ==========================
+Corner      First pass                  R8 and T17
+==========  ==========================  ==========================
+SS          mean 481.3, skew 80.9,      mean 421.2, skew 35.7,
+            port offset 51.9 ps         port offset 12.7 ps
+TT          mean 352.0, skew 57.0,      mean 306.2, skew 29.4,
+            port offset 32.6 ps         port offset 11.3 ps
+FF          mean 276.9, skew 45.9,      mean 240.6, skew 28.3,
+            port offset 24.9 ps         port offset 11.9 ps
+==========  ==========================  ==========================
+
+The farthest port register stood 51.9 ps from the mean at SS, against a
+window of 53.3 ps; it is now 12.7 ps away. The top's own registers arrive
+within 8.6 ps of the slices' and the drain engine's means at SS (429.8 ps
+against 415.3 to 427.1 ps), where the first pass had them 39 to 59 ps apart.
+The worst clock-pin slew is 34.8 ps at TT (limit 60 ps) and 50.3 ps at SS.
+
+The mean insertion fell by 60 ps at SS, but no trunk was designed for the
+strip: the tree builder's tree still runs about ten levels from the port in
+the middle of the north edge, and a spine in the north band with matched
+taps at each partition's clock pin and station group was not built. The
+worst flat setup path still carries about 65 ps of on-chip variation (5% of
+its launch and capture clocks and its data path, 70 ps in the first pass),
+which such a trunk would roughly halve on its clock part.
