@@ -11,24 +11,93 @@ This guide gives what you need to place the block in the chip, connect it,
 feed it and time it. The ports and registers are described in
 ``doc/interface.rst`` and the behaviour in ``doc/specification.rst``.
 
-The figures are those of the first pass to GDS. ``make handoff`` built every
-level from commit f112305, and the whole sign-off runs S4 (slice), S5 (drain
-engine) and S6 (top) of ``runs/signoff.rst`` judged the result. The top's
-layout is run T13 of ``runs/routing_first_pass.rst``. Both partitions are
-signed off. The top is not, because its static IR drop and the flat timing
-across the partition pins are still open (``signoff/pending``).
+The block that you receive is the closed design of commit 2b36e19, called
+the release below. ``make signoff`` built every level from a clean clone of
+that commit and started the whole sign-off runs S15 (slice), S16 (drain
+engine) and S17 (top), with flat timing of the same hand-off files beside
+them (run F3). Closure changed the partitions' supply pins, the timing views
+and the partition budgets after the first pass to GDS (runs S4 to S6 of
+commit f112305, ``runs/signoff.rst``). The closure runs R6 to R8, T14 to
+T16, S7, S8 and F2 are described in ``runs/closure.rst``, and their figures
+are given here where the release has none of its own.
 
 .. image:: images/iod_top_routed.jpg
    :alt: Routed top level, west end on the left
 
+Sign-off
+--------
+
+The release is not signed off. The slice's run S15 failed one check, and
+``make signoff``, which judges the levels one at a time, stopped there, so
+S16 and S17 did not run, and neither did the project's own checks on the
+routed levels (scan shift, four-state reset, clock report, SLVT share and
+the routed floorplan check).
+
+=========  ====  ===========  ==================================================================
+Level      Run   Verdict      Checks
+=========  ====  ===========  ==================================================================
+iod_slice  S15   FAIL         26 passed; sdc failed; lock, frozen, antenna, rebuilt, levels,
+                              faults and record not applicable
+iod_drain  S16   not run
+iod_top    S17   not run
+flat       F3    FAIL         func at SS and FF and shift at SS passed; shift at FF ended with
+                              no verdict
+=========  ====  ===========  ==================================================================
+
+S15 failed ``sdc`` on its input delays alone, in both modes. The check holds
+every input's minimum delay to at most 0, and the slice's constraints hold
+its 197 station-driven pins (``core_rst_n``, ``table_*`` and
+``drained_event*``) from 25 ps (see Partition pins):
+
+.. code-block:: text
+
+   fail input_delay/func: core_rst_n, drained_event[0], drained_event[100] and 194 more:
+        [0.025, 0.1] ns against the mean clock arrival at SS (min at most 0, max at least 0.1)
+   fail input_delay/shift: core_rst_n, drained_event[0], drained_event[100] and 194 more:
+        [0.025, 3] ns against the mean clock arrival at SS (min at most 0, max at least 3)
+   SIGNOFF FAIL iod_slice (not signed off): 26 passed; failed: sdc; not applicable: lock,
+        frozen, antenna, rebuilt, levels, faults, record
+
+The drain engine's constraints hold its station-driven pins from 25 ps in
+the same way. The session of F3 at FF in the shift mode was terminated
+(status 143) after about 13 minutes, with no verdict, so the shift mode at
+FF is unchecked in the release.
+
+Every other check of S15 passed, slack and IR drop included. Until S16 and
+S17 have run, the last whole sign-off of the drain engine and of the top are
+S5 and S6 of the first pass, whose layouts differ from the release.
+
+==================================  =================  =========  =========
+Figure                              iod_slice          iod_drain  iod_top
+==================================  =================  =========  =========
+Run                                 S15                S16        S17
+Setup slack, worst mode and corner  +47.5 ps           not run    not run
+Hold slack, worst mode and corner   +7.7 ps            not run    not run
+Power, workload at TT               38.3 mW            not run    not run
+Static IR drop, VDD                 0.80% (5.59 mV)    not run    not run
+Static IR drop, VSS                 0.81% (5.64 mV)    not run    not run
+Die area                            9,862.1 um2        not run    not run
+Synthesized cells                   23,203             not run    not run
+Placed cells                        26,844             not run    not run
+Registers                           5,474              not run    not run
+Mean clock arrival, level alone     202.6 ps at SS     not run    not run
+Clock skew, level alone             14.3 ps            not run    not run
+==================================  =================  =========  =========
+
+The slice's setup slack is that of the functional mode at SS, and its hold
+slack that of both modes at FF. Its power counts each register file at a
+fixed 5 mW. The top's slack, when S17 runs, is timed on the partitions'
+views, and its power counts each partition with the power of its own run.
+
 Outline
 -------
 
-The block is a strip of 664.416 x 110.16 um (73,192.1 um2 in S6), drawn
-north up (R0). Its north edge faces the ingress route lookup and its south
-edge the buffer manager. The core stands 2.16 um in from every edge. The
-partitions stand in one row, 5.184 um apart, every instance in R0. The
-positions below are the lower left corners in the final DEF of S6.
+The block is a strip of 664.416 x 110.16 um (73,192.1 um2), drawn north up
+(R0). Its north edge faces the ingress route lookup and its south edge the
+buffer manager. The core stands 2.16 um in from every edge. The partitions
+stand in one row, 5.184 um apart, every instance in R0. The floorplan fixes
+the positions below, which are the lower left corners of the instances in
+the release's final DEF.
 
 ========  =========  =======  ======  ===============
 Instance  Cell       x (um)   y (um)  Size (um)
@@ -42,16 +111,16 @@ u_slice3  iod_slice  545.184  12.960  117.072 x 84.24
 
 The top's own cells lie in a control region at the west end (x 2 to 44 um)
 and in a band of about 10 um along each of the north and south edges, where
-the stations and the east-west buses run. The partitions route on M1 to M6,
-and the top routes its signals on M2 to M7. M8 and M9 carry the supply grid
-alone, over the whole strip.
+the stations and the east-west buses run. The partitions route on M2 to M6.
+The top routes its signals on M2 to M7 and shares M7 with its supply straps.
+M8 and M9 carry the supply grid alone, over the whole strip.
 
 Pins
 ----
 
 Every signal pin stands on the die edge. The north and south pins are M5
 shapes of 0.024 x 0.192 um, and the west and east pins M4 shapes of
-0.192 x 0.024 um. The counts are from the final DEF of S6.
+0.192 x 0.024 um.
 
 =====  =====  ====  ========================================  ======================================
 Edge   Layer  Pins  Ports                                     Position along the edge
@@ -69,17 +138,16 @@ East   M4     8     ``scan_out`` (8)                          Opposite their ``s
 =====  =====  ====  ========================================  ======================================
 
 That makes 1,048 signal pins, and the supply pins VDD and VSS come on top
-(see Supply). ``make pin-order`` writes the order and position of every pin
-of each level from its final DEF, one file a level, into the pin order
-folder of the repository. Take the chip's pin assignment from those files,
-since they follow the layout that you receive.
+(see Supply).
 
 Bit 0 of ``axi_bresp`` and of ``axi_rresp`` is always 0, because the slave
-answers only OKAY and SLVERR, and ``axi_wdata[31:24]`` is not read. The
-descriptor, enqueue and departure ports reach the partitions' own port
-registers through one port buffer and a short wire in the band, with no
-register of the top between. The AXI, reset and scan ports meet registers
-of the top.
+answers only OKAY and SLVERR, and ``axi_wdata[31:24]`` is not read. Every
+other port apart from the clocks meets one port buffer of the top (1,036 in
+the release layout). The layout keeps these buffers through its repairs, which
+would otherwise remove some of them. The descriptor, enqueue and departure
+ports reach the partitions' own port registers through that buffer and a short
+wire in the band, with no register of the top between. The AXI, reset and scan
+ports meet registers of the top.
 
 The partitions' abstracts follow the same pattern, with their signal pins on
 M5 on the north and south edges and on M4 on the west and east edges (the
@@ -88,49 +156,88 @@ snapshot and status pins on the north edge and its enqueue and
 ``drained_event`` pins on the south edge. The drain engine has its table,
 snapshot and status pins on the north edge and its departure and
 ``drained_event`` pins on the south edge. Both have their clock, reset and
-``scan_en`` pins on the north edge, and their supply pins on M6 (15 stripes
-of each net). The counts are from the abstracts of S4 and S5.
+``scan_en`` pins on the north edge, and their supply pins on M6 (see
+Supply).
 
-=========  =========  =========  ========  ========  ===  ===
-Level      North, M5  South, M5  West, M4  East, M4  All  Run
-=========  =========  =========  ========  ========  ===  ===
-iod_slice  258        226        8         8         500  S4
-iod_drain  299        648        8         8         963  S5
-=========  =========  =========  ========  ========  ===  ===
+=========  =========  =========  ========  ========  ===
+Level      North, M5  South, M5  West, M4  East, M4  All
+=========  =========  =========  ========  ========  ===
+iod_slice  258        226        8         8         500
+iod_drain  299        648        8         8         963
+=========  =========  =========  ========  ========  ===
+
+Pin order
+~~~~~~~~~
+
+The order and position of every signal pin of each level are kept in the
+repository as ``views/pin_order/LEVEL.pins``, one line a pin with its edge,
+layer, position along the edge and order. ``make pin-order`` writes these
+files from the levels' final DEF files. ``make check-floorplan-routed``, which
+``make signoff`` runs after the sign-off runs, holds the top's final DEF to
+``views/pin_order/iod_top.pins``. It fails on a pin that is missing or added,
+on another edge or layer, or out of order, and reports a move along the edge
+without failing. Take the chip's pin order from that file and the exact
+positions from the final DEF. The final DEF files of the release hold every
+pin of every level exactly where its pin-order file has it.
 
 Supply
 ------
 
-VDD and VSS are pins on M9 alone. Each net has 53 straps, 2 um wide on a
-12.5 um pitch, over the whole height of the block (y 2.15 to 108.01 um). The
-VSS straps stand at x = 8.16 um plus multiples of 12.5 um, and each VDD strap
-3 um east of a VSS strap (S6). Below them, M8 straps (2 um on a 10.08 um
-pitch) and M7 straps (0.544 um on a 10.8 um pitch) cross the strip, and the
-M7 straps take each partition's supply from its M6 pins (15 stripes of each
-net, 0.288 um wide on a 5.4 um pitch).
+VDD and VSS are pins of the block on M9 alone. Each net has 53 straps, 2 um
+wide on a 12.5 um pitch, over the whole height of the block (y 2.15 to
+108.01 um). The VSS straps stand at x = 8.16 um plus multiples of 12.5 um,
+and each VDD strap 3 um east of a VSS strap. The top's grid below them is
+that of the specification (Power grid), with every pitch per rail:
+
+======  ===================================  ============================================
+Layer   Top                                  Partition
+======  ===================================  ============================================
+M1, M2  followpins                           followpins
+M5      0.12 um at 5.4 um                    0.12 um at 5.4 um
+M6      one pair of 0.288 um in each band    0.288 um at 5.4 um, the supply pins
+M7      0.544 um at 5.4 um over a partition  none
+        and at 10.8 um elsewhere
+M8      2.0 um at 10.08 um                   none
+M9      2.0 um at 12.5 um, the supply pins   none
+======  ===================================  ============================================
+
+A partition's supply pins are its M6 stripes (15 of each net), cut into
+pieces 5.2 um long with 0.2 um between them, 330 pieces a rail in a slice and
+360 in the drain engine. Each piece is centred on one of the top's M7 straps.
+The top draws those straps from each partition's own origin, the first VSS
+strap centred 2.0 um in and the first VDD strap 0.672 um further, at 5.4 um,
+so that every placement of the slice meets its straps at the same crossings
+(``flow/scripts/partition_straps.tcl``).
+
+The pieces matter to the drop analysis. It takes a hardened block's current
+in at the middle of each of its pin shapes, and with whole 123 um stripes as
+pins all of the drain engine's current entered at its centre column. The top
+then read 7.22% on VDD and 8.61% on VSS (S6). If you analyse the drop of the
+chip with the partitions as hard blocks, keep their pins in pieces.
 
 The static IR drop allowed from a bump to any cell is 3% of the supply on
 each rail. It is shared as 2.0% for the top's grid and 1.0% for the grid
 inside a partition, and the sign-off limits of each level hold its share
 (``signoff/*.limits.toml``).
 
-=========  =====  ==========================  ===
-Level      Share  Worst static drop           Run
-=========  =====  ==========================  ===
-iod_slice  1.0%   0.81%                       S4
-iod_drain  1.0%   0.97%                       S5
-iod_top    2.0%   7.22% on VDD, 8.61% on VSS  S6
-=========  =====  ==========================  ===
+=========  =====  ======  ======  ==========================================  =============================
+Level      Share  VDD     VSS     Worst place                                 Run
+=========  =====  ======  ======  ==========================================  =============================
+iod_slice  1.0%   0.80%   0.81%   register file of ``u_counter``              S4, whole stripes
+iod_slice  1.0%   0.80%   0.81%   register file of ``u_counter``              S15, pins cut
+iod_drain  1.0%   0.97%   0.97%   register file of ``g_bank[1]``              S5, whole stripes
+iod_drain  1.0%   0.97%   0.97%   register file of ``g_bank[1]``              S8, pins cut, drop alone
+iod_drain  1.0%   -       -       not run                                     S16
+iod_top    2.0%   1.08%   1.17%   cells of the south band under ``u_drain``   S7, drop alone
+iod_top    2.0%   -       -       not run                                     S17
+=========  =====  ======  ======  ==========================================  =============================
 
-The top misses its share under the drain engine, where S6 found 50.6 mV on
-VDD and 60.3 mV on VSS at (354.7, 53.8 um). The check puts each partition's
-current at the middle of its own 0.288 um M6 stripes, so the current runs up
-to 63 um along them to the top's M7 straps. The next step is to cut the
-partitions' supply pins at each M7 crossing and add M7 straps over the
-partitions. Until that is closed, plan the chip's supply with the figures of
-S6.
+The slice's worst drop lies at its own register file, in the slice's grid,
+so cutting the pins left it as it was. S7 checked the top's drop alone, with
+the partitions' power of S4 and S5, and is the only measurement of the top
+with the pins cut. The specification's estimate for the top is 1.6%.
 
-The IR check of S6 feeds the M9 straps at the bump points of
+The IR check feeds the M9 straps at the bump points of
 ``signoff/iod_top.bumps.toml``, which ``make bumps`` writes from the final
 DEF with ``flow/scripts/bump_sources.py``. The bumps of each rail are 50 um
 apart along the strip, and the other rail's bumps stand halfway between, so
@@ -141,9 +248,9 @@ um plus multiples of 50 um, and 26 VSS bumps, at x = 33.16 um plus
 multiples of 50 um. The measured drop holds only if the chip's bumps feed
 the straps at least that densely.
 
-The testbench workload draws 246.1 mW at TT (S6). That counts 38.7 mW for
-each slice (S4) and 86.3 mW for the drain engine (S5), with each register
-file at a fixed 5 mW.
+The testbench workload drew 246.1 mW at TT in the first pass (S6), counting
+38.7 mW for each slice (S4) and 86.3 mW for the drain engine (S5), with each
+register file at a fixed 5 mW. A slice of the release draws 38.3 mW (S15).
 
 Clocks
 ------
@@ -158,42 +265,55 @@ scan_clk  Both clock pins  10 ns        100 MHz     The tester, in the shift mod
 ========  ===============  ===========  ==========  =======================================
 
 Every clock has 32 ps of setup and 8 ps of hold uncertainty, and cells and
-wires have 5% of on-chip variation. Drive ``axi_clk`` from ``core_clk``
+wires have 5% of on-chip variation. Every level repairs hold to 8 ps of slack
+beyond that uncertainty, which covers the 4 to 6 ps by which hold inside a
+partition reads worse flat than alone. Drive ``axi_clk`` from ``core_clk``
 through a divider, so that both rise together at the block's pins. The
 constraints derive ``axi_clk`` from the ``core_clk`` pin with no offset, and
 the crossings between the two clocks are timed paths (a four-phase handshake
 that works in either phase of ``axi_clk``). Any skew that the chip leaves
 between the two pins therefore comes out of the crossings' slack. The two
-pins stand 0.7 um apart on the north edge (S6).
+pins stand 0.67 um apart on the north edge.
 
-The table gives the arrival of ``core_clk`` behind its pin, from the clock
-report on S4 to S6 (mean late arrival over the registers named). The port
-registers of every level lie within 53.3 ps, 5% of the period, of the
-unit's mean at every corner, and the clock-pin slew limit is 60 ps at TT.
+The table gives the arrival of ``core_clk`` behind its pin in the functional
+mode, from the clock report across the hierarchy (``make clock-report``): the
+mean late arrival over every register, the skew between the registers, the
+port register farthest from the unit's mean and the worst clock-pin slew.
+The port registers of every level must lie within 53.3 ps, 5% of the period,
+of the unit's mean at every corner, and the clock-pin slew limit is 60 ps at
+TT.
 
-======  =============  ==============  ================  ======================  ===============
-Corner  Mean, every    Top's own       Partitions' port  Farthest port register  Worst clock-pin
-        register (ps)  registers (ps)  registers (ps)    from the mean (ps)      slew (ps)
-======  =============  ==============  ================  ======================  ===============
-SS      481.3          436.2           474.1 to 494.6    51.9                    46.3
-TT      352.0          321.2           343.8 to 361.2    32.6                    30.6
-FF      276.9          253.8           269.3 to 284.0    24.9                    28.0
-======  =============  ==============  ================  ======================  ===============
+======  ===========  =========  =========  ======================  ===============
+Corner  Runs         Mean (ps)  Skew (ps)  Farthest port register  Worst clock-pin
+                                           from the mean (ps)      slew (ps)
+======  ===========  =========  =========  ======================  ===============
+SS      S4 to S6     481.3      80.9       51.9                    46.3
+TT      S4 to S6     352.0      57.0       32.6                    30.6
+FF      S4 to S6     276.9      45.9       24.9                    28.0
+======  ===========  =========  =========  ======================  ===============
 
-Balance the chip's tree to the ``core_clk`` pin with the mean of the first
-column as the block's insertion delay, because the port budgets count from
-that mean (see Port budgets).
+These are the figures of the first pass. The clock report of the release
+did not run (see Sign-off), and the tree of the release differs from the
+first pass, because its views carry the real insertion. Take the mean from
+``make clock-report`` on the release before you balance the chip's tree.
 
-The top's tree was built after its placement fences were removed, with the
-clock gates free to be resized. The tree builder takes each partition's
-insertion delay from the clock-tree arcs of its timing view and balances the
-partitions' clock pins with the top's own registers. It balances each clock
-on its own, and the AXI tree came out shorter than the core tree, so a step
-after the tree adds BUFx4f delay buffers at the ``axi_clk`` pin until the
-mean arrival at the AXI registers is within 10 ps of the core clock's. In
-T13 two buffers (``axi_clk_delay*``, just inside the north edge below the
-pin) took the AXI mean from 440.3 ps to 484.2 ps, against 482.4 ps for
-``core_clk`` (the flow's clock tree log, placement estimate at SS).
+Balance the chip's tree to the ``core_clk`` pin with the mean as the block's
+insertion delay, because the port budgets count from that mean (see Port
+budgets).
+
+The top's tree takes each partition's insertion delay from the clock-tree
+arcs of its timing view and balances the partitions' clock pins with the
+top's own registers. The views of the first pass gave the slices 40 to 50 ps
+too little insertion, so the top clocked the slices' registers about 50 ps
+after its own (``runs/closure.rst``). The views are now written from the
+extracted wires, and the tree balances on the real insertion. The tree
+builder balances each clock on its own, and the AXI tree comes out shorter
+than the core tree, so a step after the tree adds BUFx4f delay buffers at the
+``axi_clk`` pin (``axi_clk_delay*``, just inside the north edge below the
+pin) until the mean arrival at the AXI registers is within 10 ps of the core
+clock's. In the release layout four buffers in series took the AXI mean from
+401.6 ps to 491.1 ps, against 491.0 ps for ``core_clk`` (placement estimate
+at SS, in the layout log of the release).
 
 Resets
 ------
@@ -235,24 +355,26 @@ flop drives ``scan_out[k]`` on the east edge.
 Item                        Value                                               Source
 ==========================  ==================================================  =========================
 Chains                      8                                                   ``doc/interface.rst``
-Ports                       ``scan_in[7:0]`` and ``scan_en`` on the west edge,  Final DEF of S6
+Ports                       ``scan_in[7:0]`` and ``scan_en`` on the west edge,  ``views/pin_order``
                             ``scan_out[7:0]`` on the east edge, all on M4
-Lockup latches in a chain   7, two of the top and one at the end of each        Final netlist of S6
+Lockup latches in a chain   7, two of the top and one at the end of each        Final netlists
                             partition's chain
 Flops                       28,786 in all (top 3,432, each slice 5,474, drain   Clock report on S4 to S6,
                             engine 3,458), about 3,600 a chain                  shift mode
 Shift clock                 ``scan_clk``, 10 ns, on ``core_clk`` and            ``shift.sdc``
                             ``axi_clk``
 Port budget while shifting  3,000 ps in and out, 30% of the shift period        ``shift.sdc``
-Flat shift timing           Setup +4468.9 ps and hold +30.8 ps at SS            S4 to S6
+Flat shift timing           Setup +4372.2 ps and hold +31.9 ps at SS, no        F3
+                            verdict at FF
 ==========================  ==================================================  =========================
 
 Hold ``scan_en`` at 0 in the functional mode, as the functional constraints
-assume. At FF the shift mode had not finished on the sign-off files of S4 to
-S6, and on the hand-off files of the same layouts it read a hold slack of
--0.9 ps, on the same path as the functional miss under Timing in the chip.
-``make scan-shift`` shifts a pattern through every chain of the routed
-netlists and writes each chain's length and polarity to
+assume. The flat shift timing at FF of the first pass read a hold slack of
+-0.9 ps on the hand-off files, and that of the release ended with no verdict
+(F3), so hold in the shift mode at FF is unchecked across the partition pins.
+The slice alone reads +7.7 ps there (S15). ``make scan-shift``, which ``make
+signoff`` runs after the sign-off runs, shifts a pattern through every chain
+of the routed netlists and writes each chain's length and polarity to
 ``build/checks/scan/iod_top/chains.txt``.
 
 Neighbours
@@ -286,13 +408,11 @@ each port an input or output delay that counts from the mean arrival of its
 clock at the unit's registers, not from the clock pin. An input delay is the
 latest time after that arrival at which the signal may reach the pin. An
 output delay is the time that the receiving side needs after the pin,
-before the next edge at the same mean arrival. Every minimum delay is 0, so
-an input must not change before the mean arrival, and the receiving side of
-an output must need no hold time after it. Every input is driven by a
-BUFx4_ASAP7_75t_R in the constraints, and every output drives 4 fF.
-
-The figures below are read from the constraints as they stand, which are
-those that S6 was judged with.
+before the next edge at the same mean arrival. Every minimum delay of the
+block is 0, so an input must not change before the mean arrival, and the
+receiving side of an output must need no hold time after it. Every input is
+driven by a BUFx4_ASAP7_75t_R in the constraints, and every output drives
+4 fF.
 
 ===============================================  ===  ========  =========  =========  =================
 Ports                                            Dir  Clock     Max delay  Min delay  Set by
@@ -315,80 +435,174 @@ requirements of the unit, and stand in the top's sign-off limits
 period. The reset and scan budgets are the unit's own choice, set in the
 top's sign-off configuration (``signoff/iod_top.toml``): half the
 ``core_clk`` period for the reset, which comes from the chip's synchronizer,
-and the shift rule of 30% of the period for the scan ports.
-``doc/budgets.rst`` gives these reasons and derives from the top's budgets
-those of the partition pins, which the top meets inside the block. A
-rebudget driven by the flat timing misses (see Timing in the chip) is under
-way, and ``doc/budgets.rst`` will hold the budgets before and after it. Take
-the figures from ``constraints/iod_top/func.sdc`` of the release that you
-integrate, rather than from this table.
+and the shift rule of 30% of the period for the scan ports. In the shift
+mode every port has 3,000 ps. Closure left the top's budgets as they were.
 
 The constraint files take the mean arrival from a procedure of the sign-off
 installation. If you read them elsewhere, supply that procedure or set the
 mean arrivals under Clocks as the clock latency of the budgets.
 
+Partition pins
+~~~~~~~~~~~~~~
+
+The top meets each partition's own budgets inside the block
+(``constraints/iod_slice`` and ``constraints/iod_drain``). They count from
+the same mean arrival, and you need them only to time a partition alone or
+to read its sign-off. ``doc/budgets.rst`` derives them and gives the first
+set beside the revision that closure made from flat timing (run F2). The
+revision gave the partitions hold budgets of their own. A descriptor or
+enqueue pin, or a departure pin of the drain engine, reaches its top port
+through a port buffer and a short wire, and may change 20 ps before the mean
+arrival, so the partition holds those paths itself and the top's hold
+buffers stay off its tightest setup paths. A station-driven pin cannot
+change before 25 ps after the mean arrival, because a station's clock to
+output is at least 33 ps at FF, in both modes. The sign-off's ``sdc`` check
+allows no minimum input delay above 0, and these 25 ps budgets failed it in
+S15 (see Sign-off).
+
+=========  ======================================================  ===  =======  =======
+Level      Pins                                                    Dir  Max      Min
+=========  ======================================================  ===  =======  =======
+iod_slice  ``descriptor_in_valid``, ``descriptor_in_data``         in   520 ps   -20 ps
+iod_slice  ``enqueue_out_ready``                                   in   500 ps   -20 ps
+iod_slice  ``descriptor_in_ready``, ``enqueue_out_valid``,         out  510 ps   0
+           ``enqueue_out_data``
+iod_slice  ``table_*``, ``drained_event``, ``core_rst_n``          in   100 ps   25 ps
+iod_drain  ``departure_valid``, ``departure_data``                 in   600 ps   -20 ps
+iod_drain  ``table_*``, ``snapshot_*``, ``core_rst_n``             in   100 ps   25 ps
+both       ``scan_en``, ``scan_in``                                in   100 ps   0
+both       Outputs to the top's stations, ``scan_out``             out  100 ps   0
+=========  ======================================================  ===  =======  =======
+
 Hand-off views
 --------------
 
-``make handoff`` takes every level to GDS and writes its views. The top has
-no abstract and no timing model of its own. Take its outline, pins and
-blockages from its DEF, and time it as the next section shows.
+``make handoff`` takes every level to GDS and writes its views, and
+``make signoff`` starts with it. The top has no abstract and no timing model
+of its own. Take its outline, pins and blockages from its DEF, and time it as
+the next section shows.
 
-===================================  ==========  =====================  =====================================================
-File                                 Levels      Folder                 Contents
-===================================  ==========  =====================  =====================================================
-``LEVEL.gds``                        every       ``build/LEVEL/final``  Layout. The top's includes the partitions',
-                                                                        with the register files as empty cells
-``LEVEL.def``                        every       ``build/LEVEL/final``  Routed layout with pins, supply and fill
-``LEVEL.v``                          every       ``build/LEVEL/final``  Netlist after layout, with clock tree and scan chains
-``LEVEL.spef``                       every       ``build/LEVEL/final``  Parasitics of the layout flow's own extraction
-``func.sdc``, ``shift.sdc``          every       ``build/LEVEL/final``  Constraints of the functional and shift modes
-``LEVEL.lef``                        partitions  ``build/LEVEL/views``  Abstract
-``LEVEL_ss.lib``, ``LEVEL_tt.lib``,  partitions  ``build/LEVEL/views``  Timing views at SS, TT and FF, with the
-``LEVEL_ff.lib``                                                        clock insertion delay
-``iod_top.bumps.toml``               top         ``signoff``            Bump feed points of the IR check (``make bumps``)
-===================================  ==========  =====================  =====================================================
+======================================  ==========  ======================  =====================================================
+File                                    Levels      Folder                  Contents
+======================================  ==========  ======================  =====================================================
+``LEVEL.gds``                           every       ``build/LEVEL/final``   Layout. The top's includes the partitions', with the
+                                                                            register files as empty cells
+``LEVEL.def``                           every       ``build/LEVEL/final``   Routed layout with pins, supply and fill
+``LEVEL.v``                             every       ``build/LEVEL/final``   Netlist after layout, with clock tree, scan chains
+                                                                            and hold buffers
+``LEVEL_ss.spef``, ``LEVEL_tt.spef``,   every       ``build/LEVEL/final``   Parasitics of the layout's extraction, one file under
+``LEVEL_ff.spef``                                                           each corner's name (``LEVEL.spef`` holds the same)
+``func.sdc``, ``shift.sdc``             every       ``build/LEVEL/final``   Constraints of the functional and shift modes
+``LEVEL.blackboxes``                    every       ``build/LEVEL/final``   Empty cells of the GDS (``make gds-blackboxes``)
+``LEVEL.lef``                           partitions  ``build/LEVEL/views``   Abstract, with the supply pins in pieces
+``LEVEL_ss.lib``, ``LEVEL_tt.lib``,     partitions  ``build/LEVEL/views``   Timing views at SS, TT and FF, with the clock
+``LEVEL_ff.lib``                                                            insertion delay
+``LEVEL_ss.spef`` and the like          partitions  ``build/LEVEL/views``   The extraction that each view session read back
+``iod_top.bumps.toml``                  top         ``signoff``             Bump feed points of the IR check (``make bumps``)
+``LEVEL.pins``                          every       ``views/pin_order``     Pin order and positions (``make pin-order``)
+======================================  ==========  ======================  =====================================================
 
-``make handoff`` writes one SPEF a level. The sign-off run extracts each
-level again and writes one SPEF for each corner (``SS.spef``, ``TT.spef`` and
-``FF.spef``) in ``build/signoff/LEVEL/parasitics``, and those are the files
-that flat timing reads by default. In S4 to S6 the three files of a level are
-identical, so the corners differ in their cell libraries alone.
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same extraction under each corner's name, and the corners differ in
+their cell libraries alone. The sign-off run extracts each level again and
+writes its own ``SS.spef``, ``TT.spef`` and ``FF.spef`` in
+``build/signoff/LEVEL/parasitics``.
+
+The views of a partition are written from its routed layout, one corner a
+session, because a session that reads several corners gives every view the
+slow corner's clock to output. The session extracts the wires, writes them
+to a SPEF and reads them back before it writes the view, and it leaves out
+the outside drivers of the partition's constraints, which would count the
+clock port's driver into every arc.
+
+Black boxes
+~~~~~~~~~~~
+
+The kit's register file has no layout. The hand-off GDS holds
+``fakeregfile_128x64`` as an empty cell, placed 20 times in the top, 3 times
+in a slice and 8 times in the drain engine, and the release's GDS files hold
+no other empty cell. ``make gds-blackboxes`` lists
+every cell of each level's hand-off GDS that holds neither a shape nor a
+child, with its number of places, in ``build/LEVEL/final/LEVEL.blackboxes``.
+It fails if such a cell is not a register file, or if a GDS holds none. Run
+it after ``make handoff``, and put the real memory's layout into these cells
+before the chip's DRC and LVS.
 
 Timing in the chip
 ------------------
 
-You can time the block flat or over the partitions' views.
-
-Flat timing is the reference. ``make flat-timing`` links the top's netlist
-with the partitions' netlists under ``u_slice0`` to ``u_slice3`` and
-``u_drain``, reads each level's parasitics (the partitions' by instance), and
-times the functional and shift modes at SS and FF with the top's
-constraints. It reads the sign-off folders of S4 to S6 by default, and the
-hand-off folders with ``TIMING_FROM=final``. In the chip, link the same three
-netlists and their parasitics, and put your own constraints on the block's
-pins.
-
-In the first pass each level meets its own budgets, but flat timing misses
-across the partition pins:
-
-=====  ======  =====  ==========  =============================================  ========
-Mode   Corner  Check  Slack       Worst path                                     Run
-=====  ======  =====  ==========  =============================================  ========
-func   SS      setup  -22.6 ps    ``descriptor_in_valid[3]`` into ``u_slice3``   S4 to S6
-func   FF      hold   -0.8 ps     ``descriptor_in_data[135]`` into ``u_slice1``  S4 to S6
-shift  SS      setup  +4468.9 ps  ``u_slice3``'s lockup latch to a top station   S4 to S6
-shift  SS      hold   +30.8 ps    ``descriptor_in_data[137]`` into ``u_slice1``  S4 to S6
-=====  ======  =====  ==========  =============================================  ========
+You can time the block over the partitions' views or flat, on the same
+hand-off files.
 
 Over the views, read the top's netlist and parasitics with the partitions'
-Liberty views of the corner, as the top's own sign-off does. That is faster,
-and S6 found setup +2.2 ps and hold +12.4 ps that way, while the slice (S4)
-closed alone with +55.9 ps and +9.9 ps and the drain engine (S5) with
-+54.3 ps and +9.3 ps. The views reduce each partition to its port arcs and
-clock insertion delay, and in the first pass they showed neither of the two
-functional misses that flat timing found. Use them for quick runs of the
-chip, and flat timing to sign off.
+Liberty views of the corner, as the top's own sign-off does.
+``make view-timing`` times the functional and shift modes at SS and FF in
+this way, with the top's constraints, and writes the worst slack of every
+partition instance and pin group to ``build/timing/view/MODE_CORNER.groups``.
+
+Flat timing links the top's netlist with the partitions' netlists under
+``u_slice0`` to ``u_slice3`` and ``u_drain``, reads each level's parasitics
+(the partitions' by instance), and times the same four sessions.
+``make flat-timing`` reads the sign-off folders by default, and the hand-off
+folders with ``TIMING_FROM=final``, which is how ``make signoff`` runs it. It
+writes ``summary.txt`` and, for each session, the pin-group table
+(``.groups``) and the worst paths (``.rpt``) to ``build/timing/flat``. In the
+chip, link the same three netlists and their parasitics, and put your own
+constraints on the block's pins.
+
+``make timing-compare`` joins the two tables of each session in
+``build/timing/compare.txt`` and marks every row where the views and flat
+timing differ by more than 5 ps (``COMPARE_TOLERANCE``). With
+``COMPARE_STRICT=1`` such a row fails the target.
+
+The views predict flat timing closely. On the layouts of R6 and T14 (run F2)
+the top on the views read within 3.6 ps of flat timing in every pin group at
+both corners, except the hold of the reset pins, where the views are 6.3 to
+22.2 ps pessimistic. A reset pin fans out to every register of a partition,
+and the view keeps the worst of them for every arc. In the first pass the
+views were written without reading the wires back, and they missed by up to
+201 ps. The top then closed on them with setup +2.2 ps and hold +12.4 ps
+(S6), while flat timing of the same layouts missed setup by 22.6 ps and hold
+by 0.8 ps. Use the views for the chip's timing runs, and flat timing to sign
+off.
+
+Flat timing across the partition pins, worst crossing path of each session:
+
+=====  ======  =====  ==========  ===============================================  ========
+Mode   Corner  Check  Slack       Worst path                                       Run
+=====  ======  =====  ==========  ===============================================  ========
+func   SS      setup  -22.6 ps    ``descriptor_in_valid[3]`` into ``u_slice3``     F1
+func   FF      hold   -0.8 ps     ``descriptor_in_data[135]`` into ``u_slice1``    F1
+func   SS      setup  +16.9 ps    ``descriptor_in_valid[1]`` into ``u_slice1``     F2
+func   FF      hold   +18.1 ps    ``descriptor_in_data[119]`` into ``u_slice1``    F2
+func   SS      setup  +74.3 ps    ``descriptor_in_valid[3]`` into ``u_slice3``     F3
+func   SS      hold   +79.6 ps    ``enqueue_out_ready[1]`` into ``u_slice1``       F3
+func   FF      setup  +309.9 ps   ``descriptor_in_valid[2]`` into ``u_slice2``     F3
+func   FF      hold   +28.2 ps    ``departure_data[0]`` into ``u_drain``           F3
+shift  SS      setup  +4606.9 ps  ``u_slice2``'s lockup latch into ``u_slice3``    F3
+shift  SS      hold   +79.9 ps    ``enqueue_out_ready[1]`` into ``u_slice1``       F3
+shift  FF      both   none        The session ended with no verdict                F3
+=====  ======  =====  ==========  ===============================================  ========
+
+F1 is the flat timing of the first pass (S4 to S6), F2 that of R6 and T14
+before the partition budgets were revised, and F3 that of the release.
+Over all paths, not only those across a partition pin, F3 reads the
+following. The setup path of 0.0 ps in the functional mode ends at the data
+pin of ``lockup_latch_5``, a lockup latch of the top that only the shift
+mode uses, and the same path has +4372.2 ps there. The hold path of +8.2 ps
+is a scan path inside ``u_slice2``, at the 8 ps to which hold is repaired.
+
+=====  ======  ===========  ==========  ==============================================================
+Mode   Corner  Setup        Hold        Worst hold path
+=====  ======  ===========  ==========  ==============================================================
+func   SS      0.0 ps       +31.9 ps    a table station of the top into a status station's scan input
+func   FF      +158.4 ps    +8.2 ps     ``u_match.gen_entry[7].mask[5]`` into the scan input of
+                                        ``gen_entry[2].mask[5]``, inside ``u_slice2``
+shift  SS      +4372.2 ps   +31.9 ps    as in the functional mode at SS
+=====  ======  ===========  ==========  ==============================================================
+
+``make view-timing`` and ``make timing-compare`` were not run on the
+release, so F3 has no comparison with the views.
 
 Estimates
 ---------
@@ -396,11 +610,12 @@ Estimates
 The kit's ``fakeregfile_128x64`` has a Liberty view at the typical corner
 only, and no layout. Every corner uses that one view, and the partition
 constraints derate the register files by 10% (0.90 early, 1.10 late) on top
-of the 5% of on-chip variation. These figures therefore rest on the model
-and are estimates:
+of the 5% of on-chip variation. The model also gives the register files'
+inputs 50 ps of hold, which the partitions' hold buffers meet. These figures
+therefore rest on the model and are estimates:
 
-* every slack of a path that starts or ends at a register file, in S4 and
-  S5, in the partitions' timing views and in flat timing
+* every slack of a path that starts or ends at a register file, in the
+  partitions' sign-off, in their timing views and in flat timing
 * the power, which counts each register file at a fixed 5 mW, and the part
   of the IR drop that comes from it
 * the layout inside the register files, which are empty cells in the GDS
