@@ -59,7 +59,7 @@ Pins                                                Dir     First (max/min)  Rev
 ``enqueue_out_ready``                               in      500 / 0 ps       500 / -20 ps     535 ps
 ``descriptor_in_ready``                             out     510 / 0 ps       510 / 0 ps       525 ps
 ``enqueue_out_valid``, ``enqueue_out_data``         out     510 / 0 ps       510 / 0 ps       525 ps
-``table_*``, ``drained_event``, ``core_rst_n``      in      100 / 0 ps       100 / 25 ps      935 ps
+``table_*``, ``drained_event``, ``core_rst_n``      in      100 / 0 ps       100 / 0 ps       935 ps
 ``scan_en``, ``scan_in``                            in      100 / 0 ps       100 / 0 ps       935 ps
 ``snapshot_*``, ``status_*``, ``scan_out``          out     100 / 0 ps       100 / 0 ps       935 ps
 ==================================================  ======  ===============  ===============  ======
@@ -77,7 +77,7 @@ Drain engine
 Pins                                                Dir     First (max/min)  Revised          Inside
 ==================================================  ======  ===============  ===============  ======
 ``departure_valid``, ``departure_data``             in      600 / 0 ps       600 / -20 ps     435 ps
-``table_*``, ``snapshot_*``, ``core_rst_n``         in      100 / 0 ps       100 / 25 ps      935 ps
+``table_*``, ``snapshot_*``, ``core_rst_n``         in      100 / 0 ps       100 / 0 ps       935 ps
 ``scan_en``, ``scan_in``                            in      100 / 0 ps       100 / 0 ps       935 ps
 ``drained_event``, ``status_*``, ``scan_out``       out     100 / 0 ps       100 / 0 ps       935 ps
 ==================================================  ======  ===============  ===============  ======
@@ -160,12 +160,14 @@ slice ``enqueue_out_ready``, min    0 to -20 ps         ``enqueue_out_ready[0]``
                                                         (``u_counter.read_valid``), +19.2 ps at FF
 drain departure inputs, min         0 to -20 ps         ``departure_data[52]`` into ``u_drain``
                                                         (``g_bank[3].u_bank.notice_ingress[4]``), +25.3 ps at FF
-station inputs, min                 0 to 25 ps          A station register's clock to output is at least 33 ps
-                                                        at FF (SDFHx1, light load), so these pins never change
-                                                        before 25 ps after the mean. The partitions held them
-                                                        against 0 and spent 315 (slice) and 824 (drain engine)
-                                                        hold buffers on them (``runs/hold_buffers.rst``).
 ==================================  ==================  =======================================================
+
+A minimum of 25 ps on the station-driven inputs was tried as well (run R8),
+since a station register's clock to output is at least 33 ps at FF, and it
+took half of the drain engine's input hold buffers. Sign-off's constraint
+check allows no input minimum above 0: a partition must hold its inputs
+against a change at the mean clock arrival, whatever drives them. Those
+pins keep 0, and their hold buffers stay in the partitions.
 
 Every other budget stands: its worst flat path in F2 has at least 63 ps of
 setup (``core_rst_n`` into ``u_store.free_head``) and 42 ps of hold

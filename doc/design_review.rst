@@ -118,5 +118,5 @@ plusargs.
    * - C3
      - minor
      - Hold repair spent 4,857 buffers at the top and 1,524 and 1,949 in the partitions: scan shift paths that missed only the repair margin, station-driven partition inputs held against an arrival at the clock edge, and the top's buffers on descriptor inputs in series with their setup path.
-     - Station inputs hold from 25 ps, top-port inputs of the partitions from -20 ps, and the repair margin is 8 ps (doc/budgets.rst).
-     - Runs R8 and T16 (runs/closure.rst, runs/hold_buffers.rst)
+     - The views carry the partitions' real clock insertion, the partitions hold their top-port inputs from -20 ps, and the repair margin is 8 ps (doc/budgets.rst). Station inputs keep a minimum of 0, which sign-off requires.
+     - Runs T14, T15, R9 and T18 (runs/closure.rst, runs/hold_buffers.rst)

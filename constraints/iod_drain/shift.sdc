@@ -33,9 +33,5 @@ set outside [at_mean_arrival scan_clk]
 set budget [expr {0.3 * $scan_period}]
 set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-
-# Station-driven pins hold from 25 ps, as in the functional mode, because
-# the same station registers drive them, on the same clock
-set_input_delay {*}$outside -min 25 [get_ports {core_rst_n table_* snapshot_*}]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -57,12 +57,7 @@ set_input_delay {*}$outside -min -20 [get_ports enqueue_out_ready]
 # Table broadcast, drained events, reset and scan, from top stations
 set station_inputs [get_ports {core_rst_n table_* drained_event* scan_en scan_in*}]
 set_input_delay {*}$outside -max 100 $station_inputs
-
-# A station's clock to output is at least 33 ps at FF, so these pins hold
-# 25 ps after the mean clock arrival. Scan inputs may come from a lockup
-# latch, which opens at the same edge, and keep 0.
-set_input_delay {*}$outside -min 25 [get_ports {core_rst_n table_* drained_event*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 $station_inputs
 
 # Snapshot counts, status and scan, to top stations
 set station_outputs [get_ports {snapshot_* status_* scan_out*}]
