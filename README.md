@@ -67,9 +67,13 @@ folder `build/` may be a link to a scratch disk.
 | `make synth` | Synthesis of every level |
 | `make place` | Floorplan, power grid, scan and placement of every level, with pictures |
 | `make early` | Early sign-off of every level's constraints |
-| `make handoff` | Every level to GDS, with the hand-off views (GDS, DEF, netlist, SPEF, SDC, and the partitions' LEF and Liberty for each corner) in `build/LEVEL/final` and `build/LEVEL/views` |
-| `make signoff` | `make handoff`, then the whole sign-off of each level, partitions first, then scan shift, the four-state check, flat timing, the clock report and the SLVT share on the routed levels |
-| `make flat-timing` | Flat timing of the whole unit in both modes at SS and FF, from the sign-off runs' netlists and parasitics |
+| `make handoff` | Every level to GDS, with the hand-off views (GDS, DEF, netlist, SPEF under each corner's name, SDC of each mode, and the partitions' LEF and Liberty for SS, TT and FF) in `build/LEVEL/final` and `build/LEVEL/views` |
+| `make signoff` | `make handoff`, then the whole sign-off of each level, partitions first, with flat timing on the hand-off files beside them, then scan shift, the four-state check, the clock report, the SLVT share and the routed floorplan check (channels, pin order) |
+| `make flat-timing` | Flat timing of the whole unit in both modes at SS and FF, from the sign-off runs' files, or the hand-off files with `TIMING_FROM=final` |
+| `make view-timing`, `make timing-compare` | The top on the partitions' views, by partition and pin group, set beside flat timing |
+| `make hold-classes` | Hold buffers of every level by path class, with what makes each class short |
+| `make gds-blackboxes` | The cells of each hand-off GDS that hold no layout (the register files alone) |
+| `make flat-excerpt` | The worst flat slack of every partition and pin group into `runs/flat_timing.rst` |
 | `make clock-report` | Clock insertion, skew at the port registers and clock-pin slew at every corner |
 | `make check` | Floorplan check, scan shift through every chain, four-state reset check |
 | `make check-floorplan-routed` | Floorplan check on the routed DEFs, with the top's channels and its ports against `views/pin_order/iod_top.pins` |
@@ -82,8 +86,9 @@ folder `build/` may be a link to a scratch disk.
 |---|---|
 | `doc/specification.rst` | The design: route change sequence, pipelines cycle by cycle, resets, sizes, floorplan |
 | `doc/interface.rst` | Ports, bus layouts and registers |
-| `doc/budgets.rst` | Port budgets of the partitions |
+| `doc/budgets.rst` | Port budgets of the partitions, first and revised, with the flat paths that moved them |
+| `doc/integration.rst` | The integrator's guide to the hard block: outline, pins, supplies, clocks, resets, scan, budgets, views |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `model/README.rst` | What the Murphi models check and leave out |
-| `runs/README.rst` | Every layout run, with its figures; `runs/routing_first_pass.rst` and `runs/signoff.rst` for the first pass to GDS |
+| `runs/README.rst` | Every layout and sign-off run, with its figures; `runs/routing_first_pass.rst` for the first pass to GDS, `runs/closure.rst` for the closure, `runs/signoff.rst` for the whole sign-off runs |
 | `tools/README.rst` | Tool versions and which tool runs each step |
