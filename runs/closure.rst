@@ -25,12 +25,18 @@ T17    iod_top                port buffers kept through the setup repairs (commi
 S12    iod_slice              R8 with the shift constraints of commit 15d8ff7, slack and electrical only
 S13    iod_drain              as S12
 S14    iod_top                T17, slack and electrical only
+S15    iod_slice              whole run on R8, ``make signoff`` in a clean clone of commit 8846109
+R9     iod_slice, iod_drain   station inputs held from 0 again (commit 985219d)
+T18    iod_top                on the R9 views (commit 985219d)
+S16    iod_slice              whole run on R9, ``--record``
+S17    iod_drain              whole run on R9, ``--record``
+S18    iod_top                whole run on T18, ``--record``
+F3     flat                   flat timing of R9 and T18 on the hand-off files
 =====  =====================  ==========================================================================
 
-The layouts of R8 and T17 are the ones that ``make signoff`` rebuilt from a
-clean clone for the sign-off runs S15 to S17 (``signoff.rst``): the flow is
-deterministic at a fixed thread count, and a rebuild of R8 through new
-stage stamps gave the same DEF files, byte for byte.
+The flow is deterministic: a rebuild of R8 through new stage stamps, and
+the clean clone's rebuild of R8 and T17 at four threads against the first
+build's eight, gave the same DEF files, byte for byte.
 
 =====  =========  =========  ========  ==========  ==========  ===========
 Run    Level      Setup ps   Hold ps   Hold cells  Overflow    Router DRC
@@ -45,6 +51,9 @@ R8     iod_slice  +26.8      +8.2      1,076       -           0
 R8     iod_drain  +27.4      +8.1      1,413       -           0
 T16    iod_top    +29.8      +9.2      1,902       5           0
 T17    iod_top    +0.0       +9.9      2,172       2           0
+R9     iod_slice  +48.5      +6.6      1,221       -           0
+R9     iod_drain  +54.2      +7.4      1,832       -           0
+T18    iod_top    +0.0       +10.3     2,504       1           0
 =====  =====================  ========  ==========  ==========  ===========
 
 Setup and hold are the flow's last figures on its own extraction. The top's
@@ -65,6 +74,14 @@ the tree and after global routing removed the buffer of ``axi_bready``. T17
 keeps each top port's buffer, and S12 to S14 passed slack and electrical at
 every level (slice +47.5 / +7.7 ps, drain engine +38.3 / +4.2 ps, top
 +0 / +9.0 ps, the top's setup again a borrowing latch).
+
+S15, the slice's whole run on R8, failed ``sdc`` alone: sign-off allows no
+input minimum above the mean clock arrival, in either mode, so the 25 ps on
+the station-driven inputs was not acceptable however sure the stations'
+clock to output is. Everything else passed, the mutants at 30 of 30 and 16
+of 20 with the new tests. R9 holds those pins from 0 again, which brought
+back 145 of the slice's and 419 of the drain engine's hold buffers, and 332
+at the top.
 
 Views against flat timing
 -------------------------
@@ -173,13 +190,13 @@ Hold buffers
 
 Hold buffers by level (cells that the repair named ``hold``):
 
-=========  ===========  =====  ========  ========  ========  ========
-Level      First pass   R6     R7, T15   R8, T16   T17       Change
-=========  ===========  =====  ========  ========  ========  ========
-iod_slice  1,524        1,524  1,525     1,076     1,076     -29%
-iod_drain  1,949        1,949  2,032     1,413     1,413     -28%
-iod_top    4,857        3,175  1,847     1,902     2,172     -55%
-=========  ===========  =====  ========  ========  ========  ========
+=========  ===========  =====  ========  ========  =====  ========  ========
+Level      First pass   R6     R7, T15   R8, T16   T17    R9, T18   Change
+=========  ===========  =====  ========  ========  =====  ========  ========
+iod_slice  1,524        1,524  1,525     1,076     1,076  1,221     -20%
+iod_drain  1,949        1,949  2,032     1,413     1,413  1,832     -6%
+iod_top    4,857        3,175  1,847     1,902     2,172  2,504     -48%
+=========  ===========  =====  ========  ========  =====  ========  ========
 
 ``runs/hold_buffers.rst`` sorts them by path class. In the partitions three
 classes held nearly all of them: scan shift within a chain, whose paths
@@ -187,10 +204,11 @@ missed only the 12 ps repair margin (the median path would keep 6.8 ps
 without its buffer); partition input pins, held against an arrival at the
 mean clock although a station's clock to output is at least 33 ps; and the
 register files' inputs, which the typical-only model gives 50 ps of hold.
-The first two were fixed at their cause (R8): the station inputs hold from
-25 ps, and the margin is 8 ps, which keeps the 4 to 6 ps by which hold
-inside a block reads worse flat than alone. The register files' 50 ps stays
-with the model. At the top, the correct views removed 1,682 buffers (T14),
+The margin was the cause of the first: it is now 8 ps (R8), which keeps the
+4 to 6 ps by which hold inside a block reads worse flat than alone. The
+second was taken out in R8 by holding the station inputs from 25 ps, and
+put back in R9, since sign-off requires a minimum of 0 (above). The register
+files' 50 ps stays with the model. At the top, the correct views removed 1,682 buffers (T14),
 and the revised descriptor and top-port budgets another 1,328 (T15), which
 were the top's hold buffers on the descriptor inputs, in series with their
 setup path. Keeping the port buffers at their placed size (T17) cost 270

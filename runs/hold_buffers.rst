@@ -190,39 +190,41 @@ assumes a uniform 2 ps residual derate. The first-pass views were copies taken
 before the views folder was rewritten; they match the hand-off views in size.
 The layout repair's own timing of the top (T13) could not be read back.
 
-After closure (R8 and T17)
+After closure (R9 and T18)
 --------------------------
 
-``make hold-classes`` on the layouts of R8 and T17 (hand-off files,
+``make hold-classes`` on the layouts of R9 and T18 (hand-off files,
 ``TIMING_FROM=final``, func at FF; the top on the partitions' views):
 
 =========  =============================================  ===========  =====  =============
 Level      Class                                          First pass   Now    Short chains
 =========  =============================================  ===========  =====  =============
-iod_slice  scan shift within a chain                      867          365    333 of 354
-iod_slice  partition input pin to its first register      315          382    155 of 172
-iod_slice  register file inputs                           341          327    177 of 182
-iod_drain  scan shift within a chain                      361          328    306 of 317
-iod_drain  partition input pin to its first register      824          416    233 of 234
-iod_drain  register file inputs                           764          669    495 of 583
-iod_top    scan shift within a chain                      412          241    108 of 189
-iod_top    partition output pin to top station register   3,593        1,779  28 of 633
-iod_top    input port to its first register               620          3      2 of 3
-iod_top    axi_clk to core_clk crossing                   188          137    27 of 67
-iod_top    other                                          44           12     0 of 11
+iod_slice  scan shift within a chain                      867          314    297 of 302
+iod_slice  partition input pin to its first register      315          585    312 of 327
+iod_slice  register file inputs                           341          321    177 of 179
+iod_drain  scan shift within a chain                      361          244    222 of 230
+iod_drain  partition input pin to its first register      824          941    420 of 436
+iod_drain  register file inputs                           764          647    466 of 559
+iod_top    scan shift within a chain                      412          272    111 of 196
+iod_top    partition output pin to top station register   3,593        2,056  22 of 729
+iod_top    input port to its first register               620          19     16 of 18
+iod_top    axi_clk to core_clk crossing                   188          149    1 of 94
+iod_top    other and scan enable                          44           8      0 of 6
 =========  =============================================  ===========  =====  =============
 
-The 8 ps margin took 57% of the slice's scan shift buffers and 41% of the
-top's; the chains were not restitched. The station inputs' 25 ps took half
-of the drain engine's input buffers. The slice's input class grew because
-its descriptor and enqueue inputs now hold 20 ps before the mean themselves,
-and that is where the top's 617 input-port buffers went: the slice places
-its delay on the short branches behind each pin, off the descriptor setup
-path. The register files keep their 50 ps.
+The 8 ps margin took 64% of the slice's scan shift buffers, 32% of the
+drain engine's and 34% of the top's; the chains were not restitched. The
+top's input ports lost 601 of their 620 buffers: the slices' descriptor and
+enqueue inputs and the drain engine's departure inputs now hold 20 ps before
+the mean themselves, which is why the partitions' input class grew. A
+partition places that delay on the short branches behind each pin, off the
+descriptor setup path. The station-driven inputs, held from 25 ps in R8
+(which took half of the drain engine's input class), are held from 0 again,
+because sign-off requires it. The register files keep their 50 ps.
 
-At the top, 1,779 buffers still stand on partition outputs into stations,
-though only 28 of their 633 chains would be short without them on the
-final views (median 35.2 ps to spare against the 8 ps margin). They were
+At the top, 2,056 buffers still stand on partition outputs into stations,
+though only 22 of their 729 chains would be short without them on the
+final views (median 44.7 ps to spare against the 8 ps margin). They were
 put in by the hold repair after the clock tree, on placement estimates of
 the wires; the repair on the routed wires removes none. Repairing hold only
 after global routing, or taking buffers out where the routed slack allows,
