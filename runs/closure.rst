@@ -54,7 +54,7 @@ T17    iod_top    +0.0       +9.9      2,172       2           0
 R9     iod_slice  +48.5      +6.6      1,221       -           0
 R9     iod_drain  +54.2      +7.4      1,832       -           0
 T18    iod_top    +0.0       +10.3     2,504       1           0
-=====  =====================  ========  ==========  ==========  ===========
+=====  =========  =========  ========  ==========  ==========  ===========
 
 Setup and hold are the flow's last figures on its own extraction. The top's
 +0.0 is a lockup latch that borrows its time, which the flow reports as
@@ -243,6 +243,8 @@ The mean insertion fell by 60 ps at SS, but no trunk was designed for the
 strip: the tree builder's tree still runs about ten levels from the port in
 the middle of the north edge, and a spine in the north band with matched
 taps at each partition's clock pin and station group was not built. The
-worst flat setup path still carries about 65 ps of on-chip variation (5% of
-its launch and capture clocks and its data path, 70 ps in the first pass),
-which such a trunk would roughly halve on its clock part.
+worst flat setup path across a partition pin (F3, ``descriptor_in_valid[0]``
+into ``u_slice0``) carries 60 ps of on-chip
+variation: 5% of its 437 ps launch clock, 422 ps of data and 355 ps capture
+clock. In the first pass the worst path carried 72 ps. Such a trunk would
+roughly halve the clock part.
