@@ -146,7 +146,30 @@ func    slow    hold         +56.3 ps   ``departure_data[86]`` into ``u_drain``
 func    fast    hold         +18.1 ps   ``descriptor_in_data[119]`` into ``u_slice1`` (``skid_data[23]``)
 ======  ======  ===========  =========  ===============================================================
 
-The budgets were revised from F2 (``doc/budgets.rst``).
+Flat timing of the final layouts R9 and T18 (F3, ``make flat-timing`` on the
+hand-off files), worst paths across a partition pin; every session passed:
+
+======  ======  ===========  ==========  ===============================================================
+Mode    Corner  Check        Slack       Path
+======  ======  ===========  ==========  ===============================================================
+func    slow    setup        +69.8 ps    ``descriptor_in_valid[0]`` into ``u_slice0`` (``u_input.spare[6]``)
+func    slow    hold         +68.2 ps    ``descriptor_in_valid[2]`` into ``u_slice2`` (``u_input.spare[0]``)
+func    fast    hold         +25.5 ps    ``descriptor_in_valid[1]`` into ``u_slice1`` (``u_input.spare[0]``)
+shift   slow    setup        +4,610 ps   ``u_slice2``'s lockup latch into ``u_slice3``
+shift   fast    hold         +25.5 ps    ``descriptor_in_valid[1]`` into ``u_slice1``
+======  ======  ===========  ==========  ===============================================================
+
+Over all paths, flat setup is worst at a lockup latch that borrows its time
+(0.0 ps, as the top reads it alone) and flat hold at +7.8 ps inside a
+partition at FF. The shift-mode session at FF, which had not finished in the
+first pass, took about half an hour beside the sign-off runs.
+
+The budgets were revised from F2 (``doc/budgets.rst``). On the final
+layouts (R9 and T18, F3) the views predict flat timing within 5 ps in 288
+of 296 rows over both modes at SS and FF; the views are never more than
+2.9 ps optimistic, and the eight rows beyond 5 ps are all pessimistic: the
+drain engine's reset hold by up to 21.1 ps and two slices' table setup by
+9.3 ps. ``runs/flat_timing.rst`` gives F3 by partition and pin group.
 
 Top static IR drop
 ------------------
@@ -218,28 +241,28 @@ a short path.
 Clock insertion and skew
 ------------------------
 
-The clock report of the first pass (on S4 to S6) and of R8 and T17, in the
+The clock report of the first pass (on S4 to S6) and of R9 and T18, in the
 functional mode (``make clock-report``; skew is between the registers' mean
 arrivals, the port offset the farthest port register from the overall mean):
 
 ==========  ==========================  ==========================
-Corner      First pass                  R8 and T17
+Corner      First pass                  R9 and T18
 ==========  ==========================  ==========================
-SS          mean 481.3, skew 80.9,      mean 421.2, skew 35.7,
-            port offset 51.9 ps         port offset 12.7 ps
-TT          mean 352.0, skew 57.0,      mean 306.2, skew 29.4,
-            port offset 32.6 ps         port offset 11.3 ps
-FF          mean 276.9, skew 45.9,      mean 240.6, skew 28.3,
-            port offset 24.9 ps         port offset 11.9 ps
+SS          mean 481.3, skew 80.9,      mean 403.0, skew 39.7,
+            port offset 51.9 ps         port offset 17.6 ps
+TT          mean 352.0, skew 57.0,      mean 294.7, skew 21.3,
+            port offset 32.6 ps         port offset 9.5 ps
+FF          mean 276.9, skew 45.9,      mean 232.5, skew 23.9,
+            port offset 24.9 ps         port offset 10.4 ps
 ==========  ==========================  ==========================
 
 The farthest port register stood 51.9 ps from the mean at SS, against a
-window of 53.3 ps; it is now 12.7 ps away. The top's own registers arrive
-within 8.6 ps of the slices' and the drain engine's means at SS (429.8 ps
-against 415.3 to 427.1 ps), where the first pass had them 39 to 59 ps apart.
-The worst clock-pin slew is 34.8 ps at TT (limit 60 ps) and 50.3 ps at SS.
+window of 53.3 ps; it is now 17.6 ps away. The top's own registers arrive
+within 11 ps of the slices' and the drain engine's means at SS (404.2 ps
+against 395.4 to 413.4 ps), where the first pass had them 39 to 59 ps apart.
+The worst clock-pin slew is 33.6 ps at TT (limit 60 ps) and 50.1 ps at SS.
 
-The mean insertion fell by 60 ps at SS, but no trunk was designed for the
+The mean insertion fell by 78 ps at SS, but no trunk was designed for the
 strip: the tree builder's tree still runs about ten levels from the port in
 the middle of the north edge, and a spine in the north band with matched
 taps at each partition's clock pin and station group was not built. The
