@@ -11,15 +11,15 @@ This guide gives what you need to place the block in the chip, connect it,
 feed it and time it. The ports and registers are described in
 ``doc/interface.rst`` and the behaviour in ``doc/specification.rst``.
 
-The block that you receive is the closed design of commit 2b36e19, called
-the release below. ``make signoff`` built every level from a clean clone of
-that commit and started the whole sign-off runs S15 (slice), S16 (drain
-engine) and S17 (top), with flat timing of the same hand-off files beside
-them (run F3). Closure changed the partitions' supply pins, the timing views
-and the partition budgets after the first pass to GDS (runs S4 to S6 of
-commit f112305, ``runs/signoff.rst``). The closure runs R6 to R8, T14 to
-T16, S7, S8 and F2 are described in ``runs/closure.rst``, and their figures
-are given here where the release has none of its own.
+The block that you receive is the closed design of commit 985219d, whose
+layouts are the partitions of run R9 and the top of run T18
+(``runs/closure.rst``). The whole sign-off runs S16 (slice), S17 (drain
+engine) and S18 (top) judge them, and flat timing (run F3), the comparison
+with the views and the clock report were taken on their hand-off files.
+Closure changed the partitions' supply pins, the timing views and the
+partition budgets after the first pass to GDS (runs S4 to S6 of commit
+f112305, ``runs/signoff.rst``), and the closure runs are given here where
+the final runs have no figure of their own.
 
 .. image:: images/iod_top_routed.jpg
    :alt: Routed top level, west end on the left
@@ -27,67 +27,53 @@ are given here where the release has none of its own.
 Sign-off
 --------
 
-The release is not signed off. The slice's run S15 failed one check, and
-``make signoff``, which judges the levels one at a time, stopped there, so
-S16 and S17 did not run, and neither did the project's own checks on the
-routed levels (scan shift, four-state reset, clock report, SLVT share and
-the routed floorplan check).
-
-=========  ====  ===========  ==================================================================
+=========  ====  ===========  ===================================================================
 Level      Run   Verdict      Checks
-=========  ====  ===========  ==================================================================
-iod_slice  S15   FAIL         26 passed; sdc failed; lock, frozen, antenna, rebuilt, levels,
-                              faults and record not applicable
-iod_drain  S16   not run
-iod_top    S17   not run
-flat       F3    FAIL         func at SS and FF and shift at SS passed; shift at FF ended with
-                              no verdict
-=========  ====  ===========  ==================================================================
+=========  ====  ===========  ===================================================================
+iod_slice  S16   PASS         28 passed; frozen, antenna, rebuilt, levels, faults and record
+                              not applicable
+iod_drain  S17   PASS         28 passed; frozen, antenna, rebuilt, levels, faults and record
+                              not applicable
+iod_top    S18   -            not yet recorded
+flat       F3    PASS         every session, func and shift at SS and FF
+=========  ====  ===========  ===================================================================
 
-S15 failed ``sdc`` on its input delays alone, in both modes. The check holds
-every input's minimum delay to at most 0, and the slice's constraints hold
-its 197 station-driven pins (``core_rst_n``, ``table_*`` and
-``drained_event*``) from 25 ps (see Partition pins):
+==================================  =================  =================  =========
+Figure                              iod_slice          iod_drain          iod_top
+==================================  =================  =================  =========
+Run                                 S16                S17                S18
+Setup slack, worst mode and corner  +52.6 ps           +64.3 ps           -
+Hold slack, worst mode and corner   +7.6 ps            +7.8 ps            -
+Power, workload at TT               38.3 mW            86.3 mW            -
+Static IR drop, VDD                 0.80% (5.59 mV)    0.97% (6.78 mV)    -
+Static IR drop, VSS                 0.81% (5.64 mV)    0.97% (6.78 mV)    -
+Die area                            9,862.1 um2        10,626.4 um2       -
+Synthesized cells                   23,203             16,868             -
+Placed cells                        26,821             20,977             -
+Registers                           5,474              3,458              -
+Mean clock arrival, level alone     201.2 ps at SS     196.4 ps at SS     -
+Clock skew, level alone             14.2 ps            17.7 ps            -
+==================================  =================  =================  =========
+
+A partition's setup slack is that of the functional mode at SS, and its hold
+slack that of both modes at FF, where the layout repairs hold to about 8 ps.
+Its power counts each register file at a fixed 5 mW. The top's slack is timed
+on the partitions' views, and its power counts each partition with the power
+of its own run.
+
+A first release, ``make signoff`` in a clean clone of commit 8846109, built
+the layouts of R8 and T17 and stopped at the slice's run S15. S15 failed
+``sdc`` alone, in both modes. The check allows no minimum input delay above
+0, and R8 held the partitions' station-driven inputs from 25 ps:
 
 .. code-block:: text
 
    fail input_delay/func: core_rst_n, drained_event[0], drained_event[100] and 194 more:
         [0.025, 0.1] ns against the mean clock arrival at SS (min at most 0, max at least 0.1)
-   fail input_delay/shift: core_rst_n, drained_event[0], drained_event[100] and 194 more:
-        [0.025, 3] ns against the mean clock arrival at SS (min at most 0, max at least 3)
    SIGNOFF FAIL iod_slice (not signed off): 26 passed; failed: sdc; not applicable: lock,
         frozen, antenna, rebuilt, levels, faults, record
 
-The drain engine's constraints hold its station-driven pins from 25 ps in
-the same way. The session of F3 at FF in the shift mode was terminated
-(status 143) after about 13 minutes, with no verdict, so the shift mode at
-FF is unchecked in the release.
-
-Every other check of S15 passed, slack and IR drop included. Until S16 and
-S17 have run, the last whole sign-off of the drain engine and of the top are
-S5 and S6 of the first pass, whose layouts differ from the release.
-
-==================================  =================  =========  =========
-Figure                              iod_slice          iod_drain  iod_top
-==================================  =================  =========  =========
-Run                                 S15                S16        S17
-Setup slack, worst mode and corner  +47.5 ps           not run    not run
-Hold slack, worst mode and corner   +7.7 ps            not run    not run
-Power, workload at TT               38.3 mW            not run    not run
-Static IR drop, VDD                 0.80% (5.59 mV)    not run    not run
-Static IR drop, VSS                 0.81% (5.64 mV)    not run    not run
-Die area                            9,862.1 um2        not run    not run
-Synthesized cells                   23,203             not run    not run
-Placed cells                        26,844             not run    not run
-Registers                           5,474              not run    not run
-Mean clock arrival, level alone     202.6 ps at SS     not run    not run
-Clock skew, level alone             14.3 ps            not run    not run
-==================================  =================  =========  =========
-
-The slice's setup slack is that of the functional mode at SS, and its hold
-slack that of both modes at FF. Its power counts each register file at a
-fixed 5 mW. The top's slack, when S17 runs, is timed on the partitions'
-views, and its power counts each partition with the power of its own run.
+R9 and T18 hold those pins from 0 again (see Partition pins).
 
 Outline
 -------
@@ -97,7 +83,7 @@ The block is a strip of 664.416 x 110.16 um (73,192.1 um2), drawn north up
 buffer manager. The core stands 2.16 um in from every edge. The partitions
 stand in one row, 5.184 um apart, every instance in R0. The floorplan fixes
 the positions below, which are the lower left corners of the instances in
-the release's final DEF.
+the final DEF of T18.
 
 ========  =========  =======  ======  ===============
 Instance  Cell       x (um)   y (um)  Size (um)
@@ -143,7 +129,7 @@ That makes 1,048 signal pins, and the supply pins VDD and VSS come on top
 Bit 0 of ``axi_bresp`` and of ``axi_rresp`` is always 0, because the slave
 answers only OKAY and SLVERR, and ``axi_wdata[31:24]`` is not read. Every
 other port apart from the clocks meets one port buffer of the top (1,036 in
-the release layout). The layout keeps these buffers through its repairs, which
+T18). The layout keeps these buffers through its repairs, which
 would otherwise remove some of them. The descriptor, enqueue and departure
 ports reach the partitions' own port registers through that buffer and a short
 wire in the band, with no register of the top between. The AXI, reset and scan
@@ -177,8 +163,8 @@ files from the levels' final DEF files. ``make check-floorplan-routed``, which
 ``views/pin_order/iod_top.pins``. It fails on a pin that is missing or added,
 on another edge or layer, or out of order, and reports a move along the edge
 without failing. Take the chip's pin order from that file and the exact
-positions from the final DEF. The final DEF files of the release hold every
-pin of every level exactly where its pin-order file has it.
+positions from the final DEF. The final DEF files of R9 and T18 hold every pin
+of every level exactly where its pin-order file has it.
 
 Supply
 ------
@@ -224,18 +210,18 @@ inside a partition, and the sign-off limits of each level hold its share
 Level      Share  VDD     VSS     Worst place                                 Run
 =========  =====  ======  ======  ==========================================  =============================
 iod_slice  1.0%   0.80%   0.81%   register file of ``u_counter``              S4, whole stripes
-iod_slice  1.0%   0.80%   0.81%   register file of ``u_counter``              S15, pins cut
+iod_slice  1.0%   0.80%   0.81%   register file of ``u_counter``              S16, pins cut
 iod_drain  1.0%   0.97%   0.97%   register file of ``g_bank[1]``              S5, whole stripes
 iod_drain  1.0%   0.97%   0.97%   register file of ``g_bank[1]``              S8, pins cut, drop alone
-iod_drain  1.0%   -       -       not run                                     S16
+iod_drain  1.0%   0.97%   0.97%   register files of ``g_bank[1]``, ``[3]``    S17, pins cut
 iod_top    2.0%   1.08%   1.17%   cells of the south band under ``u_drain``   S7, drop alone
-iod_top    2.0%   -       -       not run                                     S17
+iod_top    2.0%   -       -       not yet recorded                            S18
 =========  =====  ======  ======  ==========================================  =============================
 
-The slice's worst drop lies at its own register file, in the slice's grid,
-so cutting the pins left it as it was. S7 checked the top's drop alone, with
-the partitions' power of S4 and S5, and is the only measurement of the top
-with the pins cut. The specification's estimate for the top is 1.6%.
+The worst drop of each partition lies at its own register files, in the
+partition's grid, so cutting the pins left it as it was. S7 checked the
+top's drop alone, with the partitions' power of S4 and S5, which S16 and S17
+repeat within 0.4 mW. The specification's estimate for the top is 1.6%.
 
 The IR check feeds the M9 straps at the bump points of
 ``signoff/iod_top.bumps.toml``, which ``make bumps`` writes from the final
@@ -250,7 +236,8 @@ the straps at least that densely.
 
 The testbench workload drew 246.1 mW at TT in the first pass (S6), counting
 38.7 mW for each slice (S4) and 86.3 mW for the drain engine (S5), with each
-register file at a fixed 5 mW. A slice of the release draws 38.3 mW (S15).
+register file at a fixed 5 mW. In the final runs a slice draws 38.3 mW (S16)
+and the drain engine 86.3 mW (S17).
 
 Clocks
 ------
@@ -277,11 +264,11 @@ pins stand 0.67 um apart on the north edge.
 
 The table gives the arrival of ``core_clk`` behind its pin in the functional
 mode, from the clock report across the hierarchy (``make clock-report``): the
-mean late arrival over every register, the skew between the registers, the
-port register farthest from the unit's mean and the worst clock-pin slew.
-The port registers of every level must lie within 53.3 ps, 5% of the period,
-of the unit's mean at every corner, and the clock-pin slew limit is 60 ps at
-TT.
+mean late arrival over every register, the skew between the registers' mean
+arrivals, the port register farthest from the unit's mean and the worst
+clock-pin slew. The port registers of every level must lie within 53.3 ps, 5%
+of the period, of the unit's mean at every corner, and the clock-pin slew
+limit is 60 ps at TT.
 
 ======  ===========  =========  =========  ======================  ===============
 Corner  Runs         Mean (ps)  Skew (ps)  Farthest port register  Worst clock-pin
@@ -290,12 +277,14 @@ Corner  Runs         Mean (ps)  Skew (ps)  Farthest port register  Worst clock-p
 SS      S4 to S6     481.3      80.9       51.9                    46.3
 TT      S4 to S6     352.0      57.0       32.6                    30.6
 FF      S4 to S6     276.9      45.9       24.9                    28.0
+SS      R9, T18      403.0      39.7       17.6                    50.1
+TT      R9, T18      294.7      21.3       9.5                     33.6
+FF      R9, T18      232.5      23.9       10.4                    25.9
 ======  ===========  =========  =========  ======================  ===============
 
-These are the figures of the first pass. The clock report of the release
-did not run (see Sign-off), and the tree of the release differs from the
-first pass, because its views carry the real insertion. Take the mean from
-``make clock-report`` on the release before you balance the chip's tree.
+In R9 and T18 the top's own registers arrive within 11 ps of the
+partitions' means at SS (404.2 ps against 395.4 to 413.4 ps), where the
+first pass had them 39 to 59 ps apart.
 
 Balance the chip's tree to the ``core_clk`` pin with the mean as the block's
 insertion delay, because the port budgets count from that mean (see Port
@@ -311,9 +300,9 @@ builder balances each clock on its own, and the AXI tree comes out shorter
 than the core tree, so a step after the tree adds BUFx4f delay buffers at the
 ``axi_clk`` pin (``axi_clk_delay*``, just inside the north edge below the
 pin) until the mean arrival at the AXI registers is within 10 ps of the core
-clock's. In the release layout four buffers in series took the AXI mean from
-401.6 ps to 491.1 ps, against 491.0 ps for ``core_clk`` (placement estimate
-at SS, in the layout log of the release).
+clock's. In T18 one buffer took the AXI mean from 439.2 ps to 460.4 ps,
+against 464.8 ps for ``core_clk`` (placement estimate at SS, from the
+layout log).
 
 Resets
 ------
@@ -359,23 +348,18 @@ Ports                       ``scan_in[7:0]`` and ``scan_en`` on the west edge,  
                             ``scan_out[7:0]`` on the east edge, all on M4
 Lockup latches in a chain   7, two of the top and one at the end of each        Final netlists
                             partition's chain
-Flops                       28,786 in all (top 3,432, each slice 5,474, drain   Clock report on S4 to S6,
-                            engine 3,458), about 3,600 a chain                  shift mode
+Flops                       28,786 in all (top 3,432, each slice 5,474, drain   Clock report on R9 and
+                            engine 3,458), about 3,600 a chain                  T18, shift mode
 Shift clock                 ``scan_clk``, 10 ns, on ``core_clk`` and            ``shift.sdc``
                             ``axi_clk``
 Port budget while shifting  3,000 ps in and out, 30% of the shift period        ``shift.sdc``
-Flat shift timing           Setup +4372.2 ps and hold +31.9 ps at SS, no        F3
-                            verdict at FF
+Flat shift timing           Setup +4388.5 ps at SS, hold +7.8 ps at FF          F3
 ==========================  ==================================================  =========================
 
 Hold ``scan_en`` at 0 in the functional mode, as the functional constraints
-assume. The flat shift timing at FF of the first pass read a hold slack of
--0.9 ps on the hand-off files, and that of the release ended with no verdict
-(F3), so hold in the shift mode at FF is unchecked across the partition pins.
-The slice alone reads +7.7 ps there (S15). ``make scan-shift``, which ``make
-signoff`` runs after the sign-off runs, shifts a pattern through every chain
-of the routed netlists and writes each chain's length and polarity to
-``build/checks/scan/iod_top/chains.txt``.
+assume. ``make scan-shift``, which ``make signoff`` runs after the sign-off
+runs, shifts a pattern through every chain of the routed netlists and writes
+each chain's length and polarity to ``build/checks/scan/iod_top/chains.txt``.
 
 Neighbours
 ----------
@@ -449,16 +433,17 @@ The top meets each partition's own budgets inside the block
 (``constraints/iod_slice`` and ``constraints/iod_drain``). They count from
 the same mean arrival, and you need them only to time a partition alone or
 to read its sign-off. ``doc/budgets.rst`` derives them and gives the first
-set beside the revision that closure made from flat timing (run F2). The
-revision gave the partitions hold budgets of their own. A descriptor or
-enqueue pin, or a departure pin of the drain engine, reaches its top port
-through a port buffer and a short wire, and may change 20 ps before the mean
-arrival, so the partition holds those paths itself and the top's hold
-buffers stay off its tightest setup paths. A station-driven pin cannot
-change before 25 ps after the mean arrival, because a station's clock to
-output is at least 33 ps at FF, in both modes. The sign-off's ``sdc`` check
-allows no minimum input delay above 0, and these 25 ps budgets failed it in
-S15 (see Sign-off).
+set beside the revision that closure made from flat timing (run F2).
+
+The revision gave the top-port inputs of the partitions hold budgets of
+their own. A descriptor or ``enqueue_out_ready`` pin of a slice, or a
+departure pin of the drain engine, reaches its top port through a port
+buffer and a short wire, and may change 20 ps before the mean arrival. The
+partition holds those paths itself, so that the top's hold buffers stay off
+the descriptor inputs, whose setup is the tightest at the top. The
+station-driven inputs are held from 0. A station's clock to output is at
+least 33 ps at FF, and R8 held these pins from 25 ps, but the sign-off's
+``sdc`` check allows no minimum input delay above 0 and failed S15 on them.
 
 =========  ======================================================  ===  =======  =======
 Level      Pins                                                    Dir  Max      Min
@@ -467,12 +452,14 @@ iod_slice  ``descriptor_in_valid``, ``descriptor_in_data``         in   520 ps  
 iod_slice  ``enqueue_out_ready``                                   in   500 ps   -20 ps
 iod_slice  ``descriptor_in_ready``, ``enqueue_out_valid``,         out  510 ps   0
            ``enqueue_out_data``
-iod_slice  ``table_*``, ``drained_event``, ``core_rst_n``          in   100 ps   25 ps
+iod_slice  ``table_*``, ``drained_event``, ``core_rst_n``          in   100 ps   0
 iod_drain  ``departure_valid``, ``departure_data``                 in   600 ps   -20 ps
-iod_drain  ``table_*``, ``snapshot_*``, ``core_rst_n``             in   100 ps   25 ps
+iod_drain  ``table_*``, ``snapshot_*``, ``core_rst_n``             in   100 ps   0
 both       ``scan_en``, ``scan_in``                                in   100 ps   0
 both       Outputs to the top's stations, ``scan_out``             out  100 ps   0
 =========  ======================================================  ===  =======  =======
+
+In the shift mode every partition port has 3,000 ps and a minimum of 0.
 
 Hand-off views
 --------------
@@ -520,8 +507,8 @@ Black boxes
 
 The kit's register file has no layout. The hand-off GDS holds
 ``fakeregfile_128x64`` as an empty cell, placed 20 times in the top, 3 times
-in a slice and 8 times in the drain engine, and the release's GDS files hold
-no other empty cell. ``make gds-blackboxes`` lists
+in a slice and 8 times in the drain engine, and the GDS files of R9 and T18
+hold no other empty cell. ``make gds-blackboxes`` lists
 every cell of each level's hand-off GDS that holds neither a shape nor a
 child, with its number of places, in ``build/LEVEL/final/LEVEL.blackboxes``.
 It fails if such a cell is not a register file, or if a GDS holds none. Run
@@ -555,16 +542,17 @@ constraints on the block's pins.
 timing differ by more than 5 ps (``COMPARE_TOLERANCE``). With
 ``COMPARE_STRICT=1`` such a row fails the target.
 
-The views predict flat timing closely. On the layouts of R6 and T14 (run F2)
-the top on the views read within 3.6 ps of flat timing in every pin group at
-both corners, except the hold of the reset pins, where the views are 6.3 to
-22.2 ps pessimistic. A reset pin fans out to every register of a partition,
-and the view keeps the worst of them for every arc. In the first pass the
-views were written without reading the wires back, and they missed by up to
-201 ps. The top then closed on them with setup +2.2 ps and hold +12.4 ps
-(S6), while flat timing of the same layouts missed setup by 22.6 ps and hold
-by 0.8 ps. Use the views for the chip's timing runs, and flat timing to sign
-off.
+The views predict flat timing closely. On the final layouts (F3) the top on
+the views read within 5 ps of flat timing in 288 of 296 rows over both modes
+at SS and FF, and never more than 2.9 ps above it. The eight rows beyond
+5 ps are pessimistic: the drain engine's reset hold by up to 21.1 ps and the
+table setup of ``u_slice1`` and ``u_slice3`` by 9.3 ps. A reset pin fans out
+to every register of a partition, and the view keeps the worst of them for
+every arc. In the first pass the views were written without reading the
+wires back and missed by up to 201 ps. The top then closed on them with
+setup +2.2 ps and hold +12.4 ps (S6), while flat timing of the same layouts
+missed setup by 22.6 ps and hold by 0.8 ps. Use the views for the chip's
+timing runs, and flat timing to sign off.
 
 Flat timing across the partition pins, worst crossing path of each session:
 
@@ -575,34 +563,38 @@ func   SS      setup  -22.6 ps    ``descriptor_in_valid[3]`` into ``u_slice3``  
 func   FF      hold   -0.8 ps     ``descriptor_in_data[135]`` into ``u_slice1``    F1
 func   SS      setup  +16.9 ps    ``descriptor_in_valid[1]`` into ``u_slice1``     F2
 func   FF      hold   +18.1 ps    ``descriptor_in_data[119]`` into ``u_slice1``    F2
-func   SS      setup  +74.3 ps    ``descriptor_in_valid[3]`` into ``u_slice3``     F3
-func   SS      hold   +79.6 ps    ``enqueue_out_ready[1]`` into ``u_slice1``       F3
-func   FF      setup  +309.9 ps   ``descriptor_in_valid[2]`` into ``u_slice2``     F3
-func   FF      hold   +28.2 ps    ``departure_data[0]`` into ``u_drain``           F3
-shift  SS      setup  +4606.9 ps  ``u_slice2``'s lockup latch into ``u_slice3``    F3
-shift  SS      hold   +79.9 ps    ``enqueue_out_ready[1]`` into ``u_slice1``       F3
-shift  FF      both   none        The session ended with no verdict                F3
+func   SS      setup  +69.8 ps    ``descriptor_in_valid[0]`` into ``u_slice0``     F3
+func   SS      hold   +68.2 ps    ``descriptor_in_valid[2]`` into ``u_slice2``     F3
+func   FF      setup  +311.7 ps   ``descriptor_in_valid[2]`` into ``u_slice2``     F3
+func   FF      hold   +25.5 ps    ``descriptor_in_valid[1]`` into ``u_slice1``     F3
+shift  SS      setup  +4610.6 ps  ``u_slice2``'s lockup latch into ``u_slice3``    F3
+shift  SS      hold   +67.6 ps    ``descriptor_in_valid[2]`` into ``u_slice2``     F3
+shift  FF      setup  +4785.9 ps  ``u_slice3``'s lockup latch into a top station   F3
+shift  FF      hold   +25.5 ps    ``descriptor_in_valid[1]`` into ``u_slice1``     F3
 =====  ======  =====  ==========  ===============================================  ========
 
 F1 is the flat timing of the first pass (S4 to S6), F2 that of R6 and T14
-before the partition budgets were revised, and F3 that of the release.
-Over all paths, not only those across a partition pin, F3 reads the
-following. The setup path of 0.0 ps in the functional mode ends at the data
-pin of ``lockup_latch_5``, a lockup latch of the top that only the shift
-mode uses, and the same path has +4372.2 ps there. The hold path of +8.2 ps
-is a scan path inside ``u_slice2``, at the 8 ps to which hold is repaired.
+before the partition budgets were revised, and F3 that of R9 and T18, whose
+every session passed. ``runs/flat_timing.rst`` gives F3 by partition and pin
+group. Over all paths, not only those across a partition pin, F3 reads the
+following:
 
 =====  ======  ===========  ==========  ==============================================================
 Mode   Corner  Setup        Hold        Worst hold path
 =====  ======  ===========  ==========  ==============================================================
-func   SS      0.0 ps       +31.9 ps    a table station of the top into a status station's scan input
-func   FF      +158.4 ps    +8.2 ps     ``u_match.gen_entry[7].mask[5]`` into the scan input of
-                                        ``gen_entry[2].mask[5]``, inside ``u_slice2``
-shift  SS      +4372.2 ps   +31.9 ps    as in the functional mode at SS
+func   SS      0.0 ps       +34.1 ps    a scan path inside ``u_drain``
+func   FF      +189.9 ps    +7.8 ps     ``u_output.decision_fresh`` into the scan input of
+                                        ``u_match.match_data[24]``, inside ``u_slice3``
+shift  SS      +4388.5 ps   +34.1 ps    as in the functional mode at SS
+shift  FF      +4656.5 ps   +7.8 ps     as in the functional mode at FF
 =====  ======  ===========  ==========  ==============================================================
 
-``make view-timing`` and ``make timing-compare`` were not run on the
-release, so F3 has no comparison with the views.
+The setup path of 0.0 ps ends at the data pin of ``lockup_latch_7``, a
+lockup latch of the top that borrows its time, which the timer reports as
+zero. The shift mode, where the latch serves, gives the same path
++4388.5 ps. The hold paths of 7.8 ps are scan paths inside a slice, at
+about the 8 ps to which hold is repaired, and the slice alone reads +7.6 ps
+(S16).
 
 Estimates
 ---------
