@@ -96,11 +96,12 @@ SCAN_ROUTED_iod_drain := $(BUILD)/iod_drain/final/iod_drain.v
 SCAN_ROUTED_iod_top := $(foreach level,iod_top iod_slice iod_drain,$(BUILD)/$(level)/final/$(level).v)
 
 # Own checks: scan shift and four-state reset on the routed netlists, the
-# clock report across the hierarchy, the SLVT share of every level, and the
-# floorplan check of each routed DEF with the top's channels and pin order
+# clock report across the hierarchy, the SLVT share of every level, the
+# floorplan check of each routed DEF with the top's channels and pin order,
+# and the black boxes of each GDS
 .PHONY: signoff-checks
 signoff-checks:
 	$(MAKE) --no-print-directory scan-shift $(foreach level,$(LEVELS),SCAN_NETLISTS_$(level)='$(SCAN_ROUTED_$(level))')
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BUILD)/iod_top/final/iod_top.v
 	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory slvt-share check-floorplan-routed
+	$(MAKE) --no-print-directory slvt-share check-floorplan-routed gds-blackboxes

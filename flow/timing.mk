@@ -23,7 +23,8 @@ TIMING_INSTANCES ?= u_slice0:iod_slice u_slice1:iod_slice u_slice2:iod_slice u_s
 timing_levels = $(if $(filter iod_top,$(TIMING_TOP)),iod_top iod_slice iod_drain,$(TIMING_TOP))
 timing_instances = $(if $(filter iod_top,$(TIMING_TOP)),$(TIMING_INSTANCES))
 
-# A hand-off folder holds LEVEL.v and one LEVEL.spef, a sign-off folder
+# A hand-off folder holds LEVEL.v and LEVEL.spef (with a copy under each
+# corner's name, one extraction for all), a sign-off folder
 # layout/final.v and parasitics/SS.spef, TT.spef and FF.spef
 timing_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 timing_netlist = $(firstword $(wildcard $(TIMING_$(1))/$(1).v) $(TIMING_$(1))/layout/final.v)
