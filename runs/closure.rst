@@ -166,10 +166,12 @@ first pass, took about half an hour beside the sign-off runs.
 
 The budgets were revised from F2 (``doc/budgets.rst``). On the final
 layouts (R9 and T18, F3) the views predict flat timing within 5 ps in 288
-of 296 rows over both modes at SS and FF; the views are never more than
-2.9 ps optimistic, and the eight rows beyond 5 ps are all pessimistic: the
-drain engine's reset hold by up to 21.1 ps and two slices' table setup by
-9.3 ps. ``runs/flat_timing.rst`` gives F3 by partition and pin group.
+of the 296 rows that both sides report, over both modes at SS and FF; the
+views are never more than 2.9 ps optimistic, and the eight rows beyond 5 ps
+are all pessimistic: the drain engine's reset hold by up to 21.1 ps and two
+slices' table setup by 9.3 ps. The other 16 rows are the slices' drained
+setup, for which flat timing reports no path (the views give 638 ps and
+more). ``runs/flat_timing.rst`` gives F3 by partition and pin group.
 
 Top static IR drop
 ------------------
