@@ -93,6 +93,13 @@ S11  iod_top    T16, slack, electrical, clocks                     sign-off, 1 f
 S12  iod_slice  R8, slack, electrical                              sign-off, partial     +47.5   -       +7.7     -         -        -                   d30732c  ``closure.rst``
 S13  iod_drain  R8, slack, electrical                              sign-off, partial     +38.3   -       +4.2     -         -        -                   d30732c  ``closure.rst``
 S14  iod_top    T17, slack, electrical                             sign-off, partial     +0      -       +9.0     -         -        -                   d30732c  ``closure.rst``
+S15  iod_slice  R8, make signoff in a clean clone                  sign-off, FAIL (sdc)  +47.5   -       +7.7     -         passed   4068.1 um2 cells    8846109  ``signoff.rst``
+R9   iod_slice  station inputs held from 0 again                   routed                +48     -       +7       -         0        -                   985219d  ``closure.rst``
+R9   iod_drain  station inputs held from 0 again                   routed                +54     -       +7       -         0        -                   985219d  ``closure.rst``
+T18  iod_top    on the R9 views                                    routed                +0      -       +10      1         0        -                   985219d  ``closure.rst``
+S16  iod_slice  R9, ``make signoff-iod_slice``                     sign-off, PASS        +52.6   -       +7.6     -         passed   4083.3 um2 cells    985219d  ``signoff.rst``
+S17  iod_drain  R9, ``make signoff-iod_drain``                     sign-off, PASS        +64.3   -       +7.8     -         passed   3019.9 um2 cells    985219d  ``signoff.rst``
+S18  iod_top    T18, ``make signoff-iod_top``                      sign-off, PASS        +0.0    -       +10.0    -         passed   3306.9 um2 cells    985219d  ``signoff.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

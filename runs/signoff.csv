@@ -5,51 +5,51 @@ iod_drain,bench_max_drain_release_idle_cycles,11
 iod_drain,bench_max_unheld_latency_cycles,4
 iod_drain,bench_min_slice_descriptors_per_us,927
 iod_drain,bench_releases_in_order,5219
-iod_drain,cell_area_um2,3027.6
+iod_drain,cell_area_um2,3019.93
 iod_drain,core_area_um2,9874.28
 iod_drain,die_area_um2,10626.4
 iod_drain,excepted_endpoints,0
 iod_drain,exceptions,2
-iod_drain,hold_slack_ns,0.009295
+iod_drain,hold_slack_ns,0.007815
 iod_drain,period_ns,1.06667
-iod_drain,power_mw,86.2533
-iod_drain,setup_slack_ns,0.054294
+iod_drain,power_mw,86.2635
+iod_drain,setup_slack_ns,0.064297
 iod_drain,synth_cells,16868
 iod_drain,timed_endpoints,16256
-iod_drain,wire_length_um,142045
+iod_drain,wire_length_um,141818
 iod_slice,bench_cycles,16536
 iod_slice,bench_max_drain_release_cycles,1675
 iod_slice,bench_max_drain_release_idle_cycles,11
 iod_slice,bench_max_unheld_latency_cycles,4
 iod_slice,bench_min_slice_descriptors_per_us,927
 iod_slice,bench_releases_in_order,5219
-iod_slice,cell_area_um2,4118.73
+iod_slice,cell_area_um2,4083.33
 iod_slice,core_area_um2,9149.24
 iod_slice,die_area_um2,9862.15
 iod_slice,excepted_endpoints,0
 iod_slice,exceptions,2
-iod_slice,hold_slack_ns,0.009865
+iod_slice,hold_slack_ns,0.007642
 iod_slice,period_ns,1.06667
-iod_slice,power_mw,38.6692
-iod_slice,setup_slack_ns,0.055856
-iod_slice,synth_cells,23091
+iod_slice,power_mw,38.3379
+iod_slice,setup_slack_ns,0.052629
+iod_slice,synth_cells,23203
 iod_slice,timed_endpoints,22774
-iod_slice,wire_length_um,182428
+iod_slice,wire_length_um,183830
 iod_top,bench_cycles,16536
 iod_top,bench_max_drain_release_cycles,1675
 iod_top,bench_max_drain_release_idle_cycles,11
 iod_top,bench_max_unheld_latency_cycles,4
 iod_top,bench_min_slice_descriptors_per_us,927
 iod_top,bench_releases_in_order,5219
-iod_top,cell_area_um2,3469.62
+iod_top,cell_area_um2,3306.88
 iod_top,core_area_um2,69864.6
 iod_top,die_area_um2,73192.1
 iod_top,excepted_endpoints,0
 iod_top,exceptions,2
-iod_top,hold_slack_ns,0.012448
+iod_top,hold_slack_ns,0.010008
 iod_top,period_ns,1.06667
-iod_top,power_mw,246.142
-iod_top,setup_slack_ns,0.002247
+iod_top,power_mw,244.632
+iod_top,setup_slack_ns,0
 iod_top,synth_cells,10219
 iod_top,timed_endpoints,17940
-iod_top,wire_length_um,379230
+iod_top,wire_length_um,373271

@@ -1,5 +1,71 @@
-Sign-off of the first pass
-==========================
+Whole sign-off runs
+===================
+
+Closed layouts
+--------------
+
+The final layouts R9 and T18 (``closure.rst``) were built by ``make handoff``
+at commit 985219d and judged by a whole ``signoff run`` with ``--record``
+(``make signoff-LEVEL``), partitions first, one at a time. The project's own
+checks ran beside them on the hand-off files: flat timing (F3), the clock
+report, scan shift, the four-state check, the SLVT share, the routed
+floorplan check and the GDS black boxes. ``signoff.csv`` holds the figures of
+these runs.
+
+=====  =========  =========  ===========================================================
+Run    Level      Verdict    Checks
+=====  =========  =========  ===========================================================
+S15    iod_slice  FAIL       R8, clean clone of 8846109: 26 passed; sdc failed
+S16    iod_slice  PASS       28 passed; frozen, antenna, rebuilt, levels, faults, record N/A
+S17    iod_drain  PASS       28 passed; frozen, antenna, rebuilt, levels, faults, record N/A
+S18    iod_top    PASS       29 passed; frozen, antenna, rebuilt, faults, record N/A
+=====  =========  =========  ===========================================================
+
+==================================  ============  ============  ============
+Figure                              iod_slice     iod_drain     iod_top
+==================================  ============  ============  ============
+Setup slack, worst mode and corner  +52.6 ps      +64.3 ps      +0.0 ps     
+Hold slack, worst mode and corner   +7.6 ps       +7.8 ps       +10.0 ps    
+Synthesized cells                   23,203        16,868        10,219      
+Cell area (no fill, taps)           4,083.3 um2   3,019.9 um2   3,306.9 um2 
+Wire length                         183,830 um    141,818 um    373,271 um  
+Power, workload at TT               38.3 mW       86.3 mW       244.6 mW    
+Static IR drop, worst rail          0.81%         0.97%         0.98%/1.18% 
+Line and branch coverage            100%, 100%    100%, 100%    100%, 100%  
+Mutants caught, all and control     30/30, 16/20  30/30, 20/20  30/30, 20/20
+==================================  ============  ============  ============
+
+.. code-block:: text
+
+   SIGNOFF PASS iod_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iod_drain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  ir           2 of 2 items passed, 2108 s
+   PASS  levels       2 of 2 items passed (build/signoff/iod_slice/report.json says PASS, iod_drain alike)
+   PASS  mutants      2 of 2 items passed, 4760 s
+   SIGNOFF PASS iod_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is timed on the partitions' views; its setup figure is a lockup
+latch that borrows its time. Its power counts each slice with the 38.3 mW
+and the drain engine with the 86.3 mW of their own runs, and its static drop
+is 0.98% / 1.18% on VDD and VSS against 2.0%, down from 7.22% and 8.61% in S6
+(``closure.rst``).
+
+S15 was the first try of these runs: ``make signoff`` in a clean clone at
+commit 8846109, on R8. It failed ``sdc`` alone, on the 25 ps minimum input
+delay that R8 gave the partitions' station-driven inputs, and the runs of the
+other levels were stopped. The four slice mutants that survive (97, 99, 103
+and 104) change no output after a core reset, as the slice mutants section
+below argues from the RTL.
+
+The project's own checks on R9 and T18 all passed: flat timing in both modes
+at SS and FF (F3, ``runs/flat_timing.rst``), the clock report at SS, TT and
+FF, scan shift through every chain of every routed netlist, the four-state
+reset check on the top netlist, the SLVT share (at most 10.5%), the routed
+floorplan check (channels 5.184 um, the top's 1,048 ports in their committed
+order) and the black boxes of each GDS (the register files alone).
+
+First pass
+----------
 
 Each level was built by ``make handoff`` from commit f112305 and judged by a
 whole ``signoff run`` with ``--record`` (``make signoff-LEVEL``), partitions
@@ -14,8 +80,7 @@ S5     iod_drain  PASS       28 passed; frozen, antenna, rebuilt, levels, faults
 S6     iod_top    FAIL       28 passed; ir failed; frozen, antenna, rebuilt, faults, record N/A
 =====  =========  =========  ===========================================================
 
-Main figures
-------------
+Main figures of the first pass:
 
 ==================================  ============  ============  ============
 Figure                              iod_slice     iod_drain     iod_top
@@ -31,8 +96,7 @@ Line and branch coverage            100%, 100%    100%, 100%    100%, 100%
 Mutants caught, all and control     29/30, 14/20  30/30, 20/20  30/30, 20/20
 ==================================  ============  ============  ============
 
-Excerpts
---------
+Excerpts of the first pass:
 
 .. code-block:: text
 

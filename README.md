@@ -11,46 +11,58 @@ engine under one top level, with 20 `fakeregfile_128x64` memories.
 
 ![Routed top level](doc/images/iod_top_routed.jpg)
 
-This revision is the first pass to GDS. The RTL is frozen (commit dcb769e),
-every level is placed, clock-tree built, routed, filled and streamed to GDS,
-and each level has had a whole sign-off run. Both partitions are signed off;
-the top is not, and `signoff/pending` lists what is open.
+This revision closes the layouts. The RTL is frozen (commit dcb769e); every
+level is built to GDS by `make handoff` and has had a whole sign-off run on
+the revised constraints: iod_slice and iod_drain end SIGNOFF PASS (S16,
+S17) and iod_top ends SIGNOFF PASS (S18). `signoff/pending` is empty.
+Flat timing across the hierarchy passes in both modes at SS and FF, and the
+project's own checks pass on the same layouts. Release 1.0 is not yet
+declared: it waits for a `signoff run --release` of each level, which
+compares its figures with the runs recorded here.
 
 ## Targets and results
 
-Layout figures are from the layouts that `make handoff` builds at commit
-f112305 and from the sign-off runs S4, S5 and S6 of `runs/signoff.rst` (slow
-corner SS and fast corner FF, extracted parasitics, 5% OCV). Flat timing and
-the clock report are `make flat-timing` and `make clock-report` on the
-folders of those runs. The testbench figures are from the same runs.
+Layout figures are from the layouts R9 (partitions) and T18 (top), built at
+commit 985219d, and from their whole sign-off runs S16, S17 and S18 of
+`runs/signoff.rst` (slow corner SS and fast corner FF, extracted parasitics,
+5% OCV). Flat timing (run F3), the clock report and the project's own checks
+ran on the hand-off files of the same layouts (`runs/closure.rst`). Testbench
+figures are from the same sign-off runs.
 
-| Target | Requirement | Measured | Source | State |
+| Target | Requirement | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, slowest slice | at least 907 descriptors/us | 927 | bench `test=workload` | met |
-| Unheld descriptor latency | at most 5 cycles | 4 | bench `test=workload`, `test=order` | met |
+| Throughput, slowest slice | at least 907 descriptors/us | 927 | S16 to S18, bench `test=workload` | met |
+| Unheld descriptor latency | at most 5 cycles | 4 | S16 to S18, bench `test=workload`, `test=order` | met |
 | Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification, bench `test=order` | met |
 | Counter update seen by the next update one cycle later | forwarding | both pipelines forward from two stages | `make model` | met in the model and bench |
-| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +55.9 / +9.9 ps, drain +54.3 / +9.3 ps, top +2.2 / +12.4 ps (on the partitions' views) | S4, S5, S6 | met at each level |
-| Flat setup and hold across the hierarchy | slack at least 0 | setup -22.6 ps at SS into `u_slice3`; hold -0.8 ps at FF into `u_slice1` | `make flat-timing` on S4 to S6 | open: drives the rebudget, `doc/budgets.rst` |
-| Port registers within 5% of the period of the mean clock arrival | 53.3 ps | farthest 51.9 ps (top, SS), partitions at most 21.5 ps | `make clock-report`, sign-off `clocks` | met |
-| Clock-pin slew at TT | at most 60 ps | 29.4 ps (drain), 30.6 ps (slice), 30.2 ps (top) | `make clock-report` | met |
-| Static IR drop | 1.0% partition, 2.0% top | slice 0.81%, drain 0.97%, top 7.22% (VDD), 8.61% (VSS) | S4, S5, S6 | open at the top |
+| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +52.6 / +7.6 ps, drain engine +64.3 / +7.8 ps, top +0.0 / +10.0 ps (on the partitions' views; the top's setup is a lockup latch that borrows its time) | S16, S17, S18 | met |
+| Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +69.8 ps setup and +25.5 ps hold across the partition pins, +7.8 ps hold inside a partition | F3, `make flat-timing` | met |
+| Top timing on the views against flat timing | within a few ps | within 5 ps in 288 of 296 pin-group rows, never more than 2.9 ps optimistic | `make timing-compare` on F3 | met |
+| Port registers within 5% of the period of the mean clock arrival | 53.3 ps | farthest 17.6 ps (SS) | `make clock-report` on R9 and T18 | met |
+| Clock-pin slew at TT | at most 60 ps | 33.6 ps | `make clock-report` on R9 and T18 | met |
+| Static IR drop | 1.0% partition, 2.0% top | slice 0.81%, drain engine 0.97%, top 0.98% (VDD), 1.18% (VSS) | S16, S17, S18 | met |
 | Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | sign-off `routing` | met |
 | DRC and LVS | no class beyond a stock block's | passed at every level | sign-off `drc`, `lvs` | met |
-| SLVT share of cells, each level | at most 35% | slice 0.8%, drain 1.8%, top 10.5% (own cells), whole unit 2.6% | `make slvt-share` on the routed netlists at commit 1674ff4 | met |
-| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge) | `make check-floorplan-routed` on the routed top at commit 1674ff4 | met |
-| Partition utilization at RTL freeze | 52% | 51.9% slice, 51.8% drain | `doc/specification.rst`, Floorplan | met |
+| SLVT share of cells, each level | at most 35% | slice 0.5%, drain engine 2.0%, top 10.5% (own cells), whole unit 2.3% | `make slvt-share` on R9 and T18 | met |
+| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge) | `make check-floorplan-routed` on T18 | met |
+| Partition utilization at RTL freeze | 52% | 51.9% slice, 51.8% drain engine | `doc/specification.rst`, Floorplan | met |
 | Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | `runs/outline_52.rst` | met |
-| Coverage over all runs | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 29/30, 14/20; drain 30/30, 20/20; top 30/30, 20/20 | sign-off `mutants` | met, with survivors listed in `runs/signoff.rst` |
-| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` on the routed netlists | met |
+| Coverage over all runs | 90% of lines and branches | 100% and 100% at every level | S16 to S18 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S16 to S18 | met; the slice's four survivors are argued equivalent in `runs/signoff.rst` |
+| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` on R9 and T18 | met |
 | Control outputs after reset | never unknown | none unknown (RTL and top netlist) | `make xcheck` | met |
-| Testbench time | under 40 s for all runs | 31 s for twelve runs in sign-off; 40 s in `make bench` on a loaded machine | sign-off `bench`, `make bench` | met, no margin under load |
+| Testbench time | under 40 s for all runs | about 25 s for the twelve runs in sign-off | S16 to S18 `bench` | met |
 
 Closed: the specification, the models, the RTL (frozen), the testbench with
-full coverage, constraints, and the whole layout flow to GDS with hand-off
-views for every level. Both partitions pass their whole sign-off. Open, as
-`signoff/pending` and `runs/signoff.rst` say: the top's static IR drop, and flat timing across the partition pins (22.6 ps of setup into `u_slice3`, 0.8 ps of hold into `u_slice1`), which drive the rebudget. Run S6 of the top ended FAIL on IR alone; its row in `signoff/pending` was written after that run, so the next whole run of the top should end OPEN. The slice's mutant survivors in `runs/signoff.rst` still need better tests.
+full coverage, constraints with one revised set of partition budgets, and the
+whole layout flow to GDS with hand-off views for every level; each level
+passes its whole sign-off, and flat timing passes across the hierarchy.
+Open, as `runs/closure.rst` says: the top's clock tree is the tree builder's
+own, about ten levels deep, where a trunk designed for the strip would cut
+insertion and on-chip variation; 2,056 of the top's hold buffers stand on
+partition outputs where the final views show no need; and the top's global
+route ends with one track over on one gcell edge, which detailed routing
+clears. Release 1.0 waits for its `--release` runs.
 
 ## Using the repository
 
