@@ -34,7 +34,8 @@ iod_slice  S16   PASS         28 passed; frozen, antenna, rebuilt, levels, fault
                               not applicable
 iod_drain  S17   PASS         28 passed; frozen, antenna, rebuilt, levels, faults and record
                               not applicable
-iod_top    S18   -            not yet recorded
+iod_top    S18   PASS         29 passed; frozen, antenna, rebuilt, faults and record not
+                              applicable
 flat       F3    PASS         every session, func and shift at SS and FF
 =========  ====  ===========  ===================================================================
 
@@ -42,13 +43,13 @@ flat       F3    PASS         every session, func and shift at SS and FF
 Figure                              iod_slice          iod_drain          iod_top
 ==================================  =================  =================  =========
 Run                                 S16                S17                S18
-Setup slack, worst mode and corner  +52.6 ps           +64.3 ps           -
-Hold slack, worst mode and corner   +7.6 ps            +7.8 ps            -
-Power, workload at TT               38.3 mW            86.3 mW            -
-Static IR drop, VDD                 0.80% (5.59 mV)    0.97% (6.78 mV)    -
-Static IR drop, VSS                 0.81% (5.64 mV)    0.97% (6.78 mV)    -
-Die area                            9,862.1 um2        10,626.4 um2       -
-Synthesized cells                   23,203             16,868             -
+Setup slack, worst mode and corner  +52.6 ps           +64.3 ps           +0.0 ps
+Hold slack, worst mode and corner   +7.6 ps            +7.8 ps            +10.0 ps
+Power, workload at TT               38.3 mW            86.3 mW            244.6 mW
+Static IR drop, VDD                 0.80% (5.59 mV)    0.97% (6.78 mV)    0.98%
+Static IR drop, VSS                 0.81% (5.64 mV)    0.97% (6.78 mV)    1.18%
+Die area                            9,862.1 um2        10,626.4 um2       73,192.1 um2
+Synthesized cells                   23,203             16,868             10,219
 Placed cells                        26,821             20,977             -
 Registers                           5,474              3,458              -
 Mean clock arrival, level alone     201.2 ps at SS     196.4 ps at SS     -
@@ -215,7 +216,7 @@ iod_drain  1.0%   0.97%   0.97%   register file of ``g_bank[1]``              S5
 iod_drain  1.0%   0.97%   0.97%   register file of ``g_bank[1]``              S8, pins cut, drop alone
 iod_drain  1.0%   0.97%   0.97%   register files of ``g_bank[1]``, ``[3]``    S17, pins cut
 iod_top    2.0%   1.08%   1.17%   cells of the south band under ``u_drain``   S7, drop alone
-iod_top    2.0%   -       -       not yet recorded                            S18
+iod_top    2.0%   0.98%   1.18%   cells of the north band's clock tree        S18
 =========  =====  ======  ======  ==========================================  =============================
 
 The worst drop of each partition lies at its own register files, in the

@@ -51,7 +51,7 @@ figures are from the same sign-off runs.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S16 to S18 | met; the slice's four survivors are argued equivalent in `runs/signoff.rst` |
 | Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` on R9 and T18 | met |
 | Control outputs after reset | never unknown | none unknown (RTL and top netlist) | `make xcheck` | met |
-| Testbench time | under 40 s for all runs | about 25 s for the twelve runs in sign-off | S16 to S18 `bench` | met |
+| Testbench time | under 40 s for all runs | 24.6 s of simulation for the twelve runs, measured on the final testbench | bench-only sign-off run, `runs/signoff.rst` (Slice mutants) | met |
 
 Closed: the specification, the models, the RTL (frozen), the testbench with
 full coverage, constraints with one revised set of partition budgets, and the
