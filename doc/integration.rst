@@ -216,7 +216,7 @@ iod_drain  1.0%   0.97%   0.97%   register file of ``g_bank[1]``              S5
 iod_drain  1.0%   0.97%   0.97%   register file of ``g_bank[1]``              S8, pins cut, drop alone
 iod_drain  1.0%   0.97%   0.97%   register files of ``g_bank[1]``, ``[3]``    S17, pins cut
 iod_top    2.0%   1.08%   1.17%   cells of the south band under ``u_drain``   S7, drop alone
-iod_top    2.0%   0.98%   1.18%   clock buffers in the bands over ``u_drain``  S18
+iod_top    2.0%   0.98%   1.18%   clock buffers in the bands by ``u_drain``    S18
 =========  =====  ======  ======  ==========================================  =============================
 
 The worst drop of each partition lies at its own register files, in the
