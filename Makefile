@@ -17,6 +17,9 @@ help:
 	@echo "make xcheck     four-state check that no control output is unknown after reset"
 	@echo "make test       sign-off of the lock, design files and testbench"
 	@echo "make early      early sign-off of every level's constraints"
+	@echo "make handoff    every level to GDS, with the partitions' abstracts and timing views"
+	@echo "make signoff    hand-off, whole sign-off of every level, flat timing and own checks"
+	@echo "make release    as make signoff, with the release bars instead of recording figures"
 
 -include tools/tools.mk
 -include tools/scan.mk
@@ -75,7 +78,13 @@ bumps: final-iod_top
 # built and runs beside the sign-off runs, two sessions at a time.
 SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_TIMING_JOBS ?= 2
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+# --record writes the figures of each level to runs/signoff.csv; a release
+# run instead compares them with that file and allows nothing open
+SIGNOFF_RECORD ?= --record
+.PHONY: signoff release $(addprefix signoff-,$(LEVELS))
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--release
+
 signoff:
 	$(MAKE) --no-print-directory -j1 handoff
 	@mkdir -p $(TIMING_HOME)
@@ -89,7 +98,7 @@ signoff:
 	$(MAKE) --no-print-directory -j1 signoff-checks
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
 
 SCAN_ROUTED_iod_slice := $(BUILD)/iod_slice/final/iod_slice.v
 SCAN_ROUTED_iod_drain := $(BUILD)/iod_drain/final/iod_drain.v
