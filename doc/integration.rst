@@ -39,9 +39,9 @@ iod_top    S18   PASS         29 passed; frozen, antenna, rebuilt, faults and re
 flat       F3    PASS         every session, func and shift at SS and FF
 =========  ====  ===========  ===================================================================
 
-==================================  =================  =================  =========
+==================================  =================  =================  ==============
 Figure                              iod_slice          iod_drain          iod_top
-==================================  =================  =================  =========
+==================================  =================  =================  ==============
 Run                                 S16                S17                S18
 Setup slack, worst mode and corner  +52.6 ps           +64.3 ps           +0.0 ps
 Hold slack, worst mode and corner   +7.6 ps            +7.8 ps            +10.0 ps
@@ -50,17 +50,20 @@ Static IR drop, VDD                 0.80% (5.59 mV)    0.97% (6.78 mV)    0.98%
 Static IR drop, VSS                 0.81% (5.64 mV)    0.97% (6.78 mV)    1.18%
 Die area                            9,862.1 um2        10,626.4 um2       73,192.1 um2
 Synthesized cells                   23,203             16,868             10,219
-Placed cells                        26,821             20,977             -
-Registers                           5,474              3,458              -
-Mean clock arrival, level alone     201.2 ps at SS     196.4 ps at SS     -
-Clock skew, level alone             14.2 ps            17.7 ps            -
-==================================  =================  =================  =========
+Placed cells                        26,821             20,977             25,228
+Registers                           5,474              3,458              3,432
+Mean clock arrival, level alone     201.2 ps at SS     196.4 ps at SS     410.5 ps at SS
+Clock skew, level alone             14.2 ps            17.7 ps            48.2 ps
+==================================  =================  =================  ==============
 
 A partition's setup slack is that of the functional mode at SS, and its hold
 slack that of both modes at FF, where the layout repairs hold to about 8 ps.
 Its power counts each register file at a fixed 5 mW. The top's slack is timed
 on the partitions' views, and its power counts each partition with the power
-of its own run.
+of its own run. The top's placed cells, registers, clock arrival and skew are
+those of its own cells, with the partitions' clock pins as the tree's sinks;
+of its 25,228 placed cells, 10,257 are its logic and the rest buffers that
+the layout flow inserted (``runs/top_cells.rst``).
 
 A first release, ``make signoff`` in a clean clone of commit 8846109, built
 the layouts of R8 and T17 and stopped at the slice's run S15. S15 failed

@@ -98,3 +98,27 @@ check-floorplan-routed-faults:
 	@$(call top_fault_case,top_faults,tests/cases/top_floorplan_faults.tcl,$(TOP_FAULT_ITEMS))
 	@$(call top_fault_case,top_bare,tests/cases/top_without_partitions.tcl,$(TOP_BARE_ITEMS))
 	@echo "check: every fault was seen"
+
+# Cells of every routed level by origin, and the buffers that the layout
+# flow inserted by the net trees they stand on (runs/top_cells.rst)
+CELL_CLASSES_LEFS := $(foreach level,$(FLOW_PARTITIONS),--lef $(BUILD)/$(level)/views/$(level).lef)
+.PHONY: cell-classes cell-classes-faults
+cell-classes:
+	@mkdir -p $(CHECKS_HOME)
+	@set -o pipefail; for level in $(LEVELS); do \
+	    echo "cell classes: $$level"; \
+	    python3 flow/scripts/cell_classes.py $(BUILD)/$$level/final/$$level.def $(CELL_CLASSES_LEFS) \
+	        --synthesized $$(grep -c '^ *[A-Za-z0-9_]*ASAP7[A-Za-z0-9_]* ' $(BUILD)/$$level/synth/$$level.v) \
+	        | tee $(CHECKS_HOME)/cell_classes_$$level.txt || exit 1; \
+	done
+
+# Show that the count stops on a buffer with an open input
+cell-classes-faults:
+	@mkdir -p $(CHECKS_HOME)
+	@if python3 flow/scripts/cell_classes.py tests/cases/cells/buffer_open.def \
+	        --lef tests/cases/cells/block.lef > /dev/null 2> $(CHECKS_HOME)/cell_classes_fault.txt; then \
+	    echo "cell classes: an open buffer input was not seen"; exit 1; fi
+	@grep -q "lacks an input or output net" $(CHECKS_HOME)/cell_classes_fault.txt
+	@python3 flow/scripts/cell_classes.py tests/cases/cells/buffer_good.def \
+	    --lef tests/cases/cells/block.lef > /dev/null
+	@echo "cell classes: the open buffer input was seen, the wired copy passes"
