@@ -6,7 +6,7 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second review of the plan, with the same
 brief, found four more cases (S1 to S4). Model checking of the protocol found
 one more (M1), and the first placement one (P1). Closure of the layouts found
-three more (C1 to C3), each from a measured miss. Each row gives the failing
+four more (C1 to C4), each from a measured miss or count. Each row gives the failing
 case, the fix that the plan or the specification took, and the testbench
 run, model or layout run that covers it. Bench runs are named by their
 plusargs.
@@ -120,3 +120,8 @@ plusargs.
      - Hold repair spent 4,857 buffers at the top and 1,524 and 1,949 in the partitions: scan shift paths that missed only the repair margin, station-driven partition inputs held against an arrival at the clock edge, and the top's buffers on descriptor inputs in series with their setup path.
      - The views carry the partitions' real clock insertion, the partitions hold their top-port inputs from -20 ps, and the repair margin is 8 ps (doc/budgets.rst). Station inputs keep a minimum of 0, which sign-off requires.
      - Runs T14, T15, R9 and T18 (runs/closure.rst, runs/hold_buffers.rst)
+   * - C4
+     - minor
+     - The top holds 25,228 placed cells against 10,000 planned for its logic. The logic itself is 10,257 cells; 8,164 are buffers that the electrical repair after global routing inserted on nets that broke no slew, load or fanout limit, most of them on short nets of the top's own logic.
+     - Open in release 1.0, which keeps T18. Trial T19 leaves that repair out: 17,513 placed cells, sign-off slack and electrical pass with setup +69.5 ps and hold +9.7 ps. Taking it into the flow needs whole sign-off runs of the new top.
+     - make cell-classes on T18; trial T19 and run S20 (runs/top_cells.rst)

@@ -36,7 +36,11 @@ iod_drain  S17   PASS         28 passed; frozen, antenna, rebuilt, levels, fault
                               not applicable
 iod_top    S18   PASS         29 passed; frozen, antenna, rebuilt, faults and record not
                               applicable
+iod_slice  S19   PASS         release 1.0: 29 passed, record within 2% of S16
+iod_drain  S21   PASS         release 1.0: 29 passed, record within 2% of S17
+iod_top    S22   PASS         release 1.0: 30 passed, record within 2% of S18
 flat       F3    PASS         every session, func and shift at SS and FF
+flat       F4    PASS         the same, on the release build
 =========  ====  ===========  ===================================================================
 
 ==================================  =================  =================  ==============
@@ -284,7 +288,14 @@ FF      S4 to S6     276.9      45.9       24.9                    28.0
 SS      R9, T18      403.0      39.7       17.6                    50.1
 TT      R9, T18      294.7      21.3       9.5                     33.6
 FF      R9, T18      232.5      23.9       10.4                    25.9
+SS      release      407.4      43.2       17.2                    47.3
+TT      release      299.3      25.7       10.7                    31.4
+FF      release      236.8      27.0       10.2                    24.5
 ======  ===========  =========  =========  ======================  ===============
+
+The rows of R9 and T18 read the hand-off SPEF of the layout flow's
+extraction; the release rows, from the runs S19, S21 and S22 (the same layouts),
+read sign-off's own extraction, as ``make release`` does.
 
 In R9 and T18 the top's own registers arrive within 11 ps of the
 partitions' means at SS (404.2 ps against 395.4 to 413.4 ps), where the

@@ -26,8 +26,10 @@ The records that explain a decision are ``partition_placement.rst``,
 ``top_placement.rst`` and ``outline_52.rst`` for placement,
 ``routing_first_pass.rst`` for the clock tree, routing and GDS,
 ``closure.rst`` for the closure runs (R6 to R8, T14 to T17, S7 to S14),
-``hold_buffers.rst`` for the hold buffers by path class, and ``signoff.rst``
-for the whole sign-off of the final layouts. ``signoff.csv``
+``hold_buffers.rst`` for the hold buffers by path class, ``signoff.rst``
+for the whole sign-off of the final layouts, ``release.rst`` for the release
+runs (S19, S21, S22) and ``top_cells.rst`` for the top's cells by origin and
+the trial T19. ``signoff.csv``
 holds the figures of the last sign-off run of each level, and is written
 again by the next one. P1 to P3 have no record but this table.
 
@@ -100,6 +102,11 @@ T18  iod_top    on the R9 views                                    routed       
 S16  iod_slice  R9, ``make signoff-iod_slice``                     sign-off, PASS        +52.6   -       +7.6     -         passed   4083.3 um2 cells    985219d  ``signoff.rst``
 S17  iod_drain  R9, ``make signoff-iod_drain``                     sign-off, PASS        +64.3   -       +7.8     -         passed   3019.9 um2 cells    985219d  ``signoff.rst``
 S18  iod_top    T18, ``make signoff-iod_top``                      sign-off, PASS        +0.0    -       +10.0    -         passed   3306.9 um2 cells    985219d  ``signoff.rst``
+T19  iod_top    T18 without the electrical repair at global route  routed, trial         +72     -       +10      -         0        -                   4ac08ae  ``top_cells.rst``
+S19  iod_slice  R9, ``make release`` in a clean clone              sign-off, PASS        +52.6   -       +7.6     -         passed   4083.3 um2 cells    074871d  ``release.rst``
+S20  iod_top    T19, slack, electrical                             sign-off, partial     +69.5   -       +9.7     -         -        -                   4ac08ae  ``top_cells.rst``
+S21  iod_drain  R9, ``make release`` in a clean clone              sign-off, PASS        +64.3   -       +7.8     -         passed   3019.9 um2 cells    074871d  ``release.rst``
+S22  iod_top    T18, ``make release`` in a clean clone             sign-off, PASS        +0.0    -       +10.0    -         passed   3306.9 um2 cells    074871d  ``release.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

@@ -134,8 +134,8 @@ Placed standard cells                  25,228              17,513
 Electrical repair buffers              8,164               183
 Setup repair buffers                   2,934               3,202
 Hold buffers                           2,504               2,501
-Global-route repair, setup (its own)  33.4 ps             31.4 ps
-Global-route repair, hold (its own)   9.90 ps             9.92 ps
+Global-route repair, setup (its own)   33.4 ps             31.4 ps
+Global-route repair, hold (its own)    9.90 ps             9.92 ps
 Detailed routing violations            0                   0
 Sign-off setup slack, SS and FF        0.0 ps (S18)        +69.5 ps (S20)
 Sign-off hold slack, SS and FF         +10.0 ps (S18)      +9.7 ps (S20)

@@ -1,0 +1,138 @@
+Release 1.0 run
+===============
+
+Release 1.0 is commit 074871d. This record is the run that releases it:
+``make release`` in a clean clone of that commit, which builds every level
+to GDS from the committed files and judges each with ``signoff run
+--release``, then runs flat timing and the project's own checks on the same
+files.
+
+How it was run
+--------------
+
+.. code-block:: text
+
+   git clone <repository> release && cd release     # commit 074871d, nothing else in it
+   ln -s <scratch disk>/build build                  # an empty build folder
+   /usr/bin/time -v make release
+
+``make release`` is ``make signoff`` with ``--release`` in place of
+``--record``: ``make handoff`` builds synthesis, layout and views of the
+three levels, then the sign-off runs go one level at a time, partitions
+first, with flat timing in the background on the hand-off files, and the own
+checks follow. A release run writes no figures; its ``record`` check holds
+the run's figures to ``runs/signoff.csv`` (written by S16 to S18) within 2%,
+and it allows nothing open.
+
+Threads are fixed: four for each layout step (``FLOW_THREADS``) and for
+synthesis, four jobs for each sign-off run (``SIGNOFF_RUN_JOBS``), and two
+flat timing sessions at a time (``SIGNOFF_TIMING_JOBS``) beside the sign-off
+runs. The machine has 15 cores and 47 GB.
+
+============================  ===================  ======================================
+Step                          Started (UTC)        Took
+============================  ===================  ======================================
+``make handoff``, all levels  2026-12-25 18:27:11  8 min 22 s, synthesis to views
+S19, iod_slice ``--release``  18:35:33             45 min
+S21, iod_drain ``--release``  19:20:34             26 min
+S22, iod_top ``--release``    19:46:30             1 h 25 min
+Flat timing, four sessions    18:35:33             56 min, beside S19 and S21
+Own checks                    21:11:03             7 min
+Whole run                     18:27:11             2 h 50 min 54 s, exit 0
+
+============================  ===================  ======================================
+
+(S20 is a sign-off run of the trial T19, made beside S19; see
+``top_cells.rst``.)
+
+Verdicts
+--------
+
+==========  =====  =============  =====================================================
+Level       Run    Verdict        Checks
+==========  =====  =============  =====================================================
+iod_slice   S19    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2%; frozen,
+                                  antenna, rebuilt, levels and faults not applicable
+iod_drain   S21    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2%; frozen,
+                                  antenna, rebuilt, levels and faults not applicable
+iod_top     S22    SIGNOFF PASS   30 passed, ``record`` 20 of 20 within 2%; frozen,
+                                  antenna, rebuilt and faults not applicable
+flat        F4     PASS           func and shift at SS and FF, hand-off files
+own checks  -      PASS           scan shift, four-state reset, clock report, SLVT
+                                  share, routed floorplan, GDS black boxes
+==========  =====  =============  =====================================================
+
+``lock`` passed at every level (the limits files equal the locked ones).
+The configurations freeze no placement (``frozen``), ASAP7 has no antenna
+rules, no view is listed under ``rebuilt``, the partitions have no hardened
+block below them (``levels``, which the top passes) and no level lists a
+fault of its own for sign-off, so those are not applicable. The process
+peaked at 8.1 GB resident (``/usr/bin/time``) and used 4.6 cores on average.
+
+The same layouts
+----------------
+
+The clean build gave the same layouts as the build of commit 985219d on which
+S16 to S18 ran. Compared by content:
+
+=================================  ==========================================
+File                               Against the 985219d build
+=================================  ==========================================
+DEF, netlist of every level        same bytes
+LEF and Liberty views (SS, FF)     same bytes
+GDS of every level                 same records; the library and structure
+                                   date stamps differ
+=================================  ==========================================
+
+Flat timing F4 (on the hand-off files of this build), worst crossing paths:
+
+======  ======  ========  ==============  ===============  =============
+Mode    Corner  Setup ps  Hold ps         Crossing setup   Crossing hold
+======  ======  ========  ==============  ===============  =============
+func    SS      0.0       34.1            +69.8            +68.2
+func    FF      189.9     7.8             +311.7           +25.5
+shift   SS      4388.5    34.1            +4610.6          +67.6
+shift   FF      4656.5    7.8             +4785.9          +25.5
+======  ======  ========  ==============  ===============  =============
+
+These equal F3's. The own checks' output is below.
+
+Own checks
+----------
+
+``make signoff-checks`` ran on the release build after S22. The lines below
+are its verdict lines with some columns' spacing closed up; after each scan
+and xcheck verdict, a summary of the per-chain and per-output lines before
+it is added.
+
+.. code-block:: text
+
+   scan: iod_slice PASS          8 chains of 684 or 685 cells shift their pattern
+   scan: iod_drain PASS          8 chains of 432 or 433 cells
+   scan: iod_top PASS            8 chains of 3,595 to 3,603 cells across every level
+   xcheck: iod_top netlist PASS  8 control outputs known from the cycle required
+   mode   corner   clock     mean   skew  port offset  group     window  clock slew  level      verdict
+   func   slow     core_clk  407.4  43.2  17.2         u_slice2  53.3    47.3        iod_top    PASS
+   func   typical  core_clk  299.3  25.7  10.7         iod_top   53.3    31.4        iod_top    PASS
+   func   fast     core_clk  236.8  27.0  10.2         u_drain   53.3    24.5        iod_drain  PASS
+   shift  slow     scan_clk  407.4  48.2  20.5         iod_top   500.0   47.3        iod_top    PASS
+   shift  typical  scan_clk  299.3  39.0  23.6         iod_top   500.0   31.4        iod_top    PASS
+   shift  fast     scan_clk  236.7  36.4  23.9         iod_top   500.0   24.5        iod_drain  PASS
+   slvt: iod_slice          26821   25994   701   126   0.5%   3 memories                           pass
+   slvt: iod_drain          20977   19305   1253  419   2.0%   8 memories                           pass
+   slvt: iod_top            25228   20979   1594  2655  10.5%  1 x iod_drain, 4 x iod_slice         pass
+   slvt: iod_top as a unit  153489  144260  5651  3578  2.3%   partitions counted once an instance  pass
+   check: channels    pass  5 partitions, 4 channels between them, widest 5.184 um (at most 10), 0 overlapping
+   check: pins:order  pass  6 items against views/pin_order/iod_top.pins, verdict PASS, exit status 0
+   check: iod_slice: every item passed
+   check: iod_drain: every item passed
+   check: iod_top: every item passed
+   blackboxes: PASS iod_slice, 3 places of 1 black boxes
+   blackboxes: PASS iod_drain, 8 places of 1 black boxes
+   blackboxes: PASS iod_top, 20 places of 1 black boxes
+
+The clock report reads sign-off's own extraction of each level (the release runs'
+``parasitics/SS.spef`` and the others), where the earlier report of R9 and
+T18 in ``closure.rst`` read the hand-off SPEF of the layout flow's
+extraction: its mean at SS was 403.0 ps and its farthest port register 17.6
+ps, against 407.4 and 17.2 ps here.

@@ -11,58 +11,105 @@ engine under one top level, with 20 `fakeregfile_128x64` memories.
 
 ![Routed top level](doc/images/iod_top_routed.jpg)
 
-This revision closes the layouts. The RTL is frozen (commit dcb769e); every
-level is built to GDS by `make handoff` and has had a whole sign-off run on
-the revised constraints: iod_slice and iod_drain end SIGNOFF PASS (S16,
-S17) and iod_top ends SIGNOFF PASS (S18). `signoff/pending` is empty.
-Flat timing across the hierarchy passes in both modes at SS and FF, and the
-project's own checks pass on the same layouts. Release 1.0 is not yet
-declared: it waits for a `signoff run --release` of each level, which
-compares its figures with the runs recorded here.
+This is release 1.0 of the unit, commit 074871d (tagged `v1.0`). The RTL is
+frozen (commit dcb769e). `make release` in a clean clone of 074871d built
+every level to GDS from the committed files and judged each with
+`signoff run --release`: iod_slice, iod_drain and iod_top end SIGNOFF PASS
+(S19, S21, S22) with nothing open (`signoff/pending` is empty), each run's
+figures within 2% of the recorded runs S16 to S18. Flat timing across the
+hierarchy (F4) and the project's own checks pass on the same files. The run
+took 2 h 51 min on fixed thread counts; `runs/release.rst` is its record.
+Later commits add reports and documents and leave every input of the
+layouts as it was.
 
 ## Targets and results
 
-Layout figures are from the layouts R9 (partitions) and T18 (top), built at
-commit 985219d, and from their whole sign-off runs S16, S17 and S18 of
-`runs/signoff.rst` (slow corner SS and fast corner FF, extracted parasitics,
-5% OCV). Flat timing (run F3), the clock report and the project's own checks
-ran on the hand-off files of the same layouts (`runs/closure.rst`). Testbench
-figures are from the same sign-off runs.
+Layout figures are from the release runs S19, S21 and S22 on the layouts of
+`make release` at commit 074871d (slow corner SS and fast corner FF,
+extracted parasitics, 5% OCV). These layouts are byte for byte those of R9
+(partitions) and T18 (top), built at commit 985219d, whose sign-off runs S16
+to S18 recorded the same figures (`runs/signoff.rst`). Flat timing and the
+project's own checks ran on the hand-off files of the release build, and the
+clock report on the release runs' own extraction. Testbench figures are from the release runs too. A run name
+leads to its record through `runs/README.rst`.
 
-| Target | Requirement | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput, slowest slice | at least 907 descriptors/us | 927 | S16 to S18, bench `test=workload` | met |
-| Unheld descriptor latency | at most 5 cycles | 4 | S16 to S18, bench `test=workload`, `test=order` | met |
-| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification, bench `test=order` | met |
-| Counter update seen by the next update one cycle later | forwarding | both pipelines forward from two stages | `make model` | met in the model and bench |
-| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +52.6 / +7.6 ps, drain engine +64.3 / +7.8 ps, top +0.0 / +10.0 ps (on the partitions' views; the top's setup is a lockup latch that borrows its time) | S16, S17, S18 | met |
-| Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +69.8 ps setup and +25.5 ps hold across the partition pins, +7.8 ps hold inside a partition | F3, `make flat-timing` | met |
-| Top timing on the views against flat timing | within a few ps | within 5 ps in 288 of 296 pin-group rows, never more than 2.9 ps optimistic | `make timing-compare` on F3 | met |
-| Port registers within 5% of the period of the mean clock arrival | 53.3 ps | farthest 17.6 ps (SS) | `make clock-report` on R9 and T18 | met |
-| Clock-pin slew at TT | at most 60 ps | 33.6 ps | `make clock-report` on R9 and T18 | met |
-| Static IR drop | 1.0% partition, 2.0% top | slice 0.81%, drain engine 0.97%, top 0.98% (VDD), 1.18% (VSS) | S16, S17, S18 | met |
-| Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | sign-off `routing` | met |
-| DRC and LVS | no class beyond a stock block's | passed at every level | sign-off `drc`, `lvs` | met |
-| SLVT share of cells, each level | at most 35% | slice 0.5%, drain engine 2.0%, top 10.5% (own cells), whole unit 2.3% | `make slvt-share` on R9 and T18 | met |
-| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge) | `make check-floorplan-routed` on T18 | met |
-| Partition utilization at RTL freeze | 52% | 51.9% slice, 51.8% drain engine | `doc/specification.rst`, Floorplan | met |
-| Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | `runs/outline_52.rst` | met |
-| Coverage over all runs | 90% of lines and branches | 100% and 100% at every level | S16 to S18 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S16 to S18 | met; the slice's four survivors are argued equivalent in `runs/signoff.rst` |
-| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` on R9 and T18 | met |
-| Control outputs after reset | never unknown | none unknown (RTL and top netlist) | `make xcheck` | met |
-| Testbench time | under 40 s for all runs | 24.6 s of simulation for the twelve runs, measured on the final testbench | bench-only sign-off run, `runs/signoff.rst` (Slice mutants) | met |
+| Target | Requirement | Measured | Run | Commit | State |
+|---|---|---|---|---|---|
+| Throughput, slowest slice | at least 907 descriptors/us | 927 | S19, S21, S22, bench `test=workload` | 074871d | met |
+| Unheld descriptor latency | at most 5 cycles | 4 | S19, S21, S22, bench `test=workload`, `test=order` | 074871d | met |
+| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification; S19, S21, S22, bench `test=order` | 074871d | met |
+| Counter update seen by the next update one cycle later | forwarding | both pipelines forward from two stages | `make model` | 05b9645 | met in the model and bench |
+| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +52.6 / +7.6 ps, drain engine +64.3 / +7.8 ps, top +0.0 / +10.0 ps (on the partitions' views; the top's setup is a lockup latch that borrows its time) | S19, S21, S22 | 074871d | met |
+| Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +69.8 ps setup and +25.5 ps hold across the partition pins, +7.8 ps hold inside a partition | F4, `make release` | 074871d | met |
+| Top timing on the views against flat timing | within a few ps | within 5 ps in 288 of 296 pin-group rows, never more than 2.9 ps optimistic | `make timing-compare` on F3 (same layouts) | 985219d | met |
+| Port registers within 5% of the period of the mean clock arrival | 53.3 ps | farthest 17.2 ps (SS, u_slice2) | `make clock-report` in `make release` | 074871d | met |
+| Clock-pin slew at TT | at most 60 ps | 31.4 ps (top) | `make clock-report` in `make release` | 074871d | met |
+| Static IR drop | 1.0% partition, 2.0% top | slice 0.81%, drain engine 0.97%, top 0.98% (VDD), 1.18% (VSS) | S19, S21, S22 | 074871d | met |
+| Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | S19, S21, S22, `routing` | 074871d | met |
+| DRC and LVS | no class beyond a stock block's | passed at every level | S19, S21, S22, `drc`, `lvs` | 074871d | met |
+| SLVT share of cells, each level | at most 35% | slice 0.5%, drain engine 2.0%, top 10.5% (own cells), whole unit 2.3% | `make slvt-share` in `make release` | 074871d | met |
+| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge) | `make check-floorplan-routed` in `make release` | 074871d | met |
+| Partition utilization at RTL freeze | 52% | 51.9% slice, 51.8% drain engine | P14, P15; `doc/specification.rst`, Floorplan | dcb769e | met |
+| Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | S22 (`runs/outline_52.rst` for the choice) | 074871d | met |
+| Coverage over all runs | 90% of lines and branches | 100% and 100% at every level | S19, S21, S22 | 074871d | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S19, S21, S22 | 074871d | met; the slice's four survivors are argued equivalent in `runs/signoff.rst` |
+| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` in `make release` | 074871d | met |
+| Control outputs after reset | never unknown | none unknown (RTL and top netlist) | `make xcheck-netlist` in `make release`; RTL in CI | 074871d | met |
+| Testbench time | under 40 s for all runs | 23.5 s (top), 27.2 s (slice), 23.9 s (drain engine) of simulation for the twelve runs | S19, S21, S22, `bench` | 074871d | met |
 
 Closed: the specification, the models, the RTL (frozen), the testbench with
 full coverage, constraints with one revised set of partition budgets, and the
 whole layout flow to GDS with hand-off views for every level; each level
-passes its whole sign-off, and flat timing passes across the hierarchy.
-Open, as `runs/closure.rst` says: the top's clock tree is the tree builder's
-own, about ten levels deep, where a trunk designed for the strip would cut
-insertion and on-chip variation; 2,056 of the top's hold buffers stand on
-partition outputs where the final views show no need; and the top's global
-route ends with one track over on one gcell edge, which detailed routing
-clears. Release 1.0 waits for its `--release` runs.
+passes its release run, and flat timing passes across the hierarchy.
+Open, none of them a missed target (`runs/closure.rst`, `runs/top_cells.rst`):
+
+* 8,164 of the top's 25,228 placed cells are buffers of the electrical repair
+  after global routing, which no limit asked for. Trial T19 without that
+  repair has 17,513 cells and passes sign-off slack and electrical (S20,
+  setup +69.5 ps); it is left to the next revision, since it changes the
+  top's layout.
+* The top's clock tree is the tree builder's own, about ten levels deep,
+  where a trunk designed for the strip would cut insertion and on-chip
+  variation.
+* 2,056 of the top's hold buffers stand on partition outputs where the final
+  views show no need, until hold is repaired after global routing only.
+* The top's global route ends with one track over on one gcell edge, which
+  detailed routing clears.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Commit | 074871d (tag `v1.0`); RTL frozen at dcb769e |
+| Release runs | `make release` in a clean clone: S19 iod_slice, S21 iod_drain, S22 iod_top, each SIGNOFF PASS with the release bars; flat timing F4 and the own checks pass (`runs/release.rst`) |
+| Recorded runs | S16, S17, S18 at commit 985219d, whose figures (`runs/signoff.csv`) the release runs met within 2%; the layouts are the same bytes |
+| Hand-off views | `make handoff`, from committed files in about 9 minutes on four threads |
+| Integration | `doc/integration.rst`: outline, pins, supplies and bumps, clocks, resets, scan, neighbours, budgets, views and how to time the unit in the chip |
+
+`make handoff` writes, for every level, `build/LEVEL/final/`: the GDS (with
+the register files as the only cells without layout, listed in
+`LEVEL.blackboxes` by `make gds-blackboxes`), the DEF, the netlist, the SPEF
+as `LEVEL_ss.spef`, `LEVEL_tt.spef` and `LEVEL_ff.spef` (the kit has one set
+of extraction rules, so the three hold the same extraction), and the SDC of
+each mode (`func.sdc`, `shift.sdc`). For iod_slice and iod_drain it also
+writes `build/LEVEL/views/`: the LEF abstract and the Liberty timing views
+at SS, TT and FF, each corner written in a session of its own from
+constraints without driving cells. The pin order of every level is
+committed in `views/pin_order/` with its generator (`make pin-order`), and
+the port budgets are in `doc/budgets.rst`.
+
+Known limits:
+
+* The register files' model is the kit's, at the typical corner only and
+  without layout: every slack through a register file, the register files'
+  power (5 mW each, fixed) and their part of the IR drop are estimates
+  (`doc/integration.rst`, Estimates). Time and check the unit again with
+  the real memory's views before the chip is signed off.
+* ASAP7 has no antenna rules, so sign-off's `antenna` check does not apply.
+* The IR drop holds for bumps fed at the pitch of
+  `signoff/iod_top.bumps.toml` (each rail every 50 um along the strip).
+* The open items above: the top's electrical repair buffers, its clock tree
+  and its surplus hold buffers; none misses a target.
 
 ## Using the repository
 
@@ -81,9 +128,11 @@ folder `build/` may be a link to a scratch disk.
 | `make early` | Early sign-off of every level's constraints |
 | `make handoff` | Every level to GDS, with the hand-off views (GDS, DEF, netlist, SPEF under each corner's name, SDC of each mode, and the partitions' LEF and Liberty for SS, TT and FF) in `build/LEVEL/final` and `build/LEVEL/views` |
 | `make signoff` | `make handoff`, then the whole sign-off of each level, partitions first, with flat timing on the hand-off files beside them, then scan shift, the four-state check, the clock report, the SLVT share and the routed floorplan check (channels, pin order) |
+| `make release` | `make signoff` with the release bars: each level's run compares its figures with `runs/signoff.csv` and allows nothing open (the run of release 1.0, `runs/release.rst`) |
 | `make flat-timing` | Flat timing of the whole unit in both modes at SS and FF, from the sign-off runs' files, or the hand-off files with `TIMING_FROM=final` |
 | `make view-timing`, `make timing-compare` | The top on the partitions' views, by partition and pin group, set beside flat timing |
 | `make hold-classes` | Hold buffers of every level by path class, with what makes each class short |
+| `make cell-classes` | The cells of every routed level by origin, and the inserted buffers by net tree (`runs/top_cells.rst`) |
 | `make gds-blackboxes` | The cells of each hand-off GDS that hold no layout (the register files alone) |
 | `make flat-excerpt` | The worst flat slack of every partition and pin group into `runs/flat_timing.rst` |
 | `make clock-report` | Clock insertion, skew at the port registers and clock-pin slew at every corner |
@@ -102,5 +151,5 @@ folder `build/` may be a link to a scratch disk.
 | `doc/integration.rst` | The integrator's guide to the hard block: outline, pins, supplies, clocks, resets, scan, budgets, views |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `model/README.rst` | What the Murphi models check and leave out |
-| `runs/README.rst` | Every layout and sign-off run, with its figures; `runs/routing_first_pass.rst` for the first pass to GDS, `runs/closure.rst` for the closure, `runs/signoff.rst` for the whole sign-off runs |
+| `runs/README.rst` | Every layout and sign-off run, with its figures; `runs/routing_first_pass.rst` for the first pass to GDS, `runs/closure.rst` for the closure, `runs/signoff.rst` for the whole sign-off runs, `runs/release.rst` for the release run, `runs/top_cells.rst` for the top's cells by origin |
 | `tools/README.rst` | Tool versions and which tool runs each step |
