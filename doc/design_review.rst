@@ -123,5 +123,5 @@ plusargs.
    * - C4
      - minor
      - The top holds 25,228 placed cells against 10,000 planned for its logic. The logic itself is 10,257 cells; 8,164 are buffers that the electrical repair after global routing inserted on nets that broke no slew, load or fanout limit, most of them on short nets of the top's own logic.
-     - Open in release 1.0, which keeps T18. Trial T19 leaves that repair out: 17,513 placed cells, sign-off slack and electrical pass with setup +69.5 ps and hold +9.7 ps. Taking it into the flow needs whole sign-off runs of the new top.
-     - make cell-classes on T18; trial T19 and run S20 (runs/top_cells.rst)
+     - Open in release 1.0, which keeps T18. Trial T19 leaves that repair out: 17,513 placed cells; its whole sign-off run S23 passes every check but record (no recorded row for a trial), with setup +69.5 ps and hold +9.7 ps. Taking it into the flow needs whole sign-off runs of the new top.
+     - make cell-classes on T18; trial T19 and runs S20, S23 (runs/top_cells.rst)

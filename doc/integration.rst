@@ -69,8 +69,8 @@ those of its own cells, with the partitions' clock pins as the tree's sinks;
 of its 25,228 placed cells, 10,257 are its logic and the rest buffers that
 the layout flow inserted (``runs/top_cells.rst``).
 
-A first release, ``make signoff`` in a clean clone of commit 8846109, built
-the layouts of R8 and T17 and stopped at the slice's run S15. S15 failed
+A first attempt at a release run, ``make signoff`` in a clean clone of commit
+8846109, built the layouts of R8 and T17 and stopped at the slice's run S15. S15 failed
 ``sdc`` alone, in both modes. The check allows no minimum input delay above
 0, and R8 held the partitions' station-driven inputs from 25 ps:
 
@@ -81,7 +81,9 @@ the layouts of R8 and T17 and stopped at the slice's run S15. S15 failed
    SIGNOFF FAIL iod_slice (not signed off): 26 passed; failed: sdc; not applicable: lock,
         frozen, antenna, rebuilt, levels, faults, record
 
-R9 and T18 hold those pins from 0 again (see Partition pins).
+R9 and T18 hold those pins from 0 again (see Partition pins). Release 1.0
+is the run of ``make release`` in a clean clone of commit 074871d (S19, S21
+and S22, ``runs/release.rst``).
 
 Outline
 -------

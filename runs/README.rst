@@ -29,7 +29,8 @@ The records that explain a decision are ``partition_placement.rst``,
 ``hold_buffers.rst`` for the hold buffers by path class, ``signoff.rst``
 for the whole sign-off of the final layouts, ``release.rst`` for the release
 runs (S19, S21, S22) and ``top_cells.rst`` for the top's cells by origin and
-the trial T19. ``signoff.csv``
+the trial T19 (S20, S23). S23 failed ``record`` alone, which has no recorded
+row for a trial. ``signoff.csv``
 holds the figures of the last sign-off run of each level, and is written
 again by the next one. P1 to P3 have no record but this table.
 
@@ -107,6 +108,7 @@ S19  iod_slice  R9, ``make release`` in a clean clone              sign-off, PAS
 S20  iod_top    T19, slack, electrical                             sign-off, partial     +69.5   -       +9.7     -         -        -                   4ac08ae  ``top_cells.rst``
 S21  iod_drain  R9, ``make release`` in a clean clone              sign-off, PASS        +64.3   -       +7.8     -         passed   3019.9 um2 cells    074871d  ``release.rst``
 S22  iod_top    T18, ``make release`` in a clean clone             sign-off, PASS        +0.0    -       +10.0    -         passed   3306.9 um2 cells    074871d  ``release.rst``
+S23  iod_top    T19, whole run under a scratch name                sign-off, FAIL (rec)  +69.5   -       +9.7     -         passed   2747.1 um2 cells    4ac08ae  ``top_cells.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

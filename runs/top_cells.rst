@@ -147,9 +147,31 @@ it aims to keep in hand. S20 is ``signoff run --only slack,electrical`` on
 T19 (a scratch configuration that names T19's DEF and GDS in place of the
 hand-off files): both checks pass in both modes. T18's setup slack of 0.0 is
 a lockup latch that borrows its time; in T19 the worst setup path has 69.5
-ps in hand. No other check was run on T19.
+ps in hand.
+
+S23 is then a whole ``signoff run`` of T19 under the same scratch
+configuration (21:11 to 22:31 UTC, four jobs, after the release run S22). 29
+checks passed, DRC, LVS, IR drop and the bench among them; ``record`` failed,
+as it must, because ``runs/signoff.csv`` has no row for the scratch name and
+T19 had no ``--record`` run. Its figures against S22 (the released T18):
+
+==============================  ================  ================
+Figure                          S22 (T18)         S23 (T19)
+==============================  ================  ================
+Placed standard cells           25,228            17,513
+Cell area                       3,306.9 um2       2,747.1 um2
+Setup slack, SS and FF          0.0 ps            +69.5 ps
+Hold slack, SS and FF           +10.0 ps          +9.7 ps
+Power, workload at TT           244.63 mW         244.57 mW
+Leakage of the top's cells      0.059 mW          0.039 mW
+Static IR drop, worst rail      1.18%             1.17%
+Wire length                     373,271 um        360,067 um
+==============================  ================  ================
+
+The unit's power hardly moves, since the partitions and the register files
+draw nearly all of it. T19 is the better top layout; it waits for the next
+revision, where the hook goes into the top's configuration and the top gets
+its own record and release runs.
 
 T19 shows that about 7,700 of the top's cells are there for no limit that
-the unit is judged by. Taking the repair out of the flow changes the top's
-layout, so it needs whole sign-off runs of its own, and it is left to the
-next revision: release 1.0 keeps T18 as built.
+the unit is judged by. Release 1.0 keeps T18 as built.

@@ -65,9 +65,10 @@ Open, none of them a missed target (`runs/closure.rst`, `runs/top_cells.rst`):
 
 * 8,164 of the top's 25,228 placed cells are buffers of the electrical repair
   after global routing, which no limit asked for. Trial T19 without that
-  repair has 17,513 cells and passes sign-off slack and electrical (S20,
-  setup +69.5 ps); it is left to the next revision, since it changes the
-  top's layout.
+  repair has 17,513 cells and 17% less cell area, and its whole sign-off
+  run S23 passes every check but `record` (a trial has no recorded row),
+  with setup +69.5 ps; it is left to the next revision, since it changes
+  the top's layout.
 * The top's clock tree is the tree builder's own, about ten levels deep,
   where a trunk designed for the strip would cut insertion and on-chip
   variation.
