@@ -62,12 +62,17 @@ Clock skew, level alone             14.2 ps            17.7 ps            48.2 p
 
 A partition's setup slack is that of the functional mode at SS, and its hold
 slack that of both modes at FF, where the layout repairs hold to about 8 ps.
-Its power counts each register file at a fixed 5 mW. The top's slack is timed
-on the partitions' views, and its power counts each partition with the power
-of its own run. The top's placed cells, registers, clock arrival and skew are
-those of its own cells, with the partitions' clock pins as the tree's sinks;
-of its 25,228 placed cells, 10,257 are its logic and the rest buffers that
-the layout flow inserted (``runs/top_cells.rst``).
+Its power counts each register file at the specification's 5 mW added to the
+power of the register file's Liberty model, which is 5.18 mW at the workload,
+so about 10.2 mW a register file: 30.5 mW for a slice's three and 81.5 mW for
+the drain engine's eight. The power and IR-drop figures of every level are
+therefore conservative against the specification's 5 mW per register file.
+The top's slack is timed on the partitions' views, and its power counts each
+partition with the power of its own run. The top's placed cells, registers,
+clock arrival and skew are those of its own cells, with the partitions'
+clock pins as the tree's sinks; of its 25,228 placed cells, 10,257 are its
+logic and the rest buffers that the layout flow inserted
+(``runs/top_cells.rst``).
 
 A first attempt at a release run, ``make signoff`` in a clean clone of commit
 8846109, built the layouts of R8 and T17 and stopped at the slice's run S15. S15 failed
@@ -246,8 +251,8 @@ the straps at least that densely.
 
 The testbench workload drew 246.1 mW at TT in the first pass (S6), counting
 38.7 mW for each slice (S4) and 86.3 mW for the drain engine (S5), with each
-register file at a fixed 5 mW. In the final runs a slice draws 38.3 mW (S16)
-and the drain engine 86.3 mW (S17).
+register file at its model's power plus 5 mW. In the final runs a slice draws
+38.3 mW (S16) and the drain engine 86.3 mW (S17).
 
 Clocks
 ------
@@ -550,9 +555,13 @@ Flat timing links the top's netlist with the partitions' netlists under
 ``make flat-timing`` reads the sign-off folders by default, and the hand-off
 folders with ``TIMING_FROM=final``, which is how ``make signoff`` runs it. It
 writes ``summary.txt`` and, for each session, the pin-group table
-(``.groups``) and the worst paths (``.rpt``) to ``build/timing/flat``. In the
-chip, link the same three netlists and their parasitics, and put your own
-constraints on the block's pins.
+(``.groups``) and the worst paths (``.rpt``) to ``build/timing/flat``. The
+summary gives each session's worst setup over every path and, in the column
+``flip-flop setup``, over the paths that start and end at flip-flops, which
+leaves out the lockup latches that borrow time. ``make view-timing`` prints
+both in its log for the top on the views, where only the top's own
+flip-flops count. In the chip, link the same three netlists and their
+parasitics, and put your own constraints on the block's pins.
 
 ``make timing-compare`` joins the two tables of each session in
 ``build/timing/compare.txt`` and marks every row where the views and flat
@@ -625,8 +634,8 @@ therefore rest on the model and are estimates:
 
 * every slack of a path that starts or ends at a register file, in the
   partitions' sign-off, in their timing views and in flat timing
-* the power, which counts each register file at a fixed 5 mW, and the part
-  of the IR drop that comes from it
+* the power, which counts each register file at its model's power plus the
+  specification's 5 mW, and the part of the IR drop that comes from it
 * the layout inside the register files, which are empty cells in the GDS
 
 Put in the real memory's views at every corner, and its layout, and time

@@ -14,7 +14,7 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Each fakeregfile_128x64 draws 5 mW
+# The specification's 5 mW for each fakeregfile_128x64, added to its model's own power
 [power]
 macro_mw.fakeregfile_128x64 = 5.0
 

@@ -103,9 +103,13 @@ Known limits:
 
 * The register files' model is the kit's, at the typical corner only and
   without layout: every slack through a register file, the register files'
-  power (5 mW each, fixed) and their part of the IR drop are estimates
-  (`doc/integration.rst`, Estimates). Time and check the unit again with
-  the real memory's views before the chip is signed off.
+  power and their part of the IR drop are estimates
+  (`doc/integration.rst`, Estimates). Sign-off counts each register file at
+  the specification's 5 mW added to the power of its Liberty model (5.18 mW
+  at the workload), about 10.2 mW in all, so the power and IR-drop figures
+  are conservative against the specification's 5 mW per register file. Time
+  and check the unit again with the real memory's views before the chip is
+  signed off.
 * ASAP7 has no antenna rules, so sign-off's `antenna` check does not apply.
 * The IR drop holds for bumps fed at the pitch of
   `signoff/iod_top.bumps.toml` (each rail every 50 um along the strip).
