@@ -87,6 +87,9 @@ CLOCK_HOME := $(TIMING_HOME)/clock
 FLAT_SESSIONS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
 CLOCK_SESSIONS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CLOCK_CORNERS),$(mode)_$(corner)))
 
+# The top's AXI clock is held to the core registers that it exchanges data with
+CLOCK_SETTINGS ?= $(if $(filter iod_top,$(TIMING_TOP)),TIMING_SECOND_CLOCK_PORT=axi_clk)
+
 .PHONY: flat-timing clock-report flat-timing-faults clock-report-faults \
 	$(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-report-,$(CLOCK_SESSIONS))
 
@@ -98,7 +101,7 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(TIMING_SEQUENTIAL)
 $(addprefix clock-report-,$(CLOCK_SESSIONS)): clock-report-%: $(TIMING_SEQUENTIAL)
 	@echo "clock report: $* of $(TIMING_TOP)"
 	@rm -f $(CLOCK_HOME)/clock_$*.row $(CLOCK_HOME)/clock_$*.rpt
-	@$(call timing_session,clock report,clock_report.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CLOCK_HOME),$(CLOCK_HOME)/$*.log)
+	@$(call timing_session,clock report,clock_report.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CLOCK_HOME),$(CLOCK_HOME)/$*.log,$(CLOCK_SETTINGS))
 
 # Run the sessions, then gather one row of each into the summary. A missing
 # row is shown as such and fails the target.
@@ -106,12 +109,13 @@ flat-timing:
 	@mkdir -p $(FLAT_HOME)
 	@$(MAKE) --no-print-directory -k -j$(TIMING_JOBS) $(addprefix flat-timing-,$(FLAT_SESSIONS)); \
 	status=$$?; \
-	{ printf 'mode\tcorner\tsetup\thold\tcrossing setup\tstart\tend\tcrossing hold\tstart\tend\tverdict\n'; \
+	{ printf 'mode\tcorner\tsetup\tflip-flop setup\thold\tcrossing setup\tstart\tend\tcrossing hold\tstart\tend\tverdict\n'; \
 	  for session in $(FLAT_SESSIONS); do \
 	    if [ -f $(FLAT_HOME)/$$session.row ]; then cat $(FLAT_HOME)/$$session.row; \
-	    else printf '%s\t%s\t-\t-\t-\t-\t-\t-\t-\t-\tFAIL (no result)\n' $${session%_*} $${session#*_}; status=1; fi; \
+	    else printf '%s\t%s\t-\t-\t-\t-\t-\t-\t-\t-\t-\tFAIL (no result)\n' $${session%_*} $${session#*_}; fi; \
 	  done; } | column -t -s "$$(printf '\t')" > $(FLAT_HOME)/summary.txt; \
 	cat $(FLAT_HOME)/summary.txt; \
+	if grep -q 'FAIL (no result)$$' $(FLAT_HOME)/summary.txt; then status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; fi; \
 	exit $$status
 

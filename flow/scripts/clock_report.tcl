@@ -5,6 +5,7 @@ set timing_crpr_default 0
 source [file join [file dirname [info script]] flat_load.tcl]
 
 set clock_port [timing_setting TIMING_CLOCK_PORT core_clk]
+set ::clock_port $clock_port
 set report [open [file join $timing_home clock_$timing_name.rpt] w]
 
 proc report_line {{text ""}} {
@@ -255,6 +256,105 @@ foreach {owner figures} $port_groups {
   }
 }
 report_line
+
+# Arrival at each partition's clock pin, read at the cells that the pin
+# drives inside the partition, and the spread over the partitions
+proc entry_arrival {partition} {
+  set values {}
+  set others [[sta::find_pin $partition/$::clock_port] connected_pin_iterator]
+  while {[$others has_next]} {
+    set pin [$others next]
+    if {[$pin is_leaf] && [sta::pin_direction $pin] eq "input" \
+        && [string first $partition/ [get_full_name $pin]] == 0} {
+      set value [get_property $pin arrival_max_rise]
+      if {[string is double -strict $value]} {
+        lappend values $value
+      }
+    }
+  }
+  $others finish
+  if {![llength $values]} {
+    return ""
+  }
+  tcl::mathfunc::max {*}$values
+}
+if {[llength $partition_names]} {
+  set spread_limit [timing_setting TIMING_PIN_SPREAD 10]
+  report_line "Late arrival at each partition's clock pin in ps, at the cells it drives"
+  set entries {}
+  foreach partition $partition_names {
+    set value [entry_arrival $partition]
+    if {$value eq ""} {
+      timing_fault "$timing_name: no arrival at the clock pin of $partition"
+      continue
+    }
+    report_line [format "  %-24s %7.1f" $partition $value]
+    lappend entries $value
+  }
+  if {[llength $entries] == [llength $partition_names]} {
+    set spread [expr {[tcl::mathfunc::max {*}$entries] - [tcl::mathfunc::min {*}$entries]}]
+    set line [format "partition clock pins within %.1f ps of each other, limit %s ps" $spread $spread_limit]
+    if {$spread > $spread_limit} {
+      timing_fault "$timing_name: $line"
+    } else {
+      report_line "PASS: $timing_name: $line"
+    }
+  }
+  report_line
+}
+
+# A second clock port's registers against the core registers they exchange
+# data with, by their mean arrivals
+set second_port [timing_setting TIMING_SECOND_CLOCK_PORT none]
+set second_clock ""
+foreach candidate [all_clocks] {
+  if {$second_port in [lmap source [get_property $candidate sources] { get_full_name $source }]} {
+    set second_clock $candidate
+  }
+}
+if {$second_port ne "none" && $second_clock ne "" && $second_clock ne $clock} {
+  set match_limit [timing_setting TIMING_SECOND_CLOCK_MATCH 10]
+  set second_mean ""
+  set second_pins [all_registers -rise_clock $second_clock -edge_triggered -clock_pins]
+  set middles {}
+  foreach pin $second_pins {
+    set low [get_property $pin arrival_min_rise]
+    set high [get_property $pin arrival_max_rise]
+    if {[string is double -strict $low] && [string is double -strict $high]} {
+      lappend middles [expr {($low + $high) / 2}]
+    }
+  }
+  set partners {}
+  set second_cells [lmap pin $second_pins { $pin instance }]
+  foreach instance [concat \
+      [get_fanout -from [get_pins -of_objects $second_cells -filter "direction == output"] -endpoints_only -flat -only_cells -trace_arcs enabled] \
+      [get_fanin -to [get_pins -of_objects $second_cells -filter "direction == input"] -startpoints_only -flat -only_cells -trace_arcs enabled]] {
+    foreach pin [get_pins -quiet -of_objects $instance] {
+      if {[info exists early([get_full_name $pin])]} {
+        dict set partners [get_full_name $pin] 1
+      }
+    }
+  }
+  if {![llength $middles] || ![dict size $partners]} {
+    timing_fault "$timing_name: no registers of [get_name $second_clock], or none that exchange data with $clock_name"
+  } else {
+    set second_mean 0.0
+    foreach value $middles {
+      set second_mean [expr {$second_mean + $value / [llength $middles]}]
+    }
+    lassign [group_figures [dict keys $partners]] count low high partner_mean
+    report_line [format "Mean arrival of %s registers %.1f ps (%d), of the %s registers they exchange data with %.1f ps (%d)" \
+      [get_name $second_clock] $second_mean [llength $middles] $clock_name $partner_mean $count]
+    set line [format "%s registers within %.1f ps of their %s partners, limit %s ps" \
+      [get_name $second_clock] [expr {abs($second_mean - $partner_mean)}] $clock_name $match_limit]
+    if {abs($second_mean - $partner_mean) > $match_limit} {
+      timing_fault "$timing_name: $line"
+    } else {
+      report_line "PASS: $timing_name: $line"
+    }
+  }
+  report_line
+}
 
 # Take the clock-pin slew of every register and register file
 timing_progress "$timing_name: clock-pin slew"

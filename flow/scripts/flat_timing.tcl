@@ -4,6 +4,7 @@ set timing_tool "flat timing"
 set timing_crpr_default 1
 source [file join [file dirname [info script]] flat_load.tcl]
 source [file join [file dirname [info script]] pin_groups.tcl]
+source [file join [file dirname [info script]] flop_setup.tcl]
 
 set path_count [timing_setting TIMING_PATHS 10]
 set report [open [file join $timing_home $timing_name.rpt] w]
@@ -86,6 +87,14 @@ foreach delay {max min} check {setup hold} {
     timing_fault "$timing_name: worst $check slack [format %.1f [lindex $worst($check) 0]] ps"
   }
 }
+
+# Report the worst setup path between flip-flops, which leaves out the
+# lockup latches that borrow time
+set worst(flop) [flop_setup]
+if {$worst(flop) ne ""} {
+  report_line "Worst flip-flop setup [path_line $worst(flop)]"
+  timing_progress [format "%s: worst flip-flop setup %.1f ps, %s -> %s" $timing_name {*}$worst(flop)]
+}
 report_line
 
 # Take every partition instance, or the top's own ports for a level alone
@@ -142,7 +151,12 @@ if {[llength $timing_partitions]} {
     $timing_name [llength $pin_group_rows] $group_ends [expr {$group_time / 1000.0}]]
 }
 
-# Write out the worst crossing paths in full
+# Write out the worst flip-flop and crossing paths in full
+if {$worst(flop) ne ""} {
+  lassign $worst(flop) slack start end
+  report_checks -path_delay max -from [[sta::find_pin $start] instance] -to [sta::find_pin $end] \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths_file
+}
 foreach delay {max min} check {setup hold} {
   if {[info exists crossing($check)]} {
     report_checks -path_delay $delay -through [lindex $crossing($check) 0] \
@@ -150,7 +164,8 @@ foreach delay {max min} check {setup hold} {
   }
 }
 
-# Write the summary row: mode, corner, worst setup and hold, worst crossings
+# Write the summary row: mode, corner, worst setup, flip-flop setup and
+# hold, worst crossings
 proc row_fields {path} {
   if {$path eq ""} {
     return [list - - -]
@@ -159,7 +174,7 @@ proc row_fields {path} {
   list [format %.1f $slack] $start $end
 }
 set row [list $timing_mode $timing_corner]
-foreach check {setup hold} {
+foreach check {setup flop hold} {
   lappend row [lindex [row_fields $worst($check)] 0]
 }
 foreach check {setup hold} {

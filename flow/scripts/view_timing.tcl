@@ -4,6 +4,7 @@ set timing_tool "view timing"
 set timing_crpr_default 1
 source [file join [file dirname [info script]] flat_load.tcl]
 source [file join [file dirname [info script]] pin_groups.tcl]
+source [file join [file dirname [info script]] flop_setup.tcl]
 
 # Take each partition instance, which must be a cell of its level's view
 set partitions {}
@@ -67,6 +68,26 @@ foreach check {setup hold} {
   lassign $worst key path
   timing_progress [format "%s: worst %s %.1f ps, %s %s, %s -> %s" $timing_name $check \
     [lindex $path 0] [lindex $key 0] [lindex $key 1] [lindex $path 1] [lindex $path 2]]
+}
+
+# Show the top's worst setup over every path and between its own
+# flip-flops. The views are macros, so paths into or out of a partition
+# count only in the first.
+set worst ""
+foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+  if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+    set worst $end
+  }
+}
+if {$worst eq ""} {
+  timing_fault "$timing_name: no constrained setup path"
+} else {
+  timing_progress [format "%s: worst setup of the top %.1f ps, %s -> %s" $timing_name [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+set flop [flop_setup]
+if {$flop ne ""} {
+  timing_progress [format "%s: worst flip-flop setup of the top %.1f ps, %s -> %s" $timing_name {*}$flop]
 }
 
 # Close with the verdict
