@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second review of the plan, with the same
 brief, found four more cases (S1 to S4). Model checking of the protocol found
 one more (M1), and the first placement one (P1). Closure of the layouts found
-four more (C1 to C4), each from a measured miss or count. Each row gives the failing
+four more (C1 to C4), each from a measured miss or count. The clock trunk of
+release 1.1 was reviewed before it was built by one reviewer with only the
+requirements and its derivation in the specification (K1 to K6). Each row gives the failing
 case, the fix that the plan or the specification took, and the testbench
 run, model or layout run that covers it. Bench runs are named by their
 plusargs.
@@ -125,3 +127,34 @@ plusargs.
      - The top holds 25,228 placed cells against 10,000 planned for its logic. The logic itself is 10,257 cells; 8,164 are buffers that the electrical repair after global routing inserted on nets that broke no slew, load or fanout limit, most of them on short nets of the top's own logic.
      - Open in release 1.0, which keeps T18. Trial T19 leaves that repair out: 17,513 placed cells; its whole sign-off run S23 passes every check but record (no recorded row for a trial), with setup +69.5 ps and hold +9.7 ps. Taking it into the flow needs whole sign-off runs of the new top.
      - make cell-classes on T18; trial T19 and runs S20, S23 (runs/top_cells.rst)
+   * - K1
+     - serious
+     - The derivation's own figures put the control region's registers 27 ps after the partitions' (a 168 ps tap and a 200 ps tree against 150 ps and 183 ps), so hold from partitions and stations into it loses 27 ps and setup the other way.
+     - The control region's tap comes from the west outer pair node without delay stages; the builder balances its gated and ungated registers in one tree. The specification gives the measured group means.
+     - ``make clock-report`` (the top's registers against the partitions' mean, port registers within 53.3 ps) and flat timing of every run from T22 on (runs/clock_trunk.rst)
+   * - K2
+     - serious
+     - Two delay stages for every station tap cannot centre trees of 95 to 150 ps: a column's stations can stand 46 ps from the partitions' registers, and hold from a slice into a station loses that much at SS and about 33 ps at TT.
+     - The spread is measured and taken as skew by the partitions' port budgets, which count from the mean arrival; hold is repaired on the routed wires to 8 ps over the uncertainty.
+     - ``make clock-report`` and ``make hold-classes`` (partition output to station class) and the whole sign-off of the top (runs/clock_trunk.rst)
+   * - K3
+     - serious
+     - The core and AXI clocks enter at separate ports, so no reconvergence credit applies to a crossing and OCV counts on both whole paths; any skew between the two ports at the chip is not constrained.
+     - The crossings are timed that way in the layout, flat timing and sign-off. The integration notes state that the chip must align the two ports' rising edges, and the skew it may have is the crossing slack that flat timing gives.
+     - Flat timing, crossing setup and hold columns at SS and FF (runs/clock_trunk.rst); doc/integration.rst, Clocks
+   * - K4
+     - minor
+     - The AXI copy's cells drive one branch where the originals drive two or more; sizing alone may not match their delays at every corner.
+     - Each copy is sized to its original's output arrival at SS; the three delay stages and the AXI tap move with the branch. The match is measured at SS, TT and FF.
+     - ``make clock-report`` (AXI registers within 10 ps of their core partners; fault case tight_axi_match)
+   * - K5
+     - minor
+     - In shift mode the scan chains and the AXI ports cross between AXI and core registers without reconvergence credit, and the shift mode holds the AXI ports from the unit's mean arrival, not the AXI registers'.
+     - The layout repairs hold with the AXI registers' uncertainty raised by 10 ps over the 16 ps of the rest (flow/iod_top/config.mk), which covers the shift mode's offset; trial T26 without it missed hold by 1.8 ps in shift at TT (S24).
+     - Sign-off slack in shift mode at SS, TT and FF (S25 and later)
+   * - K6
+     - minor
+     - The derivation's text and tables disagreed with each other: unequal root branches called equal, a derated column summed with nominal figures, 14 low-threshold cells against 12, no FF column, no slew figures, and the trunk's tracks left out of the band's budget.
+     - The specification's Clock trunk section was corrected: branch differences stated, FF column and slews added, the band's tracks counted with the trunk (259 of about 360 at the busiest cut).
+     - Global route of the top (overflow) and the clock report's slews at SS, TT and FF
+

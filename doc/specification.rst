@@ -519,6 +519,117 @@ Clock          Period        Source
 ``scan_clk``   10 ns         Ports ``core_clk`` and ``axi_clk`` in shift mode
 =============  ============  ==========================================================
 
+Clock trunk
+~~~~~~~~~~~
+
+Nearly nine registers in ten sit inside the partitions, behind their own
+trees. A partition's timing view gives that tree as 168 to 199 ps at SS from
+the clock pin to its registers (the views' minimum and maximum clock tree
+path at the 15 ps slew that a leaf gives the pin), 119 to 143 ps at TT and
+about 91 to 113 ps at FF. The top's trunk therefore delivers ``core_clk`` to
+the five partition pins at one arrival, and hangs the top's own registers
+(the stations of each column and the control region) on taps that arrive
+later by the difference between that tree and the builder's trees below the
+taps. The trunk starts at the ``core_clk`` port over the middle of the drain
+engine, 2 um west of its clock pin, and runs along the north band above the
+stations' rows.
+
+The trunk is a binary tree whose branches of one level are about equally
+long. The pins stand about 125 um apart (x = 108.1, 230.4, 356.7, 483.9 and
+606.2 um), so a node over each pair of neighbouring pins and a node over each
+half of the strip give every pin the same three branches from the port. The
+root's two branches differ by 4.7 um and the pair nodes' by 2.5 um, under
+1 ps each. The drain engine's pin is reached from the inner west pair node,
+and the outer east pair node drives the two east slices.
+
+=============  =======================  =================  ==========================================
+Stage          Cell                     x (um)             Drives, over
+=============  =======================  =================  ==========================================
+Root           BUFx24_ASAP7_75t_L       354.7 (the port)   two halves, 123.3 and 128.0 um
+Half           BUFx16f_ASAP7_75t_L      231.4, 482.7       two pair nodes, 62.2 and 62.4 um
+Pair           BUFx16f_ASAP7_75t_L      169.2, 293.5,      leaves, station branches and the control
+                                        420.3, 545.1       tap, 61.1 to 63.6 um and 9.2 um down
+Leaf           BUFx12f_ASAP7_75t_L      each pin           the partition's clock pin, under 2 um
+Delay stage    BUFx4f_ASAP7_75t_R       beside the leaf    two ahead of each station tap, three
+                                                           ahead of the AXI tap
+Tap            BUFx12f_ASAP7_75t_R      beside the leaf    the builder's tree of a column's stations,
+                                                           of the control region, or of the AXI
+                                                           registers
+=============  =======================  =================  ==========================================
+
+The trunk's nets run on M6 along the band and M7 across it, at twice the
+width and spacing. They take about 6 of the north band's tracks beside
+u_drain (the root's two branches and the inner pair nodes' branches, at
+twice the pitch), and the AXI clock's copy 4 more west of the root, so the
+band's busiest cut holds 259 of about 360 tracks. Low-threshold cells carry
+the 12 cells from the root to the leaves, which saves about 30 ps at SS
+against the regular ones.
+
+Each stage is priced from the kit's tables at its load (input slew, the
+next stages' pins and the wire at the layers' values) with the constraints'
+5% OCV. The late arrival expected at each point, from the timer at
+placement, and the partitions' registers' mean arrival midway between early
+and late, are these:
+
+===========================================  =========  =========  =========
+Point                                        SS (ps)    TT (ps)    FF (ps)
+===========================================  =========  =========  =========
+Root output                                  38         27         21
+Half output                                  89         68         57
+Pair output                                  125        94         78
+Leaf output, each partition pin              158 +- 3   122 +- 2   103 +- 1
+Station tap output (two delay stages)        221        166        135
+Control region tap output                    168        129        108
+AXI tap output (three delay stages)          235        171        134
+Partition registers, mean                    333        248        201
+===========================================  =========  =========  =========
+
+The partitions' registers arrive at a mean of about 333 ps at SS: the pin's
+150 ps without the late derate and the views' 183 ps midway between their
+shortest and longest path. The builder's trees below the taps are 95 to
+150 ps deep at SS for the stations and about 200 ps for the control region.
+The two delay stages bring the stations to the partitions' mean on average;
+a column's stations may stand up to 45 ps from it, which the partitions'
+port budgets, counted from the mean arrival, take as skew. The control
+region's tap comes from the west outer pair node without a delay stage, and
+its deeper tree ends about 10 ps after the partitions' mean. The regular
+threshold delay stages scale by about 0.65 from SS to TT where the trunk's
+low-threshold cells scale by 0.72 to 0.85, so the stations move by about
+5 ps against the partitions between corners.
+
+The builder makes every tree below the taps in one run, as one clock whose
+sources are the taps and the leaves, and by latency alone, without the data
+paths. It thus balances the registers behind clock gates with the others in
+each tap's tree, as it does for a whole clock, and leaves the trunk above the
+taps and the single pin below each leaf as they are. Given a list of nets
+instead, it builds no tree behind a clock gate that is not listed and does
+not balance one that is. With the data paths in view, it spent 160 ps of
+skew along the strip.
+
+``axi_clk`` enters beside ``core_clk``. Its 80 registers and 2 clock gates
+all stand in the control region. Their tap is built on the core clock,
+behind three delay stages off the west outer pair node, since their tree is
+about 80 ps shallower than the control region's (88 clock pins against
+1,805). After the tree, the branch from the first delay stage down moves
+onto a copy of the core clock's cells from its port to that node (root, west
+half, west outer pair), each copy sized so that its output comes with its
+original's at SS. The copies drive one branch where their originals drive
+two, so their sizes are about half. The two clocks therefore reach the
+crossing registers through the same kind of cells and wire. They share no
+cell, so the constraints' OCV applies to each whole path and no
+reconvergence credit is taken; the crossings are timed with that. The chip
+must align the two ports' edges, which the integration notes state.
+
+In shift mode ``scan_clk`` enters at both ports and takes the same trunk,
+copy and taps, so every register sees the arrival that it has in functional
+mode. At 10 ns only hold matters. Scan chains that cross between AXI and core
+registers see the same matched arrivals and no reconvergence credit.
+
+The leaves give the partition pins 12 to 15 ps of slew at SS. The trees
+below the taps aim at 45 ps at the registers (the constraints' limit is
+60 ps, checked at every register clock pin at TT by ``make clock-report``,
+which also reports SS and FF).
+
 Resets
 ------
 
@@ -763,10 +874,11 @@ analysis, which takes a block's current in at the middle of each of its pin
 shapes: with whole stripes as pins, all of u_drain's current entered at the
 middle of its 123 um stripes and read 7.2% on VDD and 8.6% on VSS.
 
-The currents are the partitions' own sign-off power at the workload,
-including 5 mW for each register file: 38.7 mW (55 mA) for a slice and
-86.3 mW (123 mA) for the drain engine, whose eight register files make it the
-densest block at 8.1 mW per 1,000 um2. The estimate for u_drain on VDD,
+The currents are the partitions' own sign-off power at the workload, which
+counts each register file at its model's own power plus the specification's
+5 mW (about 10.2 mW in all, so these figures are conservative): 38.7 mW
+(55 mA) for a slice and 86.3 mW (123 mA) for the drain engine, whose eight
+register files make it the densest block at 8.1 mW per 1,000 um2. The estimate for u_drain on VDD,
 segment by segment from its pin pieces to the bumps, is this:
 
 =============================================  ===========  ========  =========

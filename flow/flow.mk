@@ -26,7 +26,10 @@ iod_top_floorplan_scripts := flow/scripts/floorplan_top.tcl flow/scripts/pdn_top
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan_common.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
 CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl tools/layout.mk
+iod_top_cts_scripts := flow/scripts/cts_prepare_top.tcl flow/scripts/cts_finish_top.tcl \
+	flow/scripts/clock_trunk.tcl flow/scripts/clock_trunk_axi.tcl flow/scripts/scan_enable_tree.tcl
 ROUTE_SCRIPTS := $(wildcard tools/hooks/*.tcl) tools/layout.mk
+iod_top_route_scripts := flow/scripts/grt_repeaters.tcl
 
 # A stage's inputs as one stamp, written again only when their content
 # changes, so that a new checkout, which only dates the files, redoes nothing
@@ -37,7 +40,8 @@ define flow_stamp
 @cmp -s $@.new $@ && rm -f $@.new || { mv -f $@.new $@; echo "flow: inputs of $(notdir $@) changed"; }
 endef
 
-flow_home = $(PROJECT_ROOT)/$(BUILD)/$(1)/layout
+# FLOW_WORK_<level> puts a level's layout into a folder of its own, for a trial
+flow_home = $(or $(FLOW_WORK_$(1)),$(PROJECT_ROOT)/$(BUILD)/$(1)/layout)
 flow_results = $(call flow_home,$(1))/results/asap7/$(1)/base
 
 # Call the flow for one level, one stage at a time, never remaking synthesis
@@ -90,9 +94,9 @@ $$($(1)_results)/floorplan.inputs: FLOW_FORCE flow/$(1)/config.mk \
 	$$(flow_stamp)
 $$($(1)_results)/place.inputs: FLOW_FORCE $(PLACE_SCRIPTS)
 	$$(flow_stamp)
-$$($(1)_results)/cts.inputs: FLOW_FORCE $(CTS_SCRIPTS)
+$$($(1)_results)/cts.inputs: FLOW_FORCE $(CTS_SCRIPTS) $$($(1)_cts_scripts)
 	$$(flow_stamp)
-$$($(1)_results)/route.inputs: FLOW_FORCE $(ROUTE_SCRIPTS)
+$$($(1)_results)/route.inputs: FLOW_FORCE $(ROUTE_SCRIPTS) $$($(1)_route_scripts)
 	$$(flow_stamp)
 $$($(1)_results)/finish.inputs: FLOW_FORCE $$($(1)_gds_inputs)
 	$$(flow_stamp)

@@ -119,7 +119,7 @@ Trial T19 repeats T18 from its clock-tree database with that one repair left
 out at global routing (the stage's electrical repair replaced by a no-op in
 a hook); setup and hold repair at global routing and all later stages are as
 in T18. It is a trial only and not in the release. Its hook is
-``flow/scripts/trial_no_grt_repair.tcl``; T19 was run on a copy of T18's
+``flow/scripts/trial_no_grt_repair.tcl`` at commit 4ac08ae, since removed; T19 was run on a copy of T18's
 layout folder, from its clock-tree database on, with
 ``PRE_GLOBAL_ROUTE_TCL`` set to the hook for the top alone. A whole build
 with the hook would be ``make handoff BUILD=<new folder>

@@ -49,12 +49,45 @@ export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
 export KEEP_PORT_BUFFERS = 1
 
-# Clock tree: register files on the register tree, then the port budgets
-# read again against the tree and setup and hold repaired
+# Clock trunk (specification, Clock trunk): root at the port, halves and
+# pairs on M6 and M7, a leaf at each partition pin, and delay stages ahead of
+# the stations', control region's and AXI registers' trees
+export CLOCK_TRUNK_ROOT_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_LEAF_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_TAP_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_R
+export CLOCK_TRUNK_STATION_STAGES = 2
+export CLOCK_TRUNK_CONTROL_STAGES = 0
+export CLOCK_TRUNK_AXI_STAGES = 3
+export CLOCK_TRUNK_AXI_SIZES = x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24
+
+# Clock tree: the trunk and the builder's trees below it, then the port
+# budgets read again against the tree and setup repaired
 export LEVEL_SDC = $(PROJECT_ROOT)/constraints/iod_top/func.sdc
 export LAYOUT_SCAN_EN_FREE = 1
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_prepare.tcl
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_finish.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_prepare_top.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_finish_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
+
+# Global route: repair to the limits, and repeaters on long runs alone. The
+# layout tool's repair also buffers nets that switching neighbours might
+# slow, which no limit of the specification or of sign-off asks for; at the
+# top that took 8,556 buffers, 1,778 of them on local nets under 20 um, and
+# the unit signs off without them (T19). Those cures are off from the
+# floorplan on (COUPLING_CURES_TCL), and a net gets repeaters for its length
+# only where it runs 150 um or more along a band or across the partitions:
+# below the 174 um at which a repeater starts to pay on M4 and M6, and above
+# the 140 um at which setup repair already splits the station buses.
+# Shorter runs cost setup on those buses (100 um: 92 repeaters in, 41 kept).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_repeaters.tcl
+export GRT_REPEATER_LENGTH = 150
+
+# Hold: repaired after global route and on the extracted wires after
+# routing, against the constraints' 8 ps of uncertainty and an 8 ps margin
+# (cts_finish_top.tcl)
+export LAYOUT_HOLD_UNCERTAINTY = 16
+export LAYOUT_AXI_HOLD_EXTRA = 10
+export HOLD_SLACK_MARGIN = -0.1
+export ROUTED_HOLD_MARGIN = -0.1

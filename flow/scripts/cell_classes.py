@@ -15,9 +15,11 @@ prints two reStructuredText tables:
   perimeter of its root and end pins).
 
 The layout flow names the cells it inserts by a prefix: load_slew, wire and
-max_length for electrical repair, rebuffer and split for setup repair, hold
-for hold repair, input and output for port buffers, clkbuf and clkload for the
-clock tree. The script stops with an error on anything it cannot read, an
+max_length for electrical repair, rebuffer for the electrical repair within
+timing-driven global placement, split for setup repair, hold for hold
+repair, input and output for port buffers, clkbuf and clkload for the clock
+tree, clock_trunk and axi_clock for the top's clock trunk, scan_en_spine and
+scan_en_branch for the top's scan enable tree. The script stops with an error on anything it cannot read, an
 instance without a master, or a buffer without an input or output net.
 """
 
@@ -32,20 +34,25 @@ REPAIR = {
     "wire": "electrical repair",
     "max_length": "electrical repair",
     "max_cap": "electrical repair",
-    "rebuffer": "setup repair",
+    "rebuffer": "placement repair",
     "split": "setup repair",
     "hold": "hold repair",
     "input": "port buffer",
     "output": "port buffer",
     "clkbuf": "clock tree",
     "clkload": "clock tree",
+    "clock_trunk_": "clock tree",
+    "axi_clock_": "clock tree",
+    "scan_en_spine_": "scan enable tree",
+    "scan_en_branch_": "scan enable tree",
     "scan_in_buffer_": "scan port buffer",
     "scan_out_buffer_": "scan port buffer",
 }
 # Inserted cells that pass a signal through (one input, one output)
-THROUGH = {"electrical repair", "setup repair", "hold repair", "port buffer",
-           "scan port buffer"}
-ORDER = ["logic", "electrical repair", "setup repair", "hold repair",
+THROUGH = {"electrical repair", "placement repair", "setup repair", "hold repair",
+           "port buffer", "scan port buffer", "scan enable tree"}
+ORDER = ["logic", "electrical repair", "placement repair", "setup repair", "hold repair",
+         "scan enable tree",
          "port buffer", "scan port buffer", "clock tree", "partition",
          "memory", "tap and end cap", "filler and decap"]
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
@@ -262,10 +269,10 @@ def main():
             xs, ys = zip(*points)
             entry["spans"].append((max(xs) - min(xs) + max(ys) - min(ys)) / 1000)
 
-    columns = ["electrical repair", "setup repair", "hold repair", "port buffer",
-               "scan port buffer"]
-    header = ["From", "To", "Trees", "Electrical", "Setup", "Hold", "Port",
-              "Scan port", "Median span (um)"]
+    columns = ["electrical repair", "placement repair", "setup repair", "hold repair",
+               "port buffer", "scan port buffer", "scan enable tree"]
+    header = ["From", "To", "Trees", "Electrical", "Placement", "Setup", "Hold", "Port",
+              "Scan port", "Scan enable", "Median span (um)"]
     rows = []
     for (start, end), entry in sorted(classes.items(),
                                       key=lambda item: -sum(item[1]["buffers"].values())):

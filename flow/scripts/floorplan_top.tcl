@@ -290,3 +290,6 @@ foreach fence_key [lsort [array names members]] {
 # west end. Cells of the top module itself, such as the inverters behind the
 # stations' flops, stay free to sit beside what they drive.
 fence control [list $core_left $core_bottom $control_right $core_top] $control
+
+# Repair to the limits alone from here on (tools/hooks)
+source $::env(COUPLING_CURES_TCL)

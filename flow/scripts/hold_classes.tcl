@@ -8,7 +8,8 @@ package require json
 set hold_prefix [timing_setting HOLD_PREFIX hold]
 set hold_family [timing_setting HOLD_FAMILY HB]
 set worst_count [timing_setting HOLD_WORST 5]
-set hold_margin [timing_setting HOLD_MARGIN 12]
+# The layout repairs hold to 8 ps over the constraints' uncertainty
+set hold_margin [timing_setting HOLD_MARGIN 8]
 
 # Take the partitions of a flat session, or on views the instances named
 # in TIMING_INSTANCES, which are cells
