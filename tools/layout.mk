@@ -8,8 +8,15 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 # slew aimed under the 60 ps limit at the typical corner
 export CTS_ARGS ?= -repair_clock_nets -max_skew 25 -max_slew 45
 
-# Every step aims at sign-off by tables on extracted wires
-export PNR_AIM ?= -plain
-
-# After detailed routing, repair setup, hold and limits on extracted wires
+# After detailed routing, repair setup, hold and limits on extracted wires,
+# hold to a margin that a level's settings may give
 export POST_DETAIL_ROUTE_TCL ?= $(PROJECT_ROOT)/tools/hooks/routed_repair.tcl
+export ROUTED_HOLD_MARGIN ?= 6
+
+# The top's trees below its clock trunk are balanced by their latencies
+# alone: with the data paths in view the tree builder spent 160 ps of skew
+# along the strip and put the control region 80 ps after the partitions
+export CLOCK_TRUNK_CTS_ARGS ?= $(CTS_ARGS) -no_timing
+
+# The top turns the layout tool's coupling cures off
+export COUPLING_CURES_TCL ?= $(PROJECT_ROOT)/tools/hooks/coupling_cures.tcl

@@ -6,7 +6,7 @@
 # sets none, and the hold repair took the platform's HB delay cells
 set_dont_use $::env(DONT_USE_CELLS)
 
-repair_routed_timing -rounds 3 -hold_margin 6 \
+repair_routed_timing -rounds 3 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 report_worst_slack -max
 report_worst_slack -min
