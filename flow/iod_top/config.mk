@@ -50,8 +50,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
 export KEEP_PORT_BUFFERS = 1
 
 # Clock trunk (specification, Clock trunk): root at the port, halves and
-# pairs on M6 and M7, a leaf at each partition pin, and delay stages ahead of
-# the stations', control region's and AXI registers' trees
+# pairs on M6 and M7, a leaf at each partition pin, delay stages ahead of the
+# stations' trees, and the AXI registers on copies of the control region's
+# paths
 export CLOCK_TRUNK_ROOT_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_LEAF_CELL = BUFx12f_ASAP7_75t_L
@@ -59,8 +60,7 @@ export CLOCK_TRUNK_TAP_CELL = BUFx12f_ASAP7_75t_R
 export CLOCK_TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_R
 export CLOCK_TRUNK_STATION_STAGES = 2
 export CLOCK_TRUNK_CONTROL_STAGES = 0
-export CLOCK_TRUNK_AXI_STAGES = 3
-export CLOCK_TRUNK_AXI_SIZES = x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24
+export CLOCK_TRUNK_AXI_SIZES = x2 x3 x4 x4f x5 x6f x8 x10 x11 x12 x12f x13 x16f x24
 
 # Clock tree: the trunk and the builder's trees below it, then the port
 # budgets read again against the tree and setup repaired

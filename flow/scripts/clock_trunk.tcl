@@ -153,16 +153,15 @@ set control_net [trunk_buffer clock_trunk_control $tap_cell [expr {$x0 - 8.0}] $
 move_sinks $control_sinks $control_net
 lappend ::clock_trunk_taps clock_trunk_control
 
-# AXI registers: their branch is built like the control region's, on the
-# core clock, and after the tree it moves onto a copy of the core clock's
-# path from the AXI clock's port (clock_trunk_axi.tcl). Their tree is
-# smaller (80 registers against 1,805), so their tap stands behind further
-# delay stages.
-set axi_input [delay_chain axi_clock $::env(CLOCK_TRUNK_AXI_STAGES) $delay_cell \
-  [expr {$x0 - 16.0}] [expr {$tap_y + $row_height}] $control_input]
-set axi_tap [trunk_buffer axi_clock_tap $tap_cell [expr {$x0 - 18.0}] $tap_y $axi_input]
-move_sinks $axi_sinks $axi_tap
-lappend ::clock_trunk_taps axi_clock_tap
+# AXI registers and their clock gates join the control region's tree, so
+# that the builder balances them with the core registers beside them. After
+# the tree each moves onto a copy of the core clock's path to its own leaf
+# buffer, driven from the AXI clock's port (clock_trunk_axi.tcl).
+set ::clock_trunk_axi_sinks {}
+foreach iterm $axi_sinks {
+  lappend ::clock_trunk_axi_sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+move_sinks $axi_sinks $control_net
 
 # The taps' nets are the builder's
 set ::clock_trunk_nets [lmap net $::clock_trunk_nets {
