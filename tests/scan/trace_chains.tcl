@@ -80,7 +80,7 @@ foreach file $argv {
     set ::pins_of($module,$inst) $pins
     switch -regexp -- $cell {
       {^(BUF|HB)} { set input A; set output Y }
-      {^INV} { set input A; set output Y }
+      {^(INV|CKINV)} { set input A; set output Y }
       {^SDF} { set input SI; set output QN; lappend ::flops($module) $inst }
       {^DLL} { set input D; set output Q }
       default { set input scan_in; set output scan_out }
@@ -104,7 +104,7 @@ if {$settings(top) ni $modules} {
 proc output_net {module inst bit} {
   set pins $::pins_of($module,$inst)
   switch -regexp -- $::master_of($module,$inst) {
-    {^(BUF|HB|INV)} { set pin Y }
+    {^(BUF|HB|INV|CKINV)} { set pin Y }
     {^SDF} { set pin QN }
     {^DLL} { set pin Q }
     default { set pin scan_out }
@@ -143,7 +143,7 @@ proc next_element {module net} {
       set cell $::master_of($module,$inst)
       switch -regexp -- $cell {
         {^(BUF|HB)} { lappend pending [list [output_net $module $inst 0] $inversions] }
-        {^INV} { lappend pending [list [output_net $module $inst 0] [expr {$inversions + 1}]] }
+        {^(INV|CKINV)} { lappend pending [list [output_net $module $inst 0] [expr {$inversions + 1}]] }
         {^SDF} { lappend found [list flop $inst $inversions] }
         {^DLL} { lappend found [list latch $inst $inversions] }
         default {
