@@ -126,10 +126,13 @@ clock-report:
 	{ printf 'mode\tcorner\tclock\tmean\tskew\tport offset\tgroup\twindow\tclock slew\tlevel\tverdict\n'; \
 	  for session in $(CLOCK_SESSIONS); do \
 	    if [ -f $(CLOCK_HOME)/clock_$$session.row ]; then cat $(CLOCK_HOME)/clock_$$session.row; \
-	    else printf '%s\t%s\t-\t-\t-\t-\t-\t-\t-\t-\tFAIL (no result)\n' $${session%_*} $${session#*_}; status=1; fi; \
+	    else printf '%s\t%s\t-\t-\t-\t-\t-\t-\t-\t-\tFAIL (no result)\n' $${session%_*} $${session#*_}; fi; \
 	  done; } | column -t -s "$$(printf '\t')" > $(CLOCK_HOME)/summary.txt; \
 	cat $(CLOCK_HOME)/summary.txt; \
-	if [ $$status -eq 0 ]; then echo "clock report: PASS"; else echo "clock report: FAIL"; fi; \
+	if grep -q 'FAIL (no result)$$' $(CLOCK_HOME)/summary.txt; then status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "clock report: FAIL"; \
+	elif grep -q 'OPEN' $(CLOCK_HOME)/summary.txt; then echo "clock report: OPEN, misses on signoff/pending"; \
+	else echo "clock report: PASS"; fi; \
 	exit $$status
 
 # Show that each check fails on the bad inputs of tests/cases/timing_faults.mk

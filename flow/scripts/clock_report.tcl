@@ -303,6 +303,25 @@ if {[llength $partition_names]} {
   report_line
 }
 
+# A miss of the second clock's match that the pending list names stays open
+# instead of failing, as sign-off treats its own pending rows
+set ::timing_open {}
+proc pending_row {key} {
+  set file [timing_setting TIMING_PENDING signoff/pending]
+  if {![file readable $file]} {
+    timing_stop "$file is missing"
+  }
+  set channel [open $file]
+  set rows [split [read $channel] \n]
+  close $channel
+  foreach row $rows {
+    if {[lindex $row 0] eq $key} {
+      return [string range [string trim [string range $row [string length $key] end]] 0 59]...
+    }
+  }
+  return ""
+}
+
 # A second clock port's registers against the core registers they exchange
 # data with, by their mean arrivals
 set second_port [timing_setting TIMING_SECOND_CLOCK_PORT none]
@@ -347,10 +366,13 @@ if {$second_port ne "none" && $second_clock ne "" && $second_clock ne $clock} {
       [get_name $second_clock] $second_mean [llength $middles] $clock_name $partner_mean $count]
     set line [format "%s registers within %.1f ps of their %s partners, limit %s ps" \
       [get_name $second_clock] [expr {abs($second_mean - $partner_mean)}] $clock_name $match_limit]
-    if {abs($second_mean - $partner_mean) > $match_limit} {
-      timing_fault "$timing_name: $line"
-    } else {
+    if {abs($second_mean - $partner_mean) <= $match_limit} {
       report_line "PASS: $timing_name: $line"
+    } elseif {[pending_row clock-report] ne ""} {
+      report_line "OPEN: $timing_name: $line (signoff/pending: [pending_row clock-report])"
+      lappend ::timing_open $line
+    } else {
+      timing_fault "$timing_name: $line"
     }
   }
   report_line
@@ -454,7 +476,8 @@ foreach level [array names level_slew] {
 }
 set row [list $timing_mode $timing_corner $clock_name [format %.1f $mean] [format %.1f [lindex $overall 4]] \
   [format %.1f [lindex $farthest_port 0]] [lindex $farthest_port 1] [format %.1f $window] \
-  [format %.1f [lindex $worst_slew 0]] [lindex $worst_slew 1] [expr {[llength $timing_faults] ? "FAIL" : "PASS"}]]
+  [format %.1f [lindex $worst_slew 0]] [lindex $worst_slew 1] \
+  [expr {[llength $timing_faults] ? "FAIL" : ([llength $::timing_open] ? "OPEN" : "PASS")}]]
 set channel [open [file join $timing_home clock_$timing_name.row] w]
 puts $channel [join $row \t]
 close $channel
@@ -469,7 +492,11 @@ if {[llength $timing_faults]} {
   timing_progress "$timing_name FAIL"
   exit 1
 }
-report_line "PASS"
+if {[llength $::timing_open]} {
+  report_line "OPEN: [llength $::timing_open] misses on the pending list"
+} else {
+  report_line "PASS"
+}
 close $report
 timing_progress "$timing_name PASS"
 exit 0

@@ -54,8 +54,8 @@ FAULT_tight_pin_spread_CORNER := slow
 FAULT_tight_pin_spread = TIMING_PIN_SPREAD=0.01
 FAULT_tight_pin_spread_SEEN := ^FAIL: func_slow: partition clock pins within .* limit 0.01 ps
 
-# Hold the AXI registers to 0.01 ps of their core partners
+# Hold the AXI registers to 0.01 ps of their core partners, with no pending row
 FAULT_tight_axi_match_MODE := func
 FAULT_tight_axi_match_CORNER := slow
-FAULT_tight_axi_match = TIMING_SECOND_CLOCK_PORT=axi_clk TIMING_SECOND_CLOCK_MATCH=0.01
+FAULT_tight_axi_match = TIMING_SECOND_CLOCK_PORT=axi_clk TIMING_SECOND_CLOCK_MATCH=0.01 TIMING_PENDING=$(CURDIR)/tests/cases/empty_pending
 FAULT_tight_axi_match_SEEN := ^FAIL: func_slow: axi_clk registers within .* limit 0.01 ps
