@@ -145,8 +145,8 @@ plusargs.
    * - K4
      - minor
      - The AXI copy's cells drive one branch where the originals drive two or more; sizing alone may not match their delays at every corner.
-     - Each copy is sized to its original's output arrival at SS; the three delay stages and the AXI tap move with the branch. The match is measured at SS, TT and FF.
-     - ``make clock-report`` (AXI registers within 10 ps of their core partners; fault case tight_axi_match)
+     - The AXI registers are built into the control region's tree and then moved onto copies of the core clock's path to each sink's leaf, each copy sized to its original's arrival at SS. Measured after routing they arrive 13 to 21 ps before their core partners (SS to FF), so the fault stands: the 10 ps aim is open (signoff/pending).
+     - ``make clock-report`` (AXI registers within 10 ps of their core partners; fault case tight_axi_match); runs T27, T28, T30 (runs/clock_trunk.rst)
    * - K5
      - minor
      - In shift mode the scan chains and the AXI ports cross between AXI and core registers without reconvergence credit, and the shift mode holds the AXI ports from the unit's mean arrival, not the AXI registers'.

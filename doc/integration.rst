@@ -41,7 +41,16 @@ iod_drain  S21   PASS         release 1.0: 29 passed, record within 2% of S17
 iod_top    S22   PASS         release 1.0: 30 passed, record within 2% of S18
 flat       F3    PASS         every session, func and shift at SS and FF
 flat       F4    PASS         the same, on the release build
+iod_top    S30   PASS         release 1.1's top (T31): 29 passed, recorded; setup +75.3 ps,
+                              hold +11.6 ps, 14,971 placed cells, IR 1.05% / 1.14%
+flat       F5    PASS         every session on T31 and the partitions of R9
 =========  ====  ===========  ===================================================================
+
+Release 1.1's top (T31) is recorded by S30 and has not had its release run
+yet, so the hand-off views of ``make handoff`` at the current commit follow
+T31, and those of release 1.0 are rebuilt from its tag (README). The
+figures below are release 1.0's; ``runs/clock_trunk.rst`` gives T31's beside
+them.
 
 ==================================  =================  =================  ==============
 Figure                              iod_slice          iod_drain          iod_top
@@ -312,19 +321,19 @@ Balance the chip's tree to the ``core_clk`` pin with the mean as the block's
 insertion delay, because the port budgets count from that mean (see Port
 budgets).
 
-The top's tree takes each partition's insertion delay from the clock-tree
-arcs of its timing view and balances the partitions' clock pins with the
-top's own registers. The views of the first pass gave the slices 40 to 50 ps
-too little insertion, so the top clocked the slices' registers about 50 ps
-after its own (``runs/closure.rst``). The views are now written from the
-extracted wires, and the tree balances on the real insertion. The tree
-builder balances each clock on its own, and the AXI tree comes out shorter
-than the core tree, so a step after the tree adds BUFx4f delay buffers at the
-``axi_clk`` pin (``axi_clk_delay*``, just inside the north edge below the
-pin) until the mean arrival at the AXI registers is within 10 ps of the core
-clock's. In T18 one buffer took the AXI mean from 439.2 ps to 460.4 ps,
-against 464.8 ps for ``core_clk`` (placement estimate at SS, from the
-layout log).
+In release 1.0 (T18) the top's tree was the tree builder's own, about ten
+levels deep, and a step after it added delay buffers at the ``axi_clk`` pin
+until the AXI registers' mean arrival came within 10 ps of the core
+clock's. From release 1.1 (T31) ``core_clk`` runs from its pin along the
+north band on a designed trunk (specification, Clock trunk): a binary tree
+of equal branches that brings it to the five partition pins at one arrival,
+within 5 ps at SS, and hangs the top's stations and control region on taps
+behind delay stages that make up for the partitions' deeper trees. The
+tree builder makes the trees below the taps. ``axi_clk`` reaches its
+registers through copies of the core clock's cells down to each of their
+leaf buffers, with no delay buffers of its own; after routing its registers
+arrive 13 to 21 ps before the core registers that they exchange data with
+(SS to FF), which the crossings' slack covers in every run.
 
 Resets
 ------
@@ -376,7 +385,15 @@ Shift clock                 ``scan_clk``, 10 ns, on ``core_clk`` and            
                             ``axi_clk``
 Port budget while shifting  3,000 ps in and out, 30% of the shift period        ``shift.sdc``
 Flat shift timing           Setup +4388.5 ps at SS, hold +7.8 ps at FF          F3
+Flat shift timing, 1.1      Setup +4610.0 ps at SS, hold +7.8 ps at FF          F5
 ==========================  ==================================================  =========================
+
+From release 1.1 ``scan_en`` reaches its 3,508 ends over a tree of its own:
+a spine of BUFx12f cells along the north band from the port, with a branch at
+each partition's ``scan_en`` pin, which also drives that column's own scan
+flops and clock gates, and one for the control region
+(``flow/scripts/scan_enable_tree.tcl``). The repairs leave the spine as it
+is. It carries 127 buffers in all, against 684 in release 1.0.
 
 Hold ``scan_en`` at 0 in the functional mode, as the functional constraints
 assume. ``make scan-shift``, which ``make signoff`` runs after the sign-off

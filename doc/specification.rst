@@ -550,11 +550,9 @@ Half           BUFx16f_ASAP7_75t_L      231.4, 482.7       two pair nodes, 62.2 
 Pair           BUFx16f_ASAP7_75t_L      169.2, 293.5,      leaves, station branches and the control
                                         420.3, 545.1       tap, 61.1 to 63.6 um and 9.2 um down
 Leaf           BUFx12f_ASAP7_75t_L      each pin           the partition's clock pin, under 2 um
-Delay stage    BUFx4f_ASAP7_75t_R       beside the leaf    two ahead of each station tap, three
-                                                           ahead of the AXI tap
-Tap            BUFx12f_ASAP7_75t_R      beside the leaf    the builder's tree of a column's stations,
-                                                           of the control region, or of the AXI
-                                                           registers
+Delay stage    BUFx4f_ASAP7_75t_R       beside the leaf    two ahead of each station tap
+Tap            BUFx12f_ASAP7_75t_R      beside the leaf    the builder's tree of a column's stations
+                                                           or of the control region
 =============  =======================  =================  ==========================================
 
 The trunk's nets run on M6 along the band and M7 across it, at twice the
@@ -580,13 +578,15 @@ Pair output                                  125        94         78
 Leaf output, each partition pin              158 +- 3   122 +- 2   103 +- 1
 Station tap output (two delay stages)        221        166        135
 Control region tap output                    168        129        108
-AXI tap output (three delay stages)          235        171        134
 Partition registers, mean                    333        248        201
 ===========================================  =========  =========  =========
 
 The partitions' registers arrive at a mean of about 333 ps at SS: the pin's
 150 ps without the late derate and the views' 183 ps midway between their
-shortest and longest path. The builder's trees below the taps are 95 to
+shortest and longest path. The routed trunk of release 1.1 (run T31) gives
+337.1 ps over all 28,706 registers, the five pins within 4.2 ps of each
+other, and the top's own registers at a mean of 352.4 ps, 15 to 19 ps after
+the partitions' (``make clock-report``). The builder's trees below the taps are 95 to
 150 ps deep at SS for the stations and about 200 ps for the control region.
 The two delay stages bring the stations to the partitions' mean on average;
 a column's stations may stand up to 45 ps from it, which the partitions'
@@ -607,18 +607,23 @@ not balance one that is. With the data paths in view, it spent 160 ps of
 skew along the strip.
 
 ``axi_clk`` enters beside ``core_clk``. Its 80 registers and 2 clock gates
-all stand in the control region. Their tap is built on the core clock,
-behind three delay stages off the west outer pair node, since their tree is
-about 80 ps shallower than the control region's (88 clock pins against
-1,805). After the tree, the branch from the first delay stage down moves
-onto a copy of the core clock's cells from its port to that node (root, west
-half, west outer pair), each copy sized so that its output comes with its
-original's at SS. The copies drive one branch where their originals drive
-two, so their sizes are about half. The two clocks therefore reach the
-crossing registers through the same kind of cells and wire. They share no
-cell, so the constraints' OCV applies to each whole path and no
-reconvergence credit is taken; the crossings are timed with that. The chip
-must align the two ports' edges, which the integration notes state.
+all stand in the control region. They join the control region's tree while
+the builder makes it, so that it balances them with the core registers
+beside them. After the tree, each of them moves onto a copy of the core
+clock's cells from the port down to its own leaf buffer (root, west half,
+west outer pair, the control tap and the builder's cells below it, 11 cells
+for the 12 sinks), chained from the ``axi_clk`` port two rows below the
+originals. A copy drives one branch where its original drives several, so
+each copy is sized, from the port down, to the size at which its output
+comes with its original's at SS on the placement estimates. The two clocks
+thus reach the crossing registers through the same kind of cells and wires.
+After routing, the copies' light nets come out faster than the originals'
+loaded leaf nets, and the AXI registers arrive 13 to 21 ps before the core
+registers that they exchange data with (SS to FF), against 16 to 23 ps in
+release 1.0; the 10 ps aim is not met. The two clocks share no cell, so the
+constraints' OCV applies to each whole path and no reconvergence credit is
+taken; the crossings are timed with that. The chip must align the two ports'
+edges, which the integration notes state.
 
 In shift mode ``scan_clk`` enters at both ports and takes the same trunk,
 copy and taps, so every register sees the arrival that it has in functional

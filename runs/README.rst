@@ -29,7 +29,8 @@ The records that explain a decision are ``partition_placement.rst``,
 ``hold_buffers.rst`` for the hold buffers by path class, ``signoff.rst``
 for the whole sign-off of the final layouts, ``release.rst`` for the release
 runs (S19, S21, S22) and ``top_cells.rst`` for the top's cells by origin and
-the trial T19 (S20, S23). S23 failed ``record`` alone, which has no recorded
+the trial T19 (S20, S23), and ``clock_trunk.rst`` for the top of release 1.1
+(T20 to T31, S24 to S30, F5). S23 failed ``record`` alone, which has no recorded
 row for a trial. ``signoff.csv``
 holds the figures of the last sign-off run of each level, and is written
 again by the next one. P1 to P3 have no record but this table.
@@ -109,6 +110,24 @@ S20  iod_top    T19, slack, electrical                             sign-off, par
 S21  iod_drain  R9, ``make release`` in a clean clone              sign-off, PASS        +64.3   -       +7.8     -         passed   3019.9 um2 cells    074871d  ``release.rst``
 S22  iod_top    T18, ``make release`` in a clean clone             sign-off, PASS        +0.0    -       +10.0    -         passed   3306.9 um2 cells    074871d  ``release.rst``
 S23  iod_top    T19, whole run under a scratch name                sign-off, FAIL (rec)  +69.5   -       +9.7     -         passed   2747.1 um2 cells    4ac08ae  ``top_cells.rst``
+T20  iod_top    clock trunk, the tree builder given the tap nets   clock tree, trial     -       -       -        -         -        -                   -        ``clock_trunk.rst``
+T21  iod_top    each clock trunk tap a clock of its own            clock tree, trial     -       -       -        -         -        -                   -        ``clock_trunk.rst``
+T22  iod_top    one clock whose sources are the taps and leaves    routed, trial         -       -       -        -         -        -                   -        ``clock_trunk.rst``
+T23  iod_top    scan enable tree, trees built by latency alone     routed, trial         -       -       -        -         -        -                   -        ``clock_trunk.rst``
+T24  iod_top    hold margin under 0 at global route, 8 ps routed   routed, trial         +11     -       +15      -         -        -                   -        ``clock_trunk.rst``
+T25  iod_top    hold against 16 ps, margins under 0                routed, trial         +0      -       +2       -         -        -                   -        ``clock_trunk.rst``
+T26  iod_top    coupling cures off, repeaters on 150 um runs       routed, trial         +83     -       +1       -         0        -                   -        ``clock_trunk.rst``
+S24  iod_top    T26, slack, electrical                             sign-off, 1 failed    +81.4   -       -1.8     -         -        -                   -        ``clock_trunk.rst``
+T27  iod_top    AXI registers held 10 ps more in the layout        routed, trial         +83     -       +3       -         -        -                   9a2552c  ``clock_trunk.rst``
+S25  iod_top    T27, slack, electrical                             sign-off, partial     +81.2   -       +9.9     -         -        -                   9a2552c  ``clock_trunk.rst``
+S26  iod_top    T27, whole run, ``--record``                       sign-off, stopped     -       -       -        -         -        -                   9a2552c  ``clock_trunk.rst``
+T28  iod_top    AXI registers on copies of the core clock paths    routed, trial         +75     -       +1       -         -        -                   -        ``clock_trunk.rst``
+S27  iod_top    T28, slack, electrical                             sign-off, partial     +72.2   -       +11.8    -         -        -                   -        ``clock_trunk.rst``
+T30  iod_top    T28, copies sized again on a global route          routed, trial         -       -       -        -         -        -                   -        ``clock_trunk.rst``
+T31  iod_top    ``make final-iod_top`` of release 1.1              routed                +73     -       +1       -         0        -                   e2f7099  ``clock_trunk.rst``
+S28  iod_top    T31, ``make signoff-iod_top``                      sign-off, 1 failed    +75.3   -       +11.6    -         passed   2399.9 um2 cells    e2f7099  ``clock_trunk.rst``
+S29  iod_top    T31, levels, on the judged partition GDS           sign-off, partial     -       -       -        -         -        -                   035c9b0  ``clock_trunk.rst``
+S30  iod_top    T31, ``make signoff-iod_top`` again                sign-off, PASS        +75.3   -       +11.6    -         passed   2399.9 um2 cells    035c9b0  ``clock_trunk.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

@@ -229,3 +229,36 @@ put in by the hold repair after the clock tree, on placement estimates of
 the wires; the repair on the routed wires removes none. Repairing hold only
 after global routing, or taking buffers out where the routed slack allows,
 is the next step, and was not tried.
+
+Release 1.1 (T31)
+-----------------
+
+T31 repairs hold after global routing and on the extracted wires after
+routing, against 16 ps of uncertainty (the constraints' 8 ps and the 8 ps
+margin; 26 ps into the AXI registers, for the shift mode's port offset),
+with the repair's own margin at -0.1 ps so that it pads nothing beyond that
+(``runs/clock_trunk.rst``). ``make hold-classes`` on T31's hand-off files
+(func at FF, flat, with reconvergence credit; the top again on the views),
+with a chain short when its worst path would miss 8 ps over the
+uncertainty without it:
+
+=============================================  ===========  =============  =============
+Class                                          T18 buffers  T31 buffers    Short chains
+=============================================  ===========  =============  =============
+scan shift within a chain                      272          106            34 of 84
+partition output pin to top station register   2,056        213            54 of 121
+input port to its first register               19           46             24 of 28
+axi_clk to core_clk crossing                   149          27             4 of 24
+other and scan enable                          8            39             0 of 34
+all                                            2,504        431
+=============================================  ===========  =============  =============
+
+On the views the partition output class has 51 short chains and the others
+the same counts. 175 of the 291 chains (67 partition output chains and all
+34 of the "other" class among them) would still meet the margin without their
+buffers. Most were put in at global route (416 of 431; 12 came with the
+setup repair after the clock tree and 3 after routing), where the repair
+judged hold on the global route's estimates; on the extracted wires neither
+flat timing nor the views find them short. The T18 column counts the
+buffers of the final layout by the same classes (``After closure``, above),
+where short chains were counted against 12 ps.

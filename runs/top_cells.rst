@@ -175,3 +175,15 @@ its own record and release runs.
 
 T19 shows that about 7,700 of the top's cells are there for no limit that
 the unit is judged by. Release 1.0 keeps T18 as built.
+
+Correction, release 1.1
+-----------------------
+
+The cells counted above as setup repair (``rebuffer``) are made by the
+electrical repair inside timing-driven global placement, which the layout
+keeps (``GPL-0107 Timing-driven: repair_design delta area``): T18 held
+3,202 of them after global placement and added none later. No setup repair
+touched ``scan_en``, whose setup is false in the layout's constraints; at
+global placement it was one buffer driving 3,508 pins. ``make
+cell-classes`` now names the class placement repair. Release 1.1's counts
+are in ``runs/clock_trunk.rst``.

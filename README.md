@@ -19,8 +19,54 @@ every level to GDS from the committed files and judged each with
 figures within 2% of the recorded runs S16 to S18. Flat timing across the
 hierarchy (F4) and the project's own checks pass on the same files. The run
 took 2 h 51 min on fixed thread counts; `runs/release.rst` is its record.
-Later commits add reports and documents and leave every input of the
-layouts as it was.
+Commits up to 2c81388 add reports and documents and leave every input of
+the layouts as it was; later ones re-implement the top for release 1.1.
+
+## Release 1.1, in progress
+
+Release 1.1 re-implements the top level alone; the RTL, the constraints and
+the partitions' layouts are those of release 1.0. Its layout T31 (commit
+e2f7099) is recorded by the whole sign-off run S30, and the project's own
+checks and flat timing (F5) ran on its hand-off files. Its release run,
+`make release` in a clean clone, has not been run yet, so release 1.0 below
+stays the current release. `runs/clock_trunk.rst` is the record.
+
+| Figure | Release 1.0 (T18, S22, F3/F4) | Release 1.1 (T31, S30, F5) | Aim |
+|---|---|---|---|
+| Top placed standard cells | 25,228 | 14,971 | at most 16,000 |
+| Top logic after repairs | 10,257 | 10,197 | unchanged RTL |
+| Top hold buffers (`make hold-classes`) | 2,504 | 431 | at most 700 |
+| Top electrical repair buffers | 8,164 | 362 | only where limits or long runs ask |
+| Buffers on `scan_en` | 684 | 127 (15 of its own tree) | a designed distribution |
+| Partition clock pins, spread at SS (`make clock-report`) | 11.5 ps | 4.2 ps | at most 10 ps |
+| Mean clock arrival at SS | 403.0 ps | 337.1 ps | within 10% of the derivation (333 ps), at most 403.0 ps |
+| AXI registers against their core partners, SS | -16.2 ps, by a loop of up to 12 delay buffers | -13.6 ps (-18.7 at TT, -21.7 at FF), by copies of the core paths, no loop | within 10 ps: open (`signoff/pending`) |
+| Clock part of the worst flat path's OCV | 39.6 ps (437 and 355 ps of clock, F3) | 33.6 ps (360 and 312 ps, F5), of which 27.8 ps reconverge | smaller |
+| Top's clock power at the workload, TT | 1.95 mW (S22) | 2.18 mW (the trunk's 39 cells and its wires at twice the width) | given |
+| Workload power at TT, top cell area | 244.6 mW, 3,306.9 um2 (S22) | 244.7 mW, 2,399.9 um2 | given |
+| Top setup and hold, worst mode and corner (flip-flop to flip-flop setup on the views) | 0.0 ps (a lockup latch borrows), +10.0 ps (+104.0 ps) | +75.3 ps, +11.6 ps (+125.1 ps) | at least 0 |
+| Flat setup, worst and flip-flop to flip-flop, func at SS | 0.0 ps, +64.3 ps (F4) | +51.6 ps, +51.6 ps (F5) | at least 0 |
+| Top static IR drop, VDD and VSS | 0.98%, 1.18% | 1.05%, 1.14% | at most 2.0% |
+| Top, whole sign-off | SIGNOFF PASS (S22) | SIGNOFF PASS, 29 passed (S30) | SIGNOFF PASS |
+
+Release 1.1 takes away three of release 1.0's open items: the electrical
+repair buffers (the layout tool's coupling cures are off at the top and
+only runs of 150 um or more get repeaters), the tree builder's own clock
+tree (a trunk designed for the strip, derived in the specification's Clock
+trunk section and reviewed in `doc/design_review.rst`, K1 to K6), and the
+surplus hold buffers (hold is repaired after global routing and on the
+routed wires, without the repair's own padding). Still open:
+
+* The AXI registers arrive 13.6 ps before the core registers that they
+  exchange data with at SS (`signoff/pending`), against a 10 ps aim; the
+  clock report keeps the miss open. Release 1.0 stood at 16.2 ps.
+* The top's own registers spread over 55.6 ps between their mean arrivals,
+  since the delay stages ahead of the station taps are fixed while the
+  builder's trees below them are not; the port registers lie within 13.5 ps
+  of the mean.
+* 175 of the 291 hold-buffer chains at the top would meet the margin without
+  their buffers (`runs/hold_buffers.rst`).
+* The release run of 1.1 (`make release` in a clean clone) is still to come.
 
 ## Targets and results
 
@@ -86,6 +132,13 @@ Open, none of them a missed target (`runs/closure.rst`, `runs/top_cells.rst`):
 | Recorded runs | S16, S17, S18 at commit 985219d, whose figures (`runs/signoff.csv`) the release runs met within 2%; the layouts are the same bytes |
 | Hand-off views | `make handoff`, from committed files in about 9 minutes on four threads |
 | Integration | `doc/integration.rst`: outline, pins, supplies and bumps, clocks, resets, scan, neighbours, budgets, views and how to time the unit in the chip |
+
+To rebuild release 1.0, check out its tag and build as then:
+`git checkout v1.0 && make release` (about 3 hours on four threads). Its
+limits files differ from today's lock in one comment line about the
+register files' power, so that run's `lock` check fails; copy the current
+`signoff/*.limits.toml` over the checked-out ones first, which changes no
+limit.
 
 `make handoff` writes, for every level, `build/LEVEL/final/`: the GDS (with
 the register files as the only cells without layout, listed in
