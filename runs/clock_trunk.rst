@@ -23,9 +23,9 @@ against its 16 ps of hold uncertainty, 8 ps more than sign-off's.
 Run    Change                                                                    Outcome
 =====  ========================================================================  ====================================================================
 T20    trunk of buffers, the builder given the tap nets (``-clk_nets``)           no tree behind a clock gate that is not listed (208 ps at its registers); listed gates unbalanced (control region 303 to 441 ps); clock tree stage only
-T21    each tap a clock of its own                                                the builder delayed trees by up to 88 ps for hold between them (CTS-0957); clock tree stage only
+T21    each tap a clock of its own                                                the builder delayed trees by up to 88 ps for hold between them; clock tree stage only    
 T22    one clock whose sources are the taps and leaves                            routed; mean 332.6 ps, partition pins within 4.9 ps, AXI +6.7 ps
-T23    scan enable tree added                                                     the builder spent 162 ps of skew on purpose; with ``-no_timing``: mean 334.1 ps, pins 4.8 ps, AXI +4.7 ps; 1,428 hold buffers
+T23    scan enable tree added                                                     the builder spent 162 ps of skew on purpose; by latency alone: mean 334.1 ps, pins 4.8 ps, AXI +4.7 ps; 1,428 hold buffers
 T24    hold margin just under 0 at global route, 8 ps on routed wires             1,207 hold buffers, 920 of them on partition outputs (the routed repair pads)
 T25    hold against 16 ps of uncertainty, both margins just under 0               407 hold buffers
 T26    coupling cures off, repeaters on runs of 150 um or more                    14,816 placed cells; S24 (slack, electrical): hold -1.8 ps in shift at TT, ``axi_wdata[5]``
@@ -56,14 +56,15 @@ over 60 ps, and does not balance a gated branch that is listed:
    probe: core_clk control gated        1558 mean 418.6 min 376.1 max 449.4
 
 With each tap a clock of its own (T21) it delayed trees for hold between
-them (``CTS-0957 A tree is built to end up to 88 ps later than it could``).
-As one clock whose sources are the taps and the leaves (T22) it balances each
-tap's gated and ungated registers (7 ps of skew in the control region's
-tree) and leaves the trunk and the single pin below each leaf alone. Once
-the scan enable tree changed the data paths (T23), it spent skew on timing
-(``CTS-0912 The tree of clock_trunk_taps has a skew of 162.4 ps``), from
-340 ps at the east end to 447 ps in the control region; ``-no_timing``
-(``tools/layout.mk``) ended that.
+them, up to 88 ps later than it could have ended a tree. As one clock whose
+sources are the taps and the leaves (T22) it balances each tap's gated and
+ungated registers (7 ps of skew in the control region's tree) and leaves the
+trunk and the single pin below each leaf alone. Once the scan enable tree
+changed the data paths (T23), it spent skew on timing (162.4 ps over
+``clock_trunk_taps``), from 340 ps at the east end to 447 ps in the control
+region; building the trees by latency alone (``CLOCK_TRUNK_CTS_ARGS`` in
+``tools/layout.mk``) ended that. The tool's messages for T21 and T23 are in
+``tools/README.rst``, Log excerpts.
 
 The AXI registers took three tries. Three delay stages ahead of a tree of
 their own (T22, T23, T27) gave +6.7, +4.7 and +27.6 ps against the core
@@ -83,19 +84,19 @@ T28's copies were kept: the miss is 12.9 ps at SS, 18.0 at TT and 21.1 at
 FF, against 16.2, 21.8 and 23.1 ps in release 1.0 (the release's own files,
 read by the same report), and it stays in ``signoff/pending``.
 
-=========================================================  ===================  ==============================
-Figure (SS unless named)                                   Release 1.0 (T18)    Release 1.1 (T31)
-=========================================================  ===================  ==============================
-Mean clock arrival over 28,706 registers                   403.0 ps             337.1 ps
-Skew between the registers' mean arrivals                  39.7 ps              57.7 ps
-Partition clock pins, spread                               11.5 ps              4.2 ps
-AXI registers against their core partners, SS / TT / FF    -16.2 / -21.8 / -23.1  -13.6 / -18.7 / -21.7
-Farthest port register from the mean                       17.6 ps              13.5 ps
-Clock-pin slew, worst at TT                                33.6 ps              31.5 ps
-Delay-buffer loop on axi_clk                               up to 12 buffers     none
-Clock part of the worst flat path's OCV                    39.6 ps (F3)         33.6 ps (F5)
-Top's clock power at the workload (sign-off's clock group)  1.95 mW (S22)        2.18 mW (S30)
-=========================================================  ===================  ==============================
+==========================================================  =====================  =====================
+Figure (SS unless named)                                    Release 1.0 (T18)      Release 1.1 (T31)
+==========================================================  =====================  =====================
+Mean clock arrival over 28,706 registers                    403.0 ps               337.1 ps
+Skew between the registers' mean arrivals                   39.7 ps                57.7 ps
+Partition clock pins, spread                                11.5 ps                4.2 ps
+AXI registers against their core partners, SS / TT / FF     -16.2 / -21.8 / -23.1  -13.6 / -18.7 / -21.7
+Farthest port register from the mean                        17.6 ps                13.5 ps
+Clock-pin slew, worst at TT                                 33.6 ps                31.5 ps
+Delay-buffer loop on axi_clk                                up to 12 buffers       none
+Clock part of the worst flat path's OCV                     39.6 ps (F3)           33.6 ps (F5)
+Top's clock power at the workload (sign-off's clock group)  1.95 mW (S22)          2.18 mW (S30)
+==========================================================  =====================  =====================
 
 Electrical repair at global route
 ---------------------------------
@@ -133,7 +134,7 @@ Hold
 ----
 
 At global route, the repair also pads endpoints that meet hold narrowly
-whenever its margin is 0 or more (``RSZ-9495``): at a margin of 8 ps and at
+whenever its margin is 0 or more: at a margin of 8 ps and at
 0 it put about 1,400 buffers in while finding 116 to 134 endpoints that
 missed. After routing at 8 ps it put in 1,102 (T24). Flat timing and the
 views needed 95 to 100 of the partition-output chains. The layout now
@@ -148,8 +149,7 @@ Scan enable
 
 The 288 buffers that ``runs/top_cells.rst`` counted as setup repair on
 ``scan_en`` came from the electrical repair inside timing-driven global
-placement (``GPL-0107 Timing-driven: repair_design delta area``), which
-the layout keeps; at that point ``scan_en`` was one buffer driving 3,508
+placement, which the layout keeps; at that point ``scan_en`` was one buffer driving 3,508
 pins. No setup repair touched it: its setup is false in the layout's
 constraints. The global-route repair added the other 390. From T23 on,
 ``flow/scripts/scan_enable_tree.tcl`` takes that tree apart before the clock

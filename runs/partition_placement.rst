@@ -28,9 +28,9 @@ The slice's two store memories face each other across the output stage, 27 um
 apart, and the counter memory stands against the core's east side facing
 west. All three sit on the south edge of the core. In the first floorplan the
 west store memory had its pin column under a pair of M5 straps, and the grid
-builder dropped the vias from its M4 rails there::
-
-    [WARNING PDN-0195] Removing 2 via(s) between M4 and M5 at (34.1800 um, 2.5920 um) for VDD
+builder warned that it removed two vias from its M4 rails to M5 there, at
+(34.18 um, 2.592 um) on VDD (the message is in ``tools/README.rst``, Log
+excerpts).
 
 The store memories were moved to 28.458 um and 63.774 um, which puts each pin
 column halfway between two strap pairs (straps at 1.536 um plus multiples of

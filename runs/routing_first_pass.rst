@@ -16,12 +16,9 @@ register tree's nearest leaf. In the slice the nearest leaf drivers stood 5
 to 7 um from the pins, and it routed clean. In the drain engine four of the
 eight banks found their nearest leaf 28 to 54 um away. The long wire slowed
 those leaves' registers to 382 ps against a tree of 244 to 264 ps, and hold
-repair stopped at its buffer limit:
-
-.. code-block:: text
-
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 4297 buffers
-   worst slack min -30.78
+repair stopped at its buffer limit after inserting 4,297 buffers, with the
+worst hold slack at -30.78 ps (the message is in ``tools/README.rst``, Log
+excerpts).
 
 The tree builder was then left to clock the banks itself (R3). It keeps them
 in the register tree and balances them with the registers:

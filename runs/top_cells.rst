@@ -181,7 +181,7 @@ Correction, release 1.1
 
 The cells counted above as setup repair (``rebuffer``) are made by the
 electrical repair inside timing-driven global placement, which the layout
-keeps (``GPL-0107 Timing-driven: repair_design delta area``): T18 held
+keeps (``tools/README.rst``, Log excerpts): T18 held
 3,202 of them after global placement and added none later. No setup repair
 touched ``scan_en``, whose setup is false in the layout's constraints; at
 global placement it was one buffer driving 3,508 pins. ``make

@@ -98,9 +98,8 @@ pair of M6 straps in each band. M7 straps (0.544 um, 10.8 um pitch) cross the
 whole strip and take the partitions' M6 pins through V6 cuts spaced 0.34 by
 0.08 um. M8 straps at 20.16 um and M9 straps at 25 um (1.6 um wide) carry the
 supply, and the M9 straps are the top's supply pins. The first grid had no
-pins, and the grid check stopped on it::
-
-    [ERROR PSM-0025] VDD does not contain any terminals
+pins, and the grid check stopped on it with an error that VDD had no
+terminals (``tools/README.rst``, Log excerpts).
 
 With the M9 pins, every shape on VDD and VSS is connected and no supply pin
 of a cell or partition is left open.
