@@ -122,3 +122,31 @@ cell-classes-faults:
 	@python3 flow/scripts/cell_classes.py tests/cases/cells/buffer_good.def \
 	    --lef tests/cases/cells/block.lef > /dev/null
 	@echo "cell classes: the open buffer input was seen, the wired copy passes"
+
+# Compare the hand-off files of this build with another build's by content
+# (COMPARE_BUILD): the same DEF, netlist, SPEF, SDC and views, and the same
+# GDS records but for the date stamps
+COMPARE_BUILD ?=
+.PHONY: build-compare build-compare-faults
+build-compare:
+	@[ -n "$(COMPARE_BUILD)" ] || { echo "build compare: FAIL, give COMPARE_BUILD=<other build folder>"; exit 1; }
+	@python3 flow/scripts/build_compare.py $(BUILD) $(COMPARE_BUILD) --levels $(LEVELS) \
+	    --partitions $(FLOW_PARTITIONS)
+
+# Show that the comparison passes on new date stamps alone and fails on each
+# fault of tests/cases/build_compare
+build-compare-faults:
+	@rm -rf $(CHECKS_HOME)/build_compare && mkdir -p $(CHECKS_HOME)/build_compare
+	@python3 tests/cases/build_compare/make_builds.py $(CHECKS_HOME)/build_compare
+	@python3 flow/scripts/build_compare.py $(CHECKS_HOME)/build_compare/reference \
+	    $(CHECKS_HOME)/build_compare/restamped --levels blk > $(CHECKS_HOME)/build_compare/restamped.log \
+	  || { echo "build compare: new date stamps failed the check"; cat $(CHECKS_HOME)/build_compare/restamped.log; exit 1; }
+	@for case in moved_box:"FAIL blk final/blk.gds: differs" def_byte:"FAIL blk final/blk.def: differs" \
+	    no_spef:"FAIL blk final/blk.spef: missing" cut_gds:"FAIL blk final/blk.gds: .*record"; do \
+	    name=$${case%%:*}; seen=$${case#*:}; \
+	    python3 flow/scripts/build_compare.py $(CHECKS_HOME)/build_compare/reference \
+	        $(CHECKS_HOME)/build_compare/$$name --levels blk > $(CHECKS_HOME)/build_compare/$$name.log 2>&1 \
+	      && { echo "build compare: fault $$name passed the check"; exit 1; }; \
+	    grep "$$seen" $(CHECKS_HOME)/build_compare/$$name.log || { echo "build compare: fault $$name failed without '$$seen'"; exit 1; }; \
+	done
+	@echo "build compare: every fault was seen"
