@@ -11,15 +11,17 @@ This guide gives what you need to place the block in the chip, connect it,
 feed it and time it. The ports and registers are described in
 ``doc/interface.rst`` and the behaviour in ``doc/specification.rst``.
 
-The block that you receive is the closed design of commit 985219d, whose
-layouts are the partitions of run R9 and the top of run T18
-(``runs/closure.rst``). The whole sign-off runs S16 (slice), S17 (drain
-engine) and S18 (top) judge them, and flat timing (run F3), the comparison
-with the views and the clock report were taken on their hand-off files.
-Closure changed the partitions' supply pins, the timing views and the
-partition budgets after the first pass to GDS (runs S4 to S6 of commit
-f112305, ``runs/signoff.rst``), and the closure runs are given here where
-the final runs have no figure of their own.
+The block that you receive is release 1.1, commit 4128a0f, whose layouts
+are the partitions of run R9 (``runs/closure.rst``, unchanged since release
+1.0) and the top of run T31 (``runs/clock_trunk.rst``). The release runs
+S31 (slice), S32 (drain engine) and S33 (top) judge them, built by ``make
+release`` in a clean clone, and flat timing (run F6), the comparison with the
+views and the clock report were taken on their hand-off files. Closure
+changed the partitions' supply pins, the timing views and the partition
+budgets after the first pass to GDS (runs S4 to S6 of commit f112305,
+``runs/signoff.rst``), and release 1.1 changed the top's clock tree and
+repairs (``runs/clock_trunk.rst``). Earlier runs are given here where the
+release runs have no figure of their own.
 
 .. image:: images/iod_top_routed.jpg
    :alt: Routed top level, west end on the left
@@ -44,29 +46,30 @@ flat       F4    PASS         the same, on the release build
 iod_top    S30   PASS         release 1.1's top (T31): 29 passed, recorded; setup +75.3 ps,
                               hold +11.6 ps, 14,971 placed cells, IR 1.05% / 1.14%
 flat       F5    PASS         every session on T31 and the partitions of R9
+iod_slice  S31   PASS         release 1.1: 29 passed, record within 2% of S16
+iod_drain  S32   PASS         release 1.1: 29 passed, record within 2% of S17
+iod_top    S33   PASS         release 1.1: 30 passed, record within 2% of S30
+flat       F6    PASS         every session, on the release build of 1.1
 =========  ====  ===========  ===================================================================
 
-Release 1.1's top (T31) is recorded by S30 and has not had its release run
-yet, so the hand-off views of ``make handoff`` at the current commit follow
-T31, and those of release 1.0 are rebuilt from its tag (README). The
-figures below are release 1.0's; ``runs/clock_trunk.rst`` gives T31's beside
-them.
+The figures below are release 1.1's. The partitions' are those of release
+1.0 (S16 to S19, S21), whose layouts they are.
 
 ==================================  =================  =================  ==============
 Figure                              iod_slice          iod_drain          iod_top
 ==================================  =================  =================  ==============
-Run                                 S16                S17                S18
-Setup slack, worst mode and corner  +52.6 ps           +64.3 ps           +0.0 ps
-Hold slack, worst mode and corner   +7.6 ps            +7.8 ps            +10.0 ps
-Power, workload at TT               38.3 mW            86.3 mW            244.6 mW
-Static IR drop, VDD                 0.80% (5.59 mV)    0.97% (6.78 mV)    0.98%
-Static IR drop, VSS                 0.81% (5.64 mV)    0.97% (6.78 mV)    1.18%
+Run                                 S31                S32                S33
+Setup slack, worst mode and corner  +52.6 ps           +64.3 ps           +75.3 ps
+Hold slack, worst mode and corner   +7.6 ps            +7.8 ps            +11.6 ps
+Power, workload at TT               38.3 mW            86.3 mW            244.7 mW
+Static IR drop, VDD                 0.80% (5.59 mV)    0.97% (6.78 mV)    1.05%
+Static IR drop, VSS                 0.81% (5.64 mV)    0.97% (6.78 mV)    1.14%
 Die area                            9,862.1 um2        10,626.4 um2       73,192.1 um2
 Synthesized cells                   23,203             16,868             10,219
-Placed cells                        26,821             20,977             25,228
+Placed cells                        26,821             20,977             14,971
 Registers                           5,474              3,458              3,432
-Mean clock arrival, level alone     201.2 ps at SS     196.4 ps at SS     410.5 ps at SS
-Clock skew, level alone             14.2 ps            17.7 ps            48.2 ps
+Mean clock arrival, level alone     201.2 ps at SS     196.4 ps at SS     353.4 ps at SS
+Clock skew, level alone             14.2 ps            17.7 ps            72.9 ps
 ==================================  =================  =================  ==============
 
 A partition's setup slack is that of the functional mode at SS, and its hold
@@ -79,9 +82,12 @@ therefore conservative against the specification's 5 mW per register file.
 The top's slack is timed on the partitions' views, and its power counts each
 partition with the power of its own run. The top's placed cells, registers,
 clock arrival and skew are those of its own cells, with the partitions'
-clock pins as the tree's sinks; of its 25,228 placed cells, 10,257 are its
-logic and the rest buffers that the layout flow inserted
-(``runs/top_cells.rst``).
+clock pins as the tree's sinks; of its 14,971 placed cells, 10,197 are its
+logic and the rest buffers that the layout flow inserted, 431 of them for
+hold (``runs/clock_trunk.rst``, Cells of the top). Release 1.0's top (S18,
+S22) had 25,228 placed cells, setup 0.0 ps at a lockup latch that borrows,
+hold +10.0 ps, 244.6 mW, IR 0.98% and 1.18%, and its own registers'
+mean arrival at 410.5 ps with 48.2 ps of skew.
 
 A first attempt at a release run, ``make signoff`` in a clean clone of commit
 8846109, built the layouts of R8 and T17 and stopped at the slice's run S15. S15 failed
@@ -97,7 +103,8 @@ A first attempt at a release run, ``make signoff`` in a clean clone of commit
 
 R9 and T18 hold those pins from 0 again (see Partition pins). Release 1.0
 is the run of ``make release`` in a clean clone of commit 074871d (S19, S21
-and S22, ``runs/release.rst``).
+and S22), and release 1.1 that of commit 4128a0f (S31, S32 and S33); both
+are recorded in ``runs/release.rst``.
 
 Outline
 -------
@@ -107,7 +114,7 @@ The block is a strip of 664.416 x 110.16 um (73,192.1 um2), drawn north up
 buffer manager. The core stands 2.16 um in from every edge. The partitions
 stand in one row, 5.184 um apart, every instance in R0. The floorplan fixes
 the positions below, which are the lower left corners of the instances in
-the final DEF of T18.
+the final DEF of T31 (the same as in T18).
 
 ========  =========  =======  ======  ===============
 Instance  Cell       x (um)   y (um)  Size (um)
@@ -153,7 +160,7 @@ That makes 1,048 signal pins, and the supply pins VDD and VSS come on top
 Bit 0 of ``axi_bresp`` and of ``axi_rresp`` is always 0, because the slave
 answers only OKAY and SLVERR, and ``axi_wdata[31:24]`` is not read. Every
 other port apart from the clocks meets one port buffer of the top (1,036 in
-T18). The layout keeps these buffers through its repairs, which
+T18 and T31). The layout keeps these buffers through its repairs, which
 would otherwise remove some of them. The descriptor, enqueue and departure
 ports reach the partitions' own port registers through that buffer and a short
 wire in the band, with no register of the top between. The AXI, reset and scan
@@ -187,7 +194,7 @@ files from the levels' final DEF files. ``make check-floorplan-routed``, which
 ``views/pin_order/iod_top.pins``. It fails on a pin that is missing or added,
 on another edge or layer, or out of order, and reports a move along the edge
 without failing. Take the chip's pin order from that file and the exact
-positions from the final DEF. The final DEF files of R9 and T18 hold every pin
+positions from the final DEF. The final DEF files of R9 and T31 hold every pin
 of every level exactly where its pin-order file has it.
 
 Supply
@@ -240,6 +247,7 @@ iod_drain  1.0%   0.97%   0.97%   register file of ``g_bank[1]``              S8
 iod_drain  1.0%   0.97%   0.97%   register files of ``g_bank[1]``, ``[3]``    S17, pins cut
 iod_top    2.0%   1.08%   1.17%   cells of the south band under ``u_drain``   S7, drop alone
 iod_top    2.0%   0.98%   1.18%   clock buffers in the bands by ``u_drain``    S18
+iod_top    2.0%   1.05%   1.14%   clock trunk's station tap by ``u_drain``    S33
 =========  =====  ======  ======  ==========================================  =============================
 
 The worst drop of each partition lies at its own register files, in the
@@ -304,18 +312,29 @@ FF      S4 to S6     276.9      45.9       24.9                    28.0
 SS      R9, T18      403.0      39.7       17.6                    50.1
 TT      R9, T18      294.7      21.3       9.5                     33.6
 FF      R9, T18      232.5      23.9       10.4                    25.9
-SS      release      407.4      43.2       17.2                    47.3
-TT      release      299.3      25.7       10.7                    31.4
-FF      release      236.8      27.0       10.2                    24.5
+SS      release 1.0  407.4      43.2       17.2                    47.3
+TT      release 1.0  299.3      25.7       10.7                    31.4
+FF      release 1.0  236.8      27.0       10.2                    24.5
+SS      R9, T31      337.1      57.7       13.5                    -
+SS      release 1.1  336.4      61.9       15.8                    44.1
+TT      release 1.1  251.1      50.3       15.3                    30.3
+FF      release 1.1  203.2      45.6       13.7                    24.5
 ======  ===========  =========  =========  ======================  ===============
 
-The rows of R9 and T18 read the hand-off SPEF of the layout flow's
-extraction; the release rows, from the runs S19, S21 and S22 (the same layouts),
-read sign-off's own extraction, as ``make release`` does.
+The rows of R9 with T18 or T31 read the hand-off SPEF of the layout flow's
+extraction; the release rows, from the runs S19, S21 and S22 of release 1.0
+and S31, S32 and S33 of release 1.1 (the same layouts), read sign-off's own
+extraction, as ``make release`` does. In release 1.1 the partitions' clock
+pins arrive within 3.9 ps of each other at SS (3.4 at TT, 3.3 at FF).
 
 In R9 and T18 the top's own registers arrive within 11 ps of the
 partitions' means at SS (404.2 ps against 395.4 to 413.4 ps), where the
-first pass had them 39 to 59 ps apart.
+first pass had them 39 to 59 ps apart. In release 1.1 the partitions' means
+lie within 4 ps of each other (332.3 to 336.3 ps at SS) and the top's own
+registers at 353.3 ps, 17 ps after the unit's mean, spread over 59.1 ps:
+the station taps stand behind delay stages of fixed length, while the
+builder's trees below them differ in depth. The top's port registers lie
+within 15.8 ps of the unit's mean.
 
 Balance the chip's tree to the ``core_clk`` pin with the mean as the block's
 insertion delay, because the port budgets count from that mean (see Port
@@ -332,8 +351,10 @@ behind delay stages that make up for the partitions' deeper trees. The
 tree builder makes the trees below the taps. ``axi_clk`` reaches its
 registers through copies of the core clock's cells down to each of their
 leaf buffers, with no delay buffers of its own; after routing its registers
-arrive 13 to 21 ps before the core registers that they exchange data with
-(SS to FF), which the crossings' slack covers in every run.
+arrive 12 to 21 ps before the core registers that they exchange data with
+(12.3 ps at SS to 21.3 ps at FF in the release run), which the crossings'
+slack covers in every run. The aim of release 1.1 was 10 ps, and the miss
+is listed as open (README).
 
 Resets
 ------
@@ -385,7 +406,7 @@ Shift clock                 ``scan_clk``, 10 ns, on ``core_clk`` and            
                             ``axi_clk``
 Port budget while shifting  3,000 ps in and out, 30% of the shift period        ``shift.sdc``
 Flat shift timing           Setup +4388.5 ps at SS, hold +7.8 ps at FF          F3
-Flat shift timing, 1.1      Setup +4610.0 ps at SS, hold +7.8 ps at FF          F5
+Flat shift timing, 1.1      Setup +4610.0 ps at SS, hold +7.8 ps at FF          F5, F6
 ==========================  ==================================================  =========================
 
 From release 1.1 ``scan_en`` reaches its 3,508 ends over a tree of its own:
@@ -585,13 +606,32 @@ parasitics, and put your own constraints on the block's pins.
 timing differ by more than 5 ps (``COMPARE_TOLERANCE``). With
 ``COMPARE_STRICT=1`` such a row fails the target.
 
-The views predict flat timing closely. On the final layouts (F3) the top on
-the views read within 5 ps of flat timing in 288 of 296 rows over both modes
-at SS and FF, and never more than 2.9 ps above it. The eight rows beyond
-5 ps are pessimistic: the drain engine's reset hold by up to 21.1 ps and the
-table setup of ``u_slice1`` and ``u_slice3`` by 9.3 ps. A reset pin fans out
-to every register of a partition, and the view keeps the worst of them for
-every arc. In the first pass the views were written without reading the
+The views predict flat timing closely on paths that start at a register.
+On release 1.0's layouts (F3) the top on the views read within 5 ps of flat
+timing in 288 of 296 rows over both modes at SS and FF, and never more than
+2.9 ps above it. The eight rows beyond 5 ps are pessimistic: the drain
+engine's reset hold by up to 21.1 ps and the table setup of ``u_slice1`` and
+``u_slice3`` by 9.3 ps. A reset pin fans out to every register of a
+partition, and the view keeps the worst of them for every arc.
+
+On release 1.1's layouts (``make view-timing`` on T31's hand-off files
+against F5, the same layouts as F6) the rows of paths from the top's
+stations and registers stay within 5 ps, and 82 of the 296 rows that both
+sides report lie beyond it.
+The reset and table rows are as before (up to 20.7 ps and 9.2 ps
+pessimistic). The new ones are the paths from the top's ports into the
+partitions (descriptor, enqueue and departure pins): on the views they read
+14.2 to 17.0 ps less setup and 13.1 to 14.4 ps more hold than flat at SS,
+and 5.9 to 9.9 ps either way at FF. The port budgets count from the mean clock arrival
+at the registers that a session sees. Over the views that is the top's own
+registers, whose mean lies after the unit's (353.3 ps against 336.4 ps at
+SS, 212.7 against 203.2 ps at FF, in the release run's clock report), since
+the stations hang on taps behind delay stages; flat timing counts from the whole unit's mean, as the
+chip will. Where you time the block over the views, take the budgets'
+reference from the unit's mean under Clocks, or allow 17 ps of hold on the
+top's input ports into the partitions (15 ps covers every row); flat
+timing reads those paths with
++37.1 ps of hold at FF and +91.4 ps of setup at SS. In the first pass the views were written without reading the
 wires back and missed by up to 201 ps. The top then closed on them with
 setup +2.2 ps and hold +12.4 ps (S6), while flat timing of the same layouts
 missed setup by 22.6 ps and hold by 0.8 ps. Use the views for the chip's
@@ -614,6 +654,14 @@ shift  SS      setup  +4610.6 ps  ``u_slice2``'s lockup latch into ``u_slice3`` 
 shift  SS      hold   +67.6 ps    ``descriptor_in_valid[2]`` into ``u_slice2``     F3
 shift  FF      setup  +4785.9 ps  ``u_slice3``'s lockup latch into a top station   F3
 shift  FF      hold   +25.5 ps    ``descriptor_in_valid[1]`` into ``u_slice1``     F3
+func   SS      setup  +91.4 ps    ``descriptor_in_valid[0]`` into ``u_slice0``     F6
+func   SS      hold   +50.9 ps    ``u_drain`` into a ``drained_event`` station     F6
+func   FF      setup  +319.7 ps   ``lockup_latch_0`` into ``u_slice0``             F6
+func   FF      hold   +16.9 ps    ``u_drain`` into a ``drained_event`` station     F6
+shift  SS      setup  +4610.0 ps  ``lockup_latch_0`` into ``u_slice0``             F6
+shift  SS      hold   +50.9 ps    ``u_drain`` into a ``drained_event`` station     F6
+shift  FF      setup  +4786.4 ps  ``lockup_latch_0`` into ``u_slice0``             F6
+shift  FF      hold   +16.9 ps    ``u_drain`` into a ``drained_event`` station     F6
 =====  ======  =====  ==========  ===============================================  ========
 
 F1 is the flat timing of the first pass (S4 to S6), F2 that of R6 and T14
@@ -638,6 +686,25 @@ zero. The shift mode, where the latch serves, gives the same path
 +4388.5 ps. The hold paths of 7.8 ps are scan paths inside a slice, at
 about the 8 ps to which hold is repaired, and the slice alone reads +7.6 ps
 (S16).
+
+F4 (release 1.0's release run) equals F3. On release 1.1's layouts, F6 (the
+release run, equal to F5 on T31) reads over all paths, with the worst setup
+between flip-flops beside the worst over every path:
+
+=====  ======  ===========  ===============  ==========
+Mode   Corner  Setup        Flip-flop setup  Hold
+=====  ======  ===========  ===============  ==========
+func   SS      +51.6 ps     +51.6 ps         +31.5 ps
+func   FF      +309.0 ps    +485.7 ps        +7.8 ps
+shift  SS      +4610.0 ps   +8984.9 ps       +28.6 ps
+shift  FF      +4775.7 ps   +9419.0 ps       +7.8 ps
+=====  ======  ===========  ===============  ==========
+
+The top's lockup latch no longer sets the worst setup. The worst path at
+SS is now inside ``u_slice0``, from ``u_hold.candidate_valid`` to
+``u_hold.candidate_row[1]``, at +51.6 ps (the slice alone reads +52.6 ps,
+S31), and it is the worst between flip-flops too. The hold paths of 7.8 ps
+are the same scan paths inside a slice.
 
 Estimates
 ---------

@@ -28,7 +28,7 @@ The records that explain a decision are ``partition_placement.rst``,
 ``closure.rst`` for the closure runs (R6 to R8, T14 to T17, S7 to S14),
 ``hold_buffers.rst`` for the hold buffers by path class, ``signoff.rst``
 for the whole sign-off of the final layouts, ``release.rst`` for the release
-runs (S19, S21, S22) and ``top_cells.rst`` for the top's cells by origin and
+runs (S19, S21, S22 of release 1.0; S31, S32, S33 of release 1.1) and ``top_cells.rst`` for the top's cells by origin and
 the trial T19 (S20, S23), and ``clock_trunk.rst`` for the top of release 1.1
 (T20 to T31, S24 to S30, F5). S23 failed ``record`` alone, which has no recorded
 row for a trial. ``signoff.csv``
@@ -128,6 +128,9 @@ T31  iod_top    ``make final-iod_top`` of release 1.1              routed       
 S28  iod_top    T31, ``make signoff-iod_top``                      sign-off, 1 failed    +75.3   -       +11.6    -         passed   2399.9 um2 cells    e2f7099  ``clock_trunk.rst``
 S29  iod_top    T31, levels, on the judged partition GDS           sign-off, partial     -       -       -        -         -        -                   035c9b0  ``clock_trunk.rst``
 S30  iod_top    T31, ``make signoff-iod_top`` again                sign-off, PASS        +75.3   -       +11.6    -         passed   2399.9 um2 cells    035c9b0  ``clock_trunk.rst``
+S31  iod_slice  R9, ``make release`` of 1.1 in a clean clone       sign-off, PASS        +52.6   -       +7.6     -         passed   4083.3 um2 cells    4128a0f  ``release.rst``
+S32  iod_drain  R9, ``make release`` of 1.1 in a clean clone       sign-off, PASS        +64.3   -       +7.8     -         passed   3019.9 um2 cells    4128a0f  ``release.rst``
+S33  iod_top    T31, ``make release`` of 1.1 in a clean clone      sign-off, PASS        +75.3   -       +11.6    -         passed   2399.9 um2 cells    4128a0f  ``release.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

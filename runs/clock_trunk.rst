@@ -14,7 +14,9 @@ DEF and netlist bytes.
 Trials T20 to T30 were built in a trial folder from the working tree between
 commits a7d3d79 and e2f7099, with the scripts as committed except for the
 change named. T31 is ``make final-iod_top`` at commit e2f7099, and S30 its
-whole sign-off with ``--record``. Clock figures come from ``make
+whole sign-off with ``--record``. The release run of 1.1 (``make release``
+at commit 4128a0f: S31 to S33 and F6, ``release.rst``) built T31 again byte
+for byte and passed at every level. Clock figures come from ``make
 clock-report`` across the hierarchy (flat, extracted), at SS unless named.
 From T25 on, the layout's own hold figure in ``README.rst``'s table is
 against its 16 ps of hold uncertainty, 8 ps more than sign-off's.
@@ -220,6 +222,45 @@ partition, crossing setup +91.4 ps and hold +16.9 ps across the partition
 pins. The project's own checks on T31 pass (scan shift, four-state reset,
 SLVT share 3.0% at the top, routed floorplan, GDS black boxes), and the
 clock report passes but for the AXI match, which it keeps open.
+
+Views against flat timing
+-------------------------
+
+``make view-timing TIMING_FROM=final`` on T31's hand-off files (at commit
+ea8928e, the same layouts) and ``make timing-compare`` against F5 give:
+
+.. code-block:: text
+
+   func_slow: 78 rows, 26 beyond 5.0 ps, largest difference -20.7 ps (u_drain reset hold)
+   func_fast: 78 rows, 23 beyond 5.0 ps, largest difference -13.0 ps (u_drain reset hold)
+   shift_slow: 78 rows, 26 beyond 5.0 ps, largest difference -20.7 ps (u_drain reset hold)
+   shift_fast: 78 rows, 23 beyond 5.0 ps, largest difference -13.0 ps (u_drain reset hold)
+   timing compare: PASS, with 98 rows beyond 5.0 ps reported only
+
+The summary counts the 16 rows that one side alone reports (the slices'
+``drained`` setup, which flat timing does not report) with those beyond.
+Of the 296 rows that both sides report, 82 lie beyond 5 ps, against 8 on
+T18 (F3), all of those pessimistic. Here the rows of paths that start at a
+station or another register of the top stay within 5 ps, and the reset and
+table rows are as before (10 rows). The 72 new rows are the
+top's input ports into the partitions (descriptor, ``enqueue_out_ready``
+and departure pins), every one shifted the same way: on the views 14.2 to
+17.0 ps less setup and 13.1 to 14.4 ps more hold at SS, 5.9 to 9.9 ps at
+FF. Those paths start at a port whose budget counts from the mean clock
+arrival at the registers that the session sees. Over the views these are
+the top's own registers, whose mean (353.4 ps at SS in S30's
+``clock_arrival`` figure) lies 16.3 ps after the unit's 337.1 ps, because
+the stations hang behind the taps' delay stages; flat timing takes the
+whole unit's mean. The clock report of the release run (sign-off's
+extraction) gives the same: the top's registers at 353.3 ps against 336.4 ps
+for the unit at SS, 212.7 against 203.2 ps at FF. In T18 the top's registers lay within 11 ps of the
+partitions' means, and so did these rows. The offset is no error of the
+views: it follows the reference of the budgets, and flat timing, which
+counts from the unit's mean as the chip will, reads these paths with
++91.4 ps of setup at SS and +37.1 ps of hold at FF. The top's own
+sign-off over the views (S30) therefore judges the port budgets against a
+reference 16 ps late; ``doc/integration.rst`` (Timing in the chip) tells the
+integrator, and the README lists it as open.
 
 Not checked
 -----------

@@ -1,5 +1,155 @@
-Release 1.0 run
-===============
+Release runs
+============
+
+A release is the run of ``make release`` in a clean clone of the release's
+commit: it builds every level to GDS from the committed files and judges
+each with ``signoff run --release``, then runs flat timing and the project's
+own checks on the same files. A release run writes no figures; its
+``record`` check holds the run's figures to the ``runs/signoff.csv`` of that
+commit within 2%, and it allows nothing open.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 4128a0f. It re-implements the top (``clock_trunk.rst``);
+the RTL, the testbench, the constraints and the partitions' layouts are
+those of release 1.0. ``runs/signoff.csv`` at 4128a0f holds the partitions'
+rows of S16 and S17 and the top's row of S30 (T31).
+
+How it was run
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   git clone <repository> release11 && cd release11   # commit 4128a0f, nothing else in it
+   ln -s <scratch disk>/rel11 build                    # an empty build folder
+   /usr/bin/time -v make release
+
+Threads are fixed as for release 1.0: four for each layout step and for
+synthesis, four jobs for each sign-off run, and two flat timing sessions at
+a time beside the sign-off runs, on the same machine (15 cores, 47 GB).
+
+============================  ===================  ======================================
+Step                          Started (UTC)        Took
+============================  ===================  ======================================
+``make handoff``, all levels  2026-12-26 06:10:06  7 min 14 s, synthesis to views
+S31, iod_slice ``--release``  06:17:22             36 min 45 s
+S32, iod_drain ``--release``  06:54:07             23 min
+S33, iod_top ``--release``    07:17:15             1 h 11 min
+Flat timing F6, 4 sessions    06:17:20             45 min 6 s, beside S31 and S32
+Own checks                    08:28                about 7 min
+Whole run                     06:10:06             2 h 25 min 17 s, exit 0
+============================  ===================  ======================================
+
+Verdicts
+~~~~~~~~
+
+==========  =====  =============  =====================================================
+Level       Run    Verdict        Checks
+==========  =====  =============  =====================================================
+iod_slice   S31    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2% of S16;
+                                  frozen, antenna, rebuilt, levels and faults not
+                                  applicable
+iod_drain   S32    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2% of S17;
+                                  frozen, antenna, rebuilt, levels and faults not
+                                  applicable
+iod_top     S33    SIGNOFF PASS   30 passed, ``record`` 20 of 20 within 2% of S30;
+                                  frozen, antenna, rebuilt and faults not applicable
+flat        F6     PASS           func and shift at SS and FF, hand-off files
+own checks  -      PASS, OPEN     scan shift, four-state reset, SLVT share, routed
+                                  floorplan, GDS black boxes pass; the clock report
+                                  passes but the AXI match, which it reports OPEN
+                                  from ``signoff/pending``
+==========  =====  =============  =====================================================
+
+The same layouts
+~~~~~~~~~~~~~~~~
+
+The clean build gave the layouts on which S30 (top) and S16, S17 (the
+partitions, through the release 1.0 build) ran. ``make build-compare``
+(``flow/scripts/build_compare.py``) compared its hand-off files with those
+of the T31 build, 26 files the same, and its partitions' with release 1.0's
+release build, 20 files the same:
+
+=================================  ==========================================
+File                               Against the T31 build
+=================================  ==========================================
+DEF, netlist, SPEF, SDC            same bytes, every level
+LEF, Liberty views at SS, TT, FF   same bytes
+GDS of every level                 same records; the library and structure
+                                   date stamps differ
+=================================  ==========================================
+
+Flat timing F6 (on the hand-off files of this build) equals F5:
+
+======  ======  ========  ===============  ========  ===============  =============
+Mode    Corner  Setup ps  Flip-flop setup  Hold ps   Crossing setup   Crossing hold
+======  ======  ========  ===============  ========  ===============  =============
+func    SS      51.6      51.6             31.5      +91.4            +50.9
+func    FF      309.0     485.7            7.8       +319.7           +16.9
+shift   SS      4610.0    8984.9           28.6      +4610.0          +50.9
+shift   FF      4775.7    9419.0           7.8       +4786.4          +16.9
+======  ======  ========  ===============  ========  ===============  =============
+
+``lock`` passed at every level. The process peaked at 8.7 GB resident
+(``/usr/bin/time``) and used 4.5 cores on average. S33 took 1 h 11 min
+against S22's 1 h 25 min, most of it in ``drc`` and ``mutants`` as before.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff-checks`` ran on the release build after S33. The lines below
+are its verdict lines with some columns' spacing closed up; after each scan
+and xcheck verdict, a summary of the per-chain and per-output lines before
+it is added.
+
+.. code-block:: text
+
+   scan: iod_slice PASS          8 chains of 684 or 685 cells shift their pattern
+   scan: iod_drain PASS          8 chains of 432 or 433 cells
+   scan: iod_top PASS            8 chains of 3,595 to 3,603 cells across every level
+   xcheck: iod_top netlist PASS  8 control outputs known from the cycle required
+   mode   corner   clock     mean   skew  port offset  group    window  clock slew  level      verdict
+   func   slow     core_clk  336.4  61.9  15.8         iod_top  53.3    44.1        iod_slice  OPEN
+   func   typical  core_clk  251.1  50.3  15.3         iod_top  53.3    30.3        iod_slice  OPEN
+   func   fast     core_clk  203.2  45.6  13.7         iod_top  53.3    24.5        iod_drain  OPEN
+   shift  slow     scan_clk  336.5  61.9  15.8         iod_top  500.0   44.1        iod_slice  PASS
+   shift  typical  scan_clk  251.1  50.3  15.3         iod_top  500.0   30.3        iod_slice  PASS
+   shift  fast     scan_clk  203.1  45.6  13.7         iod_top  500.0   24.5        iod_drain  PASS
+   clock report: OPEN, misses on signoff/pending
+   slvt: iod_slice          26821   25994   701   126   0.5%   3 memories                           pass
+   slvt: iod_drain          20977   19305   1253  419   2.0%   8 memories                           pass
+   slvt: iod_top            14971   13663   856   452   3.0%   1 x iod_drain, 4 x iod_slice         pass
+   slvt: iod_top as a unit  143232  136944  4913  1375  1.0%   partitions counted once an instance  pass
+   check: channels    pass  5 partitions, 4 channels between them, widest 5.184 um (at most 10), 0 overlapping
+   check: pins:order  pass  6 items against views/pin_order/iod_top.pins, verdict PASS, exit status 0
+   check: iod_slice: every item passed
+   check: iod_drain: every item passed
+   check: iod_top: every item passed
+   blackboxes: PASS iod_slice, 3 places of 1 black boxes
+   blackboxes: PASS iod_drain, 8 places of 1 black boxes
+   blackboxes: PASS iod_top, 20 places of 1 black boxes
+
+The functional rows are OPEN for one miss each, the AXI match of
+``signoff/pending``, and every other item of the clock report passes:
+
+.. code-block:: text
+
+   PASS: func_slow: partition clock pins within 3.9 ps of each other, limit 10 ps
+   Mean arrival of axi_clk registers 345.7 ps (80), of the core_clk registers they exchange data with 357.9 ps (1038)
+   OPEN: func_slow: axi_clk registers within 12.3 ps of their core_clk partners, limit 10 ps (signoff/pending: ...)
+   OPEN: func_typical: axi_clk registers within 17.7 ps of their core_clk partners, limit 10 ps (signoff/pending: ...)
+   OPEN: func_fast: axi_clk registers within 21.3 ps of their core_clk partners, limit 10 ps (signoff/pending: ...)
+
+The report reads sign-off's own extraction of each level (the release runs'
+``parasitics/SS.spef`` and the others). On T31's hand-off SPEF, the layout
+flow's extraction, the same report gave a mean of 337.1 ps at SS, the
+partition pins within 4.2 ps and the AXI registers 13.6 ps early
+(``clock_trunk.rst``). The SLVT share of the top fell from 10.5% to 3.0%
+with the repair buffers that release 1.1 took away.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 074871d. This record is the run that releases it:
 ``make release`` in a clean clone of that commit, which builds every level
@@ -8,7 +158,7 @@ to GDS from the committed files and judges each with ``signoff run
 files.
 
 How it was run
---------------
+~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -46,7 +196,7 @@ Whole run                     18:27:11             2 h 50 min 54 s, exit 0
 ``top_cells.rst``.)
 
 Verdicts
---------
+~~~~~~~~
 
 ==========  =====  =============  =====================================================
 Level       Run    Verdict        Checks
@@ -70,7 +220,7 @@ fault of its own for sign-off, so those are not applicable. The process
 peaked at 8.1 GB resident (``/usr/bin/time``) and used 4.6 cores on average.
 
 The same layouts
-----------------
+~~~~~~~~~~~~~~~~
 
 The clean build gave the same layouts as the build of commit 985219d on which
 S16 to S18 ran. Compared by content:
@@ -98,7 +248,7 @@ shift   FF      4656.5    7.8             +4785.9          +25.5
 These equal F3's. The own checks' output is below.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make signoff-checks`` ran on the release build after S22. The lines below
 are its verdict lines with some columns' spacing closed up; after each scan
