@@ -167,14 +167,14 @@ to an address not listed, with ``addr[1:0]`` not zero, or a write whose
 ==========  ===============  ======  ==============================================================
 Address     Name             Access  Contents
 ==========  ===============  ======  ==============================================================
-0x000       IDENTITY         RO      [31:16] 0x10D0, [7:0] TABLE_ENTRIES (16)
+0x000       IDENTITY         RO      [31:16] 0x10D0, [15:8] register map revision (1), [7:0] TABLE_ENTRIES (16)
 0x004       CONTROL          RW      [0] ``allow_overlap``: ARM skips the overlap test
 0x008       STATUS           RO      [0] ``ready``: every sweep has ended,
                                      [1] ``snapshot_busy``: a SNAPSHOT is sent and not yet armed or cancelled,
                                      [2] ``cancel_busy``: a CANCEL is sent and not yet reported done,
                                      [7:4] ``store_full``: slice s's held store refuses descriptors
 0x00C       ERROR            RW1C    Sticky error bits, see below
-0x010       IRQ_ENABLE       RW      Same layout as ERROR
+0x010       IRQ_ENABLE       RW      Same layout as ERROR, bits 9 to 0
 0x014       TIMEOUT          RW      [15:0] hold timeout (see the specification), reset value 0x0040
 0x018       COMMAND          WO      [3:0] entry t, [9:8] operation: ARM (1) or SNAPSHOT (2), reads as 0
 0x01C       ACTIVE           RO      [15:0] bit t: entry t is not idle
@@ -200,11 +200,27 @@ Bit    ERROR name           Set when
 6      ``multiple_hit``     A slice matched one descriptor against two or more active entries
 7      ``decode``           Access to an unlisted address, unaligned, or with partial strobes
 8      ``command``          COMMAND written with an unknown operation
+9      ``store_full``       Some bit of ``STATUS.store_full`` was high while ``STATUS.ready`` was high (revision 1)
 =====  ===================  ===========================================================
 
 An ARM of an entry that is not idle sets ``arm_busy`` alone. An ARM of an
 idle entry sets ``arm_overlap`` and ``arm_old_port`` together when both conditions hold.
 ``multiple_hit`` is set only while ``STATUS.ready`` is high.
+
+``store_full`` is set at the end of every ``core_clk`` cycle in which some bit
+of ``STATUS.store_full`` and ``STATUS.ready`` are both high as they stand in
+that cycle, so it keeps a stall that a poll of STATUS can miss. A slice that
+first holds ``descriptor_in_ready`` low for a full store in cycle f shows in
+``STATUS.store_full`` in f+2 and in ERROR in f+3; with ``IRQ_ENABLE`` bit 9
+set, ``axi_irq`` rises in the first ``axi_clk`` cycle that begins at f+5 or
+later. A write of 1 in a c0 in which the set rule holds leaves the bit set
+(a new event wins over its clear, as for every bit), so the bit clears only
+once no store is full. The specification's Store full error gives the reset
+and sweep cases.
+
+The register map's revision in ``IDENTITY[15:8]`` is 1 from release 1.2,
+which adds ``store_full`` (ERROR and IRQ_ENABLE bit 9). Releases 1.0 and 1.1
+read 0 there and have no bit 9.
 
 Register access
 ---------------

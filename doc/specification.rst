@@ -37,9 +37,13 @@ slice keeps 8T = 128 queues.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit dcb769e, and no file under ``rtl/`` has changed
-since. A change to it must give its reason in its commit: a sign-off or run
-report, a design review finding or a failing test.
+The RTL was frozen as of commit dcb769e for releases 1.0 and 1.1. Release
+1.2 lifts the freeze for one change alone, the store full error and the
+register map's revision (Store full error, below), which touches
+``rtl/top/iod_register_file.sv`` and no partition. The RTL is frozen again
+as of the commit that makes that change, which the README names. A later
+change to it must give its reason in its commit: a sign-off or run report, a
+design review finding or a failing test.
 
 Route change sequence
 ---------------------
@@ -489,6 +493,7 @@ CANCEL t and drained events of t                   Events before the cancel are 
 Completion and expiry in one cycle of draining     Completion wins, with no error.
 A read and a write arriving together               The write goes first (see the interface document).
 A new ERROR event and its write-1-to-clear         The bit stays set.
+A store full and a write-1-to-clear of bit 9      The bit stays set (Store full error).
 =================================================  ==============================================================================
 
 Unexpected messages
@@ -673,7 +678,8 @@ top's core side: the entry states, the writable registers (entry registers
 included, to the reset values in the interface document), the hold timers,
 and the pending snapshot and cancel. The sweeps then zero the counter
 memories. It does not touch the AXI slave, but ``axi_irq`` falls with the
-cleared ERROR.
+cleared ERROR. ``ERROR.store_full`` is cleared with the other bits and can
+next be set in R+132 (Store full error).
 
 Every descriptor that has not transferred on ``enqueue_out`` before F is
 lost, among them any taken on ``descriptor_in`` in F-1 to F+1. A
@@ -766,6 +772,57 @@ one slice. A route processor that writes SNAPSHOT later than that fills the
 store, and the slice then takes no descriptor until rows are released. The
 ready rule keeps a row for every descriptor already accepted, so that the
 marker still passes and the route change completes.
+
+Store full error
+~~~~~~~~~~~~~~~~
+
+``STATUS.store_full`` shows a full store only while it lasts, and software
+that polls can miss a stall of a few hundred nanoseconds. From register map
+revision 1 (``IDENTITY[15:8]`` = 1; releases 1.0 and 1.1 read 0 there),
+``ERROR.store_full`` (bit 9) keeps it, and ``IRQ_ENABLE`` bit 9 lets it raise
+``axi_irq``.
+
+Let f be the first cycle in which slice s holds ``descriptor_in_ready`` low
+because its store is full (Held store): ``status_full`` is high on its pins in
+the same cycle. With ``STATUS.ready`` high:
+
+============  ==========================================================================
+Cycle         Event
+============  ==========================================================================
+f             ``descriptor_in_ready[s]`` low, ``status_full`` high on slice s's pins
+f+1           ``status_full`` in slice s's status station
+f+2           ``STATUS.store_full[s]`` reads 1 (the top's receive register)
+f+3           ``ERROR.store_full`` reads 1, and stays 1 after the store drains
+f+4           The interrupt register is high if ``IRQ_ENABLE`` bit 9 is set
+f+5 or f+6    ``axi_irq`` rises, in the first ``axi_clk`` cycle that begins at f+5 or later
+============  ==========================================================================
+
+The rule behind the table: at the end of every ``core_clk`` cycle in which
+some bit of ``STATUS.store_full`` and ``STATUS.ready`` are both high, as they
+stand in that cycle, ``ERROR.store_full`` is set. A full store of one cycle
+is therefore enough, and the bit reads 1 in the next cycle.
+
+* **Clear.** A write of 1 to ERROR bit 9 takes effect at the end of its c0
+  (interface document). If the set rule holds in c0, the set wins and the
+  bit stays 1, as for every ERROR bit. While a store stays full the bit can
+  not be cleared; a write of 1 in the first c0 after ``STATUS.store_full``
+  reads 0 again clears it. A write of 0 leaves it as it is.
+* **axi_irq.** It follows ``ERROR & IRQ_ENABLE`` as for the other bits: it
+  rises in the first ``axi_clk`` cycle that begins 2 or more ``core_clk``
+  cycles after the bit is set, and falls in n+2 after a write that clears
+  the last enabled bit in n. With ``IRQ_ENABLE`` bit 9 at 0 the bit is set
+  and ``axi_irq`` stays low.
+* **Core reset and sweep.** The core reset clears the bit with the other
+  ERROR bits (it reads 0 from F+1). ``STATUS.ready`` is low from F+1 until
+  R+132, so neither a slice's full status from before the reset, still in
+  the stations, nor anything during the sweep sets it. The first cycle that
+  can set it is R+132, and it reads 1 in R+133 at the earliest. Each slice
+  comes out of reset with an empty store, so in practice a slice must first
+  fill 128 rows.
+* **AXI reset.** ``axi_rst_n`` leaves the bit, as it leaves ERROR.
+  ``axi_irq`` is low from Q to A and follows the bit again from A.
+* **Several slices.** One bit serves all four slices; ``STATUS.store_full``
+  tells which slices are full at the time of the read.
 
 Counts
 ~~~~~~
