@@ -159,7 +159,10 @@ Registers
 ---------
 
 The registers are 32 bits wide at byte addresses on ``axi_awaddr`` and
-``axi_araddr``. Bits not listed read as 0 and are ignored on write. An access
+``axi_araddr``. Bits not listed read as 0 and are ignored on write. Write 0
+to them, because a later revision of the register map can give them a
+meaning: software written for revision 0 that writes all ones to
+IRQ_ENABLE enables ``store_full`` in revision 1. An access
 to an address not listed, with ``addr[1:0]`` not zero, or a write whose
 ``axi_wstrb`` is not ``4'b1111``, is answered SLVERR, has no effect and sets
 ``ERROR.decode``.
@@ -209,14 +212,18 @@ idle entry sets ``arm_overlap`` and ``arm_old_port`` together when both conditio
 
 ``store_full`` is set at the end of every ``core_clk`` cycle in which some bit
 of ``STATUS.store_full`` and ``STATUS.ready`` are both high as they stand in
-that cycle, so it keeps a stall that a poll of STATUS can miss. A slice that
-first holds ``descriptor_in_ready`` low for a full store in cycle f shows in
-``STATUS.store_full`` in f+2 and in ERROR in f+3; with ``IRQ_ENABLE`` bit 9
+that cycle, so it keeps a stall that a poll of STATUS can miss. A slice whose
+``status_full`` first rises on its pins in cycle f (its store keeps no row
+for another descriptor, and ``descriptor_in_ready`` is low) shows in
+``STATUS.store_full`` in f+2 and in ERROR in f+3. With ``IRQ_ENABLE`` bit 9
 set, ``axi_irq`` rises in the first ``axi_clk`` cycle that begins at f+5 or
-later. A write of 1 in a c0 in which the set rule holds leaves the bit set
-(a new event wins over its clear, as for every bit), so the bit clears only
-once no store is full. The specification's Store full error gives the reset
-and sweep cases.
+later, and stays high while a store stays full. A write of 1 in a c0 in
+which the set rule holds leaves the bit set (a new event wins over its
+clear, as for every bit), so the bit clears only once no store is full. To
+end the interrupt, clear ``IRQ_ENABLE`` bit 9, remove the cause, wait until
+``STATUS.store_full`` reads 0, then write 1 to ERROR bit 9 and set
+``IRQ_ENABLE`` bit 9 again. The specification's Store full error gives the
+cycles around a store that fills, and the reset and sweep cases.
 
 The register map's revision in ``IDENTITY[15:8]`` is 1 from release 1.2,
 which adds ``store_full`` (ERROR and IRQ_ENABLE bit 9). Releases 1.0 and 1.1

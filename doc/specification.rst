@@ -399,8 +399,9 @@ Bus                         From             u_slice0  u_slice1  u_drain  u_slic
 ==========================  ===============  ========  ========  =======  ========  ========
 
 The top registers each status bus once more as it receives it. A status on
-a partition's pins in cycle b is in the receive register in b+2, and the
-sequencer's registers (entry states, STATUS, ERROR) change in b+3.
+a partition's pins in cycle b is in the receive register in b+2, which
+``STATUS.store_full`` shows. The entry states, the other STATUS bits and
+ERROR change in b+3.
 ``table_enable`` is ``STATUS.ready`` carried on the table bus.
 
 Commands
@@ -493,7 +494,7 @@ CANCEL t and drained events of t                   Events before the cancel are 
 Completion and expiry in one cycle of draining     Completion wins, with no error.
 A read and a write arriving together               The write goes first (see the interface document).
 A new ERROR event and its write-1-to-clear         The bit stays set.
-A store full and a write-1-to-clear of bit 9      The bit stays set (Store full error).
+A store full and a write-1-to-clear of bit 9      The bit stays set while ``STATUS.store_full`` is high in c0 (Store full error gives the cycles around a store that fills).
 =================================================  ==============================================================================
 
 Unexpected messages
@@ -701,8 +702,9 @@ AXI reset
 
 ``axi_rst_n`` clears the AXI slave alone. Below, Q is the first ``axi_clk``
 edge that samples it low and A the first that samples it high. From Q to A,
-``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
-``axi_rvalid`` and ``axi_irq`` are low and ``axi_rdata`` is 0.
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low and ``axi_rdata`` is 0. ``axi_irq`` is low from Q to
+A-1 and samples the interrupt register again at A.
 
 A request that the slave has accepted is always carried out by the core,
 because the core takes it before the next ``axi_clk`` edge, but a response
@@ -782,14 +784,15 @@ revision 1 (``IDENTITY[15:8]`` = 1; releases 1.0 and 1.1 read 0 there),
 ``ERROR.store_full`` (bit 9) keeps it, and ``IRQ_ENABLE`` bit 9 lets it raise
 ``axi_irq``.
 
-Let f be the first cycle in which slice s holds ``descriptor_in_ready`` low
-because its store is full (Held store): ``status_full`` is high on its pins in
-the same cycle. With ``STATUS.ready`` high:
+Let f be the first cycle in which slice s's ``status_full`` is high on its
+pins, that is, the first cycle in which its store keeps no row for another
+descriptor (Held store). ``descriptor_in_ready[s]`` is low in f, whether or
+not a descriptor is offered. With ``STATUS.ready`` high:
 
 ============  ==========================================================================
 Cycle         Event
 ============  ==========================================================================
-f             ``descriptor_in_ready[s]`` low, ``status_full`` high on slice s's pins
+f             ``status_full`` high on slice s's pins, ``descriptor_in_ready[s]`` low
 f+1           ``status_full`` in slice s's status station
 f+2           ``STATUS.store_full[s]`` reads 1 (the top's receive register)
 f+3           ``ERROR.store_full`` reads 1, and stays 1 after the store drains
@@ -804,23 +807,39 @@ is therefore enough, and the bit reads 1 in the next cycle.
 
 * **Clear.** A write of 1 to ERROR bit 9 takes effect at the end of its c0
   (interface document). If the set rule holds in c0, the set wins and the
-  bit stays 1, as for every ERROR bit. While a store stays full the bit can
-  not be cleared; a write of 1 in the first c0 after ``STATUS.store_full``
-  reads 0 again clears it. A write of 0 leaves it as it is.
+  bit stays 1, as for every ERROR bit, so the bit can't be cleared while a
+  store stays full. A write of 0 leaves it as it is. Around the cycle in
+  which a store fills, with the bit already set and enabled, a write of 1
+  whose c0 is at or after f+2 leaves the bit and ``axi_irq`` unchanged. With
+  c0 at f+1 the bit reads 0 in f+2 only and ``axi_irq`` stays high. With c0
+  at f or earlier the bit reads 0 until f+2 and 1 from f+3, and ``axi_irq``
+  is low in the ``axi_clk`` cycles between its fall (n+2) and its next rise
+  (f+5 or later), if any.
 * **axi_irq.** It follows ``ERROR & IRQ_ENABLE`` as for the other bits: it
   rises in the first ``axi_clk`` cycle that begins 2 or more ``core_clk``
-  cycles after the bit is set, and falls in n+2 after a write that clears
-  the last enabled bit in n. With ``IRQ_ENABLE`` bit 9 at 0 the bit is set
-  and ``axi_irq`` stays low.
+  cycles after the bit first reads 1 (f+5 or f+6), and falls in ``axi_clk``
+  cycle n+2 after a write in ``axi_clk`` cycle n that clears the last enabled
+  bit. While bit 9 is enabled, ``axi_irq`` stays high for as long as a store
+  stays full. With ``IRQ_ENABLE`` bit 9 at 0 the bit is set and ``axi_irq``
+  stays low.
+* **Handling the interrupt.** Because the bit can't be cleared during a
+  stall, a handler that only writes 1 to ERROR bit 9 is entered again at
+  once. The handler clears ``IRQ_ENABLE`` bit 9 instead, and the route
+  processor removes the cause (the SNAPSHOT of the entry that holds the
+  store, or the departures that release it). Once ``STATUS.store_full``
+  reads 0, it writes 1 to ERROR bit 9 and sets ``IRQ_ENABLE`` bit 9 again.
 * **Core reset and sweep.** The core reset clears the bit with the other
-  ERROR bits (it reads 0 from F+1). ``STATUS.ready`` is low from F+1 until
-  R+132, so neither a slice's full status from before the reset, still in
-  the stations, nor anything during the sweep sets it. The first cycle that
-  can set it is R+132, and it reads 1 in R+133 at the earliest. Each slice
-  comes out of reset with an empty store, so in practice a slice must first
-  fill 128 rows.
+  ERROR bits (it reads 0 from F+1), and ``axi_irq`` is low from the first
+  ``axi_clk`` cycle that begins at F+2 or later. After a core reset of
+  minimum length, a slice's full status from before the reset is still in
+  the stations and the receive register in R and R+1. ``STATUS.ready`` is low
+  from F+1 until R+132 and keeps that status, and the sweep, from setting the
+  bit. After the reset, the bit is set only once a slice has accepted 128
+  held descriptors again, since each slice comes out of reset with an empty
+  store.
 * **AXI reset.** ``axi_rst_n`` leaves the bit, as it leaves ERROR.
-  ``axi_irq`` is low from Q to A and follows the bit again from A.
+  ``axi_irq`` is low in the ``axi_clk`` cycles from Q to A-1, and from A it
+  follows the interrupt register again, which it samples at A.
 * **Several slices.** One bit serves all four slices; ``STATUS.store_full``
   tells which slices are full at the time of the read.
 
