@@ -64,6 +64,8 @@
     "plusargs": [
       "+test=workload",
       "+test=store",
+      "+test=store_error",
+      "+test=store_error_edges",
       "+test=order",
       "+test=abort",
       "+test=registers",

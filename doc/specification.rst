@@ -679,8 +679,8 @@ top's core side: the entry states, the writable registers (entry registers
 included, to the reset values in the interface document), the hold timers,
 and the pending snapshot and cancel. The sweeps then zero the counter
 memories. It does not touch the AXI slave, but ``axi_irq`` falls with the
-cleared ERROR. ``ERROR.store_full`` is cleared with the other bits and can
-next be set in R+132 (Store full error).
+cleared ERROR. ``ERROR.store_full`` is cleared with the other bits (Store
+full error).
 
 Every descriptor that has not transferred on ``enqueue_out`` before F is
 lost, among them any taken on ``descriptor_in`` in F-1 to F+1. A

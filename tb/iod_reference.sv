@@ -29,6 +29,11 @@ package iod_reference_pkg;
   localparam int ISSUED_SLOTS = 3;
   localparam int IDLE_LIMIT = 600;
 
+  // Store full: the descriptor that takes the last spare row is accepted at edge k, and
+  // ERROR.store_full reads 1 from k+4 (f+3). A store that may hold 120 rows may be full.
+  localparam int STORE_FULL_LATENCY = 4;
+  localparam int STORE_FULL_MARGIN = 8;
+
   // Abort timing, counted from the edge that samples the ARM's awready: cancelling from
   // +1024 x TIMEOUT + 5 for 9 cycles, the first forced release sampled 12 or 13 cycles on
   localparam int ARM_TO_CANCELLING = 5;
@@ -61,7 +66,11 @@ package iod_reference_pkg;
   localparam int ERROR_MULTIPLE_HIT = 6;
   localparam int ERROR_DECODE = 7;
   localparam int ERROR_COMMAND = 8;
-  localparam int ERROR_BITS = 9;
+  localparam int ERROR_STORE_FULL = 9;
+  localparam int ERROR_BITS = 10;
+
+  // IDENTITY[15:8]
+  localparam logic [7:0] MAP_REVISION = 8'd1;
 
   // Entry states
   localparam int STATE_IDLE = 0;
@@ -451,6 +460,20 @@ package iod_reference_pkg;
 
     // ERROR knowledge
 
+    // Every row of the store is taken by a descriptor whose pair is still certainly held
+    function bit store_certainly_full(int slice, longint cycle);
+      int rows = 0;
+      longint key;
+      if (held_possible[slice] < STORE_ROWS) return 0;
+      if (flight.first(key)) begin
+        do begin
+          descriptor_record d = flight[key];
+          if (d.slice == slice && d.held_in != null && pair_held(d.held_in, d.port, cycle) == YES) rows++;
+        end while (flight.next(key));
+      end
+      return rows >= STORE_ROWS;
+    endfunction
+
     function void error_certain(int b, longint due);
       if (error_due[b] < 0 || due < error_due[b]) error_due[b] = due;
     endfunction
@@ -481,6 +504,9 @@ package iod_reference_pkg;
     function void tick(longint cycle);
       now = cycle;
       error_refresh();
+      for (int s = 0; s < SLICES; s++) begin
+        if (held_possible[s] >= STORE_ROWS - STORE_FULL_MARGIN) error_possible(ERROR_STORE_FULL, now + STORE_FULL_LATENCY + 1);
+      end
       for (int t = 0; t < ENTRIES; t++) begin
         epoch_record e = live[t];
         if (e == null || e.arm_done < 0) continue;
@@ -564,6 +590,11 @@ package iod_reference_pkg;
       flight[d.key] = d;
       order[order_key(d.port, d.d_id)].push_back(d.key);
       accepted_count[slice]++;
+
+      // The descriptor that takes the last row of a store sets ERROR.store_full
+      if (d.held_in != null && held_possible[slice] >= STORE_ROWS && store_certainly_full(slice, cycle)) begin
+        error_certain(ERROR_STORE_FULL, cycle + STORE_FULL_LATENCY);
+      end
     endfunction
 
     static function longint descriptor_key(int slice, logic [95:0] data);
@@ -946,6 +977,13 @@ package iod_reference_pkg;
               if (error_due[b] >= 0 && error_due[b] <= cycle) error_due[b] = -1;
             end
           end
+
+          // A store still full sets the bit again, possibly in the write's own c0
+          if (data[ERROR_STORE_FULL]) begin
+            for (int s = 0; s < SLICES; s++) begin
+              if (store_certainly_full(s, cycle)) error_certain(ERROR_STORE_FULL, cycle + STORE_FULL_LATENCY);
+            end
+          end
           error_changed = cycle;
         end
         default: ;
@@ -963,7 +1001,7 @@ package iod_reference_pkg;
     endfunction
 
     function logic [31:0] identity();
-      return {16'h10D0, 8'h00, 8'(ENTRIES)};
+      return {16'h10D0, MAP_REVISION, 8'(ENTRIES)};
     endfunction
 
     // States that a read issued in cycle issued may return
@@ -1049,7 +1087,7 @@ package iod_reference_pkg;
       case (address)
         ADDRESS_IDENTITY: expect_value(address, data, identity(), 32'hFFFF_FFFF);
         ADDRESS_CONTROL: expect_value(address, data, {31'd0, control}, 32'hFFFF_FFFF);
-        ADDRESS_IRQ_ENABLE: expect_value(address, data, {23'd0, irq_enable}, 32'hFFFF_FFFF);
+        ADDRESS_IRQ_ENABLE: expect_value(address, data, {22'd0, irq_enable}, 32'hFFFF_FFFF);
         ADDRESS_TIMEOUT: expect_value(address, data, {16'd0, timeout}, 32'hFFFF_FFFF);
         ADDRESS_STATUS: check_status(data);
         ADDRESS_ERROR: check_error(data, issued, cycle);
@@ -1093,7 +1131,7 @@ package iod_reference_pkg;
       if (snapshot_idle && data[1]) fail("STATUS.snapshot_busy set with no SNAPSHOT written");
       if (cancel_idle && data[2]) fail("STATUS.cancel_busy set with no abort possible");
       for (int s = 0; s < SLICES; s++) begin
-        if (held_possible[s] < STORE_ROWS - 8 && data[4 + s]) begin
+        if (held_possible[s] < STORE_ROWS - STORE_FULL_MARGIN && data[4 + s]) begin
           fail($sformatf("STATUS.store_full set for slice %0d holding at most %0d descriptors", s, held_possible[s]));
         end
       end

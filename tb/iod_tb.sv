@@ -657,6 +657,29 @@ module iod_tb;
     end
   end
 
+  // Store fill watch: the cycle of a slice's first accept, the first cycle after its 128th
+  // accept in which descriptor_in_ready is low, and the first cycle after that in which it is high
+  int fill_slice = -1;
+  int fill_count = 0;
+  longint fill_first = -1;
+  longint fill_full = -1;
+  longint fill_free = -1;
+  bit fill_offered = 0;
+
+  always @(posedge core_clk) begin : fill_watch
+    if (fill_slice >= 0) begin
+      if (fill_full >= 0 && fill_free < 0 && descriptor_in_ready[fill_slice]) fill_free = cycle;
+      if (fill_count == STORE_ROWS && !descriptor_in_ready[fill_slice] && fill_full < 0) begin
+        fill_full = cycle;
+        fill_offered = descriptor_in_valid[fill_slice];
+      end
+      if (descriptor_in_valid[fill_slice] && descriptor_in_ready[fill_slice]) begin
+        if (fill_count == 0) fill_first = cycle;
+        fill_count++;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------
   // Register access through the model
 
@@ -991,7 +1014,7 @@ module iod_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("run %s, seed %0d, core_clk period %f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload", "store", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random", "release", "timers":
+      "workload", "store", "store_error", "store_error_edges", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random", "release", "timers":
         run_go = 1;
       default: begin
         fail($sformatf("no run named %s", test_name));
@@ -1012,6 +1035,22 @@ module iod_tb;
     wait (run_go);
     if (test_name == "store") begin
       test_store();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "store_error") begin
+      test_store_error();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "store_error_edges") begin
+      test_store_error_edges();
       finish_run();
     end
   end

@@ -24,7 +24,7 @@
   endtask
 
   task automatic clear_errors();
-    reg_write(ADDRESS_ERROR, 32'h0000_01FF);
+    reg_write(ADDRESS_ERROR, 32'h0000_03FF);
   endtask
 
   // Background groups 100 to 107 go to port 8k+7 on every link k, so that no link is overloaded
@@ -285,6 +285,551 @@
     if (axi_irq !== 1'b0) fail("axi_irq high after ERROR was cleared");
     reg_write(ADDRESS_TIMEOUT, 32'h40);
     reg_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    check_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ERROR.store_full: set by a full store in every slice, kept after it drains, cleared by a
+  // write of 1 only once no store is full, raising axi_irq when enabled, and cleared by a core reset
+
+  longint axi_edge = -1;
+  int read_delay = -1;
+  bit [3:0] boundary_seen = '0;
+
+  // Measure the cycles from an axi_clk edge at which a read starts to the edge that samples axi_arready
+  task automatic measure_read_delay();
+    logic [31:0] data;
+    wait_cycles(16);
+    @(posedge axi_clk);
+    axi_edge = cycle;
+    axi_immediate = 1;
+    reg_read(ADDRESS_IDENTITY, data);
+    read_delay = int'(read_taken - axi_edge);
+    $display("store_error: a read started at an axi_clk edge is taken %0d cycles later", read_delay);
+  endtask
+
+  // c0 is the first core cycle of an AXI cycle, which ends at an axi_clk edge
+  function automatic bit c0_able(longint c0);
+    return ((c0 + 1 - axi_edge) % 2) == 0;
+  endfunction
+
+  function automatic longint first_axi_edge(longint from);
+    return ((from - axi_edge) % 2 == 0) ? from : from + 1;
+  endfunction
+
+  // Read so that c0 is the given cycle
+  task automatic place_read(input logic [11:0] address, input longint c0, output logic [31:0] data);
+    longint start = c0 + 1 - read_delay;
+    if (cycle >= start - 2) fail($sformatf("read of %03h for c0 in cycle %0d asked too late", address, c0));
+    do @(posedge axi_clk); while (cycle < start);
+    if (cycle != start) fail($sformatf("no read of %03h can have c0 in cycle %0d", address, c0));
+    axi_immediate = 1;
+    reg_read(address, data);
+    if (read_taken - 1 != c0) fail($sformatf("read of %03h had c0 in cycle %0d, not %0d", address, read_taken - 1, c0));
+  endtask
+
+  // Arm entry t from port 8t + 1 to 8t + 2 and offer slice s 128 descriptors that it holds,
+  // the first one core cycle later when late is set
+  task automatic fill_store(int s, int t, bit late);
+    bit ok;
+    route_group(40 + t, 8 * t + 1);
+    entry_write(t, group_value(40 + t), 24'hFFFFF0, 8 * t + 1, 8 * t + 2);
+    arm(t, ok);
+    if (!ok) fail($sformatf("store_error: ARM %0d refused", t));
+    switch_lookup(t);
+    fill_count = 0;
+    fill_first = -1;
+    fill_full = -1;
+    fill_free = -1;
+    fill_slice = s;
+    @(posedge axi_clk);
+    @(negedge core_clk);
+    if (late) @(negedge core_clk);
+    for (int i = 0; i < STORE_ROWS; i++) queue_directed(s, group_d_id(40 + t, i % 16), 8 * t + 2, i % SLICE_PORTS, 1);
+  endtask
+
+  task automatic wait_full(int s, int limit);
+    longint started = cycle;
+    while (fill_full < 0 && cycle - started < limit) @(negedge core_clk);
+    if (fill_full < 0) fail($sformatf("slice %0d took %0d descriptors and never held its ready low", s, fill_count));
+    else $display("store_error: slice %0d took its first held descriptor in cycle %0d, full from f = %0d", s, fill_first, fill_full);
+  endtask
+
+  // SNAPSHOT with no old frames, so that every queue drains once the counts are armed
+  task automatic empty_store(int t);
+    bit ok;
+    snapshot(t, 0, 1, ok);
+    if (!ok) fail($sformatf("store_error: SNAPSHOT %0d refused", t));
+    wait_idle(t, 4000);
+    drain_all(4000);
+    fill_slice = -1;
+  endtask
+
+  // axi_irq must rise in the first AXI cycle that begins at f+5 or later
+  task automatic expect_irq_rise(longint f);
+    longint expected = first_axi_edge(f + 6);
+    while (cycle < f + 12) @(negedge core_clk);
+    if (axi_irq !== 1'b1 || irq_change != expected) begin
+      fail($sformatf("axi_irq is %b, last changed at the edge of cycle %0d, expected a rise at %0d (f = %0d)", axi_irq, irq_change, expected, f));
+    end
+  endtask
+
+  task automatic expect_irq_fall();
+    wait_cycles(8);
+    if (axi_irq !== 1'b0 || irq_change != write_taken + 4) begin
+      fail($sformatf("axi_irq is %b, changed %0d cycles after the clearing write was taken, not 4", axi_irq, irq_change - write_taken));
+    end
+  endtask
+
+  task automatic test_store_error();
+    logic [31:0] data;
+    longint f;
+    longint c0;
+    longint rise;
+    watchdog_cycles = 40000;
+    start_run();
+
+    // Register map revision, and IRQ_ENABLE keeps bits 9 to 0
+    expect_read(ADDRESS_IDENTITY, 32'hFFFF_FFFF, 32'h10D0_0110, "IDENTITY");
+    reg_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_read(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_03FF, "IRQ_ENABLE written with ones");
+    reg_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FC00);
+    expect_read(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE written above bit 9");
+    reg_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+    expect_read(ADDRESS_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR with no store filled");
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000_0200);
+    expect_read(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_0200, "IRQ_ENABLE bit 9");
+    measure_read_delay();
+
+    // Each slice in turn. Slices 0 and 1 read STATUS in f+1 or f+2, slices 2 and 3 read ERROR in
+    // f+2 or f+3, and the start cycles alternate so that all four reads are made.
+    for (int s = 0; s < SLICES; s++) begin
+      fill_store(s, s, s % 2);
+      while (fill_first < 0) @(negedge core_clk);
+      f = fill_first + STORE_ROWS;
+      if (s < 2) begin
+        c0 = c0_able(f + 1) ? f + 1 : f + 2;
+        place_read(ADDRESS_STATUS, c0, data);
+      end else begin
+        c0 = c0_able(f + 2) ? f + 2 : f + 3;
+        place_read(ADDRESS_ERROR, c0, data);
+      end
+      wait_full(s, 400);
+      f = fill_full;
+      if (s < 2 && (c0 == f + 1 || c0 == f + 2)) begin
+        if (data[7:4] != ((c0 == f + 2) ? 4'(1 << s) : 4'b0000)) fail($sformatf("STATUS.store_full reads %b with c0 at f+%0d", data[7:4], c0 - f));
+        boundary_seen[c0 - f - 1] = 1;
+      end else if (s >= 2 && (c0 == f + 2 || c0 == f + 3)) begin
+        if (data[ERROR_STORE_FULL] != (c0 == f + 3)) fail($sformatf("ERROR.store_full reads %b with c0 at f+%0d", data[ERROR_STORE_FULL], c0 - f));
+        boundary_seen[c0 - f] = 1;
+      end
+      expect_irq_rise(f);
+      rise = irq_change;
+      expect_read(ADDRESS_ERROR, 32'h0000_03FF, 32'h0000_0200, "store full");
+      expect_read(ADDRESS_STATUS, 32'h0000_00F0, 32'(1 << (4 + s)), "store full");
+
+      // A write of 0 keeps the bit, and so does a write of 1 while the store is full
+      if (s == 0) begin
+        reg_write(ADDRESS_ERROR, 32'h0);
+        expect_read(ADDRESS_ERROR, 32'h0000_03FF, 32'h0000_0200, "written with 0");
+        reg_write(ADDRESS_ERROR, 32'h0000_0200);
+        expect_read(ADDRESS_ERROR, 32'h0000_03FF, 32'h0000_0200, "cleared while the store is full");
+        if (axi_irq !== 1'b1 || irq_change != rise) fail("axi_irq changed after a clear while the store is full");
+      end
+
+      // The bit stays after the store drains, until a write of 1
+      empty_store(s);
+      expect_read(ADDRESS_STATUS, 32'h0000_00F0, 32'h0, "store drained");
+      expect_read(ADDRESS_ERROR, 32'h0000_03FF, 32'h0000_0200, "store drained");
+      if (axi_irq !== 1'b1 || irq_change != rise) fail("axi_irq changed while ERROR.store_full stayed set");
+      reg_write(ADDRESS_ERROR, 32'h0000_0200);
+      expect_irq_fall();
+      expect_read(ADDRESS_ERROR, 32'h0000_03FF, 32'h0, "cleared after the store drained");
+    end
+    if (boundary_seen != 4'b1111) fail($sformatf("store_error: boundary reads made %b, not all four", boundary_seen));
+
+    // Without IRQ_ENABLE bit 9 the bit is set and axi_irq stays low until the bit is enabled
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000_01FF);
+    rise = irq_change;
+    fill_store(1, 4, 0);
+    wait_full(1, 400);
+    wait_cycles(16);
+    expect_read(ADDRESS_ERROR, 32'h0000_03FF, 32'h0000_0200, "store full, interrupt disabled");
+    empty_store(4);
+    expect_read(ADDRESS_ERROR, 32'h0000_03FF, 32'h0000_0200, "store drained, interrupt disabled");
+    if (axi_irq !== 1'b0 || irq_change != rise) fail("axi_irq rose with IRQ_ENABLE bit 9 clear");
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000_0200);
+    wait_cycles(8);
+    if (axi_irq !== 1'b1 || irq_change != write_taken + 4) fail("axi_irq did not rise 4 cycles after IRQ_ENABLE bit 9 was set");
+    reg_write(ADDRESS_ERROR, 32'h0000_0200);
+    expect_irq_fall();
+
+    // A core reset with a store full clears the bit, and the status left in the stations does not set it
+    fill_store(2, 5, 0);
+    wait_full(2, 400);
+    expect_irq_rise(fill_full);
+    fill_slice = -1;
+    core_reset(2);
+    while (cycle < core_rise + READY_RISE - 16) begin
+      if (cycle > core_fall + 8 && axi_irq !== 1'b0) fail("axi_irq high after the core reset cleared ERROR");
+      @(negedge core_clk);
+    end
+    reg_read(ADDRESS_ERROR, data);
+    $display("store_error: first read after the core reset taken in cycle R+%0d", read_taken - core_rise);
+    if (data != 0) fail($sformatf("ERROR reads %08h in the first read after the core reset", data));
+    expect_read(ADDRESS_STATUS, 32'h0000_00F1, 32'h0000_0001, "after the core reset");
+    reg_check(ADDRESS_IRQ_ENABLE);
+    wait_cycles(300);
+    expect_read(ADDRESS_ERROR, 32'hFFFF_FFFF, 32'h0, "300 cycles after the core reset");
+    if (axi_irq !== 1'b0) fail("axi_irq high after the core reset");
+
+    // The next full store sets it again
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000_0200);
+    fill_store(3, 6, 0);
+    wait_full(3, 400);
+    expect_irq_rise(fill_full);
+    expect_read(ADDRESS_ERROR, 32'h0000_03FF, 32'h0000_0200, "store full after the core reset");
+    empty_store(6);
+    reg_write(ADDRESS_ERROR, 32'h0000_0200);
+    expect_irq_fall();
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    check_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ERROR.store_full edges: the handler's sequence, clears around the cycle in which a store fills
+  // and the cycle in which it frees a row, both axi_clk phases of a fill, core resets of 2 and 3
+  // cycles with a store full, and an AXI reset with the interrupt high
+
+  // Sample axi_irq at each axi_clk edge, so that entry e holds it for the AXI cycle ending at e
+  logic irq_seen [longint];
+  longint axi_reset_edge = -1;
+  bit axi_rst_last = 1'b1;
+
+  always @(posedge axi_clk) begin : irq_sampler
+    if (test_name == "store_error_edges") begin
+      irq_seen[cycle] = axi_irq;
+      if (!axi_rst_n && axi_rst_last) axi_reset_edge = cycle;
+      axi_rst_last = axi_rst_n;
+    end
+  end
+
+  // Catch the first departure notice of one link
+  int departure_link = -1;
+  longint departure_seen = -1;
+
+  always @(posedge core_clk) begin : departure_watch
+    if (departure_link >= 0 && departure_seen < 0 && departure_valid[departure_link] && link_sent[departure_link]) begin
+      departure_seen = cycle;
+    end
+  end
+
+  int write_delay = -1;
+  bit [1:0] phase_seen = '0;
+  bit [2:0] fill_clear_seen = '0;
+  bit [1:0] release_clear_seen = '0;
+  longint release_delay = -1;
+
+  function automatic logic irq_at(longint edge_cycle);
+    return irq_seen.exists(edge_cycle) ? irq_seen[edge_cycle] : 1'bx;
+  endfunction
+
+  // Check axi_irq in the AXI cycle whose first core cycle is c0
+  function automatic void expect_irq_in(longint c0, logic level, string what);
+    if (irq_at(c0 + 1) !== level) begin
+      fail($sformatf("%s: axi_irq is %b in the AXI cycle that begins in cycle %0d, expected %b", what, irq_at(c0 + 1), c0, level));
+    end
+  endfunction
+
+  // Check axi_irq at every AXI edge from first to last
+  function automatic void expect_irq_steady(longint first, longint last, logic level, string what);
+    for (longint e = first; e <= last; e++) begin
+      if (irq_seen.exists(e) && irq_seen[e] !== level) begin
+        fail($sformatf("%s: axi_irq is %b at the AXI edge of cycle %0d, expected %b from %0d to %0d", what, irq_seen[e], e, level, first, last));
+        return;
+      end
+    end
+  endfunction
+
+  // Measure the cycles from an axi_clk edge at which a write starts to the edge that samples axi_awready
+  task automatic measure_write_delay();
+    wait_cycles(16);
+    @(posedge axi_clk);
+    axi_edge = cycle;
+    axi_immediate = 1;
+    reg_write(ADDRESS_ERROR, 32'h0);
+    write_delay = int'(write_taken - axi_edge);
+    $display("store_error_edges: a write started at an axi_clk edge is taken %0d cycles later", write_delay);
+  endtask
+
+  // Write so that c0 is the given cycle
+  task automatic place_write(input logic [11:0] address, input logic [31:0] data, input longint c0);
+    longint start = c0 + 1 - write_delay;
+    if (cycle >= start - 2) fail($sformatf("write of %03h for c0 in cycle %0d asked too late", address, c0));
+    do @(posedge axi_clk); while (cycle < start);
+    if (cycle != start) fail($sformatf("no write of %03h can have c0 in cycle %0d", address, c0));
+    axi_immediate = 1;
+    reg_write(address, data);
+    if (write_taken - 1 != c0) fail($sformatf("write of %03h had c0 in cycle %0d, not %0d", address, write_taken - 1, c0));
+  endtask
+
+  // Fill with the bit clear. The 128th descriptor is the last one offered, ERROR reads 0 with c0
+  // in f+2 and 1 in f+3, and axi_irq is low in the AXI cycle that begins in f+3 or f+4 and high
+  // in the next one.
+  task automatic fill_and_rise(int s, int t, bit late);
+    logic [31:0] data;
+    longint f;
+    longint c0;
+    fill_store(s, t, late);
+    while (fill_first < 0) @(negedge core_clk);
+    f = fill_first + STORE_ROWS;
+    c0 = c0_able(f + 3) ? f + 3 : f + 2;
+    place_read(ADDRESS_ERROR, c0, data);
+    wait_full(s, 400);
+    if (fill_full != f) begin
+      fail($sformatf("slice %0d full in cycle %0d, expected %0d after back-to-back accepts", s, fill_full, f));
+      return;
+    end
+    if (fill_offered) fail($sformatf("slice %0d offered a descriptor in f", s));
+    if (data[ERROR_STORE_FULL] != (c0 == f + 3)) begin
+      fail($sformatf("ERROR.store_full reads %b with c0 at f+%0d and no descriptor offered from f", data[ERROR_STORE_FULL], c0 - f));
+    end
+    while (cycle < f + 12) @(negedge core_clk);
+    if (c0_able(f + 4)) begin
+      expect_irq_in(f + 4, 1'b0, "fill with f+4 at an AXI edge");
+      expect_irq_in(f + 6, 1'b1, "fill with f+4 at an AXI edge");
+      phase_seen[0] = 1;
+    end else begin
+      expect_irq_in(f + 3, 1'b0, "fill with f+5 at an AXI edge");
+      expect_irq_in(f + 5, 1'b1, "fill with f+5 at an AXI edge");
+      phase_seen[1] = 1;
+    end
+  endtask
+
+  // The handler clears IRQ_ENABLE bit 9, removes the cause, waits for STATUS.store_full to read 0,
+  // then clears the bit and enables it again
+  task automatic handler_sequence(int s, int t);
+    logic [31:0] data;
+    longint rise;
+    longint taken_at;
+    int polls = 0;
+    fill_and_rise(s, t, 0);
+    rise = irq_change;
+    expect_write(ADDRESS_ERROR, 32'h0000_0200, OKAY, "handler's clear with the store full");
+    expect_read(ADDRESS_ERROR, 32'hFFFF_FFFF, 32'h0000_0200, "handler's clear with the store full");
+    reg_write(ADDRESS_ERROR, 32'hFFFF_FC00);
+    expect_read(ADDRESS_ERROR, 32'hFFFF_FFFF, 32'h0000_0200, "ERROR written above bit 9");
+    if (axi_irq !== 1'b1 || irq_change != rise) fail("axi_irq changed after a clear with the store full");
+
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    taken_at = write_taken;
+    wait_cycles(8);
+    expect_irq_in(taken_at + 1, 1'b1, "IRQ_ENABLE cleared in n, n+1");
+    expect_irq_in(taken_at + 3, 1'b0, "IRQ_ENABLE cleared in n, n+2");
+
+    empty_store(t);
+    do begin
+      reg_read(ADDRESS_STATUS, data);
+      polls++;
+    end while (data[7:4] != 0 && polls < 20);
+    if (data[7:4] != 0) fail($sformatf("STATUS.store_full still %b after the store drained", data[7:4]));
+    reg_write(ADDRESS_ERROR, 32'h0000_0200);
+    expect_read(ADDRESS_ERROR, 32'hFFFF_FFFF, 32'h0, "handler's clear after the store drained");
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000_0200);
+    taken_at = write_taken;
+    wait_cycles(32);
+    expect_irq_steady(taken_at, cycle, 1'b0, "IRQ_ENABLE bit 9 set again");
+  endtask
+
+  // Clear with the bit set and enabled while the store fills. With c0 in f the bit reads 0 until
+  // f+2, so axi_irq is low in n+2 alone. With c0 in f+1 it reads 0 in f+2 alone, which no AXI edge
+  // samples. From f+2 the set wins.
+  task automatic clear_at_fill(int s, int t, bit late);
+    longint f;
+    longint c0;
+    fill_store(s, t, late);
+    while (fill_first < 0) @(negedge core_clk);
+    f = fill_first + STORE_ROWS;
+    if (c0_able(f)) c0 = fill_clear_seen[0] ? f + 2 : f;
+    else c0 = fill_clear_seen[1] ? f + 3 : f + 1;
+    place_write(ADDRESS_ERROR, 32'h0000_0200, c0);
+    wait_full(s, 400);
+    if (fill_full != f) begin
+      fail($sformatf("slice %0d full in cycle %0d, expected %0d after back-to-back accepts", s, fill_full, f));
+      return;
+    end
+    while (cycle < f + 16) @(negedge core_clk);
+    if (c0 == f) begin
+      expect_irq_in(c0 - 2, 1'b1, "clear with c0 at f, n-1");
+      expect_irq_in(c0, 1'b1, "clear with c0 at f, n");
+      expect_irq_in(c0 + 2, 1'b1, "clear with c0 at f, n+1");
+      expect_irq_in(c0 + 4, 1'b0, "clear with c0 at f, n+2");
+      expect_irq_in(f + 6, 1'b1, "clear with c0 at f, first AXI cycle from f+5");
+      expect_irq_steady(f + 7, cycle, 1'b1, "clear with c0 at f");
+      fill_clear_seen[0] = 1;
+    end else begin
+      expect_irq_steady(c0 - 1, cycle, 1'b1, $sformatf("clear with c0 at f+%0d", c0 - f));
+      fill_clear_seen[(c0 == f + 1) ? 1 : 2] = 1;
+    end
+    $display("store_error_edges: slice %0d full from f = %0d, clear with c0 at f+%0d", s, f, c0 - f);
+    expect_read(ADDRESS_ERROR, 32'hFFFF_FFFF, 32'h0000_0200, $sformatf("clear with c0 at f+%0d", c0 - f));
+    empty_store(t);
+  endtask
+
+  // Old frames from every ingress port of slice s to port 8t+1 wait at the buffer manager, so that
+  // the full store frees its first row a fixed time after the first of them departs. The first
+  // round measures that time, and later rounds clear the bit with c0 offset + 1 cycles after the
+  // slice's status_full falls, g+1 being the last c0 with STATUS.store_full high.
+  task automatic clear_at_release(int s, int t, int offset);
+    bit ok;
+    longint launch;
+    longint c0 = -1;
+    longint g;
+    bit kept;
+    int old_port = 8 * t + 1;
+    egress_hold[old_port] = 1;
+    route_group(40 + t, old_port);
+    for (int p = 0; p < SLICE_PORTS; p++) queue_directed(s, group_d_id(40 + t, p), old_port, p, 1);
+    wait_cycles(60);
+    if (frames_waiting() < SLICE_PORTS) fail($sformatf("only %0d old frames wait for port %0d", frames_waiting(), old_port));
+    fill_store(s, t, 0);
+    wait_full(s, 400);
+    snapshot(t, 0, 1, ok);
+    if (!ok) fail($sformatf("store_error_edges: SNAPSHOT %0d refused", t));
+    wait_cycles(40);
+    if (descriptor_in_ready[s]) fail($sformatf("slice %0d freed a row before its old frames departed", s));
+
+    // Release the old port so that the first frame departs in launch+1, away from the link's idle cycle
+    launch = cycle + 40;
+    forever begin
+      c0 = (release_delay >= 0) ? launch + 2 + release_delay + offset : -1;
+      if (((launch + 4 * t) % 32) != 0 && (c0 < 0 || c0_able(c0))) break;
+      launch++;
+    end
+    departure_link = t;
+    departure_seen = -1;
+    fork
+      begin
+        do @(posedge core_clk); while (cycle < launch - 1);
+        @(negedge core_clk);
+        egress_hold[old_port] = 0;
+      end
+      if (c0 >= 0) place_write(ADDRESS_ERROR, 32'h0000_0200, c0);
+    join
+    while (fill_free < 0 && cycle < launch + 400) @(negedge core_clk);
+    departure_link = -1;
+    g = fill_free;
+    if (departure_seen != launch + 1) fail($sformatf("first old frame departed in cycle %0d, not %0d", departure_seen, launch + 1));
+    if (g < 0) begin
+      fail($sformatf("slice %0d never freed a row", s));
+      return;
+    end
+    if (release_delay < 0) begin
+      release_delay = g - departure_seen;
+      $display("store_error_edges: slice %0d frees a row %0d cycles after the first old frame departs", s, release_delay);
+    end else begin
+      kept = c0 <= g + 1;
+      wait_cycles(8);
+      if (kept) expect_irq_steady(c0 - 1, cycle, 1'b1, $sformatf("clear with c0 at g+%0d", c0 - g));
+      else begin
+        expect_irq_in(c0 + 2, 1'b1, $sformatf("clear with c0 at g+%0d, n+1", c0 - g));
+        expect_irq_in(c0 + 4, 1'b0, $sformatf("clear with c0 at g+%0d, n+2", c0 - g));
+      end
+      $display("store_error_edges: slice %0d freed a row in g = %0d, clear with c0 at g+%0d", s, g, c0 - g);
+      expect_read(ADDRESS_ERROR, 32'hFFFF_FFFF, kept ? 32'h0000_0200 : 32'h0, $sformatf("clear with c0 at g+%0d", c0 - g));
+      if (c0 == g + 1) release_clear_seen[0] = 1;
+      if (c0 == g + 2) release_clear_seen[1] = 1;
+    end
+    wait_idle(t, 4000);
+    drain_all(4000);
+    fill_slice = -1;
+  endtask
+
+  // A core reset of the given length with a store full and axi_irq high. ERROR reads 0 at the
+  // first access, and axi_irq is low from the first AXI cycle that begins at F+2 or later.
+  task automatic reset_with_store_full(int s, int t, int length, bit shift);
+    logic [31:0] data;
+    longint edge_after;
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000_0200);
+    fill_store(s, t, 0);
+    wait_full(s, 400);
+    while (cycle < fill_full + 12) @(negedge core_clk);
+    if (axi_irq !== 1'b1) fail($sformatf("axi_irq low with slice %0d full before the core reset", s));
+    if (descriptor_in_ready[s]) fail($sformatf("slice %0d not full before the core reset", s));
+    fill_slice = -1;
+    @(posedge axi_clk);
+    if (shift) @(negedge core_clk);
+    core_reset(length);
+    if (core_rise - core_fall != length) fail($sformatf("core_rst_n sampled low %0d times, not %0d", core_rise - core_fall, length));
+    reg_read(ADDRESS_ERROR, data);
+    $display("store_error_edges: %0d-cycle core reset from F = %0d, first access taken in R+%0d", length, core_fall, read_taken - core_rise);
+    if (data != 0) fail($sformatf("ERROR reads %08h at the first access after a %0d-cycle core reset with a store full", data, length));
+    edge_after = first_axi_edge(core_fall + 2);
+    if (irq_at(edge_after) !== 1'b1) fail($sformatf("axi_irq low in the AXI cycle that ends at F+%0d, before the reset reached it", edge_after - core_fall));
+    expect_irq_steady(edge_after + 2, read_taken, 1'b0, $sformatf("%0d-cycle core reset", length));
+  endtask
+
+  // An AXI reset of one axi_clk cycle with the interrupt high: axi_irq low from Q to A-1 and high from A
+  task automatic axi_reset_with_irq();
+    longint q;
+    longint a;
+    if (axi_irq !== 1'b1) fail("axi_irq low before the AXI reset");
+    axi_reset(1);
+    wait_cycles(8);
+    q = axi_reset_edge;
+    a = axi_rise;
+    $display("store_error_edges: AXI reset sampled low at %0d, high at %0d", q, a);
+    if (a != q + 2) fail($sformatf("AXI reset of %0d edges, not 1", (a - q) / 2));
+    if (irq_at(q) !== 1'b1) fail("axi_irq low in the AXI cycle before Q");
+    if (irq_at(a) !== 1'b0) fail("axi_irq high in the AXI cycle that begins at Q");
+    if (irq_at(a + 2) !== 1'b1) fail("axi_irq low in the AXI cycle that begins at A");
+    expect_irq_steady(a + 2, cycle, 1'b1, "after the AXI reset");
+    expect_read(ADDRESS_ERROR, 32'hFFFF_FFFF, 32'h0000_0200, "after the AXI reset");
+  endtask
+
+  task automatic test_store_error_edges();
+    watchdog_cycles = 80000;
+    start_run();
+
+    // Write all ones to IRQ_ENABLE, which keeps bits 9 to 0
+    reg_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_read(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_03FF, "IRQ_ENABLE written with ones");
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000_0200);
+    measure_read_delay();
+    measure_write_delay();
+
+    // Run the handler's sequence on slice 0
+    handler_sequence(0, 0);
+
+    // Fill in both axi_clk phases, and clear the bit after each drain but the last
+    for (int i = 0; i < SLICES; i++) begin
+      int s = (i + 1) % SLICES;
+      fill_and_rise(s, s, i % 2);
+      empty_store(s);
+      if (i < SLICES - 1) begin
+        reg_write(ADDRESS_ERROR, 32'h0000_0200);
+        expect_irq_fall();
+      end
+    end
+    if (phase_seen != 2'b11) fail($sformatf("store_error_edges: fill phases seen %b, not both", phase_seen));
+
+    // Reset the AXI slave with the bit set
+    axi_reset_with_irq();
+
+    // Clear around each fill, with the bit already set
+    for (int i = 0; i < SLICES; i++) clear_at_fill(i, i, i % 2);
+    if (fill_clear_seen != 3'b111) fail($sformatf("store_error_edges: clears at f, f+1 and f+2 or later made %b, not all three", fill_clear_seen));
+
+    // Clear around the first free row, in g+1 and g+2
+    clear_at_release(1, 1, 0);
+    clear_at_release(1, 1, 0);
+    clear_at_release(1, 1, 1);
+    if (release_clear_seen != 2'b11) fail($sformatf("store_error_edges: clears at g+1 and g+2 made %b, not both", release_clear_seen));
+
+    // Reset the core for 2 and 3 cycles, in either phase of axi_clk
+    reset_with_store_full(2, 2, 2, 0);
+    reset_with_store_full(3, 3, 3, 1);
+    expect_read(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "after the core reset");
     check_all_idle();
   endtask
 

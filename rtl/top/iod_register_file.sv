@@ -63,7 +63,7 @@ module iod_register_file
   localparam logic [1:0] FIELD_STATE = 2'd3;
 
   // Error bits
-  localparam int ERROR_BITS = 9;
+  localparam int ERROR_BITS = 10;
   localparam int ERROR_ARM_OVERLAP = 0;
   localparam int ERROR_ARM_OLD_PORT = 1;
   localparam int ERROR_ARM_BUSY = 2;
@@ -73,6 +73,9 @@ module iod_register_file
   localparam int ERROR_MULTIPLE_HIT = 6;
   localparam int ERROR_DECODE = 7;
   localparam int ERROR_COMMAND = 8;
+  localparam int ERROR_STORE_FULL = 9;
+
+  localparam logic [7:0] MAP_REVISION = 8'd1;
 
   // Command operations
   localparam logic [1:0] OPERATION_ARM = 2'd1;
@@ -297,6 +300,7 @@ module iod_register_file
     error_set[ERROR_MULTIPLE_HIT] = multiple_hit;
     error_set[ERROR_DECODE] = take && decode_error;
     error_set[ERROR_COMMAND] = command_write && !command_valid;
+    error_set[ERROR_STORE_FULL] = core_ready && (|store_full);
   end
 
   assign error_clear = (write_global && (global_index == INDEX_ERROR)) ? request_data[ERROR_BITS-1:0] : '0;
@@ -328,6 +332,7 @@ module iod_register_file
     case (global_index)
       INDEX_IDENTITY: begin
         global_data[31:16] = 16'h10D0;
+        global_data[15:8] = MAP_REVISION;
         global_data[7:0] = 8'(TABLE_ENTRIES);
       end
       INDEX_CONTROL: begin
