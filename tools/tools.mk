@@ -55,6 +55,22 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 tools-force:
 
+# Release 1.1's top, the start of the ECO, from the RTL that flow/eco.mk restores
+SYNTH_OUT_iod_top_start := $(BUILD_REAL)/iod_top/start/synth
+$(SYNTH_OUT_iod_top_start)/iod_top.v: $(ECO_START_SOURCES)/sources.sha256 tools/synth.tcl constraints/iod_top/func.sdc
+	@echo "synthesis: iod_top as released in 1.1"
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix $(ECO_START_SOURCES)/,$(RTL_iod_top)) > $(@D)/files.f
+	rm -rf $(@D)/stages
+	$(SYNTHESIS) tools/synth.tcl -level iod_top -files $(@D)/files.f \
+	    -sdc constraints/iod_top/func.sdc -sdc_dir $(SIGNOFF_HELPERS) -out $(@D) \
+	    -blackbox "$(BLACKBOX_iod_top)" -resets "$(RESETS_iod_top)" -threads $(SYNTH_THREADS) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(synthesis|Note: \[FLOW-04[0-2]\]|worst slack)' $(@D)/synth.log
+
+.PHONY: synth-iod_top-start
+synth-iod_top-start: $(SYNTH_OUT_iod_top_start)/iod_top.v
+
 # Equivalence of the slice netlist with its RTL. Point EQUIVALENCE_NETLIST at the
 # placed, scan-stitched netlist to prove the layout's copy.
 EQUIVALENCE_NETLIST ?= $(SYNTH_OUT_iod_slice)/iod_slice.v
