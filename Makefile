@@ -4,6 +4,13 @@ SHELL := /bin/bash
 BUILD ?= build
 LEVELS := iod_slice iod_drain iod_top
 
+# Release 1.1's top, the start of the ECO that gives the hand-off top
+ECO_START_HOME := $(BUILD)/iod_top/start
+ECO_START_SOURCES := $(shell realpath -m $(ECO_START_HOME))/rtl
+HANDOFF_iod_slice := final-iod_slice
+HANDOFF_iod_drain := final-iod_drain
+HANDOFF_iod_top := eco-iod_top
+
 .PHONY: all help
 all: help
 
@@ -28,6 +35,7 @@ help:
 -include flow/flow.mk
 -include flow/timing.mk
 -include flow/checks.mk
+-include flow/eco.mk
 
 # Sign-off checks that need only the sources
 TEST_CHECKS ?= lock,design,bench,mutants,coverage
@@ -65,11 +73,11 @@ check: check-floorplan scan-shift xcheck
 # Hand-off views of every level: GDS, DEF, netlist, SPEF and SDC of each,
 # and the partitions' LEF and Liberty for each corner
 .PHONY: handoff bumps
-handoff: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(FLOW_PARTITIONS))
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_$(level))) $(addprefix abstract-,$(FLOW_PARTITIONS))
 	$(MAKE) --no-print-directory bumps
 
 # Bump feed points of the top for the IR-drop check, from its M9 straps
-bumps: final-iod_top
+bumps: $(HANDOFF_iod_top)
 	python3 flow/scripts/bump_sources.py $(BUILD)/iod_top/final/iod_top.def --output signoff/iod_top.bumps.toml
 
 # Whole sign-off of every level, one at a time, partitions first, then the
@@ -87,6 +95,7 @@ release:
 
 signoff:
 	$(MAKE) --no-print-directory -j1 handoff
+	$(MAKE) --no-print-directory eco-start-compare
 	@mkdir -p $(TIMING_HOME)
 	@echo "flat timing: started beside the sign-off runs, log $(TIMING_HOME)/flat-timing.log"
 	@$(MAKE) --no-print-directory flat-timing TIMING_FROM=final TIMING_JOBS=$(SIGNOFF_TIMING_JOBS) \
@@ -97,7 +106,8 @@ signoff:
 	  [ $$levels -eq 0 ] && [ $$timing -eq 0 ]
 	$(MAKE) --no-print-directory -j1 signoff-checks
 
-$(addprefix signoff-,$(LEVELS)): signoff-%: final-%
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(MAKE) --no-print-directory $(HANDOFF_$*)
 	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
 
 SCAN_ROUTED_iod_slice := $(BUILD)/iod_slice/final/iod_slice.v

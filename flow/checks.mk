@@ -149,4 +149,13 @@ build-compare-faults:
 	      && { echo "build compare: fault $$name passed the check"; exit 1; }; \
 	    grep "$$seen" $(CHECKS_HOME)/build_compare/$$name.log || { echo "build compare: fault $$name failed without '$$seen'"; exit 1; }; \
 	done
+	@python3 flow/scripts/build_compare.py $(CHECKS_HOME)/build_compare/reference --levels blk \
+	    --write-digests $(CHECKS_HOME)/build_compare/reference.digests > /dev/null
+	@python3 flow/scripts/build_compare.py $(CHECKS_HOME)/build_compare/restamped --levels blk \
+	    --digests $(CHECKS_HOME)/build_compare/reference.digests > $(CHECKS_HOME)/build_compare/digests_restamped.log \
+	  || { echo "build compare: new date stamps failed against the digests"; exit 1; }
+	@python3 flow/scripts/build_compare.py $(CHECKS_HOME)/build_compare/def_byte --levels blk \
+	    --digests $(CHECKS_HOME)/build_compare/reference.digests > $(CHECKS_HOME)/build_compare/digests_def_byte.log 2>&1 \
+	  && { echo "build compare: fault def_byte passed against the digests"; exit 1; }; \
+	  grep "FAIL blk final/blk.def: differs" $(CHECKS_HOME)/build_compare/digests_def_byte.log
 	@echo "build compare: every fault was seen"

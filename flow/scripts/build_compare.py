@@ -6,6 +6,11 @@ Liberty views must be the same bytes. A GDS must hold the same records once
 the date stamps of its library and structure headers (BGNLIB, BGNSTR) are
 left out, since every stream-out writes the time of day there.
 
+A build can also be compared with a digest file that an earlier build wrote
+(--write-digests), so that a clean clone can show that it rebuilt a
+release's files. --level-folder points one level at another folder, such as
+the start of an ECO.
+
 Exit 0 when every file matches, 1 on any difference or missing file.
 """
 
@@ -59,31 +64,68 @@ def files_of(level, partitions):
     return names
 
 
+def digest_of(path, name):
+    """The file's digest and how it was taken"""
+    if name.endswith(".gds"):
+        digest, records = gds_digest(path)
+        return digest, f"same records ({records}), date stamps left out"
+    return byte_digest(path), "same bytes"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("first", help="first build folder")
-    parser.add_argument("second", help="second build folder")
+    parser.add_argument("first", help="build folder")
+    parser.add_argument("second", nargs="?", help="other build folder")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--partitions", nargs="*", default=[])
+    parser.add_argument("--digests", help="compare with this digest file instead of a second build")
+    parser.add_argument("--write-digests", help="write the first build's digests to this file")
+    parser.add_argument("--level-folder", nargs="*", default=[], help="LEVEL=FOLDER in place of BUILD/LEVEL")
+    parser.add_argument("--title", default="", help="first line of a digest file")
     args = parser.parse_args()
+    folders = dict(item.split("=", 1) for item in args.level_folder)
+
+    def path_of(build, level, name):
+        return os.path.join(folders.get(level, os.path.join(build, level)), name)
+
+    if args.write_digests:
+        with open(args.write_digests, "w") as out:
+            out.write(f"# {args.title or 'Digests of a build'}, written by flow/scripts/build_compare.py\n")
+            for level in args.levels:
+                for name in files_of(level, args.partitions):
+                    digest, _ = digest_of(path_of(args.first, level, name), name)
+                    out.write(f"{digest}  {level}/{name}\n")
+        print(f"build compare: wrote {args.write_digests}")
+        return 0
+
+    expected = None
+    if args.digests:
+        expected = {}
+        with open(args.digests) as stream:
+            for line in stream:
+                if line.strip() and not line.startswith("#"):
+                    digest, key = line.split()
+                    expected[key] = digest
+    elif not args.second:
+        parser.error("give a second build folder or --digests")
 
     failed = 0
     compared = 0
     for level in args.levels:
         for name in files_of(level, args.partitions):
-            paths = [os.path.join(folder, level, name) for folder in (args.first, args.second)]
+            paths = [path_of(args.first, level, name)]
+            if expected is None:
+                paths.append(path_of(args.second, level, name))
             missing = [path for path in paths if not os.path.isfile(path)]
+            if expected is not None and f"{level}/{name}" not in expected:
+                missing.append(f"{level}/{name} in {args.digests}")
             if missing:
                 print(f"FAIL {level} {name}: missing {', '.join(missing)}")
                 failed += 1
                 continue
             try:
-                if name.endswith(".gds"):
-                    (a, records), (b, _) = gds_digest(paths[0]), gds_digest(paths[1])
-                    how = f"same records ({records}), date stamps left out"
-                else:
-                    a, b = byte_digest(paths[0]), byte_digest(paths[1])
-                    how = "same bytes"
+                a, how = digest_of(paths[0], name)
+                b = expected[f"{level}/{name}"] if expected is not None else digest_of(paths[1], name)[0]
             except ValueError as error:
                 print(f"FAIL {level} {name}: {error}")
                 failed += 1
