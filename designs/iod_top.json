@@ -64,8 +64,6 @@
     "plusargs": [
       "+test=workload",
       "+test=store",
-      "+test=store_error",
-      "+test=store_error_edges",
       "+test=order",
       "+test=abort",
       "+test=registers",

@@ -165,39 +165,39 @@ plusargs.
      - serious
      - With TIMEOUT at 0 and bit 9 enabled, a store filled before SNAPSHOT keeps ``axi_irq`` high. A handler that only writes 1 to ERROR bit 9 can't clear it (the set wins while the store is full), is entered again at once, and can starve the task that must write the SNAPSHOT, so the slice stays stalled.
      - The specification and the interface give the handler's sequence: clear IRQ_ENABLE bit 9, remove the cause, wait until STATUS.store_full reads 0, then clear ERROR bit 9 and enable it again. ``axi_irq`` is stated to stay high while a store stays full. The level rule itself is the requirement's.
-     - Bench run test=store_error (write 1 while full keeps the bit and ``axi_irq``; IRQ_ENABLE cleared drops ``axi_irq`` in n+2; the clear after the drain holds)
+     - Bench run test=store: its store error part (a write of 1 while full keeps the bit and ``axi_irq``) and its edge part (the handler's sequence: IRQ_ENABLE cleared drops ``axi_irq`` in n+2, the clear after STATUS.store_full reads 0 holds, and ``axi_irq`` stays low once enabled again)
    * - E2
      - minor
      - "A store full and a write-1-to-clear: the bit stays set" holds only when STATUS.store_full is high in c0. A write whose c0 is at or before the cycle in which the store fills clears the bit, which is set again, and ``axi_irq`` drops for one AXI cycle.
      - The specification gives each case of the write's c0 against f: at or after f+2, at f+1, at f or earlier, and the table row points to it.
-     - Bench run test=store_error (writes of 1 timed at f+2, f+1 and f against a store that fills)
+     - Bench run test=store, edge part (writes of 1 with c0 at f, f+1, f+2 and f+3 against a store that fills, and at g+1 and g+2 against one that drains). Not covered: a write with c0 at f-1
    * - E3
      - minor
      - The Stations section said STATUS changes 3 cycles after a status on the pins, but STATUS.store_full is the receive register and changes after 2.
      - The Stations section names STATUS.store_full at b+2 and the other STATUS bits, ERROR and the entry states at b+3.
-     - Bench run test=store_error (STATUS reads with c0 at f+1 and f+2, ERROR at f+2 and f+3)
+     - Bench run test=store, store error part (STATUS reads with c0 at f+1 and f+2, ERROR at f+2 and f+3)
    * - E4
      - minor
      - "2 or more cycles after the bit is set" read as f+4 against the table's f+5 or f+6, and the fall's cycle n had no clock.
      - The rise counts from the cycle in which the bit first reads 1, and n is an ``axi_clk`` cycle.
-     - Bench run test=store_error (``axi_irq`` in the first AXI cycle at or after f+5, for f of both phases of ``axi_clk``)
+     - Bench run test=store, edge part (``axi_irq`` low in the AXI cycle at f+3 or f+4 and high from f+5 or f+6, for f of both phases of ``axi_clk``)
    * - E5
      - minor
      - A driver for revision 0 that writes all ones to IRQ_ENABLE now enables bit 9 and gets an interrupt it doesn't know.
      - The interface asks software to write 0 to unlisted bits, and says what such a driver enables in revision 1. doc/integration.rst repeats it.
-     - Bench run test=store_error (IRQ_ENABLE reads 0x3FF after a write of all ones)
+     - Bench run test=store, both store error parts (IRQ_ENABLE reads 0x3FF after a write of all ones; a write of 0xFFFFFC00 to ERROR leaves bit 9)
    * - E6
      - minor
      - After a core reset of minimum length, a slice's full status from before the reset is still in the stations and the receive register in R and R+1. Only the STATUS.ready term keeps it from setting the bit, and a test with a long reset can't tell.
      - The specification names the case, and gives the cycle from which ``axi_irq`` is low after a core reset.
-     - Bench run test=store_error (core resets of 2 and 3 cycles while a store is full; ERROR reads 0 after the sweep)
+     - Bench run test=store, edge part (core resets of exactly 2 and 3 cycles while a store is full, in both phases of ``axi_clk``: ERROR reads 0 at the first access, ``axi_irq`` low from the first AXI cycle at or after F+2). A register file without the STATUS.ready term fails it
    * - E7
      - minor
      - f was defined by a refused descriptor, but the bit is set when ``status_full`` rises whether or not a descriptor is offered.
      - f is the first cycle of ``status_full`` on the slice's pins.
-     - Bench run test=store_error (the 128th held descriptor followed by no offer still sets the bit)
+     - Bench run test=store, edge part (the 128th held descriptor is the last one offered, and ERROR reads bit 9 with c0 at f+3). Not covered: marker beats that hold ready low in f-1 and f
    * - E8
      - minor
      - "From Q to A ... axi_irq low" overlapped at A, where ``axi_irq`` already samples the interrupt.
      - ``axi_irq`` is low from Q to A-1 and follows the interrupt register from A.
-     - Bench run test=store_error (AXI reset of one cycle with bit 9 set and enabled)
+     - Bench run test=store, edge part (an AXI reset over one ``axi_clk`` edge with bit 9 set and enabled: ``axi_irq`` low at Q, high from A)

@@ -1014,7 +1014,7 @@ module iod_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("run %s, seed %0d, core_clk period %f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload", "store", "store_error", "store_error_edges", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random", "release", "timers":
+      "workload", "store", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random", "release", "timers":
         run_go = 1;
       default: begin
         fail($sformatf("no run named %s", test_name));
@@ -1035,21 +1035,7 @@ module iod_tb;
     wait (run_go);
     if (test_name == "store") begin
       test_store();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "store_error") begin
       test_store_error();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "store_error_edges") begin
       test_store_error_edges();
       finish_run();
     end

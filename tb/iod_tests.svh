@@ -507,7 +507,7 @@
   bit axi_rst_last = 1'b1;
 
   always @(posedge axi_clk) begin : irq_sampler
-    if (test_name == "store_error_edges") begin
+    if (test_name == "store") begin
       irq_seen[cycle] = axi_irq;
       if (!axi_rst_n && axi_rst_last) axi_reset_edge = cycle;
       axi_rst_last = axi_rst_n;
