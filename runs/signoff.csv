@@ -41,15 +41,15 @@ iod_top,bench_max_drain_release_idle_cycles,11
 iod_top,bench_max_unheld_latency_cycles,4
 iod_top,bench_min_slice_descriptors_per_us,927
 iod_top,bench_releases_in_order,5219
-iod_top,cell_area_um2,2399.85
+iod_top,cell_area_um2,2401.97
 iod_top,core_area_um2,69864.6
 iod_top,die_area_um2,73192.1
 iod_top,excepted_endpoints,0
 iod_top,exceptions,2
-iod_top,hold_slack_ns,0.011553
+iod_top,hold_slack_ns,0.011616
 iod_top,period_ns,1.06667
-iod_top,power_mw,244.655
-iod_top,setup_slack_ns,0.075311
-iod_top,synth_cells,10219
-iod_top,timed_endpoints,17940
-iod_top,wire_length_um,353806
+iod_top,power_mw,244.657
+iod_top,setup_slack_ns,0.075494
+iod_top,synth_cells,10397
+iod_top,timed_endpoints,17948
+iod_top,wire_length_um,354563
