@@ -494,7 +494,7 @@ CANCEL t and drained events of t                   Events before the cancel are 
 Completion and expiry in one cycle of draining     Completion wins, with no error.
 A read and a write arriving together               The write goes first (see the interface document).
 A new ERROR event and its write-1-to-clear         The bit stays set.
-A store full and a write-1-to-clear of bit 9      The bit stays set while ``STATUS.store_full`` is high in c0 (Store full error gives the cycles around a store that fills).
+A store full and a write-1-to-clear of bit 9       The bit stays set while ``STATUS.store_full`` is high in c0 (Store full error gives the cycles around a store that fills).
 =================================================  ==============================================================================
 
 Unexpected messages

@@ -15,8 +15,8 @@ T32    first patch, each changed cone chosen by signatures alone                
 T33    every patch form proved with z3 before it is used; escaped names          S35: all checks run pass but ``frozen`` placement, whose 24 swept gates were not yet listed
 T34    counterexamples of disproved forms searched again (none found);           S36: ``frozen``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``placement``, ``routing``, ``parasitics``, ``slack``, ``electrical``, ``clocks`` pass; the hand-off of release 1.2
        ``frozen`` lists the swept gates
-T35    the new RTL through the whole top flow from synthesis (trial)            S37 (``slack``, ``electrical``): pass, setup +114.6 ps, hold +11.8 ps
-S38    whole sign-off of T34 with ``--record`` (``make signoff-iod_top``)         29 passed, ``levels`` failed: the partitions' own runs (S16, S17) predate the RTL commit, which that check counts as a change; figures recorded
+T35    the new RTL through the whole top flow from synthesis (trial)             S37 (``slack``, ``electrical``): pass, setup +114.6 ps, hold +11.8 ps
+S38    whole sign-off of T34 with ``--record``                                   29 passed, ``levels`` failed: the partitions' own runs (S16, S17) predate the RTL commit, which that check counts as a change; figures recorded
 =====  ========================================================================  ====================================================================
 
 The start database
@@ -74,7 +74,7 @@ Changed endpoints and new registers, from the script's output on T34:
 =================================================  ===============================================  =====  ===============
 Endpoint                                           Patch                                            Cells  Proof
 =================================================  ===============================================  =====  ===============
-``u_register_file.access_data[8]`` D               old net OR the IDENTITY read select (revision)   1      equal
+``u_register_file.access_data[8]`` D               old net OR ``_10364_``, high on IDENTITY reads   1      equal
 ``u_register_file.access_data[9]`` D               three two-term forms disproved; cone copied      30     equal (copy)
 ``u_register_file.interrupt`` D                    old net OR (two nets AND)                        3      equal
 ``u_register_file.error[9]`` D (new register)      cone copied                                      3      equal
@@ -120,13 +120,13 @@ nets in the colours of their layers.
 New registers and scan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-================================  ========================================  ================================================
-Register                          Clock                                     Scan chain
-================================  ========================================  ================================================
-``u_register_file.error[9]``      ``clknet_leaf_49`` (``error[8]``'s leaf)   after ``error[8]``, before ``error[6]``
-``u_register_file.irq_enable[9]`` ``_04388_``, IRQ_ENABLE's clock gate      after ``irq_enable[8]``, before
-                                  output                                    ``gen_entry[2].old_port[2]``
-================================  ========================================  ================================================
+==================================  ==============================================  ============================================
+Register                            Clock                                           Scan chain
+==================================  ==============================================  ============================================
+``u_register_file.error[9]``        ``clknet_leaf_49``, the leaf of ``error[8]``    after ``error[8]``, before ``error[6]``
+``u_register_file.irq_enable[9]``   ``_04388_``, IRQ_ENABLE's clock gate output     after ``irq_enable[8]``, before
+                                                                                    ``gen_entry[2].old_port[2]``
+==================================  ==============================================  ============================================
 
 Both lie on chain 2, which grows from 3,598 to 3,600 cells; the other seven
 chains keep their lengths (3,595 to 3,603). ``make scan-shift`` on the
