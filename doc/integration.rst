@@ -11,12 +11,15 @@ This guide gives what you need to place the block in the chip, connect it,
 feed it and time it. The ports and registers are described in
 ``doc/interface.rst`` and the behaviour in ``doc/specification.rst``.
 
-The block that you receive is release 1.1, commit 4128a0f, whose layouts
+The block that you receive is release 1.2, commit 32bf589, whose layouts
 are the partitions of run R9 (``runs/closure.rst``, unchanged since release
-1.0) and the top of run T31 (``runs/clock_trunk.rst``). The release runs
-S31 (slice), S32 (drain engine) and S33 (top) judge them, built by ``make
-release`` in a clean clone, and flat timing (run F6), the comparison with the
-views and the clock report were taken on their hand-off files. Closure
+1.0) and the top of run T34, release 1.1's top (T31, ``runs/clock_trunk.rst``)
+with a functional patch (``runs/eco.rst``). The release runs S39
+(slice), S40 (drain engine) and S41 (top) judge them, built by
+``make release`` in a clean clone, and flat timing (run F8) and the
+clock report were taken on their hand-off files. The comparison of the top
+on the views with flat timing was taken on release 1.1's files (T31), whose
+placement, clock tree and wires outside the control region T34 keeps. Closure
 changed the partitions' supply pins, the timing views and the partition
 budgets after the first pass to GDS (runs S4 to S6 of commit f112305,
 ``runs/signoff.rst``), and release 1.1 changed the top's clock tree and
@@ -25,6 +28,36 @@ release runs have no figure of their own.
 
 .. image:: images/iod_top_routed.jpg
    :alt: Routed top level, west end on the left
+
+What release 1.2 changes
+------------------------
+
+Release 1.2 adds one register bit and a revision number, and changes
+nothing else that you see at the ports (interface document, Registers):
+
+=====================  ==========================================================================
+Register               Change
+=====================  ==========================================================================
+ERROR (0x00C)          Bit 9 ``store_full``: sticky, write 1 to clear, set while any bit of
+                       ``STATUS.store_full`` and ``STATUS.ready`` are both high
+IRQ_ENABLE (0x010)     Bit 9 enables ``store_full`` onto ``axi_irq``, as for the other bits
+IDENTITY (0x000)       Bits 15:8 give the register map's revision: 1 (0 in releases 1.0 and 1.1)
+=====================  ==========================================================================
+
+Software written for revision 0 that writes all ones to IRQ_ENABLE now
+enables bit 9. Write 0 to unlisted bits. ``store_full`` can't be cleared
+while a store stays full, so an interrupt handler must clear IRQ_ENABLE bit 9,
+remove the cause, wait until ``STATUS.store_full`` reads 0, then clear the
+bit and enable it again (specification, Store full error).
+
+The block is release 1.1's with a patch on the routed top
+(``runs/eco.rst``). The partitions' GDS, DEF, netlists, SPEF, LEF and
+Liberty views are the same bytes as release 1.1's. The top's outline, ports,
+pins and pin order, placement and clock tree are release 1.1's too, as
+sign-off's ``frozen`` check shows, except for 40 added and 24 removed cells
+in the control region and 204 nets routed again there. The top's new
+hand-off files are its GDS, DEF, netlist and SPEF in ``build/iod_top/final``
+(the SDC files are unchanged). Timing at the top's ports is as before.
 
 Sign-off
 --------
@@ -50,26 +83,35 @@ iod_slice  S31   PASS         release 1.1: 29 passed, record within 2% of S16
 iod_drain  S32   PASS         release 1.1: 29 passed, record within 2% of S17
 iod_top    S33   PASS         release 1.1: 30 passed, record within 2% of S30
 flat       F6    PASS         every session, on the release build of 1.1
+iod_top    S38   FAIL         release 1.2's top (T34): 29 passed, recorded; ``levels`` failed
+                              on partition runs older than the RTL commit; frozen, equiv, rtl
+                              pass; setup +75.5 ps, hold +11.6 ps, 14,987 placed cells
+flat       F7    PASS         every session on T34 and the partitions of R9
+iod_slice  S39   PASS         release 1.2: 29 passed, record within 2% of S16
+iod_drain  S40   PASS         release 1.2: 29 passed, record within 2% of S17
+iod_top    S41   PASS         release 1.2: 31 passed, frozen and levels among them, record
+                              within 2% of S38
+flat       F8    PASS         every session, on the release build of 1.2
 =========  ====  ===========  ===================================================================
 
-The figures below are release 1.1's. The partitions' are those of release
+The figures below are release 1.2's. The partitions' are those of release
 1.0 (S16 to S19, S21), whose layouts they are.
 
 ==================================  =================  =================  ==============
 Figure                              iod_slice          iod_drain          iod_top
 ==================================  =================  =================  ==============
-Run                                 S31                S32                S33
-Setup slack, worst mode and corner  +52.6 ps           +64.3 ps           +75.3 ps
+Run                                 S39                S40                S41
+Setup slack, worst mode and corner  +52.6 ps           +64.3 ps           +75.5 ps
 Hold slack, worst mode and corner   +7.6 ps            +7.8 ps            +11.6 ps
 Power, workload at TT               38.3 mW            86.3 mW            244.7 mW
 Static IR drop, VDD                 0.80% (5.59 mV)    0.97% (6.78 mV)    1.05%
 Static IR drop, VSS                 0.81% (5.64 mV)    0.97% (6.78 mV)    1.14%
 Die area                            9,862.1 um2        10,626.4 um2       73,192.1 um2
-Synthesized cells                   23,203             16,868             10,219
-Placed cells                        26,821             20,977             14,971
-Registers                           5,474              3,458              3,432
+Synthesized cells                   23,203             16,868             10,397
+Placed cells                        26,821             20,977             14,987
+Registers                           5,474              3,458              3,434
 Mean clock arrival, level alone     201.2 ps at SS     196.4 ps at SS     353.4 ps at SS
-Clock skew, level alone             14.2 ps            17.7 ps            72.9 ps
+Clock skew, level alone             14.2 ps            17.7 ps            72.8 ps
 ==================================  =================  =================  ==============
 
 A partition's setup slack is that of the functional mode at SS, and its hold
@@ -82,9 +124,11 @@ therefore conservative against the specification's 5 mW per register file.
 The top's slack is timed on the partitions' views, and its power counts each
 partition with the power of its own run. The top's placed cells, registers,
 clock arrival and skew are those of its own cells, with the partitions'
-clock pins as the tree's sinks; of its 14,971 placed cells, 10,197 are its
-logic and the rest buffers that the layout flow inserted, 431 of them for
-hold (``runs/clock_trunk.rst``, Cells of the top). Release 1.0's top (S18,
+clock pins as the tree's sinks. Release 1.1's top had 14,971 placed cells,
+10,197 of them its logic and the rest buffers that the layout flow
+inserted, 431 of them for hold (``runs/clock_trunk.rst``, Cells of the
+top); release 1.2's patch added 37 gates, 2 registers and 1 hold buffer and
+swept 24 gates (``runs/eco.rst``). Release 1.0's top (S18,
 S22) had 25,228 placed cells, setup 0.0 ps at a lockup latch that borrows,
 hold +10.0 ps, 244.6 mW, IR 0.98% and 1.18%, and its own registers'
 mean arrival at 410.5 ps with 48.2 ps of skew.
@@ -103,8 +147,9 @@ A first attempt at a release run, ``make signoff`` in a clean clone of commit
 
 R9 and T18 hold those pins from 0 again (see Partition pins). Release 1.0
 is the run of ``make release`` in a clean clone of commit 074871d (S19, S21
-and S22), and release 1.1 that of commit 4128a0f (S31, S32 and S33); both
-are recorded in ``runs/release.rst``.
+and S22), release 1.1 that of commit 4128a0f (S31, S32 and S33), and
+release 1.2 that of commit 32bf589 (S39, S40 and S41); all three are
+recorded in ``runs/release.rst``.
 
 Outline
 -------
@@ -248,6 +293,7 @@ iod_drain  1.0%   0.97%   0.97%   register files of ``g_bank[1]``, ``[3]``    S1
 iod_top    2.0%   1.08%   1.17%   cells of the south band under ``u_drain``   S7, drop alone
 iod_top    2.0%   0.98%   1.18%   clock buffers in the bands by ``u_drain``    S18
 iod_top    2.0%   1.05%   1.14%   clock trunk's station tap by ``u_drain``    S33
+iod_top    2.0%   1.05%   1.14%   clock trunk's station tap by ``u_drain``    S38, S41
 =========  =====  ======  ======  ==========================================  =============================
 
 The worst drop of each partition lies at its own register files, in the
@@ -319,13 +365,18 @@ SS      R9, T31      337.1      57.7       13.5                    -
 SS      release 1.1  336.4      61.9       15.8                    44.1
 TT      release 1.1  251.1      50.3       15.3                    30.3
 FF      release 1.1  203.2      45.6       13.7                    24.5
+SS      release 1.2  336.4      61.7       15.7                    44.1
+TT      release 1.2  251.1      50.2       15.2                    30.3
+FF      release 1.2  203.2      45.5       13.6                    24.5
 ======  ===========  =========  =========  ======================  ===============
 
 The rows of R9 with T18 or T31 read the hand-off SPEF of the layout flow's
 extraction; the release rows, from the runs S19, S21 and S22 of release 1.0
-and S31, S32 and S33 of release 1.1 (the same layouts), read sign-off's own
-extraction, as ``make release`` does. In release 1.1 the partitions' clock
-pins arrive within 3.9 ps of each other at SS (3.4 at TT, 3.3 at FF).
+S31, S32 and S33 of release 1.1 and S39, S40 and S41 of release 1.2, read
+sign-off's own extraction, as ``make release`` does. In releases 1.1 and
+1.2 the partitions' clock pins arrive within 3.9 ps of each other at SS
+(3.4 at TT, 3.3 at FF). Release 1.2's patch put two registers on existing
+leaves and changed no clock cell.
 
 In R9 and T18 the top's own registers arrive within 11 ps of the
 partitions' means at SS (404.2 ps against 395.4 to 413.4 ps), where the
@@ -352,7 +403,8 @@ tree builder makes the trees below the taps. ``axi_clk`` reaches its
 registers through copies of the core clock's cells down to each of their
 leaf buffers, with no delay buffers of its own; after routing its registers
 arrive 12 to 21 ps before the core registers that they exchange data with
-(12.3 ps at SS to 21.3 ps at FF in the release run), which the crossings'
+(11.8 ps at SS to 21.1 ps at FF in release 1.2's release run, 12.3 to
+21.3 ps in release 1.1's), which the crossings'
 slack covers in every run. The aim of release 1.1 was 10 ps, and the miss
 is listed as open (README).
 

@@ -30,7 +30,7 @@ The records that explain a decision are ``partition_placement.rst``,
 for the whole sign-off of the final layouts, ``release.rst`` for the release
 runs (S19, S21, S22 of release 1.0; S31, S32, S33 of release 1.1) and ``top_cells.rst`` for the top's cells by origin and
 the trial T19 (S20, S23), and ``clock_trunk.rst`` for the top of release 1.1
-(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7). S23 failed ``record`` alone, which has no recorded
+(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7), and ``release.rst`` for its release run (S39 to S41, F8). S23 failed ``record`` alone, which has no recorded
 row for a trial. ``signoff.csv``
 holds the figures of the last sign-off run of each level, and is written
 again by the next one. P1 to P3 have no record but this table.
@@ -140,6 +140,9 @@ S36  iod_top    T34, the same checks                               sign-off, par
 T35  iod_top    new RTL through the whole top flow (trial)         routed, trial         -       -       -        -         0        -                   9fcc7d5  ``eco.rst``
 S37  iod_top    T35, slack, electrical, placement                  sign-off, partial     +114.6  -       +11.8    -         -        2365.1 um2 cells    9fcc7d5  ``eco.rst``
 S38  iod_top    T34, ``make signoff-iod_top``, recorded            sign-off, 1 failed    +75.5   -       +11.6    -         passed   2402.0 um2 cells    f87bceb  ``eco.rst``
+S39  iod_slice  R9, ``make release`` of 1.2 in a clean clone       sign-off, PASS        +52.6   -       +7.6     -         passed   4083.3 um2 cells    32bf589  ``release.rst``
+S40  iod_drain  R9, ``make release`` of 1.2 in a clean clone       sign-off, PASS        +64.3   -       +7.8     -         passed   3019.9 um2 cells    32bf589  ``release.rst``
+S41  iod_top    T34, ``make release`` of 1.2 in a clean clone      sign-off, PASS        +75.5   -       +11.6    -         passed   2402.0 um2 cells    32bf589  ``release.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

@@ -208,7 +208,10 @@ S16's and S17's as before.
 RTL and GDS. The partitions' GDS and RTL are unchanged, but the check counts
 the repository's RTL, and the partitions' runs in this build date from
 before the RTL commit. The release run signs the partitions again before
-the top.
+the top: ``make release`` at commit 32bf589 rebuilt the start and T34 byte
+for byte, and S39, S40 and S41 end SIGNOFF PASS with ``frozen`` and
+``levels`` passing at the top, and flat timing F8 equal to F7
+(``release.rst``).
 
 The full-flow trial
 -------------------

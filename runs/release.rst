@@ -8,6 +8,154 @@ own checks on the same files. A release run writes no figures; its
 ``record`` check holds the run's figures to the ``runs/signoff.csv`` of that
 commit within 2%, and it allows nothing open.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 32bf589. It adds the store full error (``eco.rst``):
+the partitions are those of releases 1.0 and 1.1, and the top is release
+1.1's routed top with the ECO's patch. ``runs/signoff.csv`` at 32bf589
+holds the partitions' rows of S16 and S17 and the top's row of S38 (T34).
+
+How it was run
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   git clone <repository> release12 && cd release12   # commit 32bf589, nothing else in it
+   ln -s <scratch disk>/rel12 build                    # an empty build folder
+   /usr/bin/time -v make release SIGNOFF_RUN_JOBS=8
+
+Threads are fixed as for releases 1.0 and 1.1, four for each layout step and
+for synthesis and two flat timing sessions at a time beside the sign-off
+runs, but each sign-off run had eight jobs instead of four, which changes no
+figure. ``make handoff`` now builds release 1.1's top as the ECO's start and
+the ECO on it, and ``make eco-start-compare`` follows it.
+
+============================  ===================  ======================================
+Step                          Started (UTC)        Took
+============================  ===================  ======================================
+``make handoff``, all levels  2026-12-26 12:34:22  15 min 37 s, synthesis to views, with
+                                                   the start (release 1.1's top) and
+                                                   the ECO
+``make eco-start-compare``    12:49:59             under a minute
+S39, iod_slice ``--release``  12:50:40             27 min 53 s
+S40, iod_drain ``--release``  13:18:33             18 min 51 s
+S41, iod_top ``--release``    13:37:35             44 min 49 s
+Flat timing F8, 4 sessions    12:50:40             58 min 18 s, beside S39 to S41
+Own checks                    14:22:24             7 min 48 s
+Whole run                     12:34:22             1 h 55 min 50 s, exit 0
+============================  ===================  ======================================
+
+The start and the partitions against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-start-compare`` compared the start, release 1.1's top rebuilt
+from its restored RTL, and the partitions with the committed digests of
+release 1.1's hand-off files (an excerpt of its 27 lines):
+
+.. code-block:: text
+
+   same iod_slice final/iod_slice.def: same bytes
+   same iod_slice views/iod_slice_ff.lib: same bytes
+   same iod_top final/iod_top.def: same bytes
+   same iod_top final/iod_top.gds: same records (11293784), date stamps left out
+   build compare: PASS, 26 files the same
+
+The ECO in the release build gave T34 again: its DEF, netlist and SPEF are
+the same bytes as T34's (on which S38 ran), and its GDS the same records.
+
+Verdicts
+~~~~~~~~
+
+==========  =====  =============  =====================================================
+Level       Run    Verdict        Checks
+==========  =====  =============  =====================================================
+iod_slice   S39    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2% of S16;
+                                  frozen, antenna, rebuilt, levels and faults not
+                                  applicable
+iod_drain   S40    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2% of S17;
+                                  frozen, antenna, rebuilt, levels and faults not
+                                  applicable
+iod_top     S41    SIGNOFF PASS   31 passed, ``frozen`` and ``levels`` among them,
+                                  ``record`` 20 of 20 within 2% of S38; antenna,
+                                  rebuilt and faults not applicable
+flat        F8     PASS           func and shift at SS and FF, hand-off files
+own checks  -      PASS, OPEN     scan shift, four-state reset, SLVT share, routed
+                                  floorplan, GDS black boxes pass; the clock report
+                                  passes but the AXI match, which it reports OPEN
+                                  from ``signoff/pending``
+==========  =====  =============  =====================================================
+
+S41's ``frozen`` check holds the top to the start's DEF, built in the same
+run: ports, pins, pin order, outline, placement and clock tree, with the
+exceptions of ``signoff/iod_top.toml`` (40 cells added, 24 removed, none
+moved or resized, 204 nets routed again). ``levels`` passes at the top
+because S39 and S40 ran on this RTL and GDS just before.
+
+Flat timing F8, on the hand-off files of this build, equals F7 (on T34):
+
+======  ======  ========  ===============  ========  ===============  =============
+Mode    Corner  Setup ps  Flip-flop setup  Hold ps   Crossing setup   Crossing hold
+======  ======  ========  ===============  ========  ===============  =============
+func    SS      51.6      51.6             25.9      +86.7            +50.9
+func    FF      309.0     485.7            7.8       +319.7           +16.9
+shift   SS      4610.1    8984.9           28.5      +4610.1          +50.9
+shift   FF      4775.7    9419.0           7.8       +4786.4          +16.9
+======  ======  ========  ===============  ========  ===============  =============
+
+``lock`` passed at every level. The process peaked at 8.6 GB resident
+(``/usr/bin/time``) and used 7.3 cores on average, with eight jobs a
+sign-off run. S41 took 44 min 49 s against S33's 1 h 11 min on four jobs.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff-checks`` ran on the release build after S41. The lines below
+are its verdict lines with some columns' spacing closed up:
+
+.. code-block:: text
+
+   scan: iod_slice PASS          8 chains of 684 or 685 cells shift their pattern
+   scan: iod_drain PASS          8 chains of 432 or 433 cells
+   scan: iod_top PASS            8 chains of 3,595 to 3,603 cells across every level (chain 2: 3,600)
+   xcheck: iod_top netlist PASS  8 control outputs known from the cycle required
+   mode   corner   clock     mean   skew  port offset  group    window  clock slew  level      verdict
+   func   slow     core_clk  336.4  61.7  15.7         iod_top  53.3    44.1        iod_slice  OPEN
+   func   typical  core_clk  251.1  50.2  15.2         iod_top  53.3    30.3        iod_slice  OPEN
+   func   fast     core_clk  203.2  45.5  13.6         iod_top  53.3    24.5        iod_drain  OPEN
+   shift  slow     scan_clk  336.5  61.7  15.6         iod_top  500.0   44.1        iod_slice  PASS
+   shift  typical  scan_clk  251.1  50.2  15.2         iod_top  500.0   30.3        iod_slice  PASS
+   shift  fast     scan_clk  203.1  45.5  13.6         iod_top  500.0   24.5        iod_drain  PASS
+   clock report: OPEN, misses on signoff/pending
+   slvt: iod_slice          26821   25994   701   126   0.5%   3 memories                           pass
+   slvt: iod_drain          20977   19305   1253  419   2.0%   8 memories                           pass
+   slvt: iod_top            14987   13679   856   452   3.0%   1 x iod_drain, 4 x iod_slice         pass
+   slvt: iod_top as a unit  143248  136960  4913  1375  1.0%   partitions counted once an instance  pass
+   check: channels    pass  5 partitions, 4 channels between them, widest 5.184 um (at most 10), 0 overlapping
+   check: pins:order  pass  6 items against views/pin_order/iod_top.pins, verdict PASS, exit status 0
+   check: iod_slice: every item passed
+   check: iod_drain: every item passed
+   check: iod_top: every item passed
+   blackboxes: PASS iod_slice, 3 places of 1 black boxes
+   blackboxes: PASS iod_drain, 8 places of 1 black boxes
+   blackboxes: PASS iod_top, 20 places of 1 black boxes
+
+The functional rows are OPEN for the AXI match alone, as in release 1.1:
+
+.. code-block:: text
+
+   Mean arrival of axi_clk registers 346.2 ps (80), of the core_clk registers they exchange data with 358.0 ps (1040)
+   OPEN: func_slow: axi_clk registers within 11.8 ps of their core_clk partners, limit 10 ps (signoff/pending: ...)
+   OPEN: func_typical: axi_clk registers within 17.4 ps of their core_clk partners, limit 10 ps (signoff/pending: ...)
+   OPEN: func_fast: axi_clk registers within 21.1 ps of their core_clk partners, limit 10 ps (signoff/pending: ...)
+
+The two new registers sit on existing leaves, and the mean, skew and port
+offsets moved by 0.2 ps or less from release 1.1's; the AXI match read
+0.5 ps closer (12.3 ps in release 1.1) on this run's extraction. The
+testbench's twelve runs took 26.3 s (top), 30.2 s (slice) and 27.3 s (drain
+engine) of simulation in the three sign-off runs, the sum of the
+simulator's wall times, with eight jobs sharing the machine.
+
 Release 1.1
 -----------
 
@@ -15,6 +163,145 @@ Release 1.1 is commit 4128a0f. It re-implements the top (``clock_trunk.rst``);
 the RTL, the testbench, the constraints and the partitions' layouts are
 those of release 1.0. ``runs/signoff.csv`` at 4128a0f holds the partitions'
 rows of S16 and S17 and the top's row of S30 (T31).
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's figures are from T18 and its runs S22 and F3/F4; release
+1.1's from T31 (layout inputs at commit e2f7099) and this release run, which
+rebuilt T31 byte for byte. The clock figures of both come from ``make
+clock-report`` in each release run, on sign-off's own extraction, with the
+figures on the layout flow's extraction beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Aim
+     - Run
+     - Commit
+   * - Top placed standard cells (``make cell-classes``)
+     - 25,228
+     - 14,971
+     - at most 16,000
+     - T31, S33
+     - 4128a0f
+   * - Top logic after repairs
+     - 10,257
+     - 10,197
+     - unchanged RTL
+     - T31
+     - 4128a0f
+   * - Top hold buffers (``make hold-classes``)
+     - 2,504
+     - 431
+     - at most 700
+     - T31
+     - 4128a0f
+   * - Top electrical repair buffers
+     - 8,164
+     - 362
+     - only where limits or long runs ask
+     - T31
+     - 4128a0f
+   * - Buffers on ``scan_en``
+     - 684
+     - 127 (15 of its own tree)
+     - a designed distribution
+     - T31
+     - 4128a0f
+   * - Partition clock pins, spread at SS (``make clock-report``)
+     - 11.5 ps
+     - 3.9 ps (4.2 ps on T31's own extraction)
+     - at most 10 ps
+     - clock report in the release run
+     - 4128a0f
+   * - Mean clock arrival at SS
+     - 407.4 ps (403.0 ps on T18's own extraction)
+     - 336.4 ps (337.1 ps on T31's)
+     - within 10% of the derivation (333 ps), at most 403.0 ps
+     - clock report in the release run
+     - 4128a0f
+   * - AXI registers against their core partners
+     - -16.2 ps at SS (-21.8 at TT, -23.1 at FF), by a loop of up to 12 delay buffers
+     - -12.3 ps at SS (-17.7 at TT, -21.3 at FF), by copies of the core paths, no loop (-13.6, -18.7, -21.7 on T31's own extraction)
+     - within 10 ps: open (``signoff/pending``)
+     - clock report in the release run
+     - 4128a0f
+   * - Skew between the registers' mean arrivals, SS
+     - 43.2 ps
+     - 61.9 ps (the top's own registers spread; open)
+     - given
+     - clock report in the release run
+     - 4128a0f
+   * - Port registers from the mean, SS
+     - 17.2 ps
+     - 15.8 ps
+     - at most 53.3 ps
+     - clock report in the release run
+     - 4128a0f
+   * - Clock-pin slew, worst at TT
+     - 31.4 ps
+     - 30.3 ps
+     - at most 60 ps
+     - clock report in the release run
+     - 4128a0f
+   * - Clock part of the worst flat path's OCV
+     - 39.6 ps (437 and 355 ps of clock, F3)
+     - 33.6 ps (360 and 312 ps, F5), of which 27.8 ps reconverge
+     - smaller
+     - F5
+     - e2f7099
+   * - Top's clock power at the workload, TT
+     - 1.95 mW (S22)
+     - 2.18 mW (the trunk's 39 cells and its wires at twice the width)
+     - given
+     - S33
+     - 4128a0f
+   * - Workload power at TT, top cell area
+     - 244.6 mW, 3,306.9 um2 (S22)
+     - 244.7 mW, 2,399.9 um2
+     - given
+     - S33
+     - 4128a0f
+   * - Top setup and hold, worst mode and corner (flip-flop to flip-flop setup on the views)
+     - 0.0 ps (a lockup latch borrows), +10.0 ps (+104.0 ps)
+     - +75.3 ps, +11.6 ps (+125.1 ps)
+     - at least 0
+     - S33; ``make view-timing``
+     - 4128a0f
+   * - Flat setup, worst and flip-flop to flip-flop, func at SS
+     - 0.0 ps, +64.3 ps (F4)
+     - +51.6 ps, +51.6 ps
+     - at least 0
+     - F6
+     - 4128a0f
+   * - Flat timing, func and shift, SS and FF
+     - clean (F4)
+     - clean
+     - clean
+     - F6
+     - 4128a0f
+   * - Top static IR drop, VDD and VSS
+     - 0.98%, 1.18%
+     - 1.05%, 1.14%
+     - at most 2.0%
+     - S33
+     - 4128a0f
+   * - Every level, whole sign-off with the release bars
+     - SIGNOFF PASS (S19, S21, S22)
+     - SIGNOFF PASS (S31, S32, S33)
+     - SIGNOFF PASS, same constraints
+     - S31, S32, S33
+     - 4128a0f
+   * - Own checks: scan shift, four-state reset, clock report, SLVT, routed floorplan, GDS black boxes
+     - pass
+     - pass, but the clock report's AXI match (open)
+     - pass
+     - release run
+     - 4128a0f
 
 How it was run
 ~~~~~~~~~~~~~~

@@ -11,87 +11,76 @@ engine under one top level, with 20 `fakeregfile_128x64` memories.
 
 ![Routed top level](doc/images/iod_top_routed.jpg)
 
-This is release 1.1 of the unit, commit 4128a0f (tagged `v1.1`). The RTL is
-frozen (commit dcb769e), and so is the testbench, which is part of the locked
-files. `make release` in a clean clone of 4128a0f built every level to GDS
-from the committed files and judged each with `signoff run --release`:
-iod_slice, iod_drain and iod_top end SIGNOFF PASS (S31, S32, S33), each
-run's figures within 2% of the recorded runs (S16 and S17 for the
-partitions, S30 for the top). Flat timing across the hierarchy (F6) and the
-project's own checks pass on the same files; the clock report keeps one aim
-of release 1.1 open (below). The run took 2 h 25 min on fixed thread counts;
-`runs/release.rst` is its record. Later commits add reports and documents
-and leave every input of the layouts as it was.
+This is release 1.2 of the unit, commit 32bf589 (tagged `v1.2`). It adds
+a sticky error bit for a full held store, `ERROR.store_full`, with its
+interrupt enable, and the register map's revision in `IDENTITY[15:8]`
+(`doc/specification.rst`, Store full error). The RTL freeze was lifted for
+that change alone, and the RTL is frozen again as of commit c41de26. The
+partitions are release 1.1's, byte for byte, and the top is release 1.1's
+routed layout with a functional patch (ECO), not a new layout. `make
+release` in a clean clone of 32bf589 rebuilt release 1.1's top from its own
+RTL and compared it and the partitions with release 1.1's hand-off files,
+applied the patch, and judged every level with `signoff run --release`:
+iod_slice, iod_drain and iod_top end SIGNOFF PASS (S39, S40,
+S41), with `frozen` in the top's run. Flat timing (F8) and the
+project's own checks pass on the same files; the clock report keeps release
+1.1's open aim (below). The run took 1 h 56 min on fixed thread counts.
+`runs/release.rst` is the record of the release run and `runs/eco.rst` of
+the ECO. Later commits add reports and documents and leave every input of
+the layouts as it was.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 re-implements the top level alone: a clock trunk designed for
-the strip, and the top's surplus buffers taken away at their causes. The
-RTL, the constraints and the partitions' layouts are those of release 1.0
-(the partitions' DEF and netlists are the same bytes). `runs/clock_trunk.rst`
-is the record of the top's runs, and `runs/release.rst` of the release run.
-Figures of release 1.0 are from T18 and its runs S22 and F3/F4; those of
-release 1.1 are from T31 (layout inputs at commit e2f7099) and the release
-runs, which rebuilt T31 byte for byte. The clock figures of both come from
-`make clock-report` in each release run, on sign-off's own extraction; the
-figures on the layout flow's extraction, which the aims of release 1.1 were
-first set against, are given beside them.
+The change and its tests are in `doc/specification.rst` (Store full
+error), `doc/interface.rst` (Registers) and `tb/README.rst` (the store
+error and edge parts of run `test=store`); one reviewer read the
+change before the RTL (`doc/design_review.rst`, E1 to E8). The ECO starts
+from release 1.1's top (T31) rebuilt from committed files, copies the
+changed registers' logic from the new RTL's netlist with every piece proved
+equal, places the new cells with every other cell locked and routes the
+touched nets again (`runs/eco.rst`, run T34). Release 1.1's figures are from
+S33 and its release run, release 1.2's from S38 (`make signoff-iod_top` with
+`--record` on T34) and its release run.
 
-| Figure | Release 1.0 | Release 1.1 | Aim | Run | Commit |
+| Figure | Release 1.1 | Release 1.2 | Target | Run | Commit |
 |---|---|---|---|---|---|
-| Top placed standard cells (`make cell-classes`) | 25,228 | 14,971 | at most 16,000 | T31, S33 | 4128a0f |
-| Top logic after repairs | 10,257 | 10,197 | unchanged RTL | T31 | 4128a0f |
-| Top hold buffers (`make hold-classes`) | 2,504 | 431 | at most 700 | T31 | 4128a0f |
-| Top electrical repair buffers | 8,164 | 362 | only where limits or long runs ask | T31 | 4128a0f |
-| Buffers on `scan_en` | 684 | 127 (15 of its own tree) | a designed distribution | T31 | 4128a0f |
-| Partition clock pins, spread at SS (`make clock-report`) | 11.5 ps | 3.9 ps (4.2 ps on T31's own extraction) | at most 10 ps | clock report in the release run | 4128a0f |
-| Mean clock arrival at SS | 407.4 ps (403.0 ps on T18's own extraction) | 336.4 ps (337.1 ps on T31's) | within 10% of the derivation (333 ps), at most 403.0 ps | clock report in the release run | 4128a0f |
-| AXI registers against their core partners | -16.2 ps at SS (-21.8 at TT, -23.1 at FF), by a loop of up to 12 delay buffers | -12.3 ps at SS (-17.7 at TT, -21.3 at FF), by copies of the core paths, no loop (-13.6, -18.7, -21.7 on T31's own extraction) | within 10 ps: **open** (`signoff/pending`) | clock report in the release run | 4128a0f |
-| Skew between the registers' mean arrivals, SS | 43.2 ps | 61.9 ps (the top's own registers spread; open) | given | clock report in the release run | 4128a0f |
-| Port registers from the mean, SS | 17.2 ps | 15.8 ps | at most 53.3 ps | clock report in the release run | 4128a0f |
-| Clock-pin slew, worst at TT | 31.4 ps | 30.3 ps | at most 60 ps | clock report in the release run | 4128a0f |
-| Clock part of the worst flat path's OCV | 39.6 ps (437 and 355 ps of clock, F3) | 33.6 ps (360 and 312 ps, F5), of which 27.8 ps reconverge | smaller | F5 | e2f7099 |
-| Top's clock power at the workload, TT | 1.95 mW (S22) | 2.18 mW (the trunk's 39 cells and its wires at twice the width) | given | S33 | 4128a0f |
-| Workload power at TT, top cell area | 244.6 mW, 3,306.9 um2 (S22) | 244.7 mW, 2,399.9 um2 | given | S33 | 4128a0f |
-| Top setup and hold, worst mode and corner (flip-flop to flip-flop setup on the views) | 0.0 ps (a lockup latch borrows), +10.0 ps (+104.0 ps) | +75.3 ps, +11.6 ps (+125.1 ps) | at least 0 | S33; `make view-timing` | 4128a0f |
-| Flat setup, worst and flip-flop to flip-flop, func at SS | 0.0 ps, +64.3 ps (F4) | +51.6 ps, +51.6 ps | at least 0 | F6 | 4128a0f |
-| Flat timing, func and shift, SS and FF | clean (F4) | clean | clean | F6 | 4128a0f |
-| Top static IR drop, VDD and VSS | 0.98%, 1.18% | 1.05%, 1.14% | at most 2.0% | S33 | 4128a0f |
-| Every level, whole sign-off with the release bars | SIGNOFF PASS (S19, S21, S22) | SIGNOFF PASS (S31, S32, S33) | SIGNOFF PASS, same constraints | S31, S32, S33 | 4128a0f |
-| Own checks: scan shift, four-state reset, clock report, SLVT, routed floorplan, GDS black boxes | pass | pass, but the clock report's AXI match (open) | pass | release run | 4128a0f |
+| Start cells moved, removed | - | none moved; 24 removed, each a gate of `access_data[9]`'s old read path that the patch's copy leaves without load, listed in `signoff/iod_top.toml` | none moved, only swept gates removed | S36, S38 | 9fcc7d5 |
+| Cells added and resized, nets routed again (`frozen` figures) | - | 40 added (37 gates, 2 scan flops, 1 hold buffer), 0 resized, 204 nets routed again: 131 touched by the patch, 42 new, 24 removed, and 9 that the router moved beside the patch's wires | given | S36, S38; `make eco-rerouted` | 9fcc7d5 |
+| Partitions | release 1.1 | DEF, GDS (records), netlists, SPEF, LEF and Liberty views the same as release 1.1's (`make eco-start-compare`, 26 files with the start) | byte for byte | release run | 32bf589 |
+| `frozen`, `equiv`, `rtl` at the top | - | PASS (ports, pins, pin order, outline, placement, clock tree; the two new registers are the clock tree's named exceptions) | PASS | S36, S38, S41 | 32bf589 |
+| Top setup and hold, worst mode and corner | +75.3 / +11.6 ps (S33) | +75.5 / +11.6 ps; the patch's own paths +339.5 ps setup or more and +11.4 ps hold or more against the layout's 16 ps (`runs/eco.rst`) | at least 0 | S38, T34 | f87bceb |
+| Flat timing, func and shift, SS and FF | clean (F6) | clean: func setup +51.6 ps at SS, hold +7.8 ps at FF, the same as F6; crossing setup +86.7 ps (+91.4 in F6, the port budgets' reference register moved) | clean | F7, F8 | 32bf589 |
+| Every level, release bars | SIGNOFF PASS (S31, S32, S33) | SIGNOFF PASS (S39, S40, S41; `frozen` and `levels` pass at the top) | SIGNOFF PASS, same constraints | S39, S40, S41 | 32bf589 |
+| Own checks | pass, the AXI match open | pass, the AXI match open (11.8 ps at SS) | pass, the AXI match as before | release run | 32bf589 |
+| Workload power at TT | 244.7 mW | 244.7 mW | given | S33, S38 | f87bceb |
+| Top cell area | 2,399.9 um2 | 2,402.0 um2 | given | S33, S38 | f87bceb |
+| Top placed cells | 14,971 | 14,987 | given | S33, S38 | f87bceb |
+| Tests of the new bits | - | two new parts of run `test=store`, every run passes; 3 faulty register files each fail it | pass | S38, `make bench` | f87bceb |
+| Coverage, mutants | 100% / 100%; 30/30, 20/20 | 100% of 852 lines and 317 branches; 30/30, 20/20 (6 drawn in `iod_register_file`, all caught) | 90%; 85% and 70% | S38 | f87bceb |
+| Full-flow trial of the new RTL (not released) | - | 14,829 placed cells, setup +114.6 ps, hold +11.8 ps, 2 min 26 s of layout; the ECO: 4 min 26 s with its derivation | given | T35, S37 | 9fcc7d5 |
 
-Release 1.1 takes away three of release 1.0's open items: the electrical
-repair buffers (the layout tool's coupling cures are off at the top and
-only runs of 150 um or more get repeaters), the tree builder's own clock
-tree (a trunk designed for the strip, derived in the specification's Clock
-trunk section and reviewed in `doc/design_review.rst`, K1 to K6), and the
-surplus hold buffers (hold is repaired after global routing and on the
-routed wires, without the repair's own padding). Still open:
+Open, as in release 1.1 (this release changes no layout outside the patch):
 
-* The AXI registers arrive 12.3 ps before the core registers that they
-  exchange data with at SS (13.6 ps on T31's own extraction), against the
-  10 ps aim, after three attempts (`signoff/pending`,
-  `runs/clock_trunk.rst`); the clock report keeps the miss open. Release 1.0
-  stood at 16.2 ps. The crossings' slack covers it in every run.
+* The AXI registers arrive 11.8 ps before the core registers that they
+  exchange data with at SS, against the 10 ps aim (`signoff/pending`,
+  `runs/clock_trunk.rst`); the clock report keeps the miss open.
 * The top's own registers spread over 59.1 ps between their mean arrivals
-  at SS, since the delay stages ahead of the station taps are fixed while
-  the builder's trees below them are not; the port registers lie within
-  15.8 ps of the mean. Their mean lies 16.9 ps after the unit's at SS (353.3
-  against 336.4 ps), and a timing run over the partitions' views, which sees only
-  the top's registers, counts the port budgets from it. On the views the
-  top-port paths into the partitions therefore read 14 to 17 ps less setup
-  and 13 to 14 ps more hold than flat timing does at SS (`doc/integration.rst`, Timing in the
-  chip); flat timing counts from the unit's mean and passes.
-* 175 of the 291 hold-buffer chains at the top would meet the margin without
-  their buffers (`runs/hold_buffers.rst`).
+  at SS, and their mean lies 17 ps after the unit's, so a timing run over
+  the partitions' views reads the top-port paths into the partitions 14 to
+  17 ps pessimistic in setup and 13 to 14 ps optimistic in hold
+  (`doc/integration.rst`, Timing in the chip); flat timing passes.
+* 175 of the top's 291 hold-buffer chains of release 1.1 would meet the
+  margin without their buffers (`runs/hold_buffers.rst`).
+* The patch of `access_data[9]` copies its cone (30 gates for 24 swept): no
+  smaller form of the searched kinds was proved (`runs/eco.rst`).
 
 ## Targets and results
 
-Layout figures are from the release runs S31, S32 and S33 on the layouts of
-`make release` at commit 4128a0f (slow corner SS and fast corner FF,
+Layout figures are from the release runs S39, S40 and S41 on the layouts of
+`make release` at commit 32bf589 (slow corner SS and fast corner FF,
 extracted parasitics, 5% OCV). The partitions' layouts are byte for byte
-those of R9 (release 1.0), and the top's those of T31, whose sign-off run S30
-recorded the same figures (`runs/clock_trunk.rst`). Flat timing and the
+those of R9 (release 1.0), and the top's those of T34, release 1.1's T31 with
+the patch, whose sign-off run S38 recorded the same figures (`runs/eco.rst`). Flat timing and the
 project's own checks ran on the hand-off files of the release build, and the
 clock report on the release runs' own extraction. Testbench figures are from
 the release runs too. A run name leads to its record through
@@ -99,52 +88,57 @@ the release runs too. A run name leads to its record through
 
 | Target | Requirement | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Throughput, slowest slice | at least 907 descriptors/us | 927 | S31, S32, S33, bench `test=workload` | 4128a0f | met |
-| Unheld descriptor latency | at most 5 cycles | 4 | S31, S32, S33, bench `test=workload`, `test=order` | 4128a0f | met |
-| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification; S31, S32, S33, bench `test=order` | 4128a0f | met |
+| Throughput, slowest slice | at least 907 descriptors/us | 927 | S39, S40, S41, bench `test=workload` | 32bf589 | met |
+| Unheld descriptor latency | at most 5 cycles | 4 | S39, S40, S41, bench `test=workload`, `test=order` | 32bf589 | met |
+| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification; S39, S40, S41, bench `test=order` | 32bf589 | met |
 | Counter update seen by the next update one cycle later | forwarding | both pipelines forward from two stages | `make model` | 05b9645 | met in the model and bench |
-| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +52.6 / +7.6 ps, drain engine +64.3 / +7.8 ps, top +75.3 / +11.6 ps (on the partitions' views) | S31, S32, S33 | 4128a0f | met |
-| Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +51.6 ps setup (func at SS, flip-flop to flip-flop too), +91.4 ps setup and +16.9 ps hold across the partition pins, +7.8 ps hold inside a partition | F6, `make release` | 4128a0f | met |
-| Top timing on the views against flat timing | within a few ps | station and partition-output pin groups within 5 ps; top-port inputs into the partitions 14 to 17 ps pessimistic in setup and 13 to 14 ps optimistic in hold at SS (the views count budgets from the top's own mean); the drain engine's reset hold up to 20.7 ps pessimistic | `make view-timing`, `make timing-compare` on T31's hand-off files and F5 (the same layouts) | ea8928e | met across station paths; the port rows' offset is listed under open items |
-| Port registers within 5% of the period of the mean clock arrival | 53.3 ps | farthest 15.8 ps (SS, the top's core reset register) | `make clock-report` in `make release` | 4128a0f | met |
-| Clock-pin slew at TT | at most 60 ps | 30.3 ps (slices) | `make clock-report` in `make release` | 4128a0f | met |
-| Static IR drop | 1.0% partition, 2.0% top | slice 0.81%, drain engine 0.97%, top 1.05% (VDD), 1.14% (VSS) | S31, S32, S33 | 4128a0f | met |
-| Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | S31, S32, S33, `routing` | 4128a0f | met |
-| DRC and LVS | no class beyond a stock block's | passed at every level | S31, S32, S33, `drc`, `lvs` | 4128a0f | met |
-| SLVT share of cells, each level | at most 35% | slice 0.5%, drain engine 2.0%, top 3.0% (own cells), whole unit 1.0% | `make slvt-share` in `make release` | 4128a0f | met |
-| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge) | `make check-floorplan-routed` in `make release` | 4128a0f | met |
+| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +52.6 / +7.6 ps, drain engine +64.3 / +7.8 ps, top +75.5 / +11.6 ps (on the partitions' views) | S39, S40, S41 | 32bf589 | met |
+| Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +51.6 ps setup (func at SS, flip-flop to flip-flop too), +86.7 ps setup and +16.9 ps hold across the partition pins, +7.8 ps hold inside a partition | F8, `make release` | 32bf589 | met |
+| Top timing on the views against flat timing | within a few ps | station and partition-output pin groups within 5 ps; top-port inputs into the partitions 14 to 17 ps pessimistic in setup and 13 to 14 ps optimistic in hold at SS (the views count budgets from the top's own mean); the drain engine's reset hold up to 20.7 ps pessimistic | `make view-timing`, `make timing-compare` on T31's hand-off files and F5 (the same layouts; T34 keeps them outside the patch) | ea8928e | met across station paths; the port rows' offset is listed under open items |
+| Port registers within 5% of the period of the mean clock arrival | 53.3 ps | farthest 15.7 ps (SS, the top's core reset register) | `make clock-report` in `make release` | 32bf589 | met |
+| Clock-pin slew at TT | at most 60 ps | 30.3 ps (slices) | `make clock-report` in `make release` | 32bf589 | met |
+| Static IR drop | 1.0% partition, 2.0% top | slice 0.81%, drain engine 0.97%, top 1.05% (VDD), 1.14% (VSS) | S39, S40, S41 | 32bf589 | met |
+| Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | S39, S40, S41, `routing` | 32bf589 | met |
+| DRC and LVS | no class beyond a stock block's | passed at every level | S39, S40, S41, `drc`, `lvs` | 32bf589 | met |
+| SLVT share of cells, each level | at most 35% | slice 0.5%, drain engine 2.0%, top 3.0% (own cells), whole unit 1.0% | `make slvt-share` in `make release` | 32bf589 | met |
+| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge) | `make check-floorplan-routed` in `make release` | 32bf589 | met |
 | Partition utilization at RTL freeze | 52% | 51.9% slice, 51.8% drain engine | P14, P15; `doc/specification.rst`, Floorplan | dcb769e | met |
-| Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | S33 (`runs/outline_52.rst` for the choice) | 4128a0f | met |
-| Coverage over all runs | 90% of lines and branches | 100% and 100% at every level | S31, S32, S33 | 4128a0f | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S31, S32, S33 | 4128a0f | met; the slice's four survivors are argued equivalent in `runs/signoff.rst` |
-| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` in `make release` | 4128a0f | met |
-| Control outputs after reset | never unknown | none unknown (RTL and top netlist) | `make xcheck-netlist` in `make release`; RTL in CI | 4128a0f | met |
-| Testbench time | under 40 s for all runs | 22.2 s (top), 23.5 s (slice), 22.5 s (drain engine) of simulation for the twelve runs | S31, S32, S33, `bench` | 4128a0f | met |
+| Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | S41 (`runs/outline_52.rst` for the choice) | 32bf589 | met |
+| Coverage over all runs | 90% of lines and branches | 100% and 100% at every level | S39, S40, S41 | 32bf589 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S39, S40, S41 | 32bf589 | met; the slice's four survivors are argued equivalent in `runs/signoff.rst` |
+| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` in `make release` | 32bf589 | met |
+| Control outputs after reset | never unknown | none unknown (RTL and top netlist) | `make xcheck-netlist` in `make release`; RTL in CI | 32bf589 | met |
+| Testbench time | under 40 s for all runs | 26.3 s (top), 30.2 s (slice), 27.3 s (drain engine) of simulation for the twelve runs, with eight jobs sharing the machine | S39, S40, S41, `bench` | 32bf589 | met |
 
-Closed: the specification, the models, the RTL (frozen), the testbench with
-full coverage (locked), constraints with one revised set of partition
-budgets, the whole layout flow to GDS with hand-off views for every level,
-the top's clock trunk, scan enable tree and repairs of release 1.1; each
-level passes its release run, and flat timing passes across the hierarchy.
-Open: the AXI match and the other items listed under Release 1.1.
+Closed: the specification, the models, the RTL (frozen again at c41de26),
+the testbench with full coverage, constraints with one revised set of
+partition budgets, the whole layout flow to GDS with hand-off views for
+every level, the top's clock trunk, scan enable tree and repairs of release
+1.1, and the functional ECO of release 1.2; each level passes its release
+run, and flat timing passes across the hierarchy. Open: the AXI match and
+the other items listed under Release 1.2.
 
 ## Release history
 
 | Release | Commit | Release runs | What it is |
 |---|---|---|---|
+| 1.2 | 32bf589 (tag `v1.2`) | S39, S40, S41 SIGNOFF PASS with the release bars, `frozen` at the top, F8 and the own checks (`runs/release.rst`) | The store full error and the register map's revision, as an ECO of release 1.1's routed top (`runs/eco.rst`); partitions as in 1.1 |
 | 1.1 | 4128a0f (tag `v1.1`) | S31, S32, S33 SIGNOFF PASS with the release bars, F6 and the own checks (`runs/release.rst`) | The top re-implemented: clock trunk, scan enable tree, repairs at their causes; 14,971 placed cells at the top |
 | 1.0 | 074871d (tag `v1.0`) | S19, S21, S22 SIGNOFF PASS with the release bars, F4 and the own checks (`runs/release.rst`) | The first release; the top's tree was the tree builder's own, with 25,228 placed cells |
 
 To rebuild a release, check out its commit in a clean clone and build as
-then: `git checkout 4128a0f && make release` for 1.1, or `git checkout
-074871d && make release` for 1.0 (about 3 hours each on four threads). A
-release run compares its figures with the `runs/signoff.csv` of its own
-commit. Release 1.0's limits files differ from today's lock in one comment
+then: `git checkout 32bf589 && make release` for 1.2, `git checkout 4128a0f
+&& make release` for 1.1, or `git checkout 074871d && make release` for 1.0
+(about 3 hours each on four threads). Release 1.2's run also rebuilds
+release 1.1's top as the ECO's start and compares it, with the partitions,
+against the committed digests of release 1.1's hand-off files. A release
+run compares its figures with the `runs/signoff.csv` of its own commit. Release 1.0's limits files differ from today's lock in one comment
 line about the register files' power, so that its `lock` check fails: copy
 the current `signoff/*.limits.toml` over the checked-out ones first, which
 changes no limit. Release 1.0's testbench is the same as the locked one.
 
-`make handoff` writes, for every level, `build/LEVEL/final/`: the GDS (with
+`make handoff` writes, for every level, `build/LEVEL/final/` (for the top,
+the ECO's result, with its start in `build/iod_top/start/final/`): the GDS (with
 the register files as the only cells without layout, listed in
 `LEVEL.blackboxes` by `make gds-blackboxes`), the DEF, the netlist, the SPEF
 as `LEVEL_ss.spef`, `LEVEL_tt.spef` and `LEVEL_ff.spef` (the kit has one set
@@ -172,13 +166,14 @@ Known limits:
 * ASAP7 has no antenna rules, so sign-off's `antenna` check does not apply.
 * The IR drop holds for bumps fed at the pitch of
   `signoff/iod_top.bumps.toml` (each rail every 50 um along the strip).
-* The open items under Release 1.1; the AXI match is the one missed aim.
+* The open items under Release 1.2; the AXI match is the one missed aim.
 
 ## Using the repository
 
 You need the machine's EDA tools (see `tools/README.rst` for the four that
-synthesize, place, simulate and prove, and their versions) and the `signoff`
-command, which is the sign-off of this project and is required. The build
+synthesize, place, simulate and prove, and their versions), z3 for the
+ECO's proofs, and the `signoff` command, which is the sign-off of this
+project and is required. The build
 folder `build/` may be a link to a scratch disk.
 
 | Command | What it does |
@@ -201,6 +196,10 @@ folder `build/` may be a link to a scratch disk.
 | `make clock-report` | Clock insertion, skew at the port registers and clock-pin slew at every corner |
 | `make check` | Floorplan check, scan shift through every chain, four-state reset check |
 | `make check-floorplan-routed` | Floorplan check on the routed DEFs, with the top's channels and its ports against `views/pin_order/iod_top.pins` |
+| `make eco-iod_top` | Release 1.1's top rebuilt as the start (`build/iod_top/start`), the patch derived from the new RTL's netlist and applied to it (`runs/eco.rst`) |
+| `make eco-start-compare` | The start and the partitions against the digests of release 1.1's hand-off files |
+| `make trial-iod_top` | The new RTL through the whole top flow into `build/iod_top/trial`, as a cross-check of the ECO |
+| `make picture-eco`, `make eco-rerouted` | The patched region's picture, and the nets that the ECO routed again, by cause |
 | `make build-compare COMPARE_BUILD=DIR` | The hand-off files of this build against another build's, by content (GDS records without their date stamps) |
 | `make pin-order` | Pin order of every level from its routed DEF into `views/pin_order` |
 | `bash .ci/run` | Everything that CI runs |
@@ -215,5 +214,5 @@ folder `build/` may be a link to a scratch disk.
 | `doc/integration.rst` | The integrator's guide to the hard block: outline, pins, supplies, clocks, resets, scan, budgets, views |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `model/README.rst` | What the Murphi models check and leave out |
-| `runs/README.rst` | Every layout and sign-off run, with its figures; `runs/routing_first_pass.rst` for the first pass to GDS, `runs/closure.rst` for the closure, `runs/signoff.rst` for the whole sign-off runs, `runs/release.rst` for the release runs, `runs/top_cells.rst` for the top's cells by origin, `runs/clock_trunk.rst` for the top of release 1.1 |
+| `runs/README.rst` | Every layout and sign-off run, with its figures; `runs/eco.rst` for the ECO of release 1.2, `runs/routing_first_pass.rst` for the first pass to GDS, `runs/closure.rst` for the closure, `runs/signoff.rst` for the whole sign-off runs, `runs/release.rst` for the release runs, `runs/top_cells.rst` for the top's cells by origin, `runs/clock_trunk.rst` for the top of release 1.1 |
 | `tools/README.rst` | Tool versions and which tool runs each step |
