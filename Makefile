@@ -4,12 +4,13 @@ SHELL := /bin/bash
 BUILD ?= build
 LEVELS := iod_slice iod_drain iod_top
 
-# Release 1.1's top, the start of the ECO that gives the hand-off top
+# Every level is built from its RTL through the layout flow. The ECO of
+# flow/eco.mk starts from a released top, rebuilt here from its own RTL.
 ECO_START_HOME := $(BUILD)/iod_top/start
 ECO_START_SOURCES := $(shell realpath -m $(ECO_START_HOME))/rtl
 HANDOFF_iod_slice := final-iod_slice
 HANDOFF_iod_drain := final-iod_drain
-HANDOFF_iod_top := eco-iod_top
+HANDOFF_iod_top := final-iod_top
 
 .PHONY: all help
 all: help
@@ -95,7 +96,6 @@ release:
 
 signoff:
 	$(MAKE) --no-print-directory -j1 handoff
-	$(MAKE) --no-print-directory eco-start-compare
 	@mkdir -p $(TIMING_HOME)
 	@echo "flat timing: started beside the sign-off runs, log $(TIMING_HOME)/flat-timing.log"
 	@$(MAKE) --no-print-directory flat-timing TIMING_FROM=final TIMING_JOBS=$(SIGNOFF_TIMING_JOBS) \

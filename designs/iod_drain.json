@@ -13,8 +13,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.066667,
-      "target_ns": 1.066667
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {

@@ -29,13 +29,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.066667,
-      "target_ns": 1.066667
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "axi_clk",
-      "period_ns": 2.133334,
-      "target_ns": 2.133334
+      "period_ns": 2.0,
+      "target_ns": 2.0
     }
   ],
   "reset": {

@@ -1,11 +1,16 @@
-# Functional ECO of the routed top
+# Functional ECO of a routed top
 #
-# The top ships as release 1.1's routed layout with a patch. The start is
-# rebuilt from release 1.1's RTL, which this revision's RTL and a committed
-# reverse patch give, through the same synthesis and layout flow; the
-# partitions are shared with the hand-off. The patch comes from the new RTL's
-# netlist and is applied to the routed start database in steps, each saving
-# a database.
+# The tool for a functional change after a release: the routed top of the
+# release (the start) is rebuilt from its own RTL, which this revision's RTL
+# and a committed reverse patch give, through the same synthesis and layout
+# flow, in folders of its own under $(BUILD)/iod_top/start. The patch comes
+# from the new RTL's netlist and is applied to the routed start database in
+# steps, each saving a database; the result lands in $(BUILD)/iod_top/eco.
+# Release 1.2 was made so from release 1.1 (runs/eco.rst). From release 1.3
+# on, the hand-off top is built from its RTL by flow/flow.mk, and these
+# targets serve the next functional change: set ECO_RELEASE_COMMIT to the
+# released commit and write the reverse patch and digests again
+# (make start-patch start-digests).
 
 ECO_RELEASE_COMMIT := 4128a0f
 ECO_START_FILES := flow/iod_top/start
@@ -13,7 +18,16 @@ ECO_HOME := $(BUILD)/iod_top/eco
 ECO_THREADS ?= $(FLOW_THREADS)
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_PARTITION_LIBS := $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/views/$(level)_ss.lib)
-iod_top_eco_results = $(call flow_home,iod_top)/results/asap7/iod_top/eco
+ECO_START_LAYOUT := $(PROJECT_ROOT)/$(ECO_START_HOME)/layout
+iod_top_eco_results = $(ECO_START_LAYOUT)/results/asap7/iod_top/eco
+eco_start_results := $(ECO_START_LAYOUT)/results/asap7/iod_top/base
+eco_start_final := $(ECO_START_HOME)/final
+
+# The start through the layout flow, in its own folders
+.PHONY: eco-start
+eco-start $(eco_start_final)/iod_top.def: $(SYNTH_OUT_iod_top_start)/iod_top.v
+	$(MAKE) --no-print-directory final-iod_top FLOW_WORK_iod_top=$(ECO_START_LAYOUT) \
+	    iod_top_netlist=$(SYNTH_OUT_iod_top_start)/iod_top.v iod_top_final=$(eco_start_final)
 
 # Restore release 1.1's top RTL and prove it by its digests
 $(ECO_START_SOURCES)/sources.sha256: $(RTL_iod_top) $(ECO_START_FILES)/rtl_1_1.patch $(ECO_START_FILES)/rtl_1_1.sha256
@@ -39,11 +53,11 @@ start-digests:
 	  cd $(BUILD)/release_rtl && sha256sum $(RTL_iod_top); } > $(ECO_START_FILES)/rtl_1_1.sha256
 
 # Derive the patch from the routed start and the new RTL's netlist
-$(ECO_HOME)/patch.tcl: $(iod_top_final)/iod_top.def $(SYNTH_OUT_iod_top)/iod_top.v flow/scripts/eco_patch.py \
+$(ECO_HOME)/patch.tcl: $(eco_start_final)/iod_top.def $(SYNTH_OUT_iod_top)/iod_top.v flow/scripts/eco_patch.py \
 		$(ECO_PARTITION_LIBS)
 	mkdir -p $(ECO_HOME)
 	python3 flow/scripts/eco_patch.py --top iod_top \
-	    --routed $(iod_top_final)/iod_top.v --routed-def $(iod_top_final)/iod_top.def \
+	    --routed $(eco_start_final)/iod_top.v --routed-def $(eco_start_final)/iod_top.def \
 	    --new $(SYNTH_OUT_iod_top)/iod_top.v \
 	    --liberty "$(ECO_LIBERTY)/asap7sc7p5t_*_SS_nldm_2*.lib*" "$(ECO_LIBERTY)/asap7sc7p5t_SEQ_*_SS_*.lib" \
 	        $(ECO_PARTITION_LIBS) \
@@ -56,26 +70,26 @@ $(ECO_HOME)/patch.tcl: $(iod_top_final)/iod_top.def $(SYNTH_OUT_iod_top)/iod_top
 # (eco_1_patch.odb), placement of the new cells with every start cell locked
 # (eco_2_place.odb), routing of the touched nets (eco_3_route.odb), and the
 # patch's paths timed on extracted wires (5_route.odb)
-eco_make = $(call flow_make,iod_top) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+eco_make = $(call flow_make,iod_top) WORK_HOME=$(ECO_START_LAYOUT) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
 	ECO_PATCH=$(PROJECT_ROOT)/$(ECO_HOME)/patch.tcl ECO_REPORTS=$(PROJECT_ROOT)/$(ECO_HOME) \
 	ECO_HOLD_CELL=$(ECO_HOLD_CELL)
 
 # Hold buffers of the patch, the cell of the layout's own hold repair
 ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 
-$(iod_top_eco_results)/5_route.odb: $(ECO_HOME)/patch.tcl $(iod_top_results)/5_route.odb flow/scripts/eco_top.tcl
+$(iod_top_eco_results)/5_route.odb: $(ECO_HOME)/patch.tcl $(eco_start_final)/iod_top.def flow/scripts/eco_top.tcl
 	mkdir -p $(@D)
-	cp $(iod_top_results)/5_route.odb $(@D)/eco_0_start.odb
-	cp $(iod_top_results)/5_route.sdc $(@D)/5_route.sdc
+	cp $(eco_start_results)/5_route.odb $(@D)/eco_0_start.odb
+	cp $(eco_start_results)/5_route.sdc $(@D)/5_route.sdc
 	$(eco_make) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top
 	@grep '^eco:' $(call flow_home,iod_top)/logs/asap7/iod_top/eco/eco_top.log
 
 # Parasitics, reports and GDS as for any routed level
-$(iod_top_eco_results)/6_final.odb: $(iod_top_eco_results)/5_route.odb $(iod_top_results)/finish.inputs
+$(iod_top_eco_results)/6_final.odb: $(iod_top_eco_results)/5_route.odb
 	$(eco_make) do-finish
 	$(eco_make) do-gds
 
-ECO_FINAL := $(BUILD)/iod_top/final
+ECO_FINAL := $(BUILD)/iod_top/eco/final
 $(ECO_FINAL)/iod_top.def: $(iod_top_eco_results)/6_final.odb
 	mkdir -p $(@D)
 	for kind in def gds v spef; do cp $(iod_top_eco_results)/6_final.$$kind $(@D)/iod_top.$$kind; done
@@ -84,7 +98,7 @@ $(ECO_FINAL)/iod_top.def: $(iod_top_eco_results)/6_final.odb
 
 # Show that the start and the partitions are release 1.1's hand-off files
 .PHONY: eco-start-compare eco-start-digests
-eco-start-compare: final-iod_top $(addprefix abstract-,$(FLOW_PARTITIONS))
+eco-start-compare: $(eco_start_final)/iod_top.def $(addprefix abstract-,$(FLOW_PARTITIONS))
 	python3 flow/scripts/build_compare.py $(BUILD) --digests $(ECO_START_FILES)/release_1_1.digests \
 	    --levels $(LEVELS) --partitions $(FLOW_PARTITIONS) --level-folder iod_top=$(ECO_START_HOME)
 
@@ -95,14 +109,9 @@ eco-start-digests:
 	    --write-digests $(ECO_START_FILES)/release_1_1.digests \
 	    --title "Hand-off files of release 1.1 (make release at commit $(ECO_RELEASE_COMMIT))"
 
-.PHONY: eco-iod_top eco-patch trial-iod_top
+.PHONY: eco-iod_top eco-patch
 eco-patch: $(ECO_HOME)/patch.tcl
 eco-iod_top: $(ECO_FINAL)/iod_top.def
-
-# The new RTL through the whole top flow, as a cross-check of the ECO
-trial-iod_top:
-	$(MAKE) --no-print-directory final-iod_top FLOW_WORK_iod_top=$(PROJECT_ROOT)/$(BUILD)/iod_top/trial/layout \
-	    iod_top_netlist=$(SYNTH_OUT_iod_top)/iod_top.v iod_top_final=$(BUILD)/iod_top/trial/final
 
 # Draw the patched region of the routed top, the patch's cells and nets in colour
 ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
@@ -115,5 +124,5 @@ picture-eco: $(ECO_FINAL)/iod_top.def
 # The nets whose wires the ECO changed, by cause
 .PHONY: eco-rerouted
 eco-rerouted: $(ECO_FINAL)/iod_top.def
-	python3 flow/scripts/eco_rerouted.py $(iod_top_final)/iod_top.def $(ECO_FINAL)/iod_top.def \
+	python3 flow/scripts/eco_rerouted.py $(eco_start_final)/iod_top.def $(ECO_FINAL)/iod_top.def \
 	    --touched $(ECO_HOME)/touched_nets.txt --report $(ECO_HOME)/rerouted.txt

@@ -44,11 +44,6 @@ endef
 # FLOW_WORK_<level> puts a level's layout into a folder of its own, for a trial
 flow_home = $(or $(FLOW_WORK_$(1)),$(PROJECT_ROOT)/$(BUILD)/$(1)/layout)
 
-# The top's layout is release 1.1's, from its own RTL, and the hand-off is
-# that layout with the patch of flow/eco.mk
-FLOW_WORK_iod_top ?= $(PROJECT_ROOT)/$(ECO_START_HOME)/layout
-iod_top_netlist ?= $(FLOW_SYNTH_HOME)/iod_top/start/synth/iod_top.v
-iod_top_final ?= $(ECO_START_HOME)/final
 flow_results = $(call flow_home,$(1))/results/asap7/$(1)/base
 
 # Call the flow for one level, one stage at a time, never remaking synthesis

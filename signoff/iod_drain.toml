@@ -2,6 +2,10 @@
 include = "signoff/iod_drain.limits.toml"
 design = "designs/iod_drain.json"
 
+# The core clock period in ps; -D core_period_ps=1066.667 times the 937.5 MHz grade
+[vars]
+core_period_ps = "1000"
+
 [files]
 synth = "build/iod_drain/synth/iod_drain.v"
 def = "build/iod_drain/final/iod_drain.def"
@@ -10,6 +14,7 @@ gds = "build/iod_drain/final/iod_drain.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/iod_drain/func.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"

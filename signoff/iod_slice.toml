@@ -2,6 +2,10 @@
 include = "signoff/iod_slice.limits.toml"
 design = "designs/iod_slice.json"
 
+# The core clock period in ps; -D core_period_ps=1066.667 times the 937.5 MHz grade
+[vars]
+core_period_ps = "1000"
+
 [files]
 synth = "build/iod_slice/synth/iod_slice.v"
 def = "build/iod_slice/final/iod_slice.def"
@@ -10,6 +14,7 @@ gds = "build/iod_slice/final/iod_slice.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/iod_slice/func.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"

@@ -5,6 +5,8 @@ design = "designs/iod_top.json"
 # The hand-off top; -D layout=trial/final judges the full-flow trial instead
 [vars]
 layout = "final"
+# The core clock period in ps; -D core_period_ps=1066.667 times the 937.5 MHz grade
+core_period_ps = "1000"
 
 [files]
 synth = "build/iod_top/synth/iod_top.v"
@@ -14,6 +16,7 @@ gds = "build/iod_top/$layout/iod_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/iod_top/func.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -77,11 +80,3 @@ reason = "no register has a writable bit above 23, and unlisted bits are ignored
 module = "iod_sequencer"
 text = ["default: begin"]
 reason = "entry states reset to idle and are only written with the seven defined codes, so code 7 cannot occur"
-
-# Release 1.2 is release 1.1's routed top with a functional patch
-[frozen]
-start = "build/iod_top/start/final/iod_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_register_file.error[9]$_SDFF_PP0_", "u_register_file.irq_enable[9]$_SDFF_PP0_",
-  "_16811_", "_16812_", "_16813_", "_16814_", "_16815_", "_16816_", "_16817_", "_16818_", "_16820_", "_16821_", "_16822_", "_16823_", "_16824_", "_16825_", "_16826_", "_16827_", "_16828_", "_16829_", "_16830_", "_16831_", "_16832_", "_16833_", "_16834_", "_16835_"]
-reason = "the patch's two new registers (ERROR and IRQ_ENABLE bit 9) are new sinks of the clock tree, each on the leaf net of its neighbour bit 8; the 24 gates of the old read path of access_data[9], whose cone the patch copies, are swept once they drive nothing (flow/scripts/eco_patch.py, runs/eco.rst)"

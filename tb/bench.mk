@@ -13,6 +13,8 @@ BENCH_RTL := rtl/common/iod_pkg.sv \
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES := tb/iod_reference.sv tb/iod_tb.sv
 BENCH_RUNS := workload store order abort registers resets reset_phases wrap random:1 random:2 release timers
+# The core clock period that the throughput figures count with: the 1.0 GHz grade
+BENCH_PERIOD_NS ?= 1.0
 
 .PHONY: bench bench-build
 
@@ -34,7 +36,7 @@ bench: $(BENCH_DIR)/iod_tb
 	  case $$run in *:*) args="$$args +seed=$${run#*:}";; esac; \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr : _).log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/iod_tb $$args +period_ns=1.066667 > $$log 2>&1; \
+	  $(BENCH_DIR)/iod_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  figures=$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | paste -sd, -); \

@@ -1,7 +1,16 @@
 # Slice constraints, functional mode
 
-# Core clock
-set core_period 1066.667
+# Core clock. The period in ps is this file's one variable: 1,000 ps for the
+# 1.0 GHz grade, the default, or CORE_PERIOD_PS from the environment or a
+# Tcl variable of that name, 1066.667 for the 937.5 MHz grade. The AXI
+# period, the reset's half period and the scan ports' share follow from it.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 1000.0
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
