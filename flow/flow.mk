@@ -63,7 +63,12 @@ iod_top_views := $(foreach level,$(FLOW_PARTITIONS),\
 # The top's GDS takes in the partitions' own
 iod_top_gds_inputs := $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/final/$(level).def)
 
-.PHONY: floorplan place check-floorplan check-floorplan-faults ci-place-iod_slice ci-place-faults
+.PHONY: floorplan place check-floorplan check-floorplan-faults ci-place-iod_slice ci-place-faults path-classes
+
+# The stage and the number of endpoints that make path-classes reads
+PATHS_STAGE ?= 3_place
+PATHS_COUNT ?= 20000
+path-classes: $(addprefix path-classes-,$(FLOW_LEVELS))
 floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
 place: $(addprefix place-,$(FLOW_LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
@@ -154,7 +159,7 @@ $$($(1)_views_home)/$(1).lef $$($(1)_views_home)/$(1)_ss.lib &: $$($(1)_results)
 	$$(foreach corner,ss tt ff,$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_abstract.tcl \
 		VIEW_HOME=$(PROJECT_ROOT)/$$($(1)_views_home) VIEW_CORNER=$$(corner) RUN_LOG_NAME_STEM=view_$$(corner) &&) true
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1) picture-$(1) picture-routed-$(1) abstract-$(1)
+.PHONY: path-classes-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1) picture-$(1) picture-routed-$(1) abstract-$(1)
 floorplan-$(1): $$($(1)_results)/2_floorplan.odb
 cts-$(1): $$($(1)_results)/4_cts.odb
 route-$(1): $$($(1)_results)/5_route.odb
@@ -178,6 +183,15 @@ picture-routed-$(1): $$($(1)_final)/$(1).def
 check-floorplan-$(1):
 	$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl \
 		CHECK_DEF=$(PROJECT_ROOT)/$$($(1)_layout)/$(1).def RUN_LOG_NAME_STEM=check_floorplan
+
+# Sort the worst setup paths of a stage's database into classes
+path-classes-$(1):
+	mkdir -p $(BUILD)/$(1)/paths
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/worst_paths.tcl \
+		PATHS_STAGE=$(PATHS_STAGE) PATHS_COUNT=$(PATHS_COUNT) RUN_LOG_NAME_STEM=worst_paths \
+		PATHS_REPORT=$(PROJECT_ROOT)/$(BUILD)/$(1)/paths/$(PATHS_STAGE).rpt
+	python3 flow/scripts/path_classes.py $(BUILD)/$(1)/paths/$(PATHS_STAGE).rpt --level $(1) \
+		--output $(BUILD)/$(1)/paths/$(PATHS_STAGE)_classes.txt
 
 endef
 
