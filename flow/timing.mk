@@ -103,6 +103,21 @@ $(addprefix clock-report-,$(CLOCK_SESSIONS)): clock-report-%: $(TIMING_SEQUENTIA
 	@rm -f $(CLOCK_HOME)/clock_$*.row $(CLOCK_HOME)/clock_$*.rpt
 	@$(call timing_session,clock report,clock_report.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CLOCK_HOME),$(CLOCK_HOME)/$*.log,$(CLOCK_SETTINGS))
 
+# Measure the partition pins in flat timing as the budgets they would need,
+# latest arrivals at SS and earliest at FF, in the functional mode
+BUDGET_HOME := $(TIMING_HOME)/budgets
+BUDGET_SESSIONS := func_slow func_fast
+.PHONY: pin-budgets $(addprefix pin-budgets-,$(BUDGET_SESSIONS))
+$(addprefix pin-budgets-,$(BUDGET_SESSIONS)): pin-budgets-%: $(TIMING_SEQUENTIAL)
+	@echo "pin budgets: $* of $(TIMING_TOP)"
+	@rm -f $(BUDGET_HOME)/budgets_$*.txt
+	@$(call timing_session,pin budgets,pin_budgets.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(BUDGET_HOME),$(BUDGET_HOME)/$*.log)
+
+pin-budgets:
+	@mkdir -p $(BUDGET_HOME)
+	@$(MAKE) --no-print-directory -j$(TIMING_JOBS) $(addprefix pin-budgets-,$(BUDGET_SESSIONS))
+	@cat $(addprefix $(BUDGET_HOME)/budgets_,$(addsuffix .txt,$(BUDGET_SESSIONS))) | grep -v '^#' | sort -k2,2 -k1,1 | column -t -s "$$(printf '\t')"
+
 # Run the sessions, then gather one row of each into the summary. A missing
 # row is shown as such and fails the target.
 flat-timing:
