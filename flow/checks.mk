@@ -3,6 +3,10 @@
 CHECKS_HOME := $(BUILD)/checks
 SLVT_LIMIT ?= 35
 SLVT_NETLISTS ?= $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
+SLVT_LEAKAGE ?= $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(foreach vt,RVT SLVT,\
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_*.lib.gz)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib)
 PIN_ORDER_HOME := views/pin_order
 
 .PHONY: slvt-share pin-order check-floorplan-routed $(addprefix check-floorplan-routed-,$(LEVELS)) \
@@ -11,7 +15,7 @@ PIN_ORDER_HOME := views/pin_order
 # Count every level's cells by flavour, partitions included
 slvt-share:
 	@mkdir -p $(CHECKS_HOME)
-	@set -o pipefail; python3 flow/scripts/slvt_share.py --limit $(SLVT_LIMIT) $(SLVT_NETLISTS) \
+	@set -o pipefail; python3 flow/scripts/slvt_share.py --limit $(SLVT_LIMIT) $(SLVT_NETLISTS) --leakage $(SLVT_LEAKAGE) \
 	    | tee $(CHECKS_HOME)/slvt_share.txt
 
 # List the black boxes of every level's hand-off GDS: the register files

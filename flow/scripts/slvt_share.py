@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import fnmatch
+import gzip
 import os
 import re
 import sys
@@ -114,7 +115,7 @@ def top_module(path, modules):
 
 
 def count_level(path, modules, top, partitions, macros):
-    counts = {"RVT": 0, "LVT": 0, "SLVT": 0, "physical": 0, "macros": 0}
+    counts = {"RVT": 0, "LVT": 0, "SLVT": 0, "physical": 0, "macros": 0, "slvt_cells": {}}
     placed = {}
     unknown = set()
 
@@ -130,6 +131,8 @@ def count_level(path, modules, top, partitions, macros):
                 counts["physical"] += factor
             elif found:
                 counts[FLAVOURS[found.group(2)]] += factor
+                if found.group(2) == "SL":
+                    counts["slvt_cells"][found.group(1)] = counts["slvt_cells"].get(found.group(1), 0) + factor
             elif cell in partitions:
                 placed[cell] = placed.get(cell, 0) + factor
             elif any(fnmatch.fnmatchcase(cell, pattern) for pattern in macros):
@@ -144,12 +147,47 @@ def count_level(path, modules, top, partitions, macros):
     return counts, placed
 
 
+def read_leakage(paths):
+    """Return {cell: mean leakage in pW over its states} of Liberty files"""
+    leakage = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        unit = re.search(r'leakage_power_unit\s*:\s*"1pW"', text)
+        if not unit:
+            raise NetlistError(f"{path}: no leakage_power_unit of 1pW")
+        for match in re.finditer(r"\n\s*cell\s*\((\w+)\)\s*\{(.*?)(?=\n\s*cell\s*\(|\Z)", text, re.DOTALL):
+            values = [float(value) for value in
+                      re.findall(r"leakage_power\s*\(\)\s*\{[^}]*?value\s*:\s*([-\d.eE+]+)", match.group(2))]
+            if values:
+                leakage[match.group(1)] = sum(values) / len(values)
+    if not leakage:
+        raise NetlistError("no cell leakage in the Liberty files given")
+    return leakage
+
+
+def leakage_cost(cells, leakage):
+    """Leakage in uW of SLVT cells, and how much more than the same cells in RVT"""
+    own = 0.0
+    rvt = 0.0
+    for base, number in cells.items():
+        for name, target in ((f"{base}_ASAP7_75t_SL", "own"), (f"{base}_ASAP7_75t_R", "rvt")):
+            if name not in leakage:
+                raise NetlistError(f"no leakage for {name} in the Liberty files given")
+        own += number * leakage[f"{base}_ASAP7_75t_SL"]
+        rvt += number * leakage[f"{base}_ASAP7_75t_R"]
+    return own / 1e6, (own - rvt) / 1e6
+
+
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of each level's cells")
     parser.add_argument("netlists", nargs="+", help="routed netlists, partitions included")
     parser.add_argument("--limit", type=float, default=35.0, help="highest SLVT share in percent")
     parser.add_argument("--macro", action="append", default=["fakeregfile_*"],
                         help="pattern of memory cells, which have no flavour")
+    parser.add_argument("--leakage", nargs="+", default=[],
+                        help="typical Liberty files of the RVT and SLVT cells, for the SLVT cells' leakage cost")
     options = parser.parse_args()
 
     # Read every netlist before judging, so that a partition is known by name
@@ -203,6 +241,22 @@ def main():
             for key in total:
                 total[key] += number * results[partition][0][key]
         add_row(f"{name} as a unit", total, "partitions counted once an instance")
+
+    # Leakage of the SLVT cells at the typical corner, against RVT twins
+    if options.leakage:
+        try:
+            leakage = read_leakage(options.leakage)
+            for name, (counts, placed) in results.items():
+                cells = dict(counts["slvt_cells"])
+                for partition, number in placed.items():
+                    for base, count in results[partition][0]["slvt_cells"].items():
+                        cells[base] = cells.get(base, 0) + number * count
+                own, extra = leakage_cost(cells, leakage)
+                scope = " as a unit" if placed else ""
+                print(f"slvt: {name}{scope} SLVT cells leak {own:.2f} uW at TT, {extra:.2f} uW more than in RVT")
+        except NetlistError as error:
+            print(f"slvt: FAIL {error}")
+            return 1
 
     header = ("level", "cells", "RVT", "LVT", "SLVT", "SLVT share", "left out", "verdict")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
