@@ -27,7 +27,8 @@ FLOORPLAN_SCRIPTS := flow/scripts/floorplan_common.tcl flow/scripts/scan_swap.tc
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
 CTS_SCRIPTS := flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl tools/layout.mk
 iod_top_cts_scripts := flow/scripts/cts_prepare_top.tcl flow/scripts/cts_finish_top.tcl \
-	flow/scripts/clock_trunk.tcl flow/scripts/clock_trunk_axi.tcl flow/scripts/clock_trunk_axi_size.tcl \
+	flow/scripts/clock_trunk.tcl flow/scripts/clock_trunk_taps.tcl flow/scripts/clock_trunk_axi.tcl \
+	flow/scripts/clock_trunk_axi_size.tcl \
 	flow/scripts/scan_enable_tree.tcl
 ROUTE_SCRIPTS := $(wildcard tools/hooks/*.tcl) tools/layout.mk
 iod_top_route_scripts := flow/scripts/grt_repeaters.tcl

@@ -51,15 +51,17 @@ export KEEP_PORT_BUFFERS = 1
 
 # Clock trunk (specification, Clock trunk): root at the port, halves and
 # pairs on M6 and M7, a leaf at each partition pin, delay stages ahead of the
-# stations' trees, and the AXI registers on copies of the control region's
-# paths
+# taps of the stations and the control region, and the AXI registers on
+# copies of the control region's paths. After the tree the stages ahead of
+# each tap are counted and sized from CLOCK_TRUNK_DELAY_CELLS, and each new
+# stage starts as the first of them. The low-VT buffer is the fastest of the
+# set, so that two stages can close a gap a little wider than one stage.
 export CLOCK_TRUNK_ROOT_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_LEAF_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_TAP_CELL = BUFx12f_ASAP7_75t_R
-export CLOCK_TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_R
-export CLOCK_TRUNK_STATION_STAGES = 2
-export CLOCK_TRUNK_CONTROL_STAGES = 0
+export CLOCK_TRUNK_DELAY_CELLS = BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R \
+	BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL
 export CLOCK_TRUNK_AXI_SIZES = x2 x3 x4 x4f x5 x6f x8 x10 x11 x12 x12f x13 x16f x24
 
 # Clock tree: the trunk and the builder's trees below it, then the port

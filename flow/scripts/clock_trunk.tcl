@@ -52,14 +52,6 @@ proc trunk_buffer {name cell x y input} {
   return $output
 }
 
-# Chain delay stages from a net, west to east from a point
-proc delay_chain {name stages cell x y input} {
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set input [trunk_buffer ${name}_delay$stage $cell [expr {$x + 1.5 * $stage}] $y $input]
-  }
-  return $input
-}
-
 # Move loads from their net to another
 proc move_sinks {iterms net} {
   foreach iterm $iterms {
@@ -132,24 +124,19 @@ foreach partition $partitions pair {0 1 1 2 3} x $pins {
   lappend ::clock_trunk_leaves clock_trunk_leaf_[$partition getName]
 }
 
-# Stations and control region. The builder's trees below their taps are
-# shallower than the partitions' own, so each tap stands behind delay stages
-# that make up the difference.
+# Stations and control region, each tap straight on its node. The delay
+# ahead of each tap is set after the tree, against the tree built below it
+# (clock_trunk_taps.tcl).
 set tap_cell $::env(CLOCK_TRUNK_TAP_CELL)
-set delay_cell $::env(CLOCK_TRUNK_DELAY_CELL)
 set ::clock_trunk_taps {}
 foreach partition $partitions pair {0 1 2 3 3} x $pins {
   set name [$partition getName]
-  set y [expr {$tap_y + $row_height}]
-  set input [delay_chain clock_trunk_stations_$name $::env(CLOCK_TRUNK_STATION_STAGES) $delay_cell \
-    [expr {$x + 4.0}] $y [lindex $pairs $pair]]
-  set net [trunk_buffer clock_trunk_stations_$name $tap_cell [expr {$x + 1.0}] $y $input]
+  set net [trunk_buffer clock_trunk_stations_$name $tap_cell [expr {$x + 1.0}] [expr {$tap_y + $row_height}] \
+    [lindex $pairs $pair]]
   move_sinks $stations($name) $net
   lappend ::clock_trunk_taps clock_trunk_stations_$name
 }
-set control_input [delay_chain clock_trunk_control $::env(CLOCK_TRUNK_CONTROL_STAGES) $delay_cell \
-  [expr {$x0 - 6.0}] [expr {$tap_y + $row_height}] [lindex $pairs 0]]
-set control_net [trunk_buffer clock_trunk_control $tap_cell [expr {$x0 - 8.0}] $tap_y $control_input]
+set control_net [trunk_buffer clock_trunk_control $tap_cell [expr {$x0 - 8.0}] $tap_y [lindex $pairs 0]]
 move_sinks $control_sinks $control_net
 lappend ::clock_trunk_taps clock_trunk_control
 

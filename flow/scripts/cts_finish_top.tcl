@@ -1,10 +1,12 @@
 # Repair after the clock tree, top
 
-# Replace the taps' clocks by the level's own, and move the AXI registers'
-# branch onto the AXI clock's port
+# Replace the taps' clocks by the level's own, set the delay ahead of each
+# tap, and move the AXI registers' branch onto the AXI clock's port, which
+# then copies the control region's delay stages too
 delete_clock -all
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+source [file dirname [info script]]/clock_trunk_taps.tcl
 source [file dirname [info script]]/clock_trunk_axi.tcl
 
 # Read the port budgets again against the built tree's mean arrival. The
