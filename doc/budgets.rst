@@ -5,8 +5,7 @@ Every port of a slice and of u_drain is registered inside the partition, and
 the top drives or samples each partition pin from close by. The partition
 constraints (``constraints/iod_slice`` and ``constraints/iod_drain``) give these
 pins the input and output delays below. Like the top's budgets, they count from
-the mean clock arrival at the partition's registers, and every minimum delay
-is 0.
+the mean clock arrival at the partition's registers.
 
 One slice set serves all four slice positions, because each slice pin has the
 same surroundings at every position. A ``table_``, ``snapshot_``, ``drained_``
@@ -17,12 +16,86 @@ u_drain lie under the middle third of the die's south edge, right at u_drain's
 south edge, so they too reach their top ports through a buffer and a short
 wire.
 
-The first set was derived from the top's budgets and the station plan. It
-was revised once, in closure, from flat timing across the whole unit (last
-section), and the tables below give both.
+Every budget is a time, not a share of the period, except the top's reset
+and scan budgets. The first set was derived from the top's budgets and the
+station plan for the 937.5 MHz grade and revised once from flat timing
+(last section). The 1.0 GHz grade starts from that revised set and was
+revised once more from flat timing of its own first layouts.
+
+Budgets of the 1.0 GHz grade
+----------------------------
+
+The derivation below gives the same figures at 1,000 ps as at 1,066.7 ps,
+since none of its items depends on the period, and the revision of the
+937.5 MHz grade came from delays that flat timing measured on the layout.
+That revised set is therefore the derived set of the 1.0 GHz grade. The
+first layouts at 1,000 ps (R10, R11, and the top T38 with its new clock
+trunk) met it at every level, and ``make pin-budgets`` then measured every
+partition pin in flat timing (run F10): an input's latest arrival at SS and
+earliest at FF after the partition's own registers' mean arrival, and the
+time that the top takes after an output, taking the worst of the four
+slice positions. Every budget that the measurement exceeded was moved to
+the measured figure with 10 ps to spare, rounded outward to 10 ps. The
+others stand. The partitions were then built again on the revised set
+(R12, R13), and the top on their views (T39).
+
+=================================  ====  ============  =============  ================================================
+Pins                               Dir   Derived       Revised (F10)  Measured in F10 (worst position)
+=================================  ====  ============  =============  ================================================
+slice ``descriptor_in_*``          in    520 / -20 ps  520 / -20 ps   509.6 / -5.4 ps
+slice ``descriptor_in_ready``      out   510 / 0 ps    510 / 0 ps     467.1 / 39.5 ps
+slice ``enqueue_out_ready``        in    500 / -20 ps  500 / -20 ps   495.6 / -1.6 ps
+slice ``enqueue_out_valid``, data  out   510 / 0 ps    510 / 0 ps     471.1 / 34.2 ps
+slice ``table_*``                  in    100 / 0 ps    240 / 0 ps     227.6 / 23.6 ps (``u_slice2``, ``table_enable``)
+slice ``drained_event``            in    100 / 0 ps    250 / 0 ps     239.4 / 26.9 ps (``u_slice1``)
+slice ``core_rst_n``               in    100 / 0 ps    190 / 0 ps     177.2 / 37.2 ps (``u_slice2``)
+slice ``snapshot_*``               out   100 / 0 ps    130 / -30 ps   118.7 / -19.0 ps (``u_slice1``, ``u_slice0``)
+slice ``status_*``                 out   100 / 0 ps    350 / -30 ps   333.9 / -15.1 ps (``u_slice2``)
+drain ``departure_*``              in    600 / -20 ps  660 / -20 ps   644.5 / 8.5 ps (``departure_data[22]``)
+drain ``table_*``                  in    100 / 0 ps    220 / 0 ps     213.9 / 36.2 ps
+drain ``snapshot_*``               in    100 / 0 ps    570 / 0 ps     559.4 / 38.9 ps (``snapshot_count[133]``)
+drain ``core_rst_n``               in    100 / 0 ps    220 / 0 ps     208.6 / 52.0 ps
+drain ``drained_event``            out   100 / 0 ps    360 / -40 ps   341.1 / -25.5 ps
+drain ``status_*``                 out   100 / 0 ps    100 / -40 ps   73.4 / -21.6 ps
+both ``scan_*``                    both  100 / 0 ps    100 / 0 ps     not judged: no data in this mode
+=================================  ====  ============  =============  ================================================
+
+Figures are max / min. An input's measured figure is its arrival after the
+partition's mean, an output's the time that the top takes after the pin
+(max) and the latest change that the stations can take before the mean
+plus the hold uncertainty (min, a negative figure meaning after it).
+
+The station pins moved most. Their first budgets assumed a station's clock
+to output, a short net and 20 ps of clock mismatch, about 100 ps in all.
+Measured, they carry the station buses' repeaters and the top's hold
+buffers, 20 to 460 ps more, the most on the snapshot counts that cross the strip
+into u_drain. None of these paths is tight in flat timing: the closest,
+``core_rst_n`` into a slice, keeps 143.9 ps of setup on the revised set (F11). The
+departure inputs arrive 44.5 ps after the first budget, of which 24 ps is
+u_drain's own registers standing earlier than the slices' behind the same
+pin arrival (the trunk balances the pins, and u_drain's tree is shallower).
+The new minimum output budgets make each partition hold its station
+outputs past the mean arrival for as long as the stations need. The scan
+pins carry no data in the functional mode, where ``scan_en`` is held low,
+so their measured arrivals there are not budgets; the shift mode keeps
+30% of the ``scan_clk`` period on every port.
+
+At 1,000 ps with 32 ps of setup uncertainty, the revised set leaves 448 ps
+inside a slice after a descriptor input, 458 ps before a descriptor or
+enqueue output, 308 ps inside u_drain after a departure input and 398 ps
+after a snapshot input. The top's reset budget is half the period (500 ps)
+and its scan ports keep 30% of it (300 ps).
+
+Budgets of the 937.5 MHz grade
+------------------------------
+
+Releases 1.0 to 1.2 ran at 1,066.7 ps on the sets below. The 1.0 GHz
+layouts also serve this grade: its constraints are the same files with
+``CORE_PERIOD_PS`` at 1066.667 and the 1.0 GHz budgets, which leaves each
+partition 66.7 ps more inside.
 
 Estimates
----------
+~~~~~~~~~
 
 The derivations use the following figures for the slow corner (SS, RVT
 cells). The cell delays were read from the kit's Liberty with the loads shown.
@@ -45,7 +118,7 @@ timing view, against the top's own registers. The mismatch row is the residue
 that you should expect between the two mean arrivals.
 
 Slice
------
+~~~~~
 
 The last column is the time that the revised budget leaves inside the slice
 at 1,066.7 ps with 32 ps of setup uncertainty. A minimum delay is the
@@ -71,7 +144,7 @@ output left room for the net, one repeater, the station's setup and the
 mismatch.
 
 Drain engine
-------------
+~~~~~~~~~~~~
 
 ==================================================  ======  ===============  ===============  ======
 Pins                                                Dir     First (max/min)  Revised          Inside
@@ -86,7 +159,7 @@ The departure budget is the top's 530 ps plus the same buffer, wire and
 mismatch as on the descriptor inputs.
 
 Top ports without a stated budget
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's limits give no budget for the reset and the scan ports in the
 functional mode. The top constraints use these:

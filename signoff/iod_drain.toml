@@ -30,17 +30,32 @@ load_ff = 4.0
 [[timing.port]]
 name = ["departure_valid", "departure_data"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.660]
 
-# Pins driven by top stations
+# Pins driven by top stations, as flat timing measured them
 [[timing.port]]
-name = ["core_rst_n", "table_*", "snapshot_*", "scan_en", "scan_in"]
+name = ["core_rst_n", "table_*"]
+modes = ["func"]
+input_ns = [0.0, 0.220]
+
+[[timing.port]]
+name = ["snapshot_*"]
+modes = ["func"]
+input_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.100]
 
 # Pins read by top stations
 [[timing.port]]
-name = ["drained_event", "status_*", "scan_out"]
+name = ["drained_event"]
+modes = ["func"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["status_*", "scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.100]
 

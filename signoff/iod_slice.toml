@@ -37,15 +37,40 @@ name = ["descriptor_in_ready", "enqueue_out_valid", "enqueue_out_data"]
 modes = ["func"]
 output_ns = [0.0, 0.510]
 
-# Pins driven by top stations
+# Pins driven by top stations, as flat timing measured them
 [[timing.port]]
-name = ["core_rst_n", "table_*", "drained_event", "scan_en", "scan_in"]
+name = ["table_*"]
+modes = ["func"]
+input_ns = [0.0, 0.240]
+
+[[timing.port]]
+name = ["drained_event"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.190]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.100]
 
 # Pins read by top stations
 [[timing.port]]
-name = ["snapshot_*", "status_*", "scan_out"]
+name = ["snapshot_*"]
+modes = ["func"]
+output_ns = [0.0, 0.130]
+
+[[timing.port]]
+name = ["status_*"]
+modes = ["func"]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.100]
 

@@ -49,15 +49,26 @@ set outside [at_mean_arrival core_clk]
 
 # Departure notices, south edge, through the top's port buffers
 set departure_inputs [get_ports {departure_valid* departure_data*}]
-set_input_delay {*}$outside -max 600 $departure_inputs
+set_input_delay {*}$outside -max 660 $departure_inputs
 set_input_delay {*}$outside -min -20 $departure_inputs
 
-# Table broadcast, snapshot counts, reset and scan, from top stations
-set station_inputs [get_ports {core_rst_n table_* snapshot_* scan_en scan_in*}]
-set_input_delay {*}$outside -max 100 $station_inputs
-set_input_delay {*}$outside -min 0 $station_inputs
+# Table broadcast, snapshot counts and reset, from top stations. Each
+# budget is the latest arrival that flat timing measured, with 10 ps to
+# spare (doc/budgets.rst).
+set_input_delay {*}$outside -max 220 [get_ports table_*]
+set_input_delay {*}$outside -max 570 [get_ports snapshot_*]
+set_input_delay {*}$outside -max 220 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports {table_* snapshot_* core_rst_n}]
 
-# Drained events, status and scan, to top stations
-set station_outputs [get_ports {drained_event* status_* scan_out*}]
-set_output_delay {*}$outside -max 100 $station_outputs
-set_output_delay {*}$outside -min 0 $station_outputs
+# Scan ports carry no data in this mode, where scan_en is held low
+set_input_delay {*}$outside -max 100 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Drained events and status, to top stations. The minimum budgets make the
+# drain engine hold its outputs past the mean arrival, as long as the
+# stations need.
+set_output_delay {*}$outside -max 360 [get_ports drained_event*]
+set_output_delay {*}$outside -max 100 [get_ports status_*]
+set_output_delay {*}$outside -min -40 [get_ports {drained_event* status_*}]

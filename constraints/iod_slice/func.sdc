@@ -63,12 +63,23 @@ set_output_delay {*}$outside -min 0 $enqueue_outputs
 set_input_delay {*}$outside -max 500 [get_ports enqueue_out_ready]
 set_input_delay {*}$outside -min -20 [get_ports enqueue_out_ready]
 
-# Table broadcast, drained events, reset and scan, from top stations
-set station_inputs [get_ports {core_rst_n table_* drained_event* scan_en scan_in*}]
-set_input_delay {*}$outside -max 100 $station_inputs
-set_input_delay {*}$outside -min 0 $station_inputs
+# Table broadcast, drained events and reset, from top stations. Each
+# budget is the latest arrival that flat timing measured at any of the
+# four slice positions, with 10 ps to spare (doc/budgets.rst).
+set_input_delay {*}$outside -max 240 [get_ports table_*]
+set_input_delay {*}$outside -max 250 [get_ports drained_event*]
+set_input_delay {*}$outside -max 190 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports {table_* drained_event* core_rst_n}]
 
-# Snapshot counts, status and scan, to top stations
-set station_outputs [get_ports {snapshot_* status_* scan_out*}]
-set_output_delay {*}$outside -max 100 $station_outputs
-set_output_delay {*}$outside -min 0 $station_outputs
+# Scan ports carry no data in this mode, where scan_en is held low
+set_input_delay {*}$outside -max 100 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Snapshot counts and status, to top stations. The minimum budgets make
+# the slice hold its outputs past the mean arrival, as long as the
+# stations need.
+set_output_delay {*}$outside -max 130 [get_ports snapshot_*]
+set_output_delay {*}$outside -max 350 [get_ports status_*]
+set_output_delay {*}$outside -min -30 [get_ports {snapshot_* status_*}]
