@@ -86,10 +86,16 @@ export SETUP_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_repeaters.tcl
 export GRT_REPEATER_LENGTH = 150
 
-# Hold: repaired after global route and on the extracted wires after
-# routing, against the constraints' 8 ps of uncertainty and an 8 ps margin
-# (cts_finish_top.tcl)
+# Hold: repaired on the extracted wires after routing alone, against the
+# constraints' 8 ps of uncertainty and an 8 ps margin (cts_finish_top.tcl).
+# Repaired at global route as well, on its estimates, the top took 134 hold
+# buffers, and 64 of their 101 chains met the margin without them once
+# routed. A margin of a whole period below zero keeps the global route's
+# repair from buying any. The setup repair after the clock tree still buys a
+# few, whatever the margin, so the routed repair first takes out each chain
+# that the routed wires can spare.
 export LAYOUT_HOLD_UNCERTAINTY = 16
 export LAYOUT_AXI_HOLD_EXTRA = 10
-export HOLD_SLACK_MARGIN = -0.1
+export HOLD_SLACK_MARGIN = -1000
 export ROUTED_HOLD_MARGIN = -0.1
+export ROUTED_HOLD_TRIM_TCL = $(PROJECT_ROOT)/flow/scripts/hold_trim.tcl

@@ -24,9 +24,9 @@ set_clock_uncertainty -hold [expr {$::env(LAYOUT_HOLD_UNCERTAINTY) + $::env(LAYO
   -from [all_clocks] -to [get_clocks axi_clk]
 estimate_parasitics -placement
 
-# Repair setup, then legalize. Hold waits for the global route's wires:
-# repaired here on placement estimates, it put 2,056 buffers on partition
-# outputs into stations where the final views need 22 chains.
+# Repair setup, then legalize. Hold waits for the routed wires: repaired
+# here on placement estimates, it put 2,056 buffers on partition outputs
+# into stations where the final views need 22 chains.
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
