@@ -187,12 +187,16 @@ HOLD_JOBS ?= 2
 HOLD_LEVELS ?= iod_slice iod_drain iod_top
 HOLD_MODES ?= func shift
 HOLD_SESSIONS := $(foreach level,$(HOLD_LEVELS),$(addprefix $(level)_,$(HOLD_MODES)))
+
+# The top's layout repairs hold into the AXI registers 10 ps further
+# (LAYOUT_AXI_HOLD_EXTRA), so a chain there is short against 18 ps
+HOLD_SETTINGS_iod_top := HOLD_CLOCK_MARGINS='axi_clk 18'
 $(foreach level,$(HOLD_LEVELS),$(eval hold-classes-$(level)_%: TIMING_TOP = $(level)))
 .PHONY: hold-classes hold-classes-faults hold-classes-iod_top_views_func $(addprefix hold-classes-,$(HOLD_SESSIONS))
 $(addprefix hold-classes-,$(HOLD_SESSIONS)): hold-classes-%: $(TIMING_SEQUENTIAL)
 	@echo "hold classes: $(lastword $(subst _, ,$*)) mode of $(TIMING_TOP)"
 	@rm -f $(HOLD_HOME)/$*_fast.row
-	@$(call timing_session,hold classes,hold_classes.tcl,$(lastword $(subst _, ,$*)),fast,$(HOLD_HOME),$(HOLD_HOME)/$*.log)
+	@$(call timing_session,hold classes,hold_classes.tcl,$(lastword $(subst _, ,$*)),fast,$(HOLD_HOME),$(HOLD_HOME)/$*.log,$(HOLD_SETTINGS_$(TIMING_TOP)))
 
 # The top again on the partitions' views, as its layout's repair saw it
 hold-classes-iod_top_views_func: $(TIMING_SEQUENTIAL)

@@ -8,8 +8,17 @@ package require json
 set hold_prefix [timing_setting HOLD_PREFIX hold]
 set hold_family [timing_setting HOLD_FAMILY HB]
 set worst_count [timing_setting HOLD_WORST 5]
-# The layout repairs hold to 8 ps over the constraints' uncertainty
+# The layout repairs hold to 8 ps over the constraints' uncertainty, and
+# HOLD_CLOCK_MARGINS gives more for the registers of a named capture clock
+# ("axi_clk 18" at the top, as its layout repairs them)
 set hold_margin [timing_setting HOLD_MARGIN 8]
+set hold_clock_margins [timing_setting HOLD_CLOCK_MARGINS none]
+proc chain_margin {clock} {
+  if {$::hold_clock_margins ne "none" && [dict exists $::hold_clock_margins $clock]} {
+    return [dict get $::hold_clock_margins $clock]
+  }
+  return $::hold_margin
+}
 
 # Take the partitions of a flat session, or on views the instances named
 # in TIMING_INSTANCES, which are cells
@@ -447,7 +456,7 @@ foreach head $heads {
   dict set endpoints($class) [dict get $path end] 1
   set without [expr {[dict get $path slack] - [dict get $path delay]}]
   dict set chain($head) without $without
-  if {$without < $hold_margin} {
+  if {$without < [chain_margin [dict get $path end_clock]]} {
     incr short($class)
   }
   lappend spread($class,data) [dict get $path data]
@@ -474,6 +483,9 @@ puts $report "Parasitics: $timing_annotation"
 puts $report "Clock reconvergence credit: [expr {$timing_crpr ? "on" : "off"}]"
 puts $report ""
 puts $report "Each chain is timed on its worst hold path. Short chains would miss the $hold_margin ps"
+if {$hold_clock_margins ne "none"} {
+  puts $report "(into the registers of these clocks: $hold_clock_margins ps)"
+}
 puts $report "repair margin without their own delay. Medians in ps: data is the launch clock pin"
 puts $report "to the endpoint less the chain, skew the capture less the launch clock arrival,"
 puts $report "each midway between early and late (a port launches at its input delay, which"
