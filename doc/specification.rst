@@ -556,7 +556,8 @@ Half           BUFx16f_ASAP7_75t_L      231.4, 482.7       two pair nodes, 62.2 
 Pair           BUFx16f_ASAP7_75t_L      169.2, 293.5,      leaves, station branches and the control
                                         420.3, 545.1       tap, 61.1 to 63.6 um and 9.2 um down
 Leaf           BUFx12f_ASAP7_75t_L      each pin           the partition's clock pin, under 2 um
-Delay stage    BUFx4f_ASAP7_75t_R       beside the leaf    two ahead of each station tap
+Delay stages   BUFx2 to BUFx6f (RVT),   beside the tap     as many ahead of each tap as its tree
+               BUFx4f_ASAP7_75t_SL                         needs, set after the tree
 Tap            BUFx12f_ASAP7_75t_R      beside the leaf    the builder's tree of a column's stations
                                                            or of the control region
 =============  =======================  =================  ==========================================
@@ -582,26 +583,35 @@ Root output                                  38         27         21
 Half output                                  89         68         57
 Pair output                                  125        94         78
 Leaf output, each partition pin              158 +- 3   122 +- 2   103 +- 1
-Station tap output (two delay stages)        221        166        135
+Station tap output, no delay stage           168        129        108
 Control region tap output                    168        129        108
 Partition registers, mean                    333        248        201
 ===========================================  =========  =========  =========
 
 The partitions' registers arrive at a mean of about 333 ps at SS: the pin's
 150 ps without the late derate and the views' 183 ps midway between their
-shortest and longest path. The routed trunk of release 1.1 (run T31) gives
-337.1 ps over all 28,706 registers, the five pins within 4.2 ps of each
-other, and the top's own registers at a mean of 352.4 ps, 15 to 19 ps after
-the partitions' (``make clock-report``). The builder's trees below the taps are 95 to
-150 ps deep at SS for the stations and about 200 ps for the control region.
-The two delay stages bring the stations to the partitions' mean on average;
-a column's stations may stand up to 45 ps from it, which the partitions'
-port budgets, counted from the mean arrival, take as skew. The control
-region's tap comes from the west outer pair node without a delay stage, and
-its deeper tree ends about 10 ps after the partitions' mean. The regular
-threshold delay stages scale by about 0.65 from SS to TT where the trunk's
-low-threshold cells scale by 0.72 to 0.85, so the stations move by about
-5 ps against the partitions between corners.
+shortest and longest path. The builder's trees below the taps differ from
+one placement to the next: 95 to 150 ps deep at SS for the stations in
+release 1.1, 90 to 152 ps on the first 1.0 GHz placement, and 200 ps or so
+for the control region. A fixed number of delay stages therefore left the
+top's own registers 59.1 ps apart and their mean 17 ps after the
+partitions' in release 1.1.
+
+Each tap's delay is therefore set after the tree, from the tree itself
+(``flow/scripts/clock_trunk_taps.tcl``). The script aims at the
+partitions' registers, each clock pin's arrival at SS plus the midpoint of
+its view's shortest and longest clock tree path at the pin's slew, averaged
+over the five pins. It finds each tap's registers through the cells that
+pass the clock on, counted as the clock report counts them, and adds delay
+stages between the tap and its trunk node while the group's mean arrival is
+early. Each new stage is kept only if the group, with every stage sized
+again from a set of five buffers, comes nearer the aim. A group that is
+late with no stage moves up the trunk, a node at a time. On the 1.0 GHz top
+(T38) the aim was 349.3 ps, and the six groups took 2 to 5 stages each, 25
+in all, and ended within 0.8 ps of each other and 0.2 ps of the aim at the
+tree. On the routed layout the clock report gives the top's registers a
+mean of 345.6 ps against the unit's 347.2 ps, and a spread of 19.8 ps
+between the earliest and latest register's mean arrival.
 
 The builder makes every tree below the taps in one run, as one clock whose
 sources are the taps and the leaves, and by latency alone, without the data
