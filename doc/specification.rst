@@ -950,13 +950,19 @@ Layer           Partition               Top
 ==============  ======================  ==========================================================
 M1, M2          followpins              followpins
 M5              0.12 um at 5.4 um       0.12 um at 5.4 um
+                (2.7 um in u_drain)
 M6              0.288 um at 5.4 um      one pair in each band; the partitions' own stripes below
 M7              none                    0.544 um at 5.4 um over a partition, 10.8 um elsewhere
 M8              none                    2.0 um at 10.08 um
 M9              none                    2.0 um at 12.5 um, the bump layer
 ==============  ======================  ==========================================================
 
-Pitches are per rail. A partition's supply pins are its M6 stripes, cut into
+Pitches are per rail. The drain engine has a second set of M5 straps
+halfway between the first, because one pair of 5.4 um straps crosses each
+8.36 um register file, and at the 1.0 GHz grade's power (89.4 mW) its eight
+register files dropped 1.0009% through that pair (run S50).
+
+A partition's supply pins are its M6 stripes, cut into
 pieces 5.2 um long with 0.2 um between them, each centred on one of the top's
 M7 straps. The top draws those straps from each partition's origin (the first
 VSS strap centred 2.0 um in, VDD 0.672 um further), so every placement of the

@@ -20,7 +20,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 PDN_PARTITION_SCRIPTS := flow/scripts/pdn_partition.tcl flow/scripts/pdn_pins.tcl \
 	flow/scripts/partition_straps.tcl
 iod_slice_floorplan_scripts := flow/scripts/floorplan_slice.tcl $(PDN_PARTITION_SCRIPTS)
-iod_drain_floorplan_scripts := flow/scripts/floorplan_drain.tcl $(PDN_PARTITION_SCRIPTS)
+iod_drain_floorplan_scripts := flow/scripts/floorplan_drain.tcl flow/scripts/pdn_drain.tcl $(PDN_PARTITION_SCRIPTS)
 iod_top_floorplan_scripts := flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl \
 	flow/scripts/partition_straps.tcl flow/scripts/set_rc_top.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan_common.tcl flow/scripts/scan_swap.tcl
