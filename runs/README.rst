@@ -30,7 +30,7 @@ The records that explain a decision are ``partition_placement.rst``,
 for the whole sign-off of the final layouts, ``release.rst`` for the release
 runs (S19, S21, S22 of release 1.0; S31, S32, S33 of release 1.1) and ``top_cells.rst`` for the top's cells by origin and
 the trial T19 (S20, S23), and ``clock_trunk.rst`` for the top of release 1.1
-(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7), and ``release.rst`` for its release run (S39 to S41, F8). S23 failed ``record`` alone, which has no recorded
+(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7), ``release.rst`` for its release run (S39 to S41, F8), and ``speed_grade.rst`` for the 1.0 GHz grade of release 1.3 (P16, P17, T36 to T40, R10 to R13, S42 and later, F9 and later). S23 failed ``record`` alone, which has no recorded
 row for a trial. ``signoff.csv``
 holds the figures of the last sign-off run of each level, and is written
 again by the next one. P1 to P3 have no record but this table.
@@ -143,6 +143,34 @@ S38  iod_top    T34, ``make signoff-iod_top``, recorded            sign-off, 1 f
 S39  iod_slice  R9, ``make release`` of 1.2 in a clean clone       sign-off, PASS        +52.6   -       +7.6     -         passed   4083.3 um2 cells    32bf589  ``release.rst``
 S40  iod_drain  R9, ``make release`` of 1.2 in a clean clone       sign-off, PASS        +64.3   -       +7.8     -         passed   3019.9 um2 cells    32bf589  ``release.rst``
 S41  iod_top    T34, ``make release`` of 1.2 in a clean clone      sign-off, PASS        +75.5   -       +11.6    -         passed   2402.0 um2 cells    32bf589  ``release.rst``
+P16  iod_slice  trial at 1.000 ns, frozen RTL                      placed                +53     0.000   -        -         -        -                   984d30b  ``speed_grade.rst``
+P17  iod_drain  trial at 1.000 ns, frozen RTL                      placed                +71     0.000   -        1         -        -                   984d30b  ``speed_grade.rst``
+T36  iod_top    trial at 1.000 ns on release 1.2's views           placed                -34     -0.074  -        3         -        -                   984d30b  ``speed_grade.rst``
+R10  iod_slice  P16 through the flow                               routed                +36     -       +12      -         0        -                   984d30b  ``speed_grade.rst``
+R11  iod_drain  P17 through the flow                               routed                +45     -       +9       -         0        -                   984d30b  ``speed_grade.rst``
+T37  iod_top    the whole flow on R10 and R11's views              routed                +71     -       +3       -         0        -                   984d30b  ``speed_grade.rst``
+S42  iod_slice  R10, slack and electrical                          sign-off, partial     +49.7   -       +10.7    -         -        -                   984d30b  ``speed_grade.rst``
+S43  iod_drain  R11, slack and electrical                          sign-off, partial     +49.9   -       +6.8     -         -        -                   984d30b  ``speed_grade.rst``
+S44  iod_top    T37, slack and electrical                          sign-off, partial     +66.8   -       +10.9    -         -        -                   984d30b  ``speed_grade.rst``
+T38  iod_top    taps set from their trees                          routed                +83     -       +1       -         0        -                   0e89864  ``speed_grade.rst``
+R12  iod_slice  budgets revised from flat timing (F10)             routed                +34     -       +8       -         0        -                   7385007  ``speed_grade.rst``
+R13  iod_drain  budgets revised from flat timing (F10)             routed                +46     -       +10      -         0        -                   7385007  ``speed_grade.rst``
+T39  iod_top    on R12 and R13's views                             routed                +56     -       +2       -         0        -                   7385007  ``speed_grade.rst``
+S45  iod_slice  R12, slack and electrical                          sign-off, partial     +44.5   -       +7.8     -         -        -                   7385007  ``speed_grade.rst``
+S46  iod_drain  R13, slack and electrical                          sign-off, partial     +42.7   -       +10.6    -         -        -                   7385007  ``speed_grade.rst``
+S47  iod_slice  R12, slack at 1.066667 ns                          sign-off, partial     +111.2  -       +7.8     -         -        -                   7385007  ``speed_grade.rst``
+S48  iod_drain  R13, slack at 1.066667 ns                          sign-off, partial     +109.3  -       +10.6    -         -        -                   7385007  ``speed_grade.rst``
+T40  iod_top    hold on routed wires alone, chains trimmed         routed                +52     -       +0       -         0        -                   12c5e7d  ``speed_grade.rst``
+S49  iod_slice  R12, ``make signoff``, recorded                    sign-off, PASS        +44.5   -       +7.8     -         passed   4070.8 um2 cells    d28d252  ``speed_grade.rst``
+S50  iod_drain  R13, ``make signoff``, recorded                    sign-off, 1 failed    +42.7   -       +10.6    -         passed   3117.3 um2 cells    12c5e7d  ``speed_grade.rst``
+R14  iod_drain  second set of M5 straps                            routed                +31     -       +8       -         0        -                   d28d252  ``speed_grade.rst``
+S51  iod_drain  R14, power and ir                                  sign-off, partial     -       -       -        -         -        -                   d28d252  ``speed_grade.rst``
+T41  iod_top    on R12 and R14's views                             routed                +87     -       +1       -         0        -                   d28d252  ``speed_grade.rst``
+S52  iod_drain  R14, ``make signoff-iod_drain``, recorded          sign-off, PASS        +44.9   -       +7.7     -         passed   3124.8 um2 cells    d28d252  ``speed_grade.rst``
+S53  iod_top    T41, ``make signoff-iod_top``, recorded            sign-off, PASS        +91.1   -       +8.9     -         passed   2377.5 um2 cells    d28d252  ``speed_grade.rst``
+S54  iod_slice  R12, slack at 1.066667 ns                          sign-off, partial     +111.2  -       +7.8     -         -        -                   d28d252  ``speed_grade.rst``
+S55  iod_drain  R14, slack at 1.066667 ns                          sign-off, partial     +111.6  -       +7.7     -         -        -                   d28d252  ``speed_grade.rst``
+S56  iod_top    T41, slack at 1.066667 ns                          sign-off, partial     +136.4  -       +8.9     -         -        -                   d28d252  ``speed_grade.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

@@ -3,53 +3,53 @@ iod_drain,bench_cycles,16536
 iod_drain,bench_max_drain_release_cycles,1675
 iod_drain,bench_max_drain_release_idle_cycles,11
 iod_drain,bench_max_unheld_latency_cycles,4
-iod_drain,bench_min_slice_descriptors_per_us,927
+iod_drain,bench_min_slice_descriptors_per_us,989
 iod_drain,bench_releases_in_order,5219
-iod_drain,cell_area_um2,3019.93
+iod_drain,cell_area_um2,3124.84
 iod_drain,core_area_um2,9874.28
 iod_drain,die_area_um2,10626.4
 iod_drain,excepted_endpoints,0
 iod_drain,exceptions,2
-iod_drain,hold_slack_ns,0.007815
-iod_drain,period_ns,1.06667
-iod_drain,power_mw,86.2635
-iod_drain,setup_slack_ns,0.064297
-iod_drain,synth_cells,16868
+iod_drain,hold_slack_ns,0.007704
+iod_drain,period_ns,1
+iod_drain,power_mw,89.6204
+iod_drain,setup_slack_ns,0.044946
+iod_drain,synth_cells,17231
 iod_drain,timed_endpoints,16256
-iod_drain,wire_length_um,141818
+iod_drain,wire_length_um,148295
 iod_slice,bench_cycles,16536
 iod_slice,bench_max_drain_release_cycles,1675
 iod_slice,bench_max_drain_release_idle_cycles,11
 iod_slice,bench_max_unheld_latency_cycles,4
-iod_slice,bench_min_slice_descriptors_per_us,927
+iod_slice,bench_min_slice_descriptors_per_us,989
 iod_slice,bench_releases_in_order,5219
-iod_slice,cell_area_um2,4083.33
+iod_slice,cell_area_um2,4070.78
 iod_slice,core_area_um2,9149.24
 iod_slice,die_area_um2,9862.15
 iod_slice,excepted_endpoints,0
 iod_slice,exceptions,2
-iod_slice,hold_slack_ns,0.007642
-iod_slice,period_ns,1.06667
-iod_slice,power_mw,38.3379
-iod_slice,setup_slack_ns,0.052629
-iod_slice,synth_cells,23203
+iod_slice,hold_slack_ns,0.007808
+iod_slice,period_ns,1
+iod_slice,power_mw,39.9756
+iod_slice,setup_slack_ns,0.044522
+iod_slice,synth_cells,23127
 iod_slice,timed_endpoints,22774
-iod_slice,wire_length_um,183830
+iod_slice,wire_length_um,181544
 iod_top,bench_cycles,16536
 iod_top,bench_max_drain_release_cycles,1675
 iod_top,bench_max_drain_release_idle_cycles,11
 iod_top,bench_max_unheld_latency_cycles,4
-iod_top,bench_min_slice_descriptors_per_us,927
+iod_top,bench_min_slice_descriptors_per_us,989
 iod_top,bench_releases_in_order,5219
-iod_top,cell_area_um2,2401.97
+iod_top,cell_area_um2,2377.52
 iod_top,core_area_um2,69864.6
 iod_top,die_area_um2,73192.1
 iod_top,excepted_endpoints,0
 iod_top,exceptions,2
-iod_top,hold_slack_ns,0.011616
-iod_top,period_ns,1.06667
-iod_top,power_mw,244.657
-iod_top,setup_slack_ns,0.075494
-iod_top,synth_cells,10397
+iod_top,hold_slack_ns,0.008869
+iod_top,period_ns,1
+iod_top,power_mw,254.828
+iod_top,setup_slack_ns,0.091132
+iod_top,synth_cells,10827
 iod_top,timed_endpoints,17948
-iod_top,wire_length_um,354563
+iod_top,wire_length_um,350175
