@@ -80,6 +80,18 @@ pins carry no data in the functional mode, where ``scan_en`` is held low,
 so their measured arrivals there are not budgets; the shift mode keeps
 30% of the ``scan_clk`` period on every port.
 
+Measured again on the layouts of the revised set (R12, R13 and T39, run
+F11), every group lies inside its budget but three: the drain engine's
+``drained_event`` outputs need 412.2 ps against 360, a slice's
+``enqueue_out_ready`` arrives at 511.7 ps against 500, and its ``table_``
+inputs at 248.0 ps against 240. The top's repairs move these figures from
+one layout to the next by tens of ps. Flat timing gives those groups
+109.3 ps or more of setup, so the partitions' own slack covers them, and the
+budgets stand as revised once. The drain engine was built once more on the
+same budgets (R14, for its power grid), and the released top (T41) on its
+views; flat timing of those layouts passes (F13), and their pin budgets
+were not measured.
+
 At 1,000 ps with 32 ps of setup uncertainty, the revised set leaves 448 ps
 inside a slice after a descriptor input, 458 ps before a descriptor or
 enqueue output, 308 ps inside u_drain after a departure input and 398 ps

@@ -134,12 +134,12 @@ plusargs.
    * - K1
      - serious
      - The derivation's own figures put the control region's registers 27 ps after the partitions' (a 168 ps tap and a 200 ps tree against 150 ps and 183 ps), so hold from partitions and stations into it loses 27 ps and setup the other way.
-     - The control region's tap comes from the west outer pair node without delay stages; the builder balances its gated and ungated registers in one tree. The specification gives the measured group means.
+     - The control region's tap comes from the west outer pair node without delay stages; the builder balances its gated and ungated registers in one tree. The specification gives the measured group means. From release 1.3 every tap, the control region's too, takes delay stages that a script chooses after the tree from the group's measured arrival, against the partitions' mean: 0.2 ps from it at the tree on the released top (T40).
      - ``make clock-report`` (the top's registers against the partitions' mean, port registers within 53.3 ps) and flat timing of every run from T22 on (runs/clock_trunk.rst)
    * - K2
      - serious
      - Two delay stages for every station tap cannot centre trees of 95 to 150 ps: a column's stations can stand 46 ps from the partitions' registers, and hold from a slice into a station loses that much at SS and about 33 ps at TT.
-     - The spread is measured and taken as skew by the partitions' port budgets, which count from the mean arrival; hold is repaired on the routed wires to 8 ps over the uncertainty.
+     - The spread is measured and taken as skew by the partitions' port budgets, which count from the mean arrival; hold is repaired on the routed wires to 8 ps over the uncertainty. Release 1.3 sets each station tap's stages from its own tree instead (``flow/scripts/clock_trunk_taps.tcl``), and the clock report gives the top's registers within 20 ps of each other (runs/speed_grade.rst).
      - ``make clock-report`` and ``make hold-classes`` (partition output to station class) and the whole sign-off of the top (runs/clock_trunk.rst)
    * - K3
      - serious

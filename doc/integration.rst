@@ -11,53 +11,66 @@ This guide gives what you need to place the block in the chip, connect it,
 feed it and time it. The ports and registers are described in
 ``doc/interface.rst`` and the behaviour in ``doc/specification.rst``.
 
-The block that you receive is release 1.2, commit 32bf589, whose layouts
-are the partitions of run R9 (``runs/closure.rst``, unchanged since release
-1.0) and the top of run T34, release 1.1's top (T31, ``runs/clock_trunk.rst``)
-with a functional patch (``runs/eco.rst``). The release runs S39
-(slice), S40 (drain engine) and S41 (top) judge them, built by
-``make release`` in a clean clone, and flat timing (run F8) and the
-clock report were taken on their hand-off files. The comparison of the top
-on the views with flat timing was taken on release 1.1's files (T31), whose
-placement, clock tree and wires outside the control region T34 keeps. Closure
-changed the partitions' supply pins, the timing views and the partition
-budgets after the first pass to GDS (runs S4 to S6 of commit f112305,
-``runs/signoff.rst``), and release 1.1 changed the top's clock tree and
-repairs (``runs/clock_trunk.rst``). Earlier runs are given here where the
-release runs have no figure of their own.
+This guide describes release 1.3, the 1.0 GHz grade, whose layouts were
+built from commit d28d252: every level again from the RTL of commit c41de26
+on release 1.2's outlines, pin order and orientation, the slice of run
+R12, the drain engine of run R14 and the top of run T41
+(``runs/speed_grade.rst``). The recorded sign-off runs S49, S52 and S53
+judge them, and flat timing (run F13) and the clock report were taken on
+their hand-off files. Release 1.3's release run is still to come; until it
+passes, the released block is release 1.2 (commit 32bf589, tag ``v1.2``),
+whose figures the earlier rows of the tables below keep. Earlier runs are
+given here where these have no figure of their own.
 
 .. image:: images/iod_top_routed.jpg
    :alt: Routed top level, west end on the left
 
-What release 1.2 changes
+What release 1.3 changes
 ------------------------
 
-Release 1.2 adds one register bit and a revision number, and changes
-nothing else that you see at the ports (interface document, Registers):
+Release 1.3 changes nothing that you see at the ports or in the registers.
+It runs ``core_clk`` at 1.000 ns and ``axi_clk`` at 2.000 ns, and the same
+layouts also meet the 937.5 MHz grade of releases 1.0 to 1.2 (see Speed
+grades). The block keeps release 1.2's outline, pins, pin order,
+orientation, supply pins and bump pitch, so the chip's floorplan takes the
+new views unchanged, and no pin moved. Three things inside the block
+differ from release 1.2, and you see them in timing alone:
 
-=====================  ==========================================================================
-Register               Change
-=====================  ==========================================================================
-ERROR (0x00C)          Bit 9 ``store_full``: sticky, write 1 to clear, set while any bit of
-                       ``STATUS.store_full`` and ``STATUS.ready`` are both high
-IRQ_ENABLE (0x010)     Bit 9 enables ``store_full`` onto ``axi_irq``, as for the other bits
-IDENTITY (0x000)       Bits 15:8 give the register map's revision: 1 (0 in releases 1.0 and 1.1)
-=====================  ==========================================================================
+* The top's clock trunk sets the delay ahead of each station and control
+  tap from the tree built below it, so the top's own registers now arrive
+  with the partitions' (Clocks).
+* The top repairs hold on its routed wires alone, and the partitions hold
+  their station outputs past the mean arrival (Port budgets).
+* The partition budgets were revised once from flat timing at 1.0 GHz
+  (``doc/budgets.rst``).
 
-Software written for revision 0 that writes all ones to IRQ_ENABLE now
-enables bit 9. Write 0 to unlisted bits. ``store_full`` can't be cleared
-while a store stays full, so an interrupt handler must clear IRQ_ENABLE bit 9,
-remove the cause, wait until ``STATUS.store_full`` reads 0, then clear the
-bit and enable it again (specification, Store full error).
+Release 1.2 added ``ERROR.store_full`` (bit 9) with its enable in
+IRQ_ENABLE, and the register map's revision in ``IDENTITY[15:8]`` (1);
+software written for revision 0 that writes all ones to IRQ_ENABLE enables
+bit 9 too (``doc/interface.rst``, Registers).
 
-The block is release 1.1's with a patch on the routed top
-(``runs/eco.rst``). The partitions' GDS, DEF, netlists, SPEF, LEF and
-Liberty views are the same bytes as release 1.1's. The top's outline, ports,
-pins and pin order, placement and clock tree are release 1.1's too, as
-sign-off's ``frozen`` check shows, except for 40 added and 24 removed cells
-in the control region and 204 nets routed again there. The top's new
-hand-off files are its GDS, DEF, netlist and SPEF in ``build/iod_top/final``
-(the SDC files are unchanged). Timing at the top's ports is as before.
+Speed grades
+~~~~~~~~~~~~
+
+One layout of each level serves both grades. The constraint files take
+the core period from one variable, and the views of the partitions are
+timing models with no period in them.
+
+==============  ============  ===========  =======================================  ======================
+Grade           ``core_clk``  ``axi_clk``  Constraints                              Sign-off
+==============  ============  ===========  =======================================  ======================
+1.0 GHz         1.000 ns      2.000 ns     ``func.sdc`` and ``shift.sdc`` as they   S49, S52, S53
+                                           are
+937.5 MHz       1.066667 ns   2.133333 ns  the same files with ``CORE_PERIOD_PS``   S54 to S56 (slack)
+                                           set to 1066.667 (environment or Tcl)
+==============  ============  ===========  =======================================  ======================
+
+Read the constraints with the variable unset for the 1.0 GHz grade, and
+set it before you read them for the 937.5 MHz grade. The AXI period, the
+reset's budget (half the period) and the scan ports' functional share
+(30%) follow from it, and every other budget is a time that both grades
+share. The sign-off configurations pass it as ``-D core_period_ps=1066.667``.
+Use the same GDS, DEF, netlists, SPEF, LEF and Liberty files for both.
 
 Sign-off
 --------
@@ -92,27 +105,33 @@ iod_drain  S40   PASS         release 1.2: 29 passed, record within 2% of S17
 iod_top    S41   PASS         release 1.2: 31 passed, frozen and levels among them, record
                               within 2% of S38
 flat       F8    PASS         every session, on the release build of 1.2
+iod_slice  S49   PASS         release 1.3's slice (R12) at 1.000 ns: 28 passed, recorded
+iod_drain  S50   FAIL         R13 at 1.000 ns: ``ir`` alone, 1.0009% on VDD; R14 adds M5 straps
+flat       F12   PASS         every session at 1.000 ns, on R12, R13 and T40
+iod_drain  S52   PASS         release 1.3's drain engine (R14) at 1.000 ns: 28 passed, recorded
+iod_top    S53   PASS         release 1.3's top (T41) at 1.000 ns: 29 passed, recorded
+flat       F13   PASS         every session at 1.000 ns, on R12, R14 and T41
 =========  ====  ===========  ===================================================================
 
-The figures below are release 1.2's. The partitions' are those of release
-1.0 (S16 to S19, S21), whose layouts they are.
+The figures below are release 1.3's at 1.000 ns, from the recorded runs.
+Release 1.2's are given after each, from S39 to S41.
 
-==================================  =================  =================  ==============
-Figure                              iod_slice          iod_drain          iod_top
-==================================  =================  =================  ==============
-Run                                 S39                S40                S41
-Setup slack, worst mode and corner  +52.6 ps           +64.3 ps           +75.5 ps
-Hold slack, worst mode and corner   +7.6 ps            +7.8 ps            +11.6 ps
-Power, workload at TT               38.3 mW            86.3 mW            244.7 mW
-Static IR drop, VDD                 0.80% (5.59 mV)    0.97% (6.78 mV)    1.05%
-Static IR drop, VSS                 0.81% (5.64 mV)    0.97% (6.78 mV)    1.14%
-Die area                            9,862.1 um2        10,626.4 um2       73,192.1 um2
-Synthesized cells                   23,203             16,868             10,397
-Placed cells                        26,821             20,977             14,987
-Registers                           5,474              3,458              3,434
-Mean clock arrival, level alone     201.2 ps at SS     196.4 ps at SS     353.4 ps at SS
-Clock skew, level alone             14.2 ps            17.7 ps            72.8 ps
-==================================  =================  =================  ==============
+==================================  ==================  ==================  ==================
+Figure                              iod_slice           iod_drain           iod_top
+==================================  ==================  ==================  ==================
+Run                                 S49 (S39)           S52 (S40)           S53 (S41)
+Setup slack, worst mode and corner  +44.5 (+52.6) ps    +44.9 (+64.3) ps    +91.1 (+75.5) ps
+Hold slack, worst mode and corner   +7.8 (+7.6) ps      +7.7 (+7.8) ps      +8.9 (+11.6) ps
+Power, workload at TT               40.0 (38.3) mW      89.6 (86.3) mW      254.8 (244.7) mW
+Static IR drop, VDD                 0.82% (0.80%)       0.47% (0.97%)       1.04% (1.05%)
+Static IR drop, VSS                 0.83% (0.81%)       0.47% (0.97%)       1.18% (1.14%)
+Die area                            9,862.1 um2         10,626.4 um2        73,192.1 um2
+Synthesized cells                   23,127 (23,203)     17,231 (16,868)     10,827 (10,397)
+Placed cells                        26,795 (26,821)     22,437 (20,977)     15,297 (14,987)
+Registers                           5,474               3,458               3,434
+Mean clock arrival, level alone     204.6 ps at SS      210.3 ps at SS      336.3 ps at SS
+Clock skew, level alone             15.1 ps             14.1 ps             34.3 ps
+==================================  ==================  ==================  ==================
 
 A partition's setup slack is that of the functional mode at SS, and its hold
 slack that of both modes at FF, where the layout repairs hold to about 8 ps.
@@ -323,8 +342,9 @@ Clocks
 ========  ===============  ===========  ==========  =======================================
 Clock     Pin              Period       Frequency   Source
 ========  ===============  ===========  ==========  =======================================
-core_clk  ``core_clk``     1.066667 ns  937.5 MHz   The chip's core clock
-axi_clk   ``axi_clk``      2.133333 ns  468.75 MHz  ``core_clk`` divided by 2, rising with
+core_clk  ``core_clk``     1.000 ns     1.0 GHz     The chip's core clock (1.066667 ns,
+                                                    937.5 MHz, in the slower grade)
+axi_clk   ``axi_clk``      2.000 ns     500 MHz     ``core_clk`` divided by 2, rising with
                                                     every other rising edge of ``core_clk``
 scan_clk  Both clock pins  10 ns        100 MHz     The tester, in the shift mode
 ========  ===============  ===========  ==========  =======================================
@@ -344,9 +364,9 @@ The table gives the arrival of ``core_clk`` behind its pin in the functional
 mode, from the clock report across the hierarchy (``make clock-report``): the
 mean late arrival over every register, the skew between the registers' mean
 arrivals, the port register farthest from the unit's mean and the worst
-clock-pin slew. The port registers of every level must lie within 53.3 ps, 5%
-of the period, of the unit's mean at every corner, and the clock-pin slew
-limit is 60 ps at TT.
+clock-pin slew. The port registers of every level must lie within 50 ps, 5%
+of the period (53.3 ps in the slower grade), of the unit's mean at every
+corner, and the clock-pin slew limit is 60 ps at TT.
 
 ======  ===========  =========  =========  ======================  ===============
 Corner  Runs         Mean (ps)  Skew (ps)  Farthest port register  Worst clock-pin
@@ -368,6 +388,9 @@ FF      release 1.1  203.2      45.6       13.7                    24.5
 SS      release 1.2  336.4      61.7       15.7                    44.1
 TT      release 1.2  251.1      50.2       15.2                    30.3
 FF      release 1.2  203.2      45.5       13.6                    24.5
+SS      1.3 (S53)    334.5      28.2       17.6                    43.2
+TT      1.3 (S53)    251.2      23.2       13.0                    31.4
+FF      1.3 (S53)    204.0      23.5       10.6                    26.4
 ======  ===========  =========  =========  ======================  ===============
 
 The rows of R9 with T18 or T31 read the hand-off SPEF of the layout flow's
@@ -387,6 +410,12 @@ the station taps stand behind delay stages of fixed length, while the
 builder's trees below them differ in depth. The top's port registers lie
 within 15.8 ps of the unit's mean.
 
+In release 1.3 the top's own registers arrive within 14.2 ps of each other
+at SS, their mean 1.8 ps after the unit's (336.3 ps against 334.5 ps), the
+partitions' clock pins within 8.7 ps, and the AXI registers 0.8 ps from
+their core partners (5.2 ps at TT, 8.5 ps at FF). Release 1.3's rows are
+from the recorded runs' extraction.
+
 Balance the chip's tree to the ``core_clk`` pin with the mean as the block's
 insertion delay, because the port budgets count from that mean (see Port
 budgets).
@@ -396,17 +425,17 @@ levels deep, and a step after it added delay buffers at the ``axi_clk`` pin
 until the AXI registers' mean arrival came within 10 ps of the core
 clock's. From release 1.1 (T31) ``core_clk`` runs from its pin along the
 north band on a designed trunk (specification, Clock trunk): a binary tree
-of equal branches that brings it to the five partition pins at one arrival,
-within 5 ps at SS, and hangs the top's stations and control region on taps
-behind delay stages that make up for the partitions' deeper trees. The
-tree builder makes the trees below the taps. ``axi_clk`` reaches its
-registers through copies of the core clock's cells down to each of their
-leaf buffers, with no delay buffers of its own; after routing its registers
-arrive 12 to 21 ps before the core registers that they exchange data with
-(11.8 ps at SS to 21.1 ps at FF in release 1.2's release run, 12.3 to
-21.3 ps in release 1.1's), which the crossings'
-slack covers in every run. The aim of release 1.1 was 10 ps, and the miss
-is listed as open (README).
+of equal branches that brings it to the five partition pins at one arrival
+and hangs the top's stations and control region on taps. The tree builder
+makes the trees below the taps. In releases 1.1 and 1.2 each station tap
+stood behind two delay stages, which left the AXI registers 12 to 21 ps
+before their core partners and the top's own registers 59.1 ps apart.
+From release 1.3 the delay ahead of each tap is chosen after the tree from
+the tree below it, so the top's registers arrive with the partitions'.
+``axi_clk`` reaches its registers through copies of the core clock's cells
+down to each of their leaf buffers, the tap's delay stages included, with
+no delay buffers of its own. The release figures are in the table above
+and in the README.
 
 Resets
 ------
@@ -518,11 +547,11 @@ Ports                                            Dir  Clock     Max delay  Min d
 ``enqueue_out_valid``, ``enqueue_out_data``      out  core_clk  430 ps     0          Top limits
 ``enqueue_out_ready``                            in   core_clk  430 ps     0          Top limits
 ``departure_valid``, ``departure_data``          in   core_clk  530 ps     0          Top limits
-``core_rst_n``                                   in   core_clk  533.3 ps   0          Top configuration
-``scan_en``, ``scan_in``                         in   core_clk  320.0 ps   0          Top configuration
-``scan_out``                                     out  core_clk  320.0 ps   0          Top configuration
-``axi_rst_n`` and the AXI inputs                 in   axi_clk   1066.7 ps  0          Top limits
-AXI outputs, ``axi_irq`` included                out  axi_clk   1066.7 ps  0          Top limits
+``core_rst_n``                                   in   core_clk  500.0 ps   0          Top configuration
+``scan_en``, ``scan_in``                         in   core_clk  300.0 ps   0          Top configuration
+``scan_out``                                     out  core_clk  300.0 ps   0          Top configuration
+``axi_rst_n`` and the AXI inputs                 in   axi_clk   1000.0 ps  0          Top limits
+AXI outputs, ``axi_irq`` included                out  axi_clk   1000.0 ps  0          Top limits
 ===============================================  ===  ========  =========  =========  =================
 
 The descriptor, enqueue, departure and AXI budgets are the chip's
@@ -533,6 +562,9 @@ top's sign-off configuration (``signoff/iod_top.toml``): half the
 ``core_clk`` period for the reset, which comes from the chip's synchronizer,
 and the shift rule of 30% of the period for the scan ports. In the shift
 mode every port has 3,000 ps. Closure left the top's budgets as they were.
+The table gives the 1.0 GHz grade. At the 937.5 MHz grade the reset has
+533.3 ps, the scan ports 320.0 ps and the AXI ports 1066.7 ps, and the
+other budgets are the same.
 
 The constraint files take the mean arrival from a procedure of the sign-off
 installation. If you read them elsewhere, supply that procedure or set the
@@ -544,18 +576,22 @@ Partition pins
 The top meets each partition's own budgets inside the block
 (``constraints/iod_slice`` and ``constraints/iod_drain``). They count from
 the same mean arrival, and you need them only to time a partition alone or
-to read its sign-off. ``doc/budgets.rst`` derives them and gives the first
-set beside the revision that closure made from flat timing (run F2).
+to read its sign-off. ``doc/budgets.rst`` derives them and gives each
+revision from flat timing: run F2 for the 937.5 MHz grade and run F10 for
+the 1.0 GHz grade, whose set the table gives. The same budgets serve both
+grades, since none depends on the period.
 
-The revision gave the top-port inputs of the partitions hold budgets of
-their own. A descriptor or ``enqueue_out_ready`` pin of a slice, or a
-departure pin of the drain engine, reaches its top port through a port
-buffer and a short wire, and may change 20 ps before the mean arrival. The
-partition holds those paths itself, so that the top's hold buffers stay off
-the descriptor inputs, whose setup is the tightest at the top. The
-station-driven inputs are held from 0. A station's clock to output is at
-least 33 ps at FF, and R8 held these pins from 25 ps, but the sign-off's
-``sdc`` check allows no minimum input delay above 0 and failed S15 on them.
+A descriptor or ``enqueue_out_ready`` pin of a slice, or a departure pin of
+the drain engine, reaches its top port through a port buffer and a short
+wire, and may change 20 ps before the mean arrival. The partition holds
+those paths itself, so that the top's hold buffers stay off the descriptor
+inputs, whose setup is the tightest at the top. The station-driven inputs
+are held from 0, since the sign-off's ``sdc`` check allows no minimum input
+delay above 0. The station pins' maximum budgets are the arrivals that flat
+timing measured, with the station buses' repeaters and the top's hold
+buffers, and the station outputs' negative minimum budgets make each
+partition hold its outputs past the mean arrival as long as the stations
+need.
 
 =========  ======================================================  ===  =======  =======
 Level      Pins                                                    Dir  Max      Min
@@ -564,11 +600,18 @@ iod_slice  ``descriptor_in_valid``, ``descriptor_in_data``         in   520 ps  
 iod_slice  ``enqueue_out_ready``                                   in   500 ps   -20 ps
 iod_slice  ``descriptor_in_ready``, ``enqueue_out_valid``,         out  510 ps   0
            ``enqueue_out_data``
-iod_slice  ``table_*``, ``drained_event``, ``core_rst_n``          in   100 ps   0
-iod_drain  ``departure_valid``, ``departure_data``                 in   600 ps   -20 ps
-iod_drain  ``table_*``, ``snapshot_*``, ``core_rst_n``             in   100 ps   0
+iod_slice  ``table_*``                                             in   240 ps   0
+iod_slice  ``drained_event``                                       in   250 ps   0
+iod_slice  ``core_rst_n``                                          in   190 ps   0
+iod_slice  ``snapshot_*``                                          out  130 ps   -30 ps
+iod_slice  ``status_*``                                            out  350 ps   -30 ps
+iod_drain  ``departure_valid``, ``departure_data``                 in   660 ps   -20 ps
+iod_drain  ``table_*``, ``core_rst_n``                             in   220 ps   0
+iod_drain  ``snapshot_*``                                          in   570 ps   0
+iod_drain  ``drained_event``                                       out  360 ps   -40 ps
+iod_drain  ``status_*``                                            out  100 ps   -40 ps
 both       ``scan_en``, ``scan_in``                                in   100 ps   0
-both       Outputs to the top's stations, ``scan_out``             out  100 ps   0
+both       ``scan_out``                                            out  100 ps   0
 =========  ======================================================  ===  =======  =======
 
 In the shift mode every partition port has 3,000 ps and a minimum of 0.
@@ -689,6 +732,15 @@ setup +2.2 ps and hold +12.4 ps (S6), while flat timing of the same layouts
 missed setup by 22.6 ps and hold by 0.8 ps. Use the views for the chip's
 timing runs, and flat timing to sign off.
 
+On release 1.3's layouts (``make view-timing`` on the hand-off files of
+R12, R14 and T41 against F13) the top's own registers arrive with the
+partitions', and that offset is gone: the top-port rows read within 1.9 ps
+of flat timing at SS, and every compared row lies within 5 ps but one, the
+departure pins' setup at FF, 5.2 ps pessimistic on the views. The rows of
+``drained_event`` setup into the slices have no flat counterpart, since no
+endpoint's worst flat path crosses them. Flat timing of release 1.3 reads
++88.4 ps of setup and +30.9 ps of hold across the partition pins (F13).
+
 Flat timing across the partition pins, worst crossing path of each session:
 
 =====  ======  =====  ==========  ===============================================  ========
@@ -714,6 +766,9 @@ shift  SS      setup  +4610.0 ps  ``lockup_latch_0`` into ``u_slice0``          
 shift  SS      hold   +50.9 ps    ``u_drain`` into a ``drained_event`` station     F6
 shift  FF      setup  +4786.4 ps  ``lockup_latch_0`` into ``u_slice0``             F6
 shift  FF      hold   +16.9 ps    ``u_drain`` into a ``drained_event`` station     F6
+func   SS      setup  +88.4 ps    ``descriptor_in_valid[0]`` into ``u_slice0``     F13
+func   FF      hold   +31.1 ps    ``departure_valid[4]`` into ``u_drain``          F13
+shift  FF      hold   +30.9 ps    ``departure_valid[4]`` into ``u_drain``          F13
 =====  ======  =====  ==========  ===============================================  ========
 
 F1 is the flat timing of the first pass (S4 to S6), F2 that of R6 and T14
