@@ -12,8 +12,8 @@ of four ingress slices and a drain engine under one top level, with 20
 
 ![Routed top level](doc/images/iod_top_routed.jpg)
 
-This is release 1.3 of the unit, the 1.0 GHz grade, recorded at commit
-d28d252. Every level was re-implemented on release 1.2's outlines,
+This is release 1.3 of the unit, the 1.0 GHz grade, built from commit
+d28d252 and recorded at commit 3df1029. Every level was re-implemented on release 1.2's outlines,
 pin order and orientation from the RTL of commit c41de26, and the recorded
 whole sign-off runs pass at 1.000 ns: iod_slice S49, iod_drain S52 and
 iod_top S53 end SIGNOFF PASS. Flat timing (F13) and the project's own
@@ -37,9 +37,9 @@ the routed wires alone, and one revision of the partition budgets from
 flat timing (`doc/budgets.rst`).
 
 Release 1.2's figures are from its release runs (S39 to S41, F8) and
-release 1.3's from the recorded runs at commit d28d252 on the
-layouts R12 (slice), R14 (drain engine) and T41 (top), built at commit
-d28d252.
+release 1.3's from the recorded runs on the layouts R12 (slice), R14
+(drain engine) and T41 (top), built from commit d28d252 and recorded in
+`runs/signoff.csv` at commit 3df1029.
 
 | Figure | Release 1.2 | Release 1.3 | Run | Commit |
 |---|---|---|---|---|
@@ -125,7 +125,7 @@ listed under Release 1.3.
 
 | Release | Commit | Release runs | What it is |
 |---|---|---|---|
-| 1.3 | recorded at d28d252 | recorded runs S49, S52, S53 SIGNOFF PASS, F13 and the own checks; release run not yet run | The 1.0 GHz grade: every level re-implemented on the same outlines, the top's taps set from their trees, hold on routed wires, budgets revised at 1.0 GHz (`runs/speed_grade.rst`) |
+| 1.3 | built from d28d252, recorded at 3df1029 | recorded runs S49, S52, S53 SIGNOFF PASS, F13 and the own checks; release run not yet run | The 1.0 GHz grade: every level re-implemented on the same outlines, the top's taps set from their trees, hold on routed wires, budgets revised at 1.0 GHz (`runs/speed_grade.rst`) |
 | 1.2 | 32bf589 (tag `v1.2`) | S39, S40, S41 SIGNOFF PASS with the release bars, `frozen` at the top, F8 and the own checks (`runs/release.rst`) | The store full error and the register map's revision, as an ECO of release 1.1's routed top (`runs/eco.rst`); partitions as in 1.1 |
 | 1.1 | 4128a0f (tag `v1.1`) | S31, S32, S33 SIGNOFF PASS with the release bars, F6 and the own checks (`runs/release.rst`) | The top re-implemented: clock trunk, scan enable tree, repairs at their causes; 14,971 placed cells at the top |
 | 1.0 | 074871d (tag `v1.0`) | S19, S21, S22 SIGNOFF PASS with the release bars, F4 and the own checks (`runs/release.rst`) | The first release; the top's tree was the tree builder's own, with 25,228 placed cells |
