@@ -17,10 +17,12 @@ on release 1.2's outlines, pin order and orientation, the slice of run
 R12, the drain engine of run R14 and the top of run T41
 (``runs/speed_grade.rst``). The recorded sign-off runs S49, S52 and S53
 judge them, and flat timing (run F13) and the clock report were taken on
-their hand-off files. Release 1.3's release run is still to come; until it
-passes, the released block is release 1.2 (commit 32bf589, tag ``v1.2``),
-whose figures the earlier rows of the tables below keep. Earlier runs are
-given here where these have no figure of their own.
+their hand-off files. Release 1.3 is commit 637f708 (tag ``v1.3``): its
+release run, ``make release`` in a clean clone, rebuilt the three layouts
+to the same bytes and passed (S57 to S59, F14 and the own checks,
+``runs/release.rst``). Release 1.2 (commit 32bf589, tag ``v1.2``) keeps its
+figures in the earlier rows of the tables below, and earlier runs are given
+here where these have no figure of their own.
 
 .. image:: images/iod_top_routed.jpg
    :alt: Routed top level, west end on the left
@@ -111,6 +113,10 @@ flat       F12   PASS         every session at 1.000 ns, on R12, R13 and T40
 iod_drain  S52   PASS         release 1.3's drain engine (R14) at 1.000 ns: 28 passed, recorded
 iod_top    S53   PASS         release 1.3's top (T41) at 1.000 ns: 29 passed, recorded
 flat       F13   PASS         every session at 1.000 ns, on R12, R14 and T41
+iod_slice  S57   PASS         release 1.3: 29 passed, record within 2% of S49
+iod_drain  S58   PASS         release 1.3: 29 passed, record within 2% of S52
+iod_top    S59   PASS         release 1.3: 30 passed, levels among them, record within 2% of S53
+flat       F14   PASS         every session at 1.000 ns, on the release build of 1.3
 =========  ====  ===========  ===================================================================
 
 The figures below are release 1.3's at 1.000 ns, from the recorded runs.
@@ -167,8 +173,9 @@ A first attempt at a release run, ``make signoff`` in a clean clone of commit
 R9 and T18 hold those pins from 0 again (see Partition pins). Release 1.0
 is the run of ``make release`` in a clean clone of commit 074871d (S19, S21
 and S22), release 1.1 that of commit 4128a0f (S31, S32 and S33), and
-release 1.2 that of commit 32bf589 (S39, S40 and S41); all three are
-recorded in ``runs/release.rst``.
+release 1.2 that of commit 32bf589 (S39, S40 and S41), and release 1.3
+that of commit 637f708 (S57, S58 and S59); all four are recorded in
+``runs/release.rst``.
 
 Outline
 -------

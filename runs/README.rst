@@ -30,7 +30,7 @@ The records that explain a decision are ``partition_placement.rst``,
 for the whole sign-off of the final layouts, ``release.rst`` for the release
 runs (S19, S21, S22 of release 1.0; S31, S32, S33 of release 1.1) and ``top_cells.rst`` for the top's cells by origin and
 the trial T19 (S20, S23), and ``clock_trunk.rst`` for the top of release 1.1
-(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7), ``release.rst`` for its release run (S39 to S41, F8), and ``speed_grade.rst`` for the 1.0 GHz grade of release 1.3 (P16, P17, T36 to T40, R10 to R13, S42 and later, F9 and later). S23 failed ``record`` alone, which has no recorded
+(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7), ``release.rst`` for its release run (S39 to S41, F8), ``speed_grade.rst`` for the 1.0 GHz grade of release 1.3 (P16, P17, T36 to T41, R10 to R14, S42 to S56, F9 to F13), and ``release.rst`` for release 1.3's release run (S57 to S59, F14). S23 failed ``record`` alone, which has no recorded
 row for a trial. ``signoff.csv``
 holds the figures of the last sign-off run of each level, and is written
 again by the next one. P1 to P3 have no record but this table.
@@ -171,6 +171,9 @@ S53  iod_top    T41, ``make signoff-iod_top``, recorded            sign-off, PAS
 S54  iod_slice  R12, slack at 1.066667 ns                          sign-off, partial     +111.2  -       +7.8     -         -        -                   d28d252  ``speed_grade.rst``
 S55  iod_drain  R14, slack at 1.066667 ns                          sign-off, partial     +111.6  -       +7.7     -         -        -                   d28d252  ``speed_grade.rst``
 S56  iod_top    T41, slack at 1.066667 ns                          sign-off, partial     +136.4  -       +8.9     -         -        -                   d28d252  ``speed_grade.rst``
+S57  iod_slice  R12, ``make release`` of 1.3 in a clean clone      sign-off, PASS        +44.5   -       +7.8     -         passed   4070.8 um2 cells    637f708  ``release.rst``
+S58  iod_drain  R14, ``make release`` of 1.3 in a clean clone      sign-off, PASS        +44.9   -       +7.7     -         passed   3124.8 um2 cells    637f708  ``release.rst``
+S59  iod_top    T41, ``make release`` of 1.3 in a clean clone      sign-off, PASS        +91.1   -       +8.9     -         passed   2377.5 um2 cells    637f708  ``release.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

@@ -8,6 +8,148 @@ own checks on the same files. A release run writes no figures; its
 ``record`` check holds the run's figures to the ``runs/signoff.csv`` of that
 commit within 2%, and it allows nothing open.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 637f708, the 1.0 GHz grade (``speed_grade.rst``):
+every level re-implemented from the RTL of commit c41de26 on release 1.2's
+outlines, pin order and orientation, with the layout inputs of commit
+d28d252 (no layout input changed after it). ``runs/signoff.csv`` at 637f708
+holds the rows of S49 (slice, R12), S52 (drain engine, R14) and S53 (top,
+T41), recorded at commit 3df1029.
+
+How it was run
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   git clone <repository> release13 && cd release13   # commit 637f708, nothing else in it
+   ln -s <scratch disk>/rel13 build                    # an empty build folder
+   /usr/bin/time -v make release SIGNOFF_RUN_JOBS=8 SIGNOFF_TIMING_JOBS=4
+
+Threads are fixed as for release 1.2: four for each layout step and for
+synthesis, eight jobs a sign-off run, and four flat timing sessions at a
+time beside the sign-off runs (two in earlier releases, which changes no
+figure). ``make handoff`` builds every level from its RTL, the top included
+(release 1.2 built release 1.1's top and patched it).
+
+============================  ===================  ======================================
+Step                          Started (UTC)        Took
+============================  ===================  ======================================
+``make handoff``, all levels  2026-12-26 20:15:33  8 min 5 s, synthesis to views
+S57, iod_slice ``--release``  20:23:39             23 min 9 s
+S58, iod_drain ``--release``  20:46:48             14 min 44 s
+S59, iod_top ``--release``    21:01:32             40 min 16 s
+Flat timing F14, 4 sessions   20:23:38             22 min 50 s, beside S57
+Own checks                    21:41:48             7 min 15 s
+Whole run                     20:15:33             1 h 33 min 19 s, exit 0
+============================  ===================  ======================================
+
+The build against the recorded layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release build's hand-off files were set beside those of R12, R14 and
+T41, on which S49, S52 and S53 ran, by hand (``cmp``, and a record-by-record
+reading of the GDS with its date stamps left out), not by a make target.
+Every level's DEF, netlist, SPEF and SDC and the partitions' LEF, Liberty
+and SPEF views at SS, TT and FF are the same bytes; every GDS has the same
+records (4,350,866 for the slice, 3,571,662 for the drain engine and
+11,660,717 for the top). The layout flow repeats on fixed threads.
+
+The partitions' timing views are written one corner a session
+(``flow/scripts/write_abstract.tcl``), since a session with several corners
+loaded gives the fast view the slow corner's clock to output and hides hold
+misses at the top. Read from this build's views, the slice's
+``descriptor_in_ready`` rises 337.4 ps after its clock pin at SS, 234.3 ps
+at TT and 176.5 ps at FF, at the smallest load of each table: each view
+holds its own corner's delays.
+
+Verdicts
+~~~~~~~~
+
+==========  =====  =============  =====================================================
+Level       Run    Verdict        Checks
+==========  =====  =============  =====================================================
+iod_slice   S57    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2% of S49;
+                                  frozen, antenna, rebuilt, levels and faults not
+                                  applicable
+iod_drain   S58    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2% of S52;
+                                  frozen, antenna, rebuilt, levels and faults not
+                                  applicable
+iod_top     S59    SIGNOFF PASS   30 passed, ``levels`` among them, ``record`` 20 of
+                                  20 within 2% of S53; frozen, antenna, rebuilt and
+                                  faults not applicable
+flat        F14    PASS           func and shift at SS and FF, hand-off files
+own checks  -      PASS           scan shift, four-state reset, clock report (the AXI
+                                  match included), SLVT share, routed floorplan, GDS
+                                  black boxes
+==========  =====  =============  =====================================================
+
+The top's ``frozen`` check does not apply, since release 1.3 builds the top
+again rather than patching it. ``levels`` passes at the top because S57 and
+S58 ran on this RTL and GDS just before. Each run's figures equal its
+recorded run's: setup and hold +44.5 / +7.8 ps (slice), +44.9 / +7.7 ps
+(drain engine) and +91.1 / +8.9 ps (top); workload power 40.0, 89.6 and
+254.8 mW; static IR drop 0.83%, 0.47% and 1.18% on the worse rail; 26,795,
+22,437 and 15,297 placed cells.
+
+Flat timing F14, on the hand-off files of this build, equals F13:
+
+======  ======  ========  ===============  ========  ===============  =============
+Mode    Corner  Setup ps  Flip-flop setup  Hold ps   Crossing setup   Crossing hold
+======  ======  ========  ===============  ========  ===============  =============
+func    SS      34.1      34.1             32.1      +88.4            +88.8
+func    FF      253.1     469.3            8.0       +288.9           +31.1
+shift   SS      4603.9    9034.1           32.1      +4603.9          +88.8
+shift   FF      4753.1    9469.3           8.0       +4793.7          +30.9
+======  ======  ========  ===============  ========  ===============  =============
+
+``lock`` passed at every level. The process peaked at 8.6 GB resident
+(``/usr/bin/time``) and used 7.6 cores on average.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff-checks`` ran on the release build after S59. The lines below
+are its verdict lines with some columns' spacing closed up:
+
+.. code-block:: text
+
+   scan: iod_slice PASS          8 chains of 684 or 685 cells shift their pattern
+   scan: iod_drain PASS          8 chains of 432 or 433 cells
+   scan: iod_top PASS            8 chains of 3,596 to 3,604 cells across every level
+   xcheck: iod_top netlist PASS  8 control outputs known from the cycle required
+   mode   corner   clock     mean   skew  port offset  group    window  clock slew  level      verdict
+   func   slow     core_clk  334.5  28.2  17.6         u_drain  50.0    43.2        iod_slice  PASS
+   func   typical  core_clk  251.2  23.2  13.0         u_drain  50.0    31.4        iod_slice  PASS
+   func   fast     core_clk  204.0  23.5  10.6         u_drain  50.0    26.4        iod_slice  PASS
+   shift  slow     scan_clk  334.5  28.2  17.6         u_drain  500.0   43.2        iod_slice  PASS
+   shift  typical  scan_clk  251.2  23.2  13.0         u_drain  500.0   31.4        iod_slice  PASS
+   shift  fast     scan_clk  203.9  23.5  10.6         u_drain  500.0   26.4        iod_slice  PASS
+   clock report: PASS
+   PASS: func_slow: partition clock pins within 8.7 ps of each other, limit 10 ps
+   PASS: func_slow: axi_clk registers within 0.8 ps of their core_clk partners, limit 10 ps
+   PASS: func_typical: axi_clk registers within 5.2 ps of their core_clk partners, limit 10 ps
+   PASS: func_fast: axi_clk registers within 8.5 ps of their core_clk partners, limit 10 ps
+   slvt: iod_slice          26795   25355   1289  151   0.6%   3 memories                           pass
+   slvt: iod_drain          22437   21176   1089  172   0.8%   8 memories                           pass
+   slvt: iod_top            15297   13449   960   888   5.8%   1 x iod_drain, 4 x iod_slice         pass
+   slvt: iod_top as a unit  144914  136045  7205  1664  1.1%   partitions counted once an instance  pass
+   check: channels    pass  5 partitions, 4 channels between them, widest 5.184 um (at most 10), 0 overlapping
+   check: pins:order  pass  6 items against views/pin_order/iod_top.pins, verdict PASS, exit status 0
+   check: iod_slice: every item passed
+   check: iod_drain: every item passed
+   check: iod_top: every item passed
+   blackboxes: PASS iod_slice, 3 places of 1 black boxes
+   blackboxes: PASS iod_drain, 8 places of 1 black boxes
+   blackboxes: PASS iod_top, 20 places of 1 black boxes
+
+With the AXI match met, ``signoff/pending`` is empty and no row of the
+clock report is OPEN, for the first time in a release run. The testbench's
+twelve runs took 23.5 s (top), 26.5 s (slice) and 25.8 s (drain engine) of
+simulation in the three sign-off runs, the sum of the simulator's wall
+times, with eight jobs sharing the machine.
+
 Release 1.2
 -----------
 

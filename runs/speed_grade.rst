@@ -498,6 +498,10 @@ F13    unit       R12, R14, T41                                PASS; func SS +34
 S54    iod_slice  R12, slack at 1.066667 ns                    +111.2 / +7.8 ps, PARTIAL (passes)
 S55    iod_drain  R14, slack at 1.066667 ns                    +111.6 / +7.7 ps, PARTIAL (passes)
 S56    iod_top    T41, slack at 1.066667 ns                    +136.4 / +8.9 ps, PARTIAL (passes)
+S57    iod_slice  R12, ``make release``                        SIGNOFF PASS, record within 2% of S49
+S58    iod_drain  R14, ``make release``                        SIGNOFF PASS, record within 2% of S52
+S59    iod_top    T41, ``make release``                        SIGNOFF PASS, record within 2% of S53
+F14    unit       the release build                            PASS; equal to F13
 =====  =========  ===========================================  ======================================================
 
 R12 and R13 were routed a second time when the routed repair's hook
@@ -577,7 +581,9 @@ The layouts of release 1.3 are R12 (slice), R14 (drain engine) and T41
 S52 and S53; the same layouts meet setup and hold at 1.066667 ns too (S54
 to S56, +111.2, +111.6 and +136.4 ps of setup). Their recorded whole sign-off runs are S49,
 S52 and S53, all SIGNOFF PASS at 1.000 ns, and flat timing F13 passes in
-both modes at SS and FF.
+both modes at SS and FF. The release run of commit 637f708 rebuilt the three
+layouts from the committed files to the same bytes and passed with the
+release bars (S57 to S59, F14 and the own checks, ``release.rst``).
 
 Worst paths before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,14 +596,11 @@ iod_slice  +52.6 ps, ``descriptor_in_valid`` into                 +44.5 ps, ``u_
            into the match table                                   hold +7.8 ps, ``u_input.head_data[2]`` to a scan
                                                                   input
 iod_drain  +64.3 ps, ``u_pending.arm_select[13]`` to a bank's     +44.9 ps, ``g_bank[0].u_bank.update_address[4]``
-                                                                  to its write-back data (counter forwarding); hold
+           write-back data; hold +7.8 ps, a bank's scan input     to its write-back data (counter forwarding); hold
                                                                   +7.7 ps, ``departure_valid[4]`` into a bank
-           write-back data; hold +7.8 ps, a bank's scan input
 iod_top    +75.5 ps, ``descriptor_in_valid[0]`` into              +91.1 ps, ``descriptor_in_valid[0]`` into
-                                                                  ``u_slice0``; hold +8.9 ps, a register to a scan
-                                                                  input
-           ``u_slice0``; hold +11.6 ps, a status register to a
-           scan input
+           ``u_slice0``; hold +11.6 ps, a status register to a    ``u_slice0``; hold +8.9 ps, a register to a scan
+           scan input                                             input
 =========  =====================================================  =====================================================
 
 Cells by class

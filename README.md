@@ -12,15 +12,16 @@ of four ingress slices and a drain engine under one top level, with 20
 
 ![Routed top level](doc/images/iod_top_routed.jpg)
 
-This is release 1.3 of the unit, the 1.0 GHz grade, built from commit
-d28d252 and recorded at commit 3df1029. Every level was re-implemented on release 1.2's outlines,
-pin order and orientation from the RTL of commit c41de26, and the recorded
-whole sign-off runs pass at 1.000 ns: iod_slice S49, iod_drain S52 and
-iod_top S53 end SIGNOFF PASS. Flat timing (F13) and the project's own
-checks pass on the same hand-off files. Its release run, `make release` in
-a clean clone, has not been run yet, so release 1.2 (commit 32bf589, tag
-`v1.2`) stays the released block until it passes; the history below says
-how to rebuild each release.
+This is release 1.3 of the unit, the 1.0 GHz grade: commit 637f708 (tag
+`v1.3`), with layout inputs of commit d28d252 and runs recorded at commit
+3df1029. Every level was re-implemented on release 1.2's outlines, pin
+order and orientation from the RTL of commit c41de26. The recorded whole
+sign-off runs pass at 1.000 ns (iod_slice S49, iod_drain S52, iod_top S53),
+and the release run, `make release` in a clean clone of 637f708, rebuilt
+the three layouts to the same bytes and ended SIGNOFF PASS at every level
+with the release bars (S57, S58, S59), with flat timing (F14) and the
+project's own checks passing on the same hand-off files
+(`runs/release.rst`). The history below says how to rebuild each release.
 
 ## Release 1.3
 
@@ -39,7 +40,8 @@ flat timing (`doc/budgets.rst`).
 Release 1.2's figures are from its release runs (S39 to S41, F8) and
 release 1.3's from the recorded runs on the layouts R12 (slice), R14
 (drain engine) and T41 (top), built from commit d28d252 and recorded in
-`runs/signoff.csv` at commit 3df1029.
+`runs/signoff.csv` at commit 3df1029. The release runs S57 to S59 and F14
+at commit 637f708 gave the same figures on the same bytes.
 
 | Figure | Release 1.2 | Release 1.3 | Run | Commit |
 |---|---|---|---|---|
@@ -48,7 +50,7 @@ release 1.3's from the recorded runs on the layouts R12 (slice), R14
 | Flat timing, func and shift, SS and FF | clean (F8) | clean at 1.000 ns: func +34.1 ps at SS, hold +8.0 ps at FF; across the partition pins +88.4 ps setup, +30.9 ps hold | F13 | d28d252 |
 | Port budgets | revised once from flat (F2) | 937.5 MHz's revised set as the derived set, revised once from flat at 1.0 GHz (F10), closed again (F11, F13); one slice set for all four positions (`doc/budgets.rst`) | F10, F11, F13 | 7385007 |
 | The same layouts at 1.066667 ns (`--only slack`) | - | slice +111.2 / +7.8, drain +111.6 / +7.7, top +136.4 / +8.9 ps | S54, S55, S56 | d28d252 |
-| Every level, release bars | SIGNOFF PASS | recorded runs SIGNOFF PASS at 1.000 ns; release run not yet run | S49, S52, S53 | d28d252 |
+| Every level, release bars | SIGNOFF PASS | SIGNOFF PASS at 1.000 ns with the release bars, record within 2% of S49, S52, S53 | S57, S58, S59 | 637f708 |
 | Outlines, pin order, orientation | release 1.2 | the same; no pin moved (`make check-floorplan-routed`) | own checks | d28d252 |
 | SLVT share, each level and the unit | 0.5%, 2.0%, 3.0%; 1.0% | slice 0.6%, drain engine 0.8%, top 5.8% (own cells), unit 1.1%; the unit's SLVT cells leak 21.3 uW at TT, 21.1 uW more than in RVT | `make slvt-share` | d28d252 |
 | Placed cells, each level | 26,821 / 20,977 / 14,987 | 26,795 / 22,437 / 15,297, by class in `runs/speed_grade.rst` | S49, S52, S53; `make cell-classes` | d28d252 |
@@ -63,8 +65,6 @@ release 1.3's from the recorded runs on the layouts R12 (slice), R14
 
 Open:
 
-* The release run of 1.3 (`make release` in a clean clone) is the one
-  step left before release 1.3 replaces release 1.2.
 * The drain engine holds its station outputs to -40 ps (the budget that
   flat timing set), which took 890 hold buffers where the top had held the
   partitions' outputs with 213; the next revision of the budgets should
@@ -84,8 +84,9 @@ Open:
 Layout figures are from the recorded sign-off runs S49 (slice, R12), S52
 (drain engine, R14) and S53 (top, T41) at 1.000 ns (slow corner SS and fast
 corner FF, extracted parasitics, 5% OCV). Flat timing (F13) and the
-project's own checks ran on the hand-off files of the same build.
-Testbench figures are from the same runs. A run name leads to its record
+project's own checks ran on the hand-off files of the same build. The
+release runs S57 to S59 and F14 (commit 637f708) rebuilt the same bytes and
+gave the same figures. Testbench figures are from the same runs. A run name leads to its record
 through `runs/README.rst`.
 
 | Target | Requirement | Measured | Run | Commit | State |
@@ -110,7 +111,7 @@ through `runs/README.rst`.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S49, S52, S53 | d28d252 | met |
 | Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` | d28d252 | met |
 | Control outputs after reset | never unknown | none unknown (RTL and top netlist) | `make xcheck-netlist`; RTL in CI | d28d252 | met |
-| Testbench time | under 40 s for all runs | every run passes at every level; the simulator's wall times were not taken for this release | S49, S52, S53, `bench` | d28d252 | met |
+| Testbench time | under 40 s for all runs | 23.5 s (top), 26.5 s (slice), 25.8 s (drain engine): the simulator's wall times of the twelve runs, summed, with eight jobs sharing the machine | S59, S57, S58, `bench` | 637f708 | met |
 
 Closed: the specification, the models, the RTL (frozen at c41de26), the
 testbench (locked from release 1.2) with full coverage, constraints at
@@ -118,23 +119,24 @@ testbench (locked from release 1.2) with full coverage, constraints at
 the partition budgets from flat timing at each grade, the whole layout flow
 to GDS with hand-off views for every level, the top's clock trunk with its
 taps set from their trees, hold repaired on routed wires, and the ECO stage
-for the next functional change. Open: the release run of 1.3 and the items
-listed under Release 1.3.
+for the next functional change, and release 1.3's release run. Open: the
+items listed under Release 1.3.
 
 ## Release history
 
 | Release | Commit | Release runs | What it is |
 |---|---|---|---|
-| 1.3 | built from d28d252, recorded at 3df1029 | recorded runs S49, S52, S53 SIGNOFF PASS, F13 and the own checks; release run not yet run | The 1.0 GHz grade: every level re-implemented on the same outlines, the top's taps set from their trees, hold on routed wires, budgets revised at 1.0 GHz (`runs/speed_grade.rst`) |
+| 1.3 | 637f708 (tag `v1.3`) | S57, S58, S59 SIGNOFF PASS with the release bars, F14 and the own checks (`runs/release.rst`) | The 1.0 GHz grade: every level re-implemented on the same outlines, the top's taps set from their trees, hold on routed wires, budgets revised at 1.0 GHz (`runs/speed_grade.rst`) |
 | 1.2 | 32bf589 (tag `v1.2`) | S39, S40, S41 SIGNOFF PASS with the release bars, `frozen` at the top, F8 and the own checks (`runs/release.rst`) | The store full error and the register map's revision, as an ECO of release 1.1's routed top (`runs/eco.rst`); partitions as in 1.1 |
 | 1.1 | 4128a0f (tag `v1.1`) | S31, S32, S33 SIGNOFF PASS with the release bars, F6 and the own checks (`runs/release.rst`) | The top re-implemented: clock trunk, scan enable tree, repairs at their causes; 14,971 placed cells at the top |
 | 1.0 | 074871d (tag `v1.0`) | S19, S21, S22 SIGNOFF PASS with the release bars, F4 and the own checks (`runs/release.rst`) | The first release; the top's tree was the tree builder's own, with 25,228 placed cells |
 
 To rebuild a release, check out its tag in a clean clone and build as
-then: `git checkout v1.2 && make release` for 1.2 (commit 32bf589),
+then: `git checkout v1.3 && make release` for 1.3 (commit 637f708),
+`git checkout v1.2 && make release` for 1.2 (commit 32bf589),
 `git checkout v1.1 && make release` for 1.1 (4128a0f), or `git checkout
 v1.0 && make release` for 1.0 (074871d), each on a build folder of its own
-(about 2 to 3 hours each on fixed threads). Release 1.2's run rebuilds
+(1 h 33 min for 1.3 and about 2 to 3 hours for the others, on fixed threads). Release 1.2's run rebuilds
 release 1.1's top as the ECO's start, compares it and the partitions with
 the committed digests of release 1.1's hand-off files, and applies the
 patch; from release 1.3 the top is built from its RTL again. A release run
