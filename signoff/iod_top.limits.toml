@@ -75,10 +75,11 @@ modes = ["shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
-# Sustained workload: the slowest slice's accepted descriptors per microsecond
+# Sustained workload: the slowest slice's accepted descriptors per 1000 core_clk cycles,
+# 907 million a second at 937.5 MHz (96.75% of cycles), whatever period the bench runs at
 [[goal]]
-figure = "bench_min_slice_descriptors_per_us"
-min = 907.0
+figure = "bench_min_slice_descriptors_per_kcycle"
+min = 967.5
 
 # Outline at RTL freeze, 664.416 x 110.16 um, from 52% partition utilization
 [[goal]]

@@ -132,6 +132,7 @@
     longint taken_start [SLICES];
     int changes = 0;
     real lowest = 1.0e9;
+    real lowest_per_us;
     watchdog_cycles = 60000;
     start_run();
     model.strict_unheld = 1;
@@ -163,18 +164,20 @@
     join
     traffic_end = cycle;
 
-    // Throughput of the slowest slice
+    // Throughput of the slowest slice, per 1000 core_clk cycles
     for (int s = 0; s < SLICES; s++) begin
-      real rate = real'(taken[s] - taken_start[s]) * 1000.0 / (real'(traffic_end - traffic_start) * period_ns);
+      real rate = real'(taken[s] - taken_start[s]) * 1000.0 / real'(traffic_end - traffic_start);
       if (rate < lowest) lowest = rate;
       $display("slice %0d took %0d descriptors in %0d cycles", s, taken[s] - taken_start[s], traffic_end - traffic_start);
     end
+    lowest_per_us = lowest / period_ns;
     $display("%0d route changes", changes);
+    $display("slowest slice: %0.1f descriptors per microsecond at %f ns", lowest_per_us, period_ns);
 
     settle_all(20000);
     reg_check(ADDRESS_ERROR);
     report_departures();
-    $display("FIGURE min_slice_descriptors_per_us %0d", int'(lowest));
+    $display("FIGURE min_slice_descriptors_per_kcycle %0.1f", lowest);
     $display("FIGURE max_unheld_latency_cycles %0d", model.max_unheld_latency);
     $display("FIGURE max_drain_release_cycles %0d", model.max_drain_release);
     $display("drain to release measured on %0d pairs", model.drain_release_count);
