@@ -525,6 +525,10 @@ following, as the specification states them.
 * The route processor follows the route change sequence, and writes SNAPSHOT
   t only after the slices have accepted the last descriptor routed by t's
   old route.
+* The buffer manager gives one departure notice for every frame that the
+  unit enqueued, a frame that it discards included. Without it the pair's
+  departure count stays short, and every later route change away from that
+  egress port holds until its timeout.
 * The buffer manager and the route lookup are reset with ``core_rst_n``. The
   buffer manager holds ``enqueue_out_ready`` low from F until the cycle after
   it first samples ``core_rst_n`` high.
@@ -702,6 +706,12 @@ leaves out the lockup latches that borrow time. ``make view-timing`` prints
 both in its log for the top on the views, where only the top's own
 flip-flops count. In the chip, link the same three netlists and their
 parasitics, and put your own constraints on the block's pins.
+
+No timing run of the block counts crosstalk, and the top's layout was not
+repaired for it. Flat timing reads each level's parasitics alone, so it
+counts no coupling between a top wire and a partition wire either. Time the
+block's nets with coupling in the chip's sign-off, the top's wires over the
+partitions on M7 included.
 
 ``make timing-compare`` joins the two tables of each session in
 ``build/timing/compare.txt`` and marks every row where the views and flat

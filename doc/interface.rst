@@ -171,7 +171,11 @@ to an address not listed, with ``addr[1:0]`` not zero, or a write whose
 Address     Name             Access  Contents
 ==========  ===============  ======  ==============================================================
 0x000       IDENTITY         RO      [31:16] 0x10D0, [15:8] register map revision (1), [7:0] TABLE_ENTRIES (16)
-0x004       CONTROL          RW      [0] ``allow_overlap``: ARM skips the overlap test
+0x004       CONTROL          RW      [0] ``allow_overlap``: ARM skips the overlap test. Keep it
+                                     at 0 in operation. While two active entries match one D_ID,
+                                     the first match alone decides and the other entry's route
+                                     change does not hold that D_ID, so its frames can leave out
+                                     of order.
 0x008       STATUS           RO      [0] ``ready``: every sweep has ended,
                                      [1] ``snapshot_busy``: a SNAPSHOT is sent and not yet armed or cancelled,
                                      [2] ``cancel_busy``: a CANCEL is sent and not yet reported done,
@@ -278,7 +282,8 @@ SNAPSHOT waits, the slave takes no other access. With TIMEOUT at 0 and a
 pending slot that is never freed, it waits until a core reset.
 
 When the response is taken in cycle r, the next ``axi_awready`` or
-``axi_arready`` comes in r+2 at the earliest.
+``axi_arready`` comes in r+2, or in the cycle after valid rises if that is
+later.
 
 ``axi_irq`` is a register on ``axi_clk`` and is high while
 ``ERROR & IRQ_ENABLE`` is not zero. It changes in the first ``axi_clk`` cycle

@@ -116,6 +116,8 @@ Assumptions about the neighbours
 * Each departure link is idle in at least one cycle of every 32.
 * The route processor follows the sequence above and writes SNAPSHOT t only
   after the slices have accepted the last descriptor routed by t's old route.
+* The buffer manager gives one departure notice for every frame that the
+  unit enqueued, a frame that it discards included.
 * The buffer manager and the route lookup are reset with ``core_rst_n``, so
   that no frame counted before a core reset departs after it, and no
   descriptor lost in a core reset is missed.
@@ -149,8 +151,10 @@ Cycle  Descriptor is in   Work in the cycle
 
 The input and output buffers hold two entries each. Every interface uses
 valid and ready, and a transfer takes place in a cycle in which both are
-high. Outputs are driven from registers, and no path runs from one port to
-another.
+high. ``enqueue_out_valid`` and its data stay unchanged until the transfer,
+except across a core reset. The route lookup may change or drop
+``descriptor_in_valid`` before a transfer. Outputs are driven from
+registers, and no path runs from one port to another.
 
 ``descriptor_in_ready`` is a register. It is high in cycle k only if all of
 these hold:
@@ -337,6 +341,8 @@ armed once its beat has arrived, in one of two ways:
   n+2.
 * By an arming operation, which enters the input stage in a cycle in which
   the link's input register holds no notice. The lowest free row goes first.
+  A row that a notice will arm stays free up to that notice's update stage,
+  so an arming operation can be spent on it and arm nothing.
 
 A notice never waits. ``status_armed`` pulses 2 cycles after the update stage
 that arms the last of the 16 rows, in the same cycle as any drained events of
@@ -348,17 +354,21 @@ about 512 cycles of the last beat.
 CANCEL
 ~~~~~~
 
-CANCEL t on the table pins in cycle S clears t's armed pairs. An arming of t
-in the same cycle does not take effect, and a row is armed only if it is still
-unarmed in that cycle, so no pair drains twice. If the pending
-snapshot is t's, arming stops from S+2 and u_drain waits for all eight beats,
-discards them and frees the slot. ``status_cancel_done`` pulses, and
-``drained_event`` carries (p, t) for all 32 ports, in the same cycle: S+3, or
-2 cycles after the last awaited beat on the pins if that is later.
+CANCEL t on u_drain's table pins in cycle S stops the arming of t from S+2.
+An update stage in S+1 or earlier still arms its row, and none later does.
+If the pending snapshot is t's, u_drain waits for all eight beats, discards
+them and frees the slot. It carries the CANCEL out in S+2, or in the cycle
+after the last awaited beat is on the pins if that is later, and clears t's
+armed pairs in that cycle. Until then they drain on their departures as
+usual. An arming of t in that cycle does not take effect, and a row is armed
+only if it is still unarmed in that cycle, so no pair drains twice.
+``status_cancel_done`` pulses, and ``drained_event`` carries (p, t) for all
+32 ports, in the next cycle: S+3, or 2 cycles after the last awaited beat on
+the pins if that is later.
 
-Departures on t's pairs after the CANCEL are still counted, but no pair of t
-drains until t is armed again, also when another entry arms a row of the same
-bank or another bank arms the same low port number.
+Departures on t's pairs after the CANCEL is carried out are still counted,
+but no pair of t drains until t is armed again, also when another entry arms
+a row of the same bank or another bank arms the same low port number.
 
 Sweep
 ~~~~~
@@ -461,12 +471,13 @@ cancelling, releasing                           Holds its count
 ==============================================  ===================
 
 ``TIMEOUT`` = 0 holds every count without clearing it. The entry expires when
-its count reaches 1024 x ``TIMEOUT``, so a ``TIMEOUT`` written below a count
-already reached expires the entry at once. With ARM in the table register in
+its count reaches 1024 x ``TIMEOUT``. With ARM in the table register in
 cycle e and ``TIMEOUT`` steady and not 0, the entry turns cancelling in
 e + 1024 x TIMEOUT + 2, ``ERROR.timeout`` is set in the next cycle, and CANCEL
 is in the table register in e + 1024 x TIMEOUT + 4 when the table bus and
-u_drain's cancel are free.
+u_drain's cancel are free. A ``TIMEOUT`` written below a count already
+reached expires the entry at once, and the entry turns cancelling in c0+3 of
+that write (c0 as in the interface document).
 
 An abort sends the entry to cancelling, sets ``ERROR.timeout`` and queues
 CANCEL t. A SNAPSHOT of t that is still waiting is answered SLVERR.
@@ -476,7 +487,9 @@ of an entry that is not armed: SLVERR two cycles after the write, with
 ``ERROR.snapshot_state`` set as well as ``ERROR.timeout``. A SNAPSHOT that
 waits for the pending slot when its entry expires is answered SLVERR no
 earlier than 3 cycles after the entry turns cancelling, and sets only
-``ERROR.timeout``.
+``ERROR.timeout``. A SNAPSHOT due in the table register in the cycle in which
+its entry turns cancelling counts as waiting. It is not sent, and it is
+answered as one aborted while it waits.
 
 Where requests meet
 -------------------
@@ -719,10 +732,11 @@ A-1 and samples the interrupt register again at A.
 A request that the slave has accepted is always carried out by the core,
 because the core takes it before the next ``axi_clk`` edge, but a response
 still owed at Q is dropped. From A the slave follows its usual rule, except
-that it accepts nothing before the ``axi_clk`` cycle after the one in which
-the dropped response would have come. After a SNAPSHOT that waits for the
-pending slot, that can be long. ``axi_irq`` follows the error bits again from
-A. ERROR, the table and the entry states are not affected.
+that it accepts nothing before the ``axi_clk`` cycle in which the dropped
+response would have come, and it may accept in that cycle or the next. After
+a SNAPSHOT that waits for the pending slot, that can be long. ``axi_irq``
+follows the error bits again from A. ERROR, the table and the entry states
+are not affected.
 
 Both resets and power-up
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -743,12 +757,14 @@ Throughput
 Eight 64GFC ports of minimum-size frames offer 907 million descriptors a
 second to a slice. At 937.5 MHz the slice takes one descriptor a cycle, so
 907 / 937.5 = 96.7% of its cycles carry descriptors and 3.3% are left. A
-route change costs two slots in every slice for its SNAPSHOT marker, so the
-margin holds while route changes come no more often than one in 67 cycles
-(71 ns) on average. A route change takes five register writes, each a full
-AXI4-Lite round trip across the clock crossing, and its SNAPSHOT waits for
-the previous one to be armed. Released descriptors need no slot of their own,
-because each held descriptor leaves its output cycle free.
+route change costs two slots in every slice for its SNAPSHOT marker. Each
+descriptor that a route change holds while no released queue of its slice
+waits needs one of the idle input cycles later. The margin holds while
+markers and such descriptors together take less than 3.3% of the cycles,
+for example one route change in 67 cycles (71 ns) that holds nothing, or one
+in 230 cycles that holds at most 5 descriptors in each slice. A route change
+takes five register writes, each a full AXI4-Lite round trip across the
+clock crossing, and its SNAPSHOT waits for the previous one to be armed.
 
 Latency
 ~~~~~~~
@@ -772,9 +788,9 @@ u_slice0, u_slice3  n+7                n+8                     n+11
 u_slice1, u_slice2  n+6                n+7                     n+10
 ==================  =================  ======================  ==================================
 
-When several queues of a slice are released together, a pair's first released
-descriptor leaves no later than n+13. Sixteen queues released a cycle apart in
-one slice reach that bound.
+With several queues released together, a pair's first released descriptor
+also waits one cycle for each descriptor that the round robin issues ahead of
+it.
 
 Store depth
 ~~~~~~~~~~~
@@ -784,6 +800,12 @@ one slice. A route processor that writes SNAPSHOT later than that fills the
 store, and the slice then takes no descriptor until rows are released. The
 ready rule keeps a row for every descriptor already accepted, so that the
 marker still passes and the route change completes.
+
+The store fills in the same way when the old path drains slowly. A
+destination with a share x of the slice's traffic fills it once its old path
+needs more than 128 / (0.967 x) cycles after the route change to drain. The
+slice then takes nothing until rows are released or the hold timeout aborts
+the entry.
 
 Store full error
 ~~~~~~~~~~~~~~~~

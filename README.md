@@ -175,6 +175,9 @@ Known limits:
 * ASAP7 has no antenna rules, so sign-off's `antenna` check does not apply.
 * The IR drop holds for bumps fed at the pitch of
   `signoff/iod_top.bumps.toml` (each rail every 50 um along the strip).
+* No timing run counts crosstalk, and the top's layout was not repaired for
+  it. Time the block's nets with coupling in the chip's sign-off
+  (`doc/integration.rst`, Timing in the chip).
 * The open items under Release 1.3.
 
 ## Using the repository
