@@ -61,7 +61,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=release",
-      "+test=timers"
+      "+test=timers",
+      "+test=hold_wait",
+      "+test=reset_ready"
     ],
     "instance": "dut.u_slice0"
   },

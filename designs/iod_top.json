@@ -73,7 +73,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=release",
-      "+test=timers"
+      "+test=timers",
+      "+test=hold_wait",
+      "+test=reset_ready"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,7 +12,9 @@ requirements and its derivation in the specification (K1 to K6). The store
 full error of release 1.2 was reviewed before its RTL by one reviewer with
 the requirements, the specification and the interface (E1 to E8); the
 reviewer checked the cycle figures in a small simulation of the register
-file and status receive logic. Each row gives the failing
+file and status receive logic. Two faults in the RTL of release 1.3 were
+found after its sign-off, each with a reproduction in simulation (F1, F2).
+Each row gives the failing
 case, the fix that the plan or the specification took, and the testbench
 run, model or layout run that covers it. Bench runs are named by their
 plusargs.
@@ -201,3 +203,13 @@ plusargs.
      - "From Q to A ... axi_irq low" overlapped at A, where ``axi_irq`` already samples the interrupt.
      - ``axi_irq`` is low from Q to A-1 and follows the interrupt register from A.
      - Bench run test=store, edge part (an AXI reset over one ``axi_clk`` edge with bit 9 set and enabled: ``axi_irq`` low at Q, high from A)
+   * - F1
+     - serious
+     - A passed descriptor that waits in the match register while ``enqueue_out_ready`` is low is decided again in every cycle. When its entry completes and is armed again for another block, the new ARM holds it in queue (p, t) of the new use, and a later descriptor of the same port, D_ID and egress leaves first.
+     - The hold decision is taken in the descriptor's first cycle in the match register and kept while it waits.
+     - Bench run test=hold_wait (the fourth of six descriptors waits in the match register across a completion and a new ARM of its entry, then leaves in order within 40 cycles of ``enqueue_out_ready`` rising). It fails on the RTL without the mend
+   * - F2
+     - serious
+     - The slice's ``descriptor_in_ready`` register takes its reset value one edge after the slice's reset pin falls, so the unit takes a descriptor in F+1 and loses it.
+     - The top drives each ``descriptor_in_ready`` as the AND of the slice's ready and the station register that drives the slice's reset pin.
+     - Bench run test=reset_ready (twelve core resets of 2 to 6 cycles with every slice offered a descriptor in every cycle; ready must be low from F+1), and every run's monitor. It fails on the RTL without the mend

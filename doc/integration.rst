@@ -466,8 +466,10 @@ Reset           Clock     Minimum low            Clears                         
 Apply both resets at power-up, and release ``axi_rst_n`` no earlier than
 ``core_rst_n``. A core reset loses every descriptor that has not transferred
 on ``enqueue_out`` before the first edge F that samples ``core_rst_n`` low,
-among them any taken on ``descriptor_in`` from F-1 to F+1. What the buffer
-manager must do around a core reset is given under Neighbours.
+among them any taken on ``descriptor_in`` in F-1 and F. From F+1, while
+each slice's reset pin is low and until the sweep has ended,
+``descriptor_in_ready`` is low. What the buffer manager must do around a core
+reset is given under Neighbours.
 
 Scan
 ----

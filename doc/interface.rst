@@ -86,7 +86,10 @@ Partition ports
 Every partition port is registered inside the partition. The top places a
 station register beside each partition pin of the ``table_``, ``snapshot_``,
 ``drained_`` and ``status_`` buses, and connects the descriptor, enqueue and
-departure ports straight to its own ports.
+departure ports straight to its own ports. The one gate between them is on
+``descriptor_in_ready``: the top's port is the AND of the slice's ready and
+the slice's reset pin, so that it is low in every cycle in which that pin is
+low.
 
 iod_slice
 ~~~~~~~~~

@@ -190,8 +190,11 @@ ports of t at the end of X, and ``status_busy[t]`` is high from X+1. A
 descriptor is matched in the cycle in which it leaves the input buffer,
 against the entries in force in that cycle. Every descriptor taken from cycle
 X on is therefore subject to t, and an earlier one only if it is still in the
-input buffer in X+1. An entry is active in a slice until none of its ports is
-held. The slice ignores CANCEL.
+input buffer in X+1. The hold decision is taken in the descriptor's first
+cycle in the match register. A passed descriptor that waits there for the
+decision register keeps that decision, also when its entry is armed again
+meanwhile. An entry is active in a slice until none of its ports is held. The
+slice ignores CANCEL.
 
 Held store
 ~~~~~~~~~~
@@ -282,8 +285,10 @@ Reset and sweep
 Let r be the first cycle in which the slice's ``core_rst_n`` pin is high.
 The counter rows 0 to 127 are written to zero in cycles r to r+127, and
 ``status_sweep_done`` is high from r+128. ``descriptor_in_ready`` can rise
-from r+129. A descriptor transferred in the first cycle in which the pin is
-low is lost, because ready is a register and is still high then.
+from r+129. Because ready is a register, the slice's own
+``descriptor_in_ready`` is still high in the first cycle in which the pin is
+low. The top gates it with the pin, so the unit takes no descriptor while a
+slice's reset pin is low (Core reset).
 
 The reset clears the valid bits of every stage, the held, released and
 occupied bits of the queues, the spare count and the free list. The queue
@@ -683,9 +688,10 @@ k edges after F.
 ==============  ================================================================
 Cycle           Event
 ==============  ================================================================
-F-1 to F+1      ``descriptor_in_ready`` can still be high
+F-1 and F       ``descriptor_in_ready`` can still be high
 F+1             Top logic holds its reset values; partition reset pins low until R
-F+2             Partition registers hold their reset values; ready and valids low
+F+1             ``descriptor_in_ready`` low
+F+2             Partition registers hold their reset values; valids low
 R+1             Top logic runs; partition reset pins high; the sweeps write rows 0 to 127 until R+128
 R+129           ``status_sweep_done`` on the partition pins; departure notices count
 R+132           ``STATUS.ready``
@@ -705,8 +711,12 @@ memories. It does not touch the AXI slave, but ``axi_irq`` falls with the
 cleared ERROR. ``ERROR.store_full`` is cleared with the other bits (Store
 full error).
 
+The top drives each ``descriptor_in_ready`` as the AND of the slice's ready
+register and the station register that drives that slice's reset pin, so it
+is low in every cycle in which the pin is low.
+
 Every descriptor that has not transferred on ``enqueue_out`` before F is
-lost, among them any taken on ``descriptor_in`` in F-1 to F+1. A
+lost, among them any taken on ``descriptor_in`` in F-1 and F. A
 notice before R+129 has no lasting effect. The buffer manager and the route
 lookup must be reset with the unit. The buffer manager must hold
 ``enqueue_out_ready`` low from F until the cycle after it first samples

@@ -8,7 +8,8 @@ package iod_reference_pkg;
   localparam int QUEUES = SLICE_PORTS * TABLE_ENTRIES;
 
   // Edges, counted from the first edge that samples core_rst_n low (F) or high (R)
-  localparam int READY_LOW_FROM = 3;
+  localparam int READY_LOW_FROM = 2;
+  localparam int VALID_LOW_FROM = 3;
   localparam int READY_RISE = 136;
   localparam int AXI_LOW_FROM = 4;
   localparam int AXI_RISE = 135;

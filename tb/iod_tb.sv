@@ -227,8 +227,11 @@ module iod_tb;
   int bm_ready_rate [SLICES];
   bit bm_stall [SLICES];
   logic [SLICES-1:0] bm_ready = '0;
-  assign enqueue_out_ready = bm_ready & {SLICES{core_rst_n}};
+  bit bm_ready_to_f = 0;
   longint ready_low [SLICES];
+
+  // Drop ready with core_rst_n, or from edge F, the latest that the specification allows
+  assign enqueue_out_ready = bm_ready & {SLICES{core_rst_n | bm_ready_to_f}};
 
   int bm_delay_min = 4;
   int bm_delay_max = 40;
@@ -375,12 +378,12 @@ module iod_tb;
       if (reset_seen && descriptor_in_ready[s] && core_quiet(now, READY_LOW_FROM, READY_RISE)) begin
         fail($sformatf("descriptor_in_ready[%0d] high during reset or sweep", s));
       end
-      if (reset_seen && enqueue_out_valid[s] && core_quiet(now, READY_LOW_FROM, READY_RISE)) begin
+      if (reset_seen && enqueue_out_valid[s] && core_quiet(now, VALID_LOW_FROM, READY_RISE)) begin
         fail($sformatf("enqueue_out_valid[%0d] high during reset or sweep", s));
       end
       if (descriptor_in_valid[s] && descriptor_in_ready[s] && reset_seen) begin
-        // A descriptor taken up to edge F+2 is lost in the reset
-        if (!core_low && now > core_fall + 2) begin
+        // A descriptor taken up to edge F+1 is lost in the reset
+        if (!core_low && now > core_fall + 1) begin
           model.accept(s, descriptor_in_data[s*WIDTH +: WIDTH], now);
           if (trace) $display("%0d: slice %0d took %024h", now, s, descriptor_in_data[s*WIDTH +: WIDTH]);
           taken[s]++;
@@ -904,6 +907,7 @@ module iod_tb;
     bm_delay_min = 4;
     bm_delay_max = 40;
     bm_window = PENDING_WINDOW;
+    bm_ready_to_f = 0;
     link_gating = 0;
   endfunction
 
@@ -1014,7 +1018,8 @@ module iod_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("run %s, seed %0d, core_clk period %f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload", "store", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random", "release", "timers":
+      "workload", "store", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random", "release", "timers",
+      "hold_wait", "reset_ready":
         run_go = 1;
       default: begin
         fail($sformatf("no run named %s", test_name));
@@ -1113,6 +1118,22 @@ module iod_tb;
     wait (run_go);
     if (test_name == "timers") begin
       test_timers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "hold_wait") begin
+      test_hold_wait();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_ready") begin
+      test_reset_ready();
       finish_run();
     end
   end

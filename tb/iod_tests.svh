@@ -2448,3 +2448,100 @@
     check_all_idle();
     $display("resets: every bank counted from zero in the row it wrote last before the reset");
   endtask
+
+  // ---------------------------------------------------------------------
+  // A passed descriptor that waits in the match register keeps its decision when its entry is armed again
+
+  localparam int HOLD_WAIT_ENTRY = 5;
+  localparam int HOLD_WAIT_LIMIT = 40;
+
+  task automatic test_hold_wait();
+    bit ok;
+    int t = HOLD_WAIT_ENTRY;
+    longint resumed;
+    watchdog_cycles = 30000;
+    start_run();
+    route_group(1, 10);
+    route_group(2, 30);
+    route_group(3, 40);
+
+    // Keep an old-path frame of port 1 toward 10 at the buffer manager
+    egress_hold[10] = 1;
+    queue_directed(0, group_d_id(1, 0), 10, 1, 1);
+    wait_slices_empty(200);
+
+    // Move group 1 from 10 to 20, so that pair (3, t) drains at once and (1, t) waits for the frame
+    route_change(t, group_value(1), 24'hFFFFF0, 10, 20, 0, 16, ok);
+    if (!ok) fail("hold wait: first route change refused");
+    wait_cycles(100);
+
+    // Stall slice 0's output and send six descriptors, the fourth a new-path one of port 3.
+    // Three fill the stages below the match register, where the fourth then waits.
+    bm_stall[0] = 1;
+    wait_cycles(4);
+    for (int i = 0; i < 3; i++) queue_directed(0, group_d_id(2, i), 30, 0, 1);
+    queue_directed(0, group_d_id(1, 1), 20, 3, 1);
+    for (int i = 3; i < 5; i++) queue_directed(0, group_d_id(2, i), 30, 0, 1);
+    wait_cycles(20);
+    if (directed[0].size() != 0) fail($sformatf("hold wait: slice 0 took only %0d of 6 descriptors", 6 - directed[0].size()));
+
+    // Let the old frame depart, so that t completes, and arm t again for group 3, holding every port of t
+    egress_hold[10] = 0;
+    wait_idle(t, 4000);
+    entry_write(t, group_value(3), 24'hFFFFF0, 40, 50);
+    arm(t, ok);
+    if (!ok) fail("hold wait: second ARM refused");
+    switch_lookup(t);
+    wait_cycles(8);
+
+    // Resume the output with a later descriptor of the same port, D_ID and egress behind the waiting one
+    resumed = cycle;
+    bm_stall[0] = 0;
+    queue_directed(0, group_d_id(1, 1), 20, 3, 1);
+    wait_cycles(HOLD_WAIT_LIMIT);
+    if (model.outstanding() != 0) begin
+      fail($sformatf("hold wait: %0d descriptors still inside %0d cycles after enqueue_out_ready rose in cycle %0d",
+                     model.outstanding(), HOLD_WAIT_LIMIT, resumed));
+    end
+
+    // Finish the second route change
+    snapshot(t, 0, 1, ok);
+    if (!ok) fail("hold wait: second SNAPSHOT refused");
+    wait_idle(t, 4000);
+    drain_all(4000);
+    check_all_idle();
+    $display("hold wait: the passed descriptor left in order after the output resumed");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // No slice takes a descriptor while its reset pin is low, with every slice offered one in every
+  // cycle and enqueue_out_ready high up to edge F, so that no backpressure lowers ready first
+
+  localparam int RESET_READY_ROUNDS = 12;
+
+  task automatic test_reset_ready();
+    int lengths [RESET_READY_ROUNDS];
+    watchdog_cycles = 20000;
+    start_run();
+    for (int g = 0; g < 8; g++) route_group(g, 5 * g + 2);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int g = 0; g < 8; g++) pool_add(s, g, 4);
+      source_rate[s] = 1000;
+    end
+    bm_ready_to_f = 1;
+
+    // Core resets of 2 to 6 cycles in full traffic
+    for (int r = 0; r < RESET_READY_ROUNDS; r++) begin
+      lengths[r] = (r < 5) ? r + 2 : $urandom_range(6, 2);
+      wait_cycles($urandom_range(120, 40));
+      core_reset(lengths[r]);
+      wait_sweeps();
+    end
+    bm_ready_to_f = 0;
+
+    stop_sources();
+    drain_all(4000);
+    check_all_idle();
+    $display("reset ready: %0d core resets of 2 to 6 cycles in full traffic, %0d descriptors taken and checked",
+             RESET_READY_ROUNDS, taken[0] + taken[1] + taken[2] + taken[3]);
+  endtask

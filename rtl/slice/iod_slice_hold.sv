@@ -51,6 +51,7 @@ module iod_slice_hold
   logic [TABLE_ENTRIES-1:0] active_next;
   logic                     arm;
   logic                     hit_held;
+  logic                     match_waits;
   logic                     candidate_valid;
   logic [QUEUES-1:0]        candidate_queue;
   logic [ROW_BITS-1:0]      candidate_row;
@@ -86,8 +87,18 @@ module iod_slice_hold
     end
   end
 
+  // Keep the first cycle's decision while a passed descriptor waits. A later
+  // ARM of its entry must not hold a descriptor matched against the earlier use.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      match_waits <= 1'b0;
+    end else begin
+      match_waits <= match_valid & ~match_moves;
+    end
+  end
+
   // Decide hold or pass, and fill a free slot with a release
-  assign hit_held = match_valid & ((match_queue & held) != '0);
+  assign hit_held = match_valid & ~match_waits & ((match_queue & held) != '0);
   assign pass_match = match_valid & ~hit_held & decision_ready;
   assign match_moves = hit_held | pass_match;
   assign descriptor_passed = pass_match & ~match_marker;

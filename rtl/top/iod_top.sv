@@ -511,6 +511,12 @@ module iod_top
     .data_out (slice_drained[3])
   );
 
+  // Hold each slice's ready low while its reset pin is low. The slice's ready
+  // is a register and falls only one cycle after that pin.
+  logic [SLICES-1:0] slice_ready;
+
+  assign descriptor_in_ready = slice_ready & slice_reset_n;
+
   // Slices
   iod_slice u_slice0 (
     .core_clk            (core_clk),
@@ -520,7 +526,7 @@ module iod_top
     .scan_out            (slice_scan_out[0]),
     .descriptor_in_valid (descriptor_in_valid[0]),
     .descriptor_in_data  (descriptor_in_data[0*DESCRIPTOR_BITS +: DESCRIPTOR_BITS]),
-    .descriptor_in_ready (descriptor_in_ready[0]),
+    .descriptor_in_ready (slice_ready[0]),
     .enqueue_out_valid   (enqueue_out_valid[0]),
     .enqueue_out_data    (enqueue_out_data[0*DESCRIPTOR_BITS +: DESCRIPTOR_BITS]),
     .enqueue_out_ready   (enqueue_out_ready[0]),
@@ -551,7 +557,7 @@ module iod_top
     .scan_out            (slice_scan_out[1]),
     .descriptor_in_valid (descriptor_in_valid[1]),
     .descriptor_in_data  (descriptor_in_data[1*DESCRIPTOR_BITS +: DESCRIPTOR_BITS]),
-    .descriptor_in_ready (descriptor_in_ready[1]),
+    .descriptor_in_ready (slice_ready[1]),
     .enqueue_out_valid   (enqueue_out_valid[1]),
     .enqueue_out_data    (enqueue_out_data[1*DESCRIPTOR_BITS +: DESCRIPTOR_BITS]),
     .enqueue_out_ready   (enqueue_out_ready[1]),
@@ -582,7 +588,7 @@ module iod_top
     .scan_out            (slice_scan_out[2]),
     .descriptor_in_valid (descriptor_in_valid[2]),
     .descriptor_in_data  (descriptor_in_data[2*DESCRIPTOR_BITS +: DESCRIPTOR_BITS]),
-    .descriptor_in_ready (descriptor_in_ready[2]),
+    .descriptor_in_ready (slice_ready[2]),
     .enqueue_out_valid   (enqueue_out_valid[2]),
     .enqueue_out_data    (enqueue_out_data[2*DESCRIPTOR_BITS +: DESCRIPTOR_BITS]),
     .enqueue_out_ready   (enqueue_out_ready[2]),
@@ -613,7 +619,7 @@ module iod_top
     .scan_out            (slice_scan_out[3]),
     .descriptor_in_valid (descriptor_in_valid[3]),
     .descriptor_in_data  (descriptor_in_data[3*DESCRIPTOR_BITS +: DESCRIPTOR_BITS]),
-    .descriptor_in_ready (descriptor_in_ready[3]),
+    .descriptor_in_ready (slice_ready[3]),
     .enqueue_out_valid   (enqueue_out_valid[3]),
     .enqueue_out_data    (enqueue_out_data[3*DESCRIPTOR_BITS +: DESCRIPTOR_BITS]),
     .enqueue_out_ready   (enqueue_out_ready[3]),
