@@ -73,9 +73,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=release",
-      "+test=timers",
-      "+test=hold_wait",
-      "+test=reset_ready"
+      "+test=timers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -207,9 +207,9 @@ plusargs.
      - serious
      - A passed descriptor that waits in the match register while ``enqueue_out_ready`` is low is decided again in every cycle. When its entry completes and is armed again for another block, the new ARM holds it in queue (p, t) of the new use, and a later descriptor of the same port, D_ID and egress leaves first.
      - The hold decision is taken in the descriptor's first cycle in the match register and kept while it waits.
-     - Bench run test=hold_wait (the fourth of six descriptors waits in the match register across a completion and a new ARM of its entry, then leaves in order within 40 cycles of ``enqueue_out_ready`` rising). It fails on the RTL without the mend
+     - Bench run test=order, hold-wait part (the fourth of six descriptors waits in the match register across a completion and a new ARM of its entry, then leaves in order within 40 cycles of ``enqueue_out_ready`` rising). It fails on the RTL without the mend
    * - F2
      - serious
      - The slice's ``descriptor_in_ready`` register takes its reset value one edge after the slice's reset pin falls, so the unit takes a descriptor in F+1 and loses it.
      - The top drives each ``descriptor_in_ready`` as the AND of the slice's ready and the station register that drives the slice's reset pin.
-     - Bench run test=reset_ready (twelve core resets of 2 to 6 cycles with every slice offered a descriptor in every cycle; ready must be low from F+1), and every run's monitor. It fails on the RTL without the mend
+     - Bench run test=resets, reset-ready part (twelve core resets of 2 to 6 cycles with every slice offered a descriptor in every cycle; ready must be low from F+1), and every run's monitor. It fails on the RTL without the mend

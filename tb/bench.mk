@@ -12,8 +12,7 @@ BENCH_RTL := rtl/common/iod_pkg.sv \
   $(wildcard rtl/top/*.sv)
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES := tb/iod_reference.sv tb/iod_tb.sv
-BENCH_RUNS := workload store order abort registers resets reset_phases wrap random:1 random:2 release timers \
-  hold_wait reset_ready
+BENCH_RUNS := workload store order abort registers resets reset_phases wrap random:1 random:2 release timers
 # The core clock period of the runs: the 1.0 GHz grade
 BENCH_PERIOD_NS ?= 1.0
 

@@ -1018,8 +1018,7 @@ module iod_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("run %s, seed %0d, core_clk period %f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload", "store", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random", "release", "timers",
-      "hold_wait", "reset_ready":
+      "workload", "store", "order", "abort", "registers", "resets", "reset_phases", "wrap", "random", "release", "timers":
         run_go = 1;
       default: begin
         fail($sformatf("no run named %s", test_name));
@@ -1052,6 +1051,7 @@ module iod_tb;
       test_order();
       test_drain_map();
       test_marker_hits();
+      test_hold_wait();
       finish_run();
     end
   end
@@ -1078,6 +1078,7 @@ module iod_tb;
     if (test_name == "resets") begin
       test_resets();
       test_reset_rows();
+      test_reset_ready();
       finish_run();
     end
   end
@@ -1118,22 +1119,6 @@ module iod_tb;
     wait (run_go);
     if (test_name == "timers") begin
       test_timers();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "hold_wait") begin
-      test_hold_wait();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "reset_ready") begin
-      test_reset_ready();
       finish_run();
     end
   end

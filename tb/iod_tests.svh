@@ -2459,7 +2459,7 @@
     bit ok;
     int t = HOLD_WAIT_ENTRY;
     longint resumed;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     start_run();
     route_group(1, 10);
     route_group(2, 30);
@@ -2521,7 +2521,7 @@
 
   task automatic test_reset_ready();
     int lengths [RESET_READY_ROUNDS];
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     start_run();
     for (int g = 0; g < 8; g++) route_group(g, 5 * g + 2);
     for (int s = 0; s < SLICES; s++) begin
