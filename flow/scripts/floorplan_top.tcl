@@ -41,17 +41,45 @@ foreach name $strip {
 }
 set control_right [expr {[to_microns [[[$block findInst [lindex $strip 0]] getBBox] xMin]] - $gap / 2}]
 
-# Port over each partition pin that it drives or reads straight, on the same edge and layer
+# Partition pins on a net, or the partition outputs behind the gate that
+# drives it. A port that a gate drives from a partition pin
+# (descriptor_in_ready) stays over that pin, as the pin order asks.
+proc partition_iterms {net} {
+  set found {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend found $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  if {[llength $found]} {
+    return $found
+  }
+  foreach gate $gates {
+    foreach input [$gate getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$input getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Port over each partition pin that it drives or reads, on the same edge and layer
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
+  foreach iterm [partition_iterms $net] {
     set pin [$iterm getBBox]
     set x [to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
