@@ -30,7 +30,7 @@ The records that explain a decision are ``partition_placement.rst``,
 for the whole sign-off of the final layouts, ``release.rst`` for the release
 runs (S19, S21, S22 of release 1.0; S31, S32, S33 of release 1.1) and ``top_cells.rst`` for the top's cells by origin and
 the trial T19 (S20, S23), and ``clock_trunk.rst`` for the top of release 1.1
-(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7), ``release.rst`` for its release run (S39 to S41, F8), ``speed_grade.rst`` for the 1.0 GHz grade of release 1.3 (P16, P17, T36 to T41, R10 to R14, S42 to S56, F9 to F13), and ``release.rst`` for release 1.3's release run (S57 to S59, F14). S23 failed ``record`` alone, which has no recorded
+(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7), ``release.rst`` for its release run (S39 to S41, F8), ``speed_grade.rst`` for the 1.0 GHz grade of release 1.3 (P16, P17, T36 to T41, R10 to R14, S42 to S56, F9 to F13), ``release.rst`` for release 1.3's release run (S57 to S59, F14), and ``slice_faults.rst`` for the two slice faults mended after it (R15, T42, T43, S60 to S67, F15, F16). S23 failed ``record`` alone, which has no recorded
 row for a trial. ``signoff.csv``
 holds the figures of the last sign-off run of each level, and is written
 again by the next one. P1 to P3 have no record but this table.
@@ -174,6 +174,17 @@ S56  iod_top    T41, slack at 1.066667 ns                          sign-off, par
 S57  iod_slice  R12, ``make release`` of 1.3 in a clean clone      sign-off, PASS        +44.5   -       +7.8     -         passed   4070.8 um2 cells    637f708  ``release.rst``
 S58  iod_drain  R14, ``make release`` of 1.3 in a clean clone      sign-off, PASS        +44.9   -       +7.7     -         passed   3124.8 um2 cells    637f708  ``release.rst``
 S59  iod_top    T41, ``make release`` of 1.3 in a clean clone      sign-off, PASS        +91.1   -       +8.9     -         passed   2377.5 um2 cells    637f708  ``release.rst``
+R15  iod_slice  mended RTL, release 1.3's flow                     routed                +46     -       +6       -         0        -                   60e0d64  ``slice_faults.rst``
+T42  iod_top    on R15 and R14's views                             routed                +54     -       +1       -         0        -                   60e0d64  ``slice_faults.rst``
+S60  iod_slice  R15, slack and electrical                          sign-off, partial     +54.0   -       +6.1     -         -        -                   60e0d64  ``slice_faults.rst``
+S61  iod_top    T42, slack and electrical                          sign-off, partial     +55.1   -       +9.1     -         -        -                   60e0d64  ``slice_faults.rst``
+S62  iod_slice  R15, ``make signoff``, stopped in ``design``       sign-off, 1 failed    -       -       -        -         -        -                   490a7a4  ``slice_faults.rst``
+S63  iod_slice  R15, ``make signoff-iod_slice``, recorded          sign-off, PASS        +54.0   -       +6.1     -         passed   4092.6 um2 cells    f185f7f  ``slice_faults.rst``
+S64  iod_drain  R14, ``make signoff-iod_drain``, recorded          sign-off, PASS        +44.9   -       +7.7     -         passed   3124.8 um2 cells    f185f7f  ``slice_faults.rst``
+S65  iod_top    T42, ``make signoff-iod_top``, recorded            sign-off, PASS        +55.1   -       +9.1     -         passed   2380.5 um2 cells    f185f7f  ``slice_faults.rst``
+T43  iod_top    ready ports over their slice pins                  routed                +67     -       +1       -         0        -                   11092d7  ``slice_faults.rst``
+S66  iod_top    T43, slack and electrical                          sign-off, partial     +60.6   -       +8.8     -         -        -                   11092d7  ``slice_faults.rst``
+S67  iod_top    T43, ``make signoff-iod_top``, recorded            sign-off, PASS        +60.6   -       +8.8     -         passed   2362.8 um2 cells    11092d7  ``slice_faults.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output
