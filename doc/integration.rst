@@ -11,18 +11,23 @@ This guide gives what you need to place the block in the chip, connect it,
 feed it and time it. The ports and registers are described in
 ``doc/interface.rst`` and the behaviour in ``doc/specification.rst``.
 
-This guide describes release 1.3, the 1.0 GHz grade, whose layouts were
-built from commit d28d252: every level again from the RTL of commit c41de26
-on release 1.2's outlines, pin order and orientation, the slice of run
-R12, the drain engine of run R14 and the top of run T41
-(``runs/speed_grade.rst``). The recorded sign-off runs S49, S52 and S53
-judge them, and flat timing (run F13) and the clock report were taken on
-their hand-off files. Release 1.3 is commit 637f708 (tag ``v1.3``): its
-release run, ``make release`` in a clean clone, rebuilt the three layouts
-to the same bytes and passed (S57 to S59, F14 and the own checks,
-``runs/release.rst``). Release 1.2 (commit 32bf589, tag ``v1.2``) keeps its
-figures in the earlier rows of the tables below, and earlier runs are given
-here where these have no figure of their own.
+This guide describes the revision after release 1.3 that mends two faults
+of the slice (``runs/slice_faults.rst``): a passed descriptor that waited
+in the match register could be held by a later ARM of its entry, and
+``descriptor_in_ready`` was high in the first cycle of a slice's reset.
+Its layouts were built from the RTL of commit 60e0d64 with the layout
+inputs of commit 11092d7, on release 1.3's outlines, pin order and
+orientation: the slice of run R15, the drain engine of run R14 (release
+1.3's, rebuilt to the same bytes) and the top of run T43. The recorded
+sign-off runs S63, S64 and S67 judge them, and flat timing (run F16) and
+the clock report were taken on their hand-off files. The clock report
+misses two of the project's own aims on T43 (see Clocks), and no release
+run was made of this revision. Release 1.3 (commit 637f708, tag ``v1.3``)
+remains the last release: its release run rebuilt its three layouts to the
+same bytes and passed (S57 to S59, F14 and the own checks,
+``runs/release.rst``). Release 1.3's figures are given in parentheses or in
+the earlier rows of the tables below, and earlier runs are given here where
+these have no figure of their own.
 
 .. image:: images/iod_top_routed.jpg
    :alt: Routed top level, west end on the left
@@ -117,26 +122,32 @@ iod_slice  S57   PASS         release 1.3: 29 passed, record within 2% of S49
 iod_drain  S58   PASS         release 1.3: 29 passed, record within 2% of S52
 iod_top    S59   PASS         release 1.3: 30 passed, levels among them, record within 2% of S53
 flat       F14   PASS         every session at 1.000 ns, on the release build of 1.3
+flat       F15   PASS         every session at 1.000 ns, on R15, R14 and T42
+iod_slice  S63   PASS         the mended slice (R15): 28 passed, recorded
+iod_drain  S64   PASS         release 1.3's drain engine rebuilt (R14): 28 passed, recorded
+iod_top    S65   PASS         T42: 29 passed, recorded; replaced, four ports off the pin order
+flat       F16   PASS         every session at 1.000 ns, on R15, R14 and T43
+iod_top    S67   PASS         the top with the ready gates (T43): 29 passed, recorded
 =========  ====  ===========  ===================================================================
 
-The figures below are release 1.3's at 1.000 ns, from the recorded runs.
-Release 1.2's are given after each, from S39 to S41.
+The figures below are this revision's at 1.000 ns, from the recorded runs.
+Release 1.3's are given after each, from S49, S52 and S53.
 
 ==================================  ==================  ==================  ==================
 Figure                              iod_slice           iod_drain           iod_top
 ==================================  ==================  ==================  ==================
-Run                                 S49 (S39)           S52 (S40)           S53 (S41)
-Setup slack, worst mode and corner  +44.5 (+52.6) ps    +44.9 (+64.3) ps    +91.1 (+75.5) ps
-Hold slack, worst mode and corner   +7.8 (+7.6) ps      +7.7 (+7.8) ps      +8.9 (+11.6) ps
-Power, workload at TT               40.0 (38.3) mW      89.6 (86.3) mW      254.8 (244.7) mW
-Static IR drop, VDD                 0.82% (0.80%)       0.47% (0.97%)       1.04% (1.05%)
-Static IR drop, VSS                 0.83% (0.81%)       0.47% (0.97%)       1.18% (1.14%)
+Run                                 S63 (S49)           S64 (S52)           S67 (S53)
+Setup slack, worst mode and corner  +54.0 (+44.5) ps    +44.9 (+44.9) ps    +60.6 (+91.1) ps
+Hold slack, worst mode and corner   +6.1 (+7.8) ps      +7.7 (+7.7) ps      +8.8 (+8.9) ps
+Power, workload at TT               39.9 (40.0) mW      89.6 (89.6) mW      254.6 (254.8) mW
+Static IR drop, VDD                 0.82% (0.82%)       0.47% (0.47%)       1.09% (1.04%)
+Static IR drop, VSS                 0.83% (0.83%)       0.47% (0.47%)       1.23% (1.18%)
 Die area                            9,862.1 um2         10,626.4 um2        73,192.1 um2
-Synthesized cells                   23,127 (23,203)     17,231 (16,868)     10,827 (10,397)
-Placed cells                        26,795 (26,821)     22,437 (20,977)     15,297 (14,987)
-Registers                           5,474               3,458               3,434
-Mean clock arrival, level alone     204.6 ps at SS      210.3 ps at SS      336.3 ps at SS
-Clock skew, level alone             15.1 ps             14.1 ps             34.3 ps
+Synthesized cells                   23,107 (23,127)     17,231 (17,231)     10,665 (10,827)
+Placed cells                        26,771 (26,795)     22,437 (22,437)     15,011 (15,297)
+Registers                           5,475 (5,474)       3,458               3,434
+Mean clock arrival, level alone     193.0 ps at SS      210.3 ps at SS      331.7 ps at SS
+Clock skew, level alone             13.3 ps             14.1 ps             41.4 ps
 ==================================  ==================  ==================  ==================
 
 A partition's setup slack is that of the functional mode at SS, and its hold
@@ -398,6 +409,9 @@ FF      release 1.2  203.2      45.5       13.6                    24.5
 SS      1.3 (S53)    334.5      28.2       17.6                    43.2
 TT      1.3 (S53)    251.2      23.2       13.0                    31.4
 FF      1.3 (S53)    204.0      23.5       10.6                    26.4
+SS      T43 (S67)    331.1      38.9       24.5                    43.6
+TT      T43 (S67)    249.0      29.5       18.3                    30.7
+FF      T43 (S67)    202.9      25.4       14.5                    26.4
 ======  ===========  =========  =========  ======================  ===============
 
 The rows of R9 with T18 or T31 read the hand-off SPEF of the layout flow's
@@ -422,6 +436,17 @@ at SS, their mean 1.8 ps after the unit's (336.3 ps against 334.5 ps), the
 partitions' clock pins within 8.7 ps, and the AXI registers 0.8 ps from
 their core partners (5.2 ps at TT, 8.5 ps at FF). Release 1.3's rows are
 from the recorded runs' extraction.
+
+On T43 the top's own registers arrive within 18.4 ps of each other at SS,
+their mean 0.5 ps after the unit's (331.6 ps against 331.1 ps). The
+partitions' clock pins arrive within 11.6 ps of each other at SS (8.7 ps at
+TT, 7.1 ps at FF), past the clock report's aim of 10 ps, and the AXI
+registers 11.5 ps before their core partners at SS (13.9 ps at TT, 15.5 ps
+at FF), past the 10 ps aim (``signoff/pending``). The port registers stay
+within 24.5 ps of the unit's mean at SS, against the budgets' 50 ps, and
+sign-off and flat timing meet setup and hold with these arrivals. Align the
+chip's ``axi_clk`` and ``core_clk`` pins as below; the crossings' slack in
+flat timing is what covers any skew between them.
 
 Balance the chip's tree to the ``core_clk`` pin with the mean as the block's
 insertion delay, because the port budgets count from that mean (see Port
@@ -760,6 +785,17 @@ departure pins' setup at FF, 5.2 ps pessimistic on the views. The rows of
 endpoint's worst flat path crosses them. Flat timing of release 1.3 reads
 +88.4 ps of setup and +30.9 ps of hold across the partition pins (F13).
 
+On this revision's layouts (``make view-timing`` on the hand-off files of
+R15, R14 and T43 against F16) 21 of the 78 rows of a session differ by
+more than 5 ps at SS and 12 at FF. The top-port rows into the slices read
+pessimistic on the views (descriptor hold by 10.7 to 15.4 ps at SS). Some
+rows read optimistic on the views: the drain engine's ``snapshot`` inputs
+by 68.3 ps of setup at SS (250.3 ps against 182.0 ps) and 28.4 ps at FF, and
+the status outputs of ``u_slice1`` and ``u_slice2`` by about 31 ps at SS.
+Each of those rows has over 180 ps of flat slack. The cause was not found,
+so use flat timing for the block's sign-off in the chip. F16 reads +62.9 ps
+of setup and +27.5 ps of hold across the partition pins.
+
 Flat timing across the partition pins, worst crossing path of each session:
 
 =====  ======  =====  ==========  ===============================================  ========
@@ -788,6 +824,9 @@ shift  FF      hold   +16.9 ps    ``u_drain`` into a ``drained_event`` station  
 func   SS      setup  +88.4 ps    ``descriptor_in_valid[0]`` into ``u_slice0``     F13
 func   FF      hold   +31.1 ps    ``departure_valid[4]`` into ``u_drain``          F13
 shift  FF      hold   +30.9 ps    ``departure_valid[4]`` into ``u_drain``          F13
+func   SS      setup  +62.9 ps    ``enqueue_out_ready[0]`` into ``u_slice0``       F16
+func   FF      hold   +27.8 ps    ``departure_valid[4]`` into ``u_drain``          F16
+shift  FF      hold   +27.5 ps    ``departure_valid[4]`` into ``u_drain``          F16
 =====  ======  =====  ==========  ===============================================  ========
 
 F1 is the flat timing of the first pass (S4 to S6), F2 that of R6 and T14

@@ -12,56 +12,61 @@ of four ingress slices and a drain engine under one top level, with 20
 
 ![Routed top level](doc/images/iod_top_routed.jpg)
 
-This is release 1.3 of the unit, the 1.0 GHz grade: commit 637f708 (tag
-`v1.3`), with layout inputs of commit d28d252 and runs recorded at commit
-3df1029. Every level was re-implemented on release 1.2's outlines, pin
-order and orientation from the RTL of commit c41de26. The recorded whole
-sign-off runs pass at 1.000 ns (iod_slice S49, iod_drain S52, iod_top S53),
-and the release run, `make release` in a clean clone of 637f708, rebuilt
-the three layouts to the same bytes and ended SIGNOFF PASS at every level
-with the release bars (S57, S58, S59), with flat timing (F14) and the
-project's own checks passing on the same hand-off files
-(`runs/release.rst`). The history below says how to rebuild each release.
+This revision is release 1.3's 1.0 GHz grade with two faults of the slice
+mended. The RTL is that of commit 60e0d64 and the layout inputs those of
+commit 11092d7. The slice and the top were laid out again from the mended
+RTL by release 1.3's flow, on its outlines, pin order and orientation, and
+the drain engine rebuilt to release 1.3's bytes. The recorded whole
+sign-off runs pass at 1.000 ns (iod_slice S63, iod_drain S64, iod_top S67),
+and so does flat timing (F16) on the same hand-off files
+(`runs/slice_faults.rst`). The project's own clock report misses two of
+its aims on the new top (under Since release 1.3), so `make signoff` ends
+in that check, and no release run was made: release 1.3 (tag `v1.3`)
+remains the last release. The history below says how to rebuild each
+release.
 
-## Release 1.3
+## Since release 1.3
 
-Release 1.3 is the director's faster grade: `core_clk` at 1.000 ns and
-`axi_clk` at 2.000 ns, still synchronous at half rate, with every level
-re-implemented on release 1.2's outlines, pin order and orientation from
-the frozen RTL of commit c41de26. The same layouts sign off at 1.066667 ns,
-so one set of views serves both grades (`doc/integration.rst`, Speed
-grades). A trial placed every level at 1.000 ns and sorted its paths into
-classes; no class needed an RTL change (`runs/speed_grade.rst`). The work
-went into the top's clock trunk, whose taps now take their delay from the
-trees built below them, the top's hold repair, which now buys buffers on
-the routed wires alone, and one revision of the partition budgets from
-flat timing (`doc/budgets.rst`).
+This revision mends two faults of release 1.3's RTL and changes no other
+behaviour (`doc/design_review.rst`, F1 and F2):
 
-Release 1.2's figures are from its release runs (S39 to S41, F8) and
-release 1.3's from the recorded runs on the layouts R12 (slice), R14
-(drain engine) and T41 (top), built from commit d28d252 and recorded in
-`runs/signoff.csv` at commit 3df1029. The release runs S57 to S59 and F14
-at commit 637f708 gave the same figures on the same bytes.
+* A passed descriptor that waited in the match register behind a stalled
+  `enqueue_out` was decided again in every cycle, so the next ARM of its
+  entry, made for another block, held it, and a later descriptor of the
+  same port, D_ID and egress left first. The hold decision is now taken in
+  the descriptor's first cycle in the match register and kept while it
+  waits.
+* `descriptor_in_ready` was high in the first cycle in which a slice's
+  reset pin was low, and a descriptor taken then was lost. The top now
+  drives each `descriptor_in_ready` as the AND of the slice's ready and the
+  register that drives the slice's reset pin. The port stays where it was.
 
-| Figure | Release 1.2 | Release 1.3 | Run | Commit |
+The testbench has a test for each, the hold-wait part of run `order` and
+the reset-ready part of run `resets`, and its monitor requires ready low
+from F+1 in every run. On release 1.3's RTL both fail; on this RTL every
+run passes. The throughput goal is now stated per 1000 `core_clk` cycles,
+so that it holds at either grade's period, and the workload prints it. The
+documents also state thirteen rules more exactly: `allow_overlap`, the
+release wait, the AXI reset's first accept, the throughput margin, store
+depth, CANCEL, arming, valid and ready, TIMEOUT below the count, the accept
+cycle, a SNAPSHOT at expiry, discarded frames and crosstalk.
+
+Release 1.3's figures are from its recorded runs S49, S52 and S53 (commit
+d28d252), this revision's from S63, S64, S67 and F16 on the layouts R15
+(slice), R14 (drain engine) and T43 (top).
+
+| Figure | Release 1.3 | This revision | Run | Commit |
 |---|---|---|---|---|
-| Core and AXI periods in every functional constraint set (`period_ns`) | 1.066667 / 2.133334 ns | 1.000 / 2.000 ns, from one variable that also gives 1.066667 ns | S49, S52, S53 | 984d30b |
-| Setup / hold, worst mode and corner | slice +52.6 / +7.6, drain +64.3 / +7.8, top +75.5 / +11.6 ps | slice +44.5 / +7.8, drain +44.9 / +7.7, top +91.1 / +8.9 ps | S49, S52, S53 | d28d252 |
-| Flat timing, func and shift, SS and FF | clean (F8) | clean at 1.000 ns: func +34.1 ps at SS, hold +8.0 ps at FF; across the partition pins +88.4 ps setup, +30.9 ps hold | F13 | d28d252 |
-| Port budgets | revised once from flat (F2) | 937.5 MHz's revised set as the derived set, revised once from flat at 1.0 GHz (F10), closed again (F11, F13); one slice set for all four positions (`doc/budgets.rst`) | F10, F11, F13 | 7385007 |
-| The same layouts at 1.066667 ns (`--only slack`) | - | slice +111.2 / +7.8, drain +111.6 / +7.7, top +136.4 / +8.9 ps | S54, S55, S56 | d28d252 |
-| Every level, release bars | SIGNOFF PASS | SIGNOFF PASS at 1.000 ns with the release bars, record within 2% of S49, S52, S53 | S57, S58, S59 | 637f708 |
-| Outlines, pin order, orientation | release 1.2 | the same; no pin moved (`make check-floorplan-routed`) | own checks | d28d252 |
-| SLVT share, each level and the unit | 0.5%, 2.0%, 3.0%; 1.0% | slice 0.6%, drain engine 0.8%, top 5.8% (own cells), unit 1.1%; the unit's SLVT cells leak 21.3 uW at TT, 21.1 uW more than in RVT | `make slvt-share` | d28d252 |
-| Placed cells, each level | 26,821 / 20,977 / 14,987 | 26,795 / 22,437 / 15,297, by class in `runs/speed_grade.rst` | S49, S52, S53; `make cell-classes` | d28d252 |
-| Workload power at TT; top clock power | 244.7 mW; 2.18 mW | 254.8 mW, of which about 9.5 mW is the 6.7% higher clock rate (dynamic power less the register files' fixed 5 mW each); top clock 2.25 mW | S49, S52, S53 | d28d252 |
-| Static IR drop | 0.81%, 0.97%, 1.05% / 1.14% | slice 0.82% (VDD) / 0.83% (VSS), drain engine 0.47% / 0.47%, top 1.04% / 1.18% | S49, S52, S53 | d28d252 |
-| Top's own registers' spread at SS; views against flat, top-port rows | 59.1 ps; 14 to 17 ps setup, 13 to 14 ps hold | 14.2 ps, mean 1.8 ps after the unit's; top-port rows within 1.9 ps of flat at SS, 5.2 ps at most at FF (departure setup, pessimistic) | `make clock-report`, `make timing-compare` | d28d252 |
-| Top hold-buffer chains that need no buffer | 175 of 291 | 2 of 60 (3.3%) | `make hold-classes` on T41 | d28d252 |
-| Partition clock pins' spread at SS | 3.9 ps | 8.7 ps (5.7 at FF); unit mean 334.5 ps at SS | `make clock-report` | d28d252 |
-| AXI match at SS | 11.8 ps (pending) | 0.8 ps (5.2 at TT, 8.5 at FF): met, off the pending list | `make clock-report` | d28d252 |
-| Latency and throughput, locked testbench | 4 cycles; 8 / 7 cycles; 927 descriptors/us | 4 cycles; 8 / 7 cycles; 989 descriptors/us at 1.0 GHz; every run passes unchanged | S49, S52, S53 | d28d252 |
-| Coverage, mutants | 100%; bars held | 100% of lines and branches at every level; mutants slice 30/30, 16/20, drain engine 30/30, 20/20, top 30/30, 20/20 | S49, S52, S53 | d28d252 |
+| Setup / hold, worst mode and corner | slice +44.5 / +7.8, drain +44.9 / +7.7, top +91.1 / +8.9 ps | slice +54.0 / +6.1, drain +44.9 / +7.7, top +60.6 / +8.8 ps | S63, S64, S67 | 11092d7 |
+| Flat timing, func and shift, SS and FF | func +34.1 ps at SS, hold +8.0 ps at FF; across the partition pins +88.4 / +30.9 ps | func +36.6 ps at SS, hold +6.5 ps at FF; across the partition pins +62.9 / +27.5 ps | F13; F16 | 11092d7 |
+| Placed cells, each level | 26,795 / 22,437 / 15,297 | 26,771 / 22,437 / 15,011 | S63, S64, S67 | 11092d7 |
+| Workload power at TT | 254.8 mW; top clock 2.25 mW | 254.6 mW; top clock 2.18 mW | S67 | 11092d7 |
+| Static IR drop (VDD / VSS) | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.04% / 1.18% | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.09% / 1.23% | S63, S64, S67 | 11092d7 |
+| Throughput, slowest slice | 989 descriptors per microsecond at 1.000 ns | 989.2 descriptors per 1000 cycles (927 million a second at 937.5 MHz) | bench `test=workload`; S63, S64, S67 | 60e0d64 |
+| Partition clock pins' spread at SS | 8.7 ps | 11.6 ps against the clock report's 10 ps (8.7 at TT, 7.1 at FF): missed | `make clock-report` | 11092d7 |
+| AXI registers against their core partners | 0.8 ps at SS (5.2 TT, 8.5 FF) | 11.5 ps early at SS (13.9 TT, 15.5 FF) against 10 ps: missed, on `signoff/pending` | `make clock-report` | 11092d7 |
+| Views against flat timing | every row within 5 ps but one (5.2 ps) | 21 of 78 rows beyond 5 ps at SS, 12 at FF; the drain engine's `snapshot` setup 68.3 ps optimistic on the views | `make timing-compare` | 11092d7 |
+| SLVT share, each level and the unit | 0.6%, 0.8%, 5.8%; 1.1% | 0.9%, 0.8%, 5.5%; 1.4% | `make slvt-share` | 11092d7 |
 
 Open:
 
@@ -69,58 +74,76 @@ Open:
   flat timing set), which took 890 hold buffers where the top had held the
   partitions' outputs with 213; the next revision of the budgets should
   move that hold back to the top (`runs/speed_grade.rst`, Hold repair).
-* Measured again after the revision (R12, R13 and T39), three pin groups
-  read past their revised budgets (the drain engine's `drained_event`
-  outputs, a slice's `enqueue_out_ready` and `table_` inputs, by 8 to
-  52 ps); flat timing gives those groups 109 ps or more of setup, so the
-  partitions' own slack covers them. The budgets were not measured on the
-  final layouts (`doc/budgets.rst`).
-* The views read the drain engine's departure setup at FF 5.2 ps below flat
-  timing (pessimistic); every other compared row is within 5 ps.
-
+* Measured after the revision of release 1.3 (R12, R13 and T39), three pin
+  groups read past their revised budgets (the drain engine's
+  `drained_event` outputs, a slice's `enqueue_out_ready` and `table_`
+  inputs, by 8 to 52 ps). The budgets were not measured on the final
+  layouts (`doc/budgets.rst`); in F16 the slices' `enqueue_out_ready`
+  crossing has 62.9 ps of setup.
+* The partition clock pins arrive within 11.6 ps of each other at SS on
+  T43, against the clock report's 10 ps (8.7 ps on release 1.3's T41), and
+  the AXI registers 11.5 ps before their core partners at SS (13.9 at TT,
+  15.5 at FF) against 10 ps (`signoff/pending`). The trunk's wires are
+  release 1.3's but for the node that drives the two latest pins, which
+  reaches them through 9.5 um of M3 to M5 on T43; that is the likely cause
+  of the spread, and was not measured apart.
+  The port registers stay within their 50 ps window, and sign-off and flat
+  timing meet setup and hold with these arrivals. `make signoff` ends in
+  this check (`runs/slice_faults.rst`).
+* On T43 the top on the partitions' views differs from flat timing by more
+  than 5 ps in 21 of 78 rows at SS and 12 at FF. The top-port rows read
+  pessimistic on the views (descriptor hold by up to 15.4 ps); the drain
+  engine's `snapshot` setup reads 68.3 ps optimistic (250.3 against
+  182.0 ps) and two slices' status setup about 31 ps optimistic, each with
+  over 180 ps of flat slack. The cause was not found; sign the chip off on
+  flat timing (`doc/integration.rst`).
+* No release run was made of this revision.
 
 ## Targets and results
 
-Layout figures are from the recorded sign-off runs S49 (slice, R12), S52
-(drain engine, R14) and S53 (top, T41) at 1.000 ns (slow corner SS and fast
-corner FF, extracted parasitics, 5% OCV). Flat timing (F13) and the
-project's own checks ran on the hand-off files of the same build. The
-release runs S57 to S59 and F14 (commit 637f708) rebuilt the same bytes and
-gave the same figures. Testbench figures are from the same runs. A run name leads to its record
+Layout figures are from the recorded sign-off runs S63 (slice, R15), S64
+(drain engine, R14) and S67 (top, T43) at 1.000 ns (slow corner SS and fast
+corner FF, extracted parasitics, 5% OCV). Flat timing (F16) and the
+project's own checks ran on the hand-off files of the same build.
+Testbench figures are from the same runs. A run name leads to its record
 through `runs/README.rst`.
 
 | Target | Requirement | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Throughput, slowest slice | at least 907 descriptors/us | 989 at 1.0 GHz (927 at 937.5 MHz) | S49, S52, S53, bench `test=workload` | d28d252 | met |
-| Unheld descriptor latency | at most 5 cycles | 4 | S49, S52, S53, bench `test=workload`, `test=order` | d28d252 | met |
-| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification; S49, S52, S53, bench `test=order` | d28d252 | met |
+| Throughput, slowest slice | at least 967.5 descriptors per 1000 `core_clk` cycles (907 million a second at 937.5 MHz) | 989.2 per 1000 cycles: 927 million a second at 937.5 MHz, 989 at 1.0 GHz | S67 `goals`, bench `test=workload` | 60e0d64 | met |
+| Unheld descriptor latency | at most 5 cycles | 4 | S63, S64, S67, bench `test=workload`, `test=order` | 60e0d64 | met |
+| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification; S63, S64, S67, bench `test=order` | 60e0d64 | met |
 | Counter update seen by the next update one cycle later | forwarding | both pipelines forward from two stages | `make model` | 05b9645 | met in the model and bench |
-| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +44.5 / +7.8 ps, drain engine +44.9 / +7.7 ps, top +91.1 / +8.9 ps (on the partitions' views) | S49, S52, S53 | d28d252 | met |
-| Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +34.1 ps setup (func at SS, flip-flop to flip-flop too), +88.4 ps setup and +30.9 ps hold across the partition pins, +8.0 ps hold inside a partition | F13 | d28d252 | met |
-| Top timing on the views against flat timing | within a few ps | top-port rows within 1.9 ps at SS; every compared row within 5 ps but the drain engine's departure setup at FF, 5.2 ps pessimistic on the views | `make view-timing`, `make timing-compare` | d28d252 | met |
-| Port registers within 5% of the period of the mean clock arrival | 50 ps | farthest 17.6 ps (SS, a `drained_event` register of the drain engine) | `make clock-report` | d28d252 | met |
-| Clock-pin slew at TT | at most 60 ps | 31.4 ps (slices) | `make clock-report` | d28d252 | met |
-| Static IR drop | 1.0% partition, 2.0% top | slice 0.82% (VDD) / 0.83% (VSS), drain engine 0.47% / 0.47%, top 1.04% / 1.18% | S49, S52, S53 | d28d252 | met |
-| Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | S49, S52, S53, `routing` | d28d252 | met |
-| DRC and LVS | no class beyond a stock block's | passed at every level | S49, S52, S53, `drc`, `lvs` | d28d252 | met |
-| SLVT share of cells, each level | at most 35% | slice 0.6%, drain engine 0.8%, top 5.8% (own cells), unit 1.1%; the unit's SLVT cells leak 21.3 uW at TT, 21.1 uW more than in RVT | `make slvt-share` | d28d252 | met |
-| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge) | `make check-floorplan-routed` | d28d252 | met |
+| No transfer accepted while the logic behind the port is in reset | `descriptor_in_ready` low while a slice's reset pin is low | low from F+1; a descriptor offered in every cycle across twelve core resets is never taken then | bench `test=resets`, reset-ready part | 60e0d64 | met |
+| Old-path frames leave before new-path ones | in every case | also for a passed descriptor that waits in the match register across a new ARM of its entry | bench `test=order`, hold-wait part | 60e0d64 | met |
+| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +54.0 / +6.1 ps, drain engine +44.9 / +7.7 ps, top +60.6 / +8.8 ps (on the partitions' views) | S63, S64, S67 | 11092d7 | met |
+| Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +36.6 ps setup (func at SS, flip-flop to flip-flop too), +62.9 ps setup and +27.5 ps hold across the partition pins, +6.5 ps hold inside a partition | F16 | 11092d7 | met |
+| Top timing on the views against flat timing | within a few ps | 21 of 78 rows beyond 5 ps at SS, 12 at FF; largest the drain engine's `snapshot` setup, 68.3 ps optimistic on the views | `make view-timing`, `make timing-compare` | 11092d7 | missed |
+| Port registers within 5% of the period of the mean clock arrival | 50 ps | farthest 24.5 ps (SS, a `drained_event` register of the drain engine) | `make clock-report` | 11092d7 | met |
+| Partition clock pins within 10 ps of each other (own aim) | 10 ps | 11.6 ps at SS, 8.7 at TT, 7.1 at FF | `make clock-report` | 11092d7 | missed |
+| AXI registers within 10 ps of their core partners (own aim) | 10 ps | 11.5 ps at SS, 13.9 at TT, 15.5 at FF | `make clock-report`, `signoff/pending` | 11092d7 | missed |
+| Clock-pin slew at TT | at most 60 ps | 30.7 ps (slices) | `make clock-report` | 11092d7 | met |
+| Static IR drop | 1.0% partition, 2.0% top | slice 0.82% (VDD) / 0.83% (VSS), drain engine 0.47% / 0.47%, top 1.09% / 1.23% | S63, S64, S67 | 11092d7 | met |
+| Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | S63, S64, S67, `routing` | 11092d7 | met |
+| DRC and LVS | no class beyond a stock block's | passed at every level | S63, S64, S67, `drc`, `lvs` | 11092d7 | met |
+| SLVT share of cells, each level | at most 35% | slice 0.9%, drain engine 0.8%, top 5.5% (own cells), unit 1.4%; the unit's SLVT cells leak 21.9 uW at TT, 21.7 uW more than in RVT | `make slvt-share` | 11092d7 | met |
+| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge); pin order with no pin moved | `make check-floorplan-routed` | 11092d7 | met |
 | Partition utilization at RTL freeze | 52% | 51.9% slice, 51.8% drain engine | P14, P15; `doc/specification.rst`, Floorplan | dcb769e | met |
-| Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | S53 (`runs/outline_52.rst` for the choice) | d28d252 | met |
-| Coverage over all runs | 90% of lines and branches | 100% of lines and branches at every level; mutants slice 30/30, 16/20, drain engine 30/30, 20/20, top 30/30, 20/20 | S49, S52, S53 | d28d252 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S49, S52, S53 | d28d252 | met |
-| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` | d28d252 | met |
-| Control outputs after reset | never unknown | none unknown (RTL and top netlist) | `make xcheck-netlist`; RTL in CI | d28d252 | met |
-| Testbench time | under 40 s for all runs | 23.5 s (top), 26.5 s (slice), 25.8 s (drain engine): the simulator's wall times of the twelve runs, summed, with eight jobs sharing the machine | S59, S57, S58, `bench` | 637f708 | met |
+| Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | S67 (`runs/outline_52.rst` for the choice) | 11092d7 | met |
+| Coverage over all runs | 90% of lines and branches | 100% of lines and branches at every level | S63, S64, S67 | 11092d7 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S63, S64, S67 | 11092d7 | met |
+| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` | 11092d7 | met |
+| Control outputs after reset | never unknown | none unknown (RTL and top netlist); `descriptor_in_ready` known from F+1 | `make xcheck-netlist`; RTL in CI | 11092d7 | met |
+| Testbench time | under 40 s for all runs | 7.4 s (top), 9.3 s (slice), 10.2 s (drain engine): the simulator's wall times of the twelve runs, summed, with eight jobs sharing the machine | S67, S63, S64, `bench` | 11092d7 | met |
 
-Closed: the specification, the models, the RTL (frozen at c41de26), the
-testbench (locked from release 1.2) with full coverage, constraints at
-1.0 GHz with the 937.5 MHz grade from the same files and one revision of
-the partition budgets from flat timing at each grade, the whole layout flow
-to GDS with hand-off views for every level, the top's clock trunk with its
+Closed: the specification, the models, the RTL with the two mends, the
+testbench with a test for each and full coverage, constraints at 1.0 GHz
+with the 937.5 MHz grade from the same files and one revision of the
+partition budgets from flat timing at each grade, the whole layout flow to
+GDS with hand-off views for every level, the top's clock trunk with its
 taps set from their trees, hold repaired on routed wires, and the ECO stage
-for the next functional change, and release 1.3's release run. Open: the
-items listed under Release 1.3.
+for the next functional change. Open: the items listed under Since release
+1.3.
 
 ## Release history
 
@@ -141,11 +164,14 @@ release 1.1's top as the ECO's start, compares it and the partitions with
 the committed digests of release 1.1's hand-off files, and applies the
 patch; from release 1.3 the top is built from its RTL again. A release run
 compares its figures with the `runs/signoff.csv` of its own commit.
-Release 1.0's limits files differ from today's lock in one comment line
-about the register files' power, so that its `lock` check fails: copy the
-current `signoff/*.limits.toml` over the checked-out ones first, which
-changes no limit. The testbench of every release is the same as the
-locked one.
+Every release's own limits files differ from today's lock, whose
+throughput goal is now counted per 1000 `core_clk` cycles
+(`bench_min_slice_descriptors_per_kcycle`), so that its `lock` check fails.
+Its testbench prints the figure per microsecond, so keep its own limits
+files for the rebuild, and read the `lock` check's failure as that change
+alone (release 1.0's files also differ in one comment line about the
+register files' power). The releases' testbenches lack the two tests of
+this revision, which fail on their RTL.
 
 `make handoff` writes, for every level, `build/LEVEL/final/`: the GDS (with
 the register files as the only cells without layout, listed in
@@ -178,7 +204,7 @@ Known limits:
 * No timing run counts crosstalk, and the top's layout was not repaired for
   it. Time the block's nets with coupling in the chip's sign-off
   (`doc/integration.rst`, Timing in the chip).
-* The open items under Release 1.3.
+* The open items under Since release 1.3.
 
 ## Using the repository
 
@@ -227,5 +253,5 @@ folder `build/` may be a link to a scratch disk.
 | `doc/integration.rst` | The integrator's guide to the hard block: outline, pins, supplies, clocks, resets, scan, budgets, views |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `model/README.rst` | What the Murphi models check and leave out |
-| `runs/README.rst` | Every layout and sign-off run, with its figures; `runs/speed_grade.rst` for the 1.0 GHz grade of release 1.3, `runs/eco.rst` for the ECO of release 1.2, `runs/routing_first_pass.rst` for the first pass to GDS, `runs/closure.rst` for the closure, `runs/signoff.rst` for the whole sign-off runs, `runs/release.rst` for the release runs, `runs/top_cells.rst` for the top's cells by origin, `runs/clock_trunk.rst` for the top of release 1.1 |
+| `runs/README.rst` | Every layout and sign-off run, with its figures; `runs/slice_faults.rst` for the two slice faults mended after release 1.3, `runs/speed_grade.rst` for the 1.0 GHz grade of release 1.3, `runs/eco.rst` for the ECO of release 1.2, `runs/routing_first_pass.rst` for the first pass to GDS, `runs/closure.rst` for the closure, `runs/signoff.rst` for the whole sign-off runs, `runs/release.rst` for the release runs, `runs/top_cells.rst` for the top's cells by origin, `runs/clock_trunk.rst` for the top of release 1.1 |
 | `tools/README.rst` | Tool versions and which tool runs each step |
