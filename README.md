@@ -62,7 +62,7 @@ d28d252), this revision's from S63, S64, S67 and F16 on the layouts R15
 | Placed cells, each level | 26,795 / 22,437 / 15,297 | 26,771 / 22,437 / 15,011 | S63, S64, S67 | 11092d7 |
 | Workload power at TT | 254.8 mW; top clock 2.25 mW | 254.6 mW; top clock 2.18 mW | S67 | 11092d7 |
 | Static IR drop (VDD / VSS) | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.04% / 1.18% | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.09% / 1.23% | S63, S64, S67 | 11092d7 |
-| Throughput, slowest slice | 989 descriptors per microsecond at 1.000 ns | 989.2 descriptors per 1000 cycles (927 million a second at 937.5 MHz) | bench `test=workload`; S63, S64, S67 | 60e0d64 |
+| Throughput, slowest slice | 989 descriptors per microsecond at 1.000 ns | 989.2 descriptors per 1000 cycles (927 million a second at 937.5 MHz) | bench `test=workload`; S63, S64, S67 | 11092d7 |
 | Partition clock pins' spread at SS | 8.7 ps | 11.6 ps against the clock report's 10 ps (8.7 at TT, 7.1 at FF): missed | `make clock-report` | 11092d7 |
 | AXI registers against their core partners | 0.8 ps at SS (5.2 TT, 8.5 FF) | 11.5 ps early at SS (13.9 TT, 15.5 FF) against 10 ps: missed, on `signoff/pending` | `make clock-report` | 11092d7 |
 | Views against flat timing | every row within 5 ps but one (5.2 ps) | 21 of 78 rows beyond 5 ps at SS, 12 at FF; the drain engine's `snapshot` setup 68.3 ps optimistic on the views | `make timing-compare` | 11092d7 |
@@ -110,12 +110,12 @@ through `runs/README.rst`.
 
 | Target | Requirement | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Throughput, slowest slice | at least 967.5 descriptors per 1000 `core_clk` cycles (907 million a second at 937.5 MHz) | 989.2 per 1000 cycles: 927 million a second at 937.5 MHz, 989 at 1.0 GHz | S67 `goals`, bench `test=workload` | 60e0d64 | met |
-| Unheld descriptor latency | at most 5 cycles | 4 | S63, S64, S67, bench `test=workload`, `test=order` | 60e0d64 | met |
-| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification; S63, S64, S67, bench `test=order` | 60e0d64 | met |
+| Throughput, slowest slice | at least 967.5 descriptors per 1000 `core_clk` cycles (907 million a second at 937.5 MHz) | 989.2 per 1000 cycles: 927 million a second at 937.5 MHz, 989 at 1.0 GHz | S67 `goals`, bench `test=workload` | 11092d7 | met |
+| Unheld descriptor latency | at most 5 cycles | 4 | S63, S64, S67, bench `test=workload`, `test=order` | 11092d7 | met |
+| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification; S63, S64, S67, bench `test=order` | 11092d7 | met |
 | Counter update seen by the next update one cycle later | forwarding | both pipelines forward from two stages | `make model` | 05b9645 | met in the model and bench |
-| No transfer accepted while the logic behind the port is in reset | `descriptor_in_ready` low while a slice's reset pin is low | low from F+1; a descriptor offered in every cycle across twelve core resets is never taken then | bench `test=resets`, reset-ready part | 60e0d64 | met |
-| Old-path frames leave before new-path ones | in every case | also for a passed descriptor that waits in the match register across a new ARM of its entry | bench `test=order`, hold-wait part | 60e0d64 | met |
+| No transfer accepted while the logic behind the port is in reset | `descriptor_in_ready` low while a slice's reset pin is low | low from F+1; a descriptor offered in every cycle across twelve core resets is never taken then | S63, S64, S67, bench `test=resets`, reset-ready part | 11092d7 | met |
+| Old-path frames leave before new-path ones | in every case | also for a passed descriptor that waits in the match register across a new ARM of its entry | S63, S64, S67, bench `test=order`, hold-wait part | 11092d7 | met |
 | Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +54.0 / +6.1 ps, drain engine +44.9 / +7.7 ps, top +60.6 / +8.8 ps (on the partitions' views) | S63, S64, S67 | 11092d7 | met |
 | Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +36.6 ps setup (func at SS, flip-flop to flip-flop too), +62.9 ps setup and +27.5 ps hold across the partition pins, +6.5 ps hold inside a partition | F16 | 11092d7 | met |
 | Top timing on the views against flat timing | within a few ps | 21 of 78 rows beyond 5 ps at SS, 12 at FF; largest the drain engine's `snapshot` setup, 68.3 ps optimistic on the views | `make view-timing`, `make timing-compare` | 11092d7 | missed |
@@ -172,6 +172,12 @@ files for the rebuild, and read the `lock` check's failure as that change
 alone (release 1.0's files also differ in one comment line about the
 register files' power). The releases' testbenches lack the two tests of
 this revision, which fail on their RTL.
+
+The ECO stage (`flow/eco.mk`) made release 1.2 from release 1.1's routed
+top at commit 32bf589, where it runs as `runs/eco.rst` records. At this
+commit its reverse patch to release 1.1's top RTL was written again for the
+mended RTL, and the restored RTL matches release 1.1's 23 digests; the
+stage itself was not run again.
 
 `make handoff` writes, for every level, `build/LEVEL/final/`: the GDS (with
 the register files as the only cells without layout, listed in
