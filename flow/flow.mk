@@ -31,7 +31,8 @@ iod_top_cts_scripts := flow/scripts/cts_prepare_top.tcl flow/scripts/cts_finish_
 	flow/scripts/clock_trunk_axi_size.tcl \
 	flow/scripts/scan_enable_tree.tcl
 ROUTE_SCRIPTS := $(wildcard tools/hooks/*.tcl) tools/layout.mk
-iod_top_route_scripts := flow/scripts/grt_repeaters.tcl flow/scripts/hold_trim.tcl
+iod_top_route_scripts := flow/scripts/grt_repeaters.tcl flow/scripts/hold_trim.tcl flow/scripts/clock_trim.tcl \
+	flow/scripts/routed_trim_top.tcl
 
 # A stage's inputs as one stamp, written again only when their content
 # changes, so that a new checkout, which only dates the files, redoes nothing

@@ -63,6 +63,7 @@ export CLOCK_TRUNK_TAP_CELL = BUFx12f_ASAP7_75t_R
 export CLOCK_TRUNK_DELAY_CELLS = BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R \
 	BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL
 export CLOCK_TRUNK_AXI_SIZES = x2 x3 x4 x4f x5 x6f x8 x10 x11 x12 x12f x13 x16f x24
+export CLOCK_TRUNK_AXI_FLAVOURS = R L SL
 
 # Clock tree: the trunk and the builder's trees below it, then the port
 # budgets read again against the tree and setup repaired
@@ -86,6 +87,14 @@ export SETUP_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_repeaters.tcl
 export GRT_REPEATER_LENGTH = 150
 
+# Clock trim: on the routed wires, before the hold trim and repair, the
+# trunk's leaves and the AXI clock's copies take the threshold-voltage
+# flavours that bring the partition clock pins together and the AXI
+# registers to their partners at the slow and fast corners (clock_trim.tcl).
+# Flavours share footprint and pins, so no wire changes. The routed hook
+# takes both trims as the level's hold trim (routed_trim_top.tcl).
+export CLOCK_TRIM_FLAVOURS = R L SL
+
 # Hold: repaired on the extracted wires after routing alone, against the
 # constraints' 8 ps of uncertainty and an 8 ps margin (cts_finish_top.tcl).
 # Repaired at global route as well, on its estimates, the top took 134 hold
@@ -98,4 +107,4 @@ export LAYOUT_HOLD_UNCERTAINTY = 16
 export LAYOUT_AXI_HOLD_EXTRA = 10
 export HOLD_SLACK_MARGIN = -1000
 export ROUTED_HOLD_MARGIN = -0.1
-export ROUTED_HOLD_TRIM_TCL = $(PROJECT_ROOT)/flow/scripts/hold_trim.tcl
+export ROUTED_HOLD_TRIM_TCL = $(PROJECT_ROOT)/flow/scripts/routed_trim_top.tcl
