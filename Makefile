@@ -81,12 +81,14 @@ handoff: $(foreach level,$(LEVELS),$(HANDOFF_$(level))) $(addprefix abstract-,$(
 bumps: $(HANDOFF_iod_top)
 	python3 flow/scripts/bump_sources.py $(BUILD)/iod_top/final/iod_top.def --output signoff/iod_top.bumps.toml
 
-# Whole sign-off of every level, one at a time, partitions first, then the
-# project's own checks on the routed levels. Flat timing takes about half an
-# hour a session, so it starts on the hand-off files as soon as they are
-# built and runs beside the sign-off runs, two sessions at a time.
+# Whole sign-off of every level, one at a time, partitions first, then flat
+# timing across the levels on the sign-off runs' own extraction, then the
+# project's own checks on the routed levels. The layout tool's extraction,
+# which the hand-off SPEF holds, prices only the nets that can decide timing
+# exactly and reads the top 9% heavier than sign-off's, so flat timing waits
+# for the sign-off runs' parasitics (about 15 minutes, four sessions at once).
 SIGNOFF_RUN_JOBS ?= 4
-SIGNOFF_TIMING_JOBS ?= 2
+SIGNOFF_TIMING_JOBS ?= 4
 # --record writes the figures of each level to runs/signoff.csv; a release
 # run instead compares them with that file and allows nothing open
 SIGNOFF_RECORD ?= --record
@@ -96,14 +98,8 @@ release:
 
 signoff:
 	$(MAKE) --no-print-directory -j1 handoff
-	@mkdir -p $(TIMING_HOME)
-	@echo "flat timing: started beside the sign-off runs, log $(TIMING_HOME)/flat-timing.log"
-	@$(MAKE) --no-print-directory flat-timing TIMING_FROM=final TIMING_JOBS=$(SIGNOFF_TIMING_JOBS) \
-	    > $(TIMING_HOME)/flat-timing.log 2>&1 & flat=$$!; \
-	  $(MAKE) --no-print-directory -j1 $(addprefix signoff-,$(LEVELS)); levels=$$?; \
-	  wait $$flat; timing=$$?; tail -n 8 $(TIMING_HOME)/flat-timing.log; \
-	  if [ $$timing -ne 0 ]; then echo "flat timing: FAIL, see $(TIMING_HOME)/flat-timing.log"; fi; \
-	  [ $$levels -eq 0 ] && [ $$timing -eq 0 ]
+	$(MAKE) --no-print-directory -j1 $(addprefix signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory flat-timing TIMING_JOBS=$(SIGNOFF_TIMING_JOBS)
 	$(MAKE) --no-print-directory -j1 signoff-checks
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:

@@ -37,12 +37,23 @@ view-timing:
 	if [ $$status -eq 0 ]; then echo "view timing: PASS"; else echo "view timing: FAIL"; fi; \
 	exit $$status
 
+# Flat timing to set beside the views: each partition from its hand-off
+# folder, whose extraction its views were written from, and the top from the
+# same files as view timing, so that a difference between the two is the
+# views' own. Flat timing on the sign-off runs' extraction reads the
+# partitions' insides lighter than their views do (flow/timing.mk).
+COMPARE_TIMING_HOME := $(TIMING_HOME)/compare
+.PHONY: compare-flat-timing
+compare-flat-timing:
+	@$(MAKE) --no-print-directory flat-timing TIMING_HOME=$(COMPARE_TIMING_HOME) \
+	  $(foreach level,$(timing_partition_levels),TIMING_$(level)=$(BUILD)/$(level)/final)
+
 # Join the view and flat tables of every session. Rows that differ by more
 # than the tolerance are marked, and fail the target with COMPARE_STRICT=1.
 COMPARE_TOLERANCE ?= 5
 COMPARE_STRICT ?= 0
 COMPARE_VIEW_HOME ?= $(VIEW_HOME)
-COMPARE_FLAT_HOME ?= $(FLAT_HOME)
+COMPARE_FLAT_HOME ?= $(COMPARE_TIMING_HOME)/flat
 COMPARE_REPORT ?= $(TIMING_HOME)/compare.txt
 compare_command = python3 $(TIMING_SCRIPTS)/compare_timing.py --view $(1) --flat $(2) \
 	--tolerance $(3) $(if $(filter 1,$(4)),--strict) --report $(5) $(6)
