@@ -41,15 +41,15 @@ iod_top,bench_max_drain_release_idle_cycles,11
 iod_top,bench_max_unheld_latency_cycles,4
 iod_top,bench_min_slice_descriptors_per_kcycle,989
 iod_top,bench_releases_in_order,5219
-iod_top,cell_area_um2,2362.78
+iod_top,cell_area_um2,2371.82
 iod_top,core_area_um2,69864.6
 iod_top,die_area_um2,73192.1
 iod_top,excepted_endpoints,0
 iod_top,exceptions,2
-iod_top,hold_slack_ns,0.008779
+iod_top,hold_slack_ns,0.008649
 iod_top,period_ns,1
-iod_top,power_mw,254.552
-iod_top,setup_slack_ns,0.06064
+iod_top,power_mw,254.574
+iod_top,setup_slack_ns,0.0344
 iod_top,synth_cells,10665
 iod_top,timed_endpoints,17948
-iod_top,wire_length_um,352551
+iod_top,wire_length_um,352626
