@@ -11,21 +11,21 @@ This guide gives what you need to place the block in the chip, connect it,
 feed it and time it. The ports and registers are described in
 ``doc/interface.rst`` and the behaviour in ``doc/specification.rst``.
 
-This guide describes the revision after release 1.3 that mends two faults
-of the slice (``runs/slice_faults.rst``): a passed descriptor that waited
+This guide describes the 1.4 candidate, the revision after release 1.3
+that mends two faults of the slice and lays the top out again with its
+clock matched (``runs/slice_faults.rst``): a passed descriptor that waited
 in the match register could be held by a later ARM of its entry, and
 ``descriptor_in_ready`` was high in the first cycle of a slice's reset.
-Its layouts were built from the RTL of commit 60e0d64 with the layout
-inputs of commit 11092d7, on release 1.3's outlines, pin order and
-orientation: the slice of run R15, the drain engine of run R14 (release
-1.3's, rebuilt to the same bytes) and the top of run T43. The recorded
-sign-off runs S63, S64 and S67 judge them, and flat timing (run F16) and
-the clock report were taken on their hand-off files. The clock report
-misses two of the project's own aims on T43 (see Clocks), and no release
-run was made of this revision. Release 1.3 (commit 637f708, tag ``v1.3``)
-remains the last release: its release run rebuilt its three layouts to the
-same bytes and passed (S57 to S59, F14 and the own checks,
-``runs/release.rst``). Release 1.3's figures are given in parentheses or in
+Its layouts were built from the RTL of commit 60e0d64 on release 1.3's
+outlines, pin order and orientation: the slice of run R15 and the drain
+engine of run R14 (release 1.3's, rebuilt to the same bytes) by release
+1.3's flow, and the top of run T44 by the flow of commit 1b838b9, which
+matches the AXI clock's copies at both corners and trims the clock on the
+routed wires. The recorded sign-off runs S63, S64 and S68 judge them, and
+flat timing (run F20) and the clock report were taken on the sign-off
+runs' files. Release 1.3 (commit 637f708, tag ``v1.3``) is the last
+release: its release run rebuilt its three layouts to the same bytes and
+passed (S57 to S59, F14 and the own checks, ``runs/release.rst``). Release 1.3's figures are given in parentheses or in
 the earlier rows of the tables below, and earlier runs are given here where
 these have no figure of their own.
 
@@ -127,7 +127,10 @@ iod_slice  S63   PASS         the mended slice (R15): 28 passed, recorded
 iod_drain  S64   PASS         release 1.3's drain engine rebuilt (R14): 28 passed, recorded
 iod_top    S65   PASS         T42: 29 passed, recorded; replaced, four ports off the pin order
 flat       F16   PASS         every session at 1.000 ns, on R15, R14 and T43
-iod_top    S67   PASS         the top with the ready gates (T43): 29 passed, recorded
+iod_top    S67   PASS         the top with the ready gates (T43): 29 passed, recorded; replaced,
+                              two clock aims missed
+iod_top    S68   PASS         the top with its clock matched (T44): 29 passed, recorded
+flat       F20   PASS         every session at 1.000 ns, on S63, S64 and S68's files
 =========  ====  ===========  ===================================================================
 
 The figures below are this revision's at 1.000 ns, from the recorded runs.
@@ -136,15 +139,15 @@ Release 1.3's are given after each, from S49, S52 and S53.
 ==================================  ==================  ==================  ==================
 Figure                              iod_slice           iod_drain           iod_top
 ==================================  ==================  ==================  ==================
-Run                                 S63 (S49)           S64 (S52)           S67 (S53)
-Setup slack, worst mode and corner  +54.0 (+44.5) ps    +44.9 (+44.9) ps    +60.6 (+91.1) ps
-Hold slack, worst mode and corner   +6.1 (+7.8) ps      +7.7 (+7.7) ps      +8.8 (+8.9) ps
+Run                                 S63 (S49)           S64 (S52)           S68 (S53)
+Setup slack, worst mode and corner  +54.0 (+44.5) ps    +44.9 (+44.9) ps    +34.4 (+91.1) ps
+Hold slack, worst mode and corner   +6.1 (+7.8) ps      +7.7 (+7.7) ps      +8.6 (+8.9) ps
 Power, workload at TT               39.9 (40.0) mW      89.6 (89.6) mW      254.6 (254.8) mW
 Static IR drop, VDD                 0.82% (0.82%)       0.47% (0.47%)       1.09% (1.04%)
-Static IR drop, VSS                 0.83% (0.83%)       0.47% (0.47%)       1.23% (1.18%)
+Static IR drop, VSS                 0.83% (0.83%)       0.47% (0.47%)       1.22% (1.18%)
 Die area                            9,862.1 um2         10,626.4 um2        73,192.1 um2
 Synthesized cells                   23,107 (23,127)     17,231 (17,231)     10,665 (10,827)
-Placed cells                        26,771 (26,795)     22,437 (22,437)     15,011 (15,297)
+Placed cells                        26,771 (26,795)     22,437 (22,437)     15,081 (15,297)
 Registers                           5,475 (5,474)       3,458               3,434
 Mean clock arrival, level alone     193.0 ps at SS      210.3 ps at SS      331.7 ps at SS
 Clock skew, level alone             13.3 ps             14.1 ps             41.4 ps
@@ -409,9 +412,9 @@ FF      release 1.2  203.2      45.5       13.6                    24.5
 SS      1.3 (S53)    334.5      28.2       17.6                    43.2
 TT      1.3 (S53)    251.2      23.2       13.0                    31.4
 FF      1.3 (S53)    204.0      23.5       10.6                    26.4
-SS      T43 (S67)    331.1      38.9       24.5                    43.6
-TT      T43 (S67)    249.0      29.5       18.3                    30.7
-FF      T43 (S67)    202.9      25.4       14.5                    26.4
+SS      T44 (S68)    327.4      31.1       21.2                    43.6
+TT      T44 (S68)    246.5      24.2       16.0                    30.7
+FF      T44 (S68)    201.3      21.8       13.1                    25.5
 ======  ===========  =========  =========  ======================  ===============
 
 The rows of R9 with T18 or T31 read the hand-off SPEF of the layout flow's
@@ -437,14 +440,13 @@ partitions' clock pins within 8.7 ps, and the AXI registers 0.8 ps from
 their core partners (5.2 ps at TT, 8.5 ps at FF). Release 1.3's rows are
 from the recorded runs' extraction.
 
-On T43 the top's own registers arrive within 18.4 ps of each other at SS,
-their mean 0.5 ps after the unit's (331.6 ps against 331.1 ps). The
-partitions' clock pins arrive within 11.6 ps of each other at SS (8.7 ps at
-TT, 7.1 ps at FF), past the clock report's aim of 10 ps, and the AXI
-registers 11.5 ps before their core partners at SS (13.9 ps at TT, 15.5 ps
-at FF), past the 10 ps aim (``signoff/pending``). The port registers stay
-within 24.5 ps of the unit's mean at SS, against the budgets' 50 ps, and
-sign-off and flat timing meet setup and hold with these arrivals. Align the
+On T44 the top's own registers arrive within 17.2 ps of each other at SS,
+their mean 3.4 ps after the unit's (330.8 ps against 327.4 ps). The
+partitions' clock pins arrive within 4.1 ps of each other at SS (4.0 ps at
+TT, 3.9 ps at FF), and the AXI registers 2.0 ps after their core partners
+at SS (0.3 ps after at TT, 1.7 ps before at FF), both within the clock
+report's 10 ps. The port registers stay within 21.2 ps of the unit's mean
+at SS, against the budgets' 50 ps. Align the
 chip's ``axi_clk`` and ``core_clk`` pins as below; the crossings' slack in
 flat timing is what covers any skew between them.
 
@@ -466,8 +468,11 @@ From release 1.3 the delay ahead of each tap is chosen after the tree from
 the tree below it, so the top's registers arrive with the partitions'.
 ``axi_clk`` reaches its registers through copies of the core clock's cells
 down to each of their leaf buffers, the tap's delay stages included, with
-no delay buffers of its own. The release figures are in the table above
-and in the README.
+no delay buffers of its own. From T44 each copy is sized and given its
+threshold-voltage flavour against its original's loads at SS and FF, and a
+step on the routed wires trims the flavours of the trunk's leaves and of
+the copies, which brings the partition pins and the AXI registers within
+about 4 ps. The figures are in the table above and in the README.
 
 Resets
 ------
@@ -723,8 +728,13 @@ partition instance and pin group to ``build/timing/view/MODE_CORNER.groups``.
 Flat timing links the top's netlist with the partitions' netlists under
 ``u_slice0`` to ``u_slice3`` and ``u_drain``, reads each level's parasitics
 (the partitions' by instance), and times the same four sessions.
-``make flat-timing`` reads the sign-off folders by default, and the hand-off
-folders with ``TIMING_FROM=final``, which is how ``make signoff`` runs it. It
+``make flat-timing`` reads the sign-off folders by default, as ``make
+signoff`` runs it after the level runs, and the hand-off folders with
+``TIMING_FROM=final``. The hand-off SPEF is the layout tool's own
+extraction, which prices only the nets that can decide timing exactly and
+reads the top about 9% heavier than sign-off's (65.8 against 60.4 pF on
+T44), so a path behind weak drivers can read tens of ps apart on the two;
+time the block on the sign-off extraction or your own. It
 writes ``summary.txt`` and, for each session, the pin-group table
 (``.groups``) and the worst paths (``.rpt``) to ``build/timing/flat``. The
 summary gives each session's worst setup over every path and, in the column
@@ -743,7 +753,12 @@ partitions on M7 included.
 ``make timing-compare`` joins the two tables of each session in
 ``build/timing/compare.txt`` and marks every row where the views and flat
 timing differ by more than 5 ps (``COMPARE_TOLERANCE``). With
-``COMPARE_STRICT=1`` such a row fails the target.
+``COMPARE_STRICT=1`` such a row fails the target. By default it sets the
+views beside ``make compare-flat-timing``, flat timing with each partition
+read from its hand-off extraction, which its views were written from, and
+the top from the same files as view timing, so that a difference is the
+views' own; ``COMPARE_FLAT_HOME=build/timing/flat`` sets them beside the
+sign-off runs' flat timing instead.
 
 The views predict flat timing closely on paths that start at a register.
 On release 1.0's layouts (F3) the top on the views read within 5 ps of flat
@@ -785,16 +800,21 @@ departure pins' setup at FF, 5.2 ps pessimistic on the views. The rows of
 endpoint's worst flat path crosses them. Flat timing of release 1.3 reads
 +88.4 ps of setup and +30.9 ps of hold across the partition pins (F13).
 
-On this revision's layouts (``make view-timing`` on the hand-off files of
-R15, R14 and T43 against F16) 21 of the 78 rows of a session differ by
-more than 5 ps at SS and 12 at FF. The top-port rows into the slices read
-pessimistic on the views (descriptor hold by 10.7 to 15.4 ps at SS). Some
-rows read optimistic on the views: the drain engine's ``snapshot`` inputs
-by 68.3 ps of setup at SS (250.3 ps against 182.0 ps) and 28.4 ps at FF, and
-the status outputs of ``u_slice1`` and ``u_slice2`` by about 31 ps at SS.
-Each of those rows has over 180 ps of flat slack. The cause was not found,
-so use flat timing for the block's sign-off in the chip. F16 reads +62.9 ps
-of setup and +27.5 ps of hold across the partition pins.
+On this revision's layouts (``make view-timing`` on S68's files against
+F19, ``make compare-flat-timing`` on R15, R14 and T44) every row that both
+sides report lies within 5 ps but the slices' ``descriptor`` hold at SS,
+10.0 to 10.6 ps pessimistic on the views, in both modes; at FF the largest
+difference is 4.7 ps. Against the sign-off runs' flat timing (F20), whose
+partitions are read from sign-off's lighter extraction, 21 rows a session
+at SS differ by more than 5 ps, pessimistic on the views by up to 12.1 ps
+but for three of the drain engine's hold rows, 5.1 to 5.3 ps optimistic
+(the ``departure`` hold in the shift mode at FF, 26.0 ps in flat timing,
+among them). Allow that much hold over the views where you time the block
+on them, or time it flat. F20 reads +65.8 ps of setup and +26.0 ps of hold
+across the partition pins. On T43 the drain engine's ``snapshot`` inputs
+read 68.3 ps better on the views than in F16: F16 read the top on its
+hand-off extraction and the views on sign-off's, which differ most behind
+weak drivers (``runs/slice_faults.rst``).
 
 Flat timing across the partition pins, worst crossing path of each session:
 
@@ -827,6 +847,9 @@ shift  FF      hold   +30.9 ps    ``departure_valid[4]`` into ``u_drain``       
 func   SS      setup  +62.9 ps    ``enqueue_out_ready[0]`` into ``u_slice0``       F16
 func   FF      hold   +27.8 ps    ``departure_valid[4]`` into ``u_drain``          F16
 shift  FF      hold   +27.5 ps    ``departure_valid[4]`` into ``u_drain``          F16
+func   SS      setup  +65.8 ps    ``enqueue_out_ready[0]`` into ``u_slice0``       F20
+func   FF      hold   +26.3 ps    ``departure_valid[4]`` into ``u_drain``          F20
+shift  FF      hold   +26.0 ps    ``departure_valid[4]`` into ``u_drain``          F20
 =====  ======  =====  ==========  ===============================================  ========
 
 F1 is the flat timing of the first pass (S4 to S6), F2 that of R6 and T14

@@ -573,7 +573,9 @@ Root           BUFx24_ASAP7_75t_L       354.7 (the port)   two halves, 123.3 and
 Half           BUFx16f_ASAP7_75t_L      231.4, 482.7       two pair nodes, 62.2 and 62.4 um
 Pair           BUFx16f_ASAP7_75t_L      169.2, 293.5,      leaves, station branches and the control
                                         420.3, 545.1       tap, 61.1 to 63.6 um and 9.2 um down
-Leaf           BUFx12f_ASAP7_75t_L      each pin           the partition's clock pin, under 2 um
+Leaf           BUFx12f_ASAP7_75t_L, or  each pin           the partition's clock pin, under 2 um
+               its SLVT or RVT flavour
+               (clock trim)
 Delay stages   BUFx2 to BUFx6f (RVT),   beside the tap     as many ahead of each tap as its tree
                BUFx4f_ASAP7_75t_SL                         needs, set after the tree
 Tap            BUFx12f_ASAP7_75t_R      beside the leaf    the builder's tree of a column's stations
@@ -586,7 +588,8 @@ u_drain (the root's two branches and the inner pair nodes' branches, at
 twice the pitch), and the AXI clock's copy 4 more west of the root, so the
 band's busiest cut holds 259 of about 360 tracks. Low-threshold cells carry
 the 12 cells from the root to the leaves, which saves about 30 ps at SS
-against the regular ones.
+against the regular ones; the clock trim may move a leaf to another
+flavour (below).
 
 Each stage is priced from the kit's tables at its load (input slew, the
 next stages' pins and the wire at the layers' values) with the constraints'
@@ -647,14 +650,16 @@ beside them. After the tree, each of them moves onto a copy of the core
 clock's cells from the port down to its own leaf buffer (root, west half,
 west outer pair, the control tap and the builder's cells below it, 11 cells
 for the 12 sinks), chained from the ``axi_clk`` port two rows below the
-originals. A copy drives one branch where its original drives several, so
-each copy is sized, from the port down, to the size at which its output
-comes with its original's at SS on the placement estimates. The two clocks
-thus reach the crossing registers through the same kind of cells and wires.
-After routing, the copies' light nets come out faster than the originals'
-loaded leaf nets, and the AXI registers arrive 13 to 21 ps before the core
-registers that they exchange data with (SS to FF), against 16 to 23 ps in
-release 1.0; the 10 ps aim is not met. The two clocks share no cell, so the
+originals. A copy drives one branch and shorter wires where its original
+drives several, so each copy is sized, from the port down, to the size and
+threshold-voltage flavour at which the clock reaches the copy's loads when
+the original's reaches its own, at SS and at FF, on the placement estimates
+(``flow/scripts/clock_trunk_axi_size.tcl``). A copy's loads are the next
+copies, compared with their originals' inputs, or its AXI sinks, compared on
+their mean with the original's loads. The two clocks thus reach the
+crossing registers through the same kind of cells and wires at both
+corners. The clock trim below sets the copies' last flavours on the routed
+wires. The two clocks share no cell, so the
 constraints' OCV applies to each whole path and no reconvergence credit is
 taken; the crossings are timed with that. The chip must align the two ports'
 edges, which the integration notes state.
@@ -663,6 +668,20 @@ In shift mode ``scan_clk`` enters at both ports and takes the same trunk,
 copy and taps, so every register sees the arrival that it has in functional
 mode. At 10 ns only hold matters. Scan chains that cross between AXI and core
 registers see the same matched arrivals and no reconvergence credit.
+
+The trunk's inner west pair node drives the leaves of ``u_slice1`` and
+``u_drain`` and each other pair node one leaf, so the trunk's geometry
+alone leaves the pins some ps apart, by more where the routes of the
+branches differ. After detailed routing, ahead of the hold repair, the
+clock trim (``flow/scripts/clock_trim.tcl``) extracts the wires and times
+them at SS and FF. It gives the five leaves the combination of flavours
+(RVT, LVT or SLVT of one cell, which share footprint and pins, so no wire
+changes) with the least spread of the pins' late arrivals over both
+corners. It then changes the AXI copies' flavours one at a time, each time
+taking the change that most reduces the larger of the two corners' offsets
+between the AXI registers' mean arrival and that of the core registers they
+exchange data with, while one does. The hold repair that follows sees the
+trimmed clock.
 
 The leaves give the partition pins 12 to 15 ps of slew at SS. The trees
 below the taps aim at 45 ps at the registers (the constraints' limit is

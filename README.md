@@ -12,23 +12,24 @@ of four ingress slices and a drain engine under one top level, with 20
 
 ![Routed top level](doc/images/iod_top_routed.jpg)
 
-This revision is release 1.3's 1.0 GHz grade with two faults of the slice
-mended. The RTL is that of commit 60e0d64 and the layout inputs those of
-commit 11092d7. The slice and the top were laid out again from the mended
-RTL by release 1.3's flow, on its outlines, pin order and orientation, and
-the drain engine rebuilt to release 1.3's bytes. The recorded whole
-sign-off runs pass at 1.000 ns (iod_slice S63, iod_drain S64, iod_top S67),
-and so does flat timing (F16) on the same hand-off files
-(`runs/slice_faults.rst`). The project's own clock report misses two of
-its aims on the new top (under Since release 1.3), so `make signoff` ends
-in that check, and no release run was made: release 1.3 (tag `v1.3`)
-remains the last release. The history below says how to rebuild each
-release.
+This revision, the 1.4 candidate, is release 1.3's 1.0 GHz grade with
+two faults of the slice mended and the top laid out again with its clock
+matched. The RTL is that of commit 60e0d64. The slice (R15) and the drain
+engine (R14, release 1.3's bytes) are laid out by release 1.3's flow on
+its outlines, pin order and orientation; the top (T44) by the flow of
+commit 1b838b9, which sizes the AXI clock's copies at both corners and
+trims the clock on the routed wires. The recorded whole sign-off runs pass
+at 1.000 ns (iod_slice S63, iod_drain S64, iod_top S68), flat timing on
+their files passes (F20), and so do the project's own checks, the clock
+report among them (`runs/slice_faults.rst`). These are separate runs; the
+unit is signed off only when one `make signoff` run passes, and that run
+has not been made. Release 1.3 (tag `v1.3`) remains the last release. The
+history below says how to rebuild each release.
 
 ## Since release 1.3
 
-This revision mends two faults of release 1.3's RTL and changes no other
-behaviour (`doc/design_review.rst`, F1 and F2):
+The 1.4 candidate mends two faults of release 1.3's RTL and changes no
+other behaviour (`doc/design_review.rst`, F1 and F2):
 
 * A passed descriptor that waited in the match register behind a stalled
   `enqueue_out` was decided again in every cycle, so the next ARM of its
@@ -51,22 +52,42 @@ release wait, the AXI reset's first accept, the throughput margin, store
 depth, CANCEL, arming, valid and ready, TIMEOUT below the count, the accept
 cycle, a SNAPSHOT at expiry, discarded frames and crosstalk.
 
-Release 1.3's figures are from its recorded runs S49, S52 and S53 (commit
-d28d252), this revision's from S63, S64, S67 and F16 on the layouts R15
-(slice), R14 (drain engine) and T43 (top).
+The top's layout flow changed in two steps (`doc/specification.rst`, Clock
+trunk), and the flat timing of `make signoff` in one:
 
-| Figure | Release 1.3 | This revision | Run | Commit |
+* The AXI clock's copies were sized to their originals' output at the slow
+  corner alone, so the wire behind each copy and the fast corner were
+  left unmatched. Each copy now takes the size and threshold-voltage
+  flavour at which its loads see the clock when the original's loads do,
+  at SS and FF.
+* The trunk's inner west pair node drives two leaves and the others one,
+  so the partition pins arrive apart on any placement. After routing, a
+  clock trim gives each leaf and each AXI copy the threshold-voltage
+  flavour (same footprint and pins, no wire change) that brings the pins
+  together and the AXI registers to their partners at SS and FF, ahead of
+  the hold repair.
+* `make signoff` ran flat timing on the hand-off SPEF, the layout tool's
+  own extraction, while view timing reads sign-off's, and the two differ
+  by up to 68 ps behind weak drivers. Flat timing now runs after the level
+  runs, on their extraction, and `make compare-flat-timing` gives the
+  views' comparison a flat run on the views' own extraction.
+
+Release 1.3's figures are from its recorded runs S49, S52 and S53 (commit
+d28d252), the 1.4 candidate's from S63, S64, S68 and F20 on the layouts
+R15 (slice), R14 (drain engine) and T44 (top), commit 134df48.
+
+| Figure | Release 1.3 | 1.4 candidate | Run | Commit |
 |---|---|---|---|---|
-| Setup / hold, worst mode and corner | slice +44.5 / +7.8, drain +44.9 / +7.7, top +91.1 / +8.9 ps | slice +54.0 / +6.1, drain +44.9 / +7.7, top +60.6 / +8.8 ps | S63, S64, S67 | 11092d7 |
-| Flat timing, func and shift, SS and FF | func +34.1 ps at SS, hold +8.0 ps at FF; across the partition pins +88.4 / +30.9 ps | func +36.6 ps at SS, hold +6.5 ps at FF; across the partition pins +62.9 / +27.5 ps | F13; F16 | 11092d7 |
-| Placed cells, each level | 26,795 / 22,437 / 15,297 | 26,771 / 22,437 / 15,011 | S63, S64, S67 | 11092d7 |
-| Workload power at TT | 254.8 mW; top clock 2.25 mW | 254.6 mW; top clock 2.18 mW | S67 | 11092d7 |
-| Static IR drop (VDD / VSS) | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.04% / 1.18% | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.09% / 1.23% | S63, S64, S67 | 11092d7 |
-| Throughput, slowest slice | 989 descriptors per microsecond at 1.000 ns | 989.2 descriptors per 1000 cycles (927 million a second at 937.5 MHz) | bench `test=workload`; S63, S64, S67 | 11092d7 |
-| Partition clock pins' spread at SS | 8.7 ps | 11.6 ps against the clock report's 10 ps (8.7 at TT, 7.1 at FF): missed | `make clock-report` | 11092d7 |
-| AXI registers against their core partners | 0.8 ps at SS (5.2 TT, 8.5 FF) | 11.5 ps early at SS (13.9 TT, 15.5 FF) against 10 ps: missed, on `signoff/pending` | `make clock-report` | 11092d7 |
-| Views against flat timing | every row within 5 ps but one (5.2 ps) | 21 of 78 rows beyond 5 ps at SS, 12 at FF; the drain engine's `snapshot` setup 68.3 ps optimistic on the views | `make timing-compare` | 11092d7 |
-| SLVT share, each level and the unit | 0.6%, 0.8%, 5.8%; 1.1% | 0.9%, 0.8%, 5.5%; 1.4% | `make slvt-share` | 11092d7 |
+| Setup / hold, worst mode and corner | slice +44.5 / +7.8, drain +44.9 / +7.7, top +91.1 / +8.9 ps | slice +54.0 / +6.1, drain +44.9 / +7.7, top +34.4 / +8.6 ps | S63, S64, S68 | 134df48 |
+| Flat timing, func and shift, SS and FF | func +34.1 ps at SS, hold +8.0 ps at FF; across the partition pins +88.4 / +30.9 ps | func +34.4 ps at SS (flip-flops +44.9), hold +6.1 ps at FF; across the partition pins +65.8 / +26.0 ps | F13; F20 | 134df48 |
+| Placed cells, each level | 26,795 / 22,437 / 15,297 | 26,771 / 22,437 / 15,081 | S63, S64, S68 | 134df48 |
+| Workload power at TT | 254.8 mW; top clock 2.25 mW | 254.6 mW; top clock 2.19 mW | S68 | 134df48 |
+| Static IR drop (VDD / VSS) | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.04% / 1.18% | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.09% / 1.22% | S63, S64, S68 | 134df48 |
+| Throughput, slowest slice | 989 descriptors per microsecond at 1.000 ns | 989.2 descriptors per 1000 cycles (927 million a second at 937.5 MHz) | bench `test=workload`; S63, S64, S68 | 134df48 |
+| Partition clock pins' spread | 8.7 ps at SS | 4.1 ps at SS, 4.0 at TT, 3.9 at FF | `make clock-report` | 134df48 |
+| AXI registers against their core partners | 0.8 ps at SS (5.2 TT, 8.5 FF) | +2.0 ps at SS (+0.3 TT, -1.7 FF) | `make clock-report` | 134df48 |
+| Views against flat timing on the views' extraction | every row within 5 ps but one (5.2 ps) | every row within 5 ps but the slices' `descriptor` hold at SS, 10.0 to 10.6 ps pessimistic on the views | `make compare-flat-timing` (F19), `make timing-compare` | 134df48 |
+| SLVT share, each level and the unit | 0.6%, 0.8%, 5.8%; 1.1% | 0.9%, 0.8%, 6.7%; 1.5% | `make slvt-share` | 134df48 |
 
 Open:
 
@@ -78,63 +99,57 @@ Open:
   groups read past their revised budgets (the drain engine's
   `drained_event` outputs, a slice's `enqueue_out_ready` and `table_`
   inputs, by 8 to 52 ps). The budgets were not measured on the final
-  layouts (`doc/budgets.rst`); in F16 the slices' `enqueue_out_ready`
-  crossing has 62.9 ps of setup.
-* The partition clock pins arrive within 11.6 ps of each other at SS on
-  T43, against the clock report's 10 ps (8.7 ps on release 1.3's T41), and
-  the AXI registers 11.5 ps before their core partners at SS (13.9 at TT,
-  15.5 at FF) against 10 ps (`signoff/pending`). The trunk's wires are
-  release 1.3's but for the node that drives the two latest pins, which
-  reaches them through 9.5 um of M3 to M5 on T43; that is the likely cause
-  of the spread, and was not measured apart.
-  The port registers stay within their 50 ps window, and sign-off and flat
-  timing meet setup and hold with these arrivals. `make signoff` ends in
-  this check (`runs/slice_faults.rst`).
-* On T43 the top on the partitions' views differs from flat timing by more
-  than 5 ps in 21 of 78 rows at SS and 12 at FF. The top-port rows read
-  pessimistic on the views (descriptor hold by up to 15.4 ps); the drain
-  engine's `snapshot` setup reads 68.3 ps optimistic (250.3 against
-  182.0 ps) and two slices' status setup about 31 ps optimistic, each with
-  over 180 ps of flat slack. The cause was not found; sign the chip off on
-  flat timing (`doc/integration.rst`).
-* No release run was made of this revision.
+  layouts (`doc/budgets.rst`); in F20 the slices' `enqueue_out_ready`
+  crossing has 65.8 ps of setup.
+* The slices' views read the `descriptor` inputs' hold 10.0 to 10.6 ps
+  pessimistic against flat timing on the same extraction (F19); the cause
+  inside the timing model was not found. Against the sign-off runs' flat
+  timing (F20) the views read up to 12.1 ps pessimistic, since they are
+  written from the layout tool's heavier extraction of the partitions, and
+  three of the drain engine's hold rows 5.1 to 5.3 ps optimistic
+  (`doc/integration.rst`, Timing in the chip).
+* The top's worst setup, +34.4 ps (S68), is a lockup latch's D in the
+  functional mode, a scan connection from the drain engine's
+  `drained_event` station for `u_slice3`; T43's worst was +60.6 ps.
+* The unit is not signed off: no single `make signoff` run of this
+  revision has been made, and no release run.
 
 ## Targets and results
 
 Layout figures are from the recorded sign-off runs S63 (slice, R15), S64
-(drain engine, R14) and S67 (top, T43) at 1.000 ns (slow corner SS and fast
-corner FF, extracted parasitics, 5% OCV). Flat timing (F16) and the
-project's own checks ran on the hand-off files of the same build.
+(drain engine, R14) and S68 (top, T44) at 1.000 ns (slow corner SS and fast
+corner FF, extracted parasitics, 5% OCV). Flat timing (F20) and the
+project's own checks ran on the sign-off runs' files of the same build.
 Testbench figures are from the same runs. A run name leads to its record
 through `runs/README.rst`.
 
 | Target | Requirement | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Throughput, slowest slice | at least 967.5 descriptors per 1000 `core_clk` cycles (907 million a second at 937.5 MHz) | 989.2 per 1000 cycles: 927 million a second at 937.5 MHz, 989 at 1.0 GHz | S67 `goals`, bench `test=workload` | 11092d7 | met |
-| Unheld descriptor latency | at most 5 cycles | 4 | S63, S64, S67, bench `test=workload`, `test=order` | 11092d7 | met |
-| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification; S63, S64, S67, bench `test=order` | 11092d7 | met |
+| Throughput, slowest slice | at least 967.5 descriptors per 1000 `core_clk` cycles (907 million a second at 937.5 MHz) | 989.2 per 1000 cycles: 927 million a second at 937.5 MHz, 989 at 1.0 GHz | S68 `goals`, bench `test=workload` | 134df48 | met |
+| Unheld descriptor latency | at most 5 cycles | 4 | S63, S64, S68, bench `test=workload`, `test=order` | 134df48 | met |
+| Notice to drained event at the slice input register | at most 10 cycles | 8 (end slices), 7 (inner) | specification; S63, S64, S68, bench `test=order` | 134df48 | met |
 | Counter update seen by the next update one cycle later | forwarding | both pipelines forward from two stages | `make model` | 05b9645 | met in the model and bench |
-| No transfer accepted while the logic behind the port is in reset | `descriptor_in_ready` low while a slice's reset pin is low | low from F+1; a descriptor offered in every cycle across twelve core resets is never taken then | S63, S64, S67, bench `test=resets`, reset-ready part | 11092d7 | met |
-| Old-path frames leave before new-path ones | in every case | also for a passed descriptor that waits in the match register across a new ARM of its entry | S63, S64, S67, bench `test=order`, hold-wait part | 11092d7 | met |
-| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +54.0 / +6.1 ps, drain engine +44.9 / +7.7 ps, top +60.6 / +8.8 ps (on the partitions' views) | S63, S64, S67 | 11092d7 | met |
-| Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +36.6 ps setup (func at SS, flip-flop to flip-flop too), +62.9 ps setup and +27.5 ps hold across the partition pins, +6.5 ps hold inside a partition | F16 | 11092d7 | met |
-| Top timing on the views against flat timing | within a few ps | 21 of 78 rows beyond 5 ps at SS, 12 at FF; largest the drain engine's `snapshot` setup, 68.3 ps optimistic on the views | `make view-timing`, `make timing-compare` | 11092d7 | missed |
-| Port registers within 5% of the period of the mean clock arrival | 50 ps | farthest 24.5 ps (SS, a `drained_event` register of the drain engine) | `make clock-report` | 11092d7 | met |
-| Partition clock pins within 10 ps of each other (own aim) | 10 ps | 11.6 ps at SS, 8.7 at TT, 7.1 at FF | `make clock-report` | 11092d7 | missed |
-| AXI registers within 10 ps of their core partners (own aim) | 10 ps | 11.5 ps at SS, 13.9 at TT, 15.5 at FF | `make clock-report`, `signoff/pending` | 11092d7 | missed |
-| Clock-pin slew at TT | at most 60 ps | 30.7 ps (slices) | `make clock-report` | 11092d7 | met |
-| Static IR drop | 1.0% partition, 2.0% top | slice 0.82% (VDD) / 0.83% (VSS), drain engine 0.47% / 0.47%, top 1.09% / 1.23% | S63, S64, S67 | 11092d7 | met |
-| Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | S63, S64, S67, `routing` | 11092d7 | met |
-| DRC and LVS | no class beyond a stock block's | passed at every level | S63, S64, S67, `drc`, `lvs` | 11092d7 | met |
-| SLVT share of cells, each level | at most 35% | slice 0.9%, drain engine 0.8%, top 5.5% (own cells), unit 1.4%; the unit's SLVT cells leak 21.9 uW at TT, 21.7 uW more than in RVT | `make slvt-share` | 11092d7 | met |
-| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge); pin order with no pin moved | `make check-floorplan-routed` | 11092d7 | met |
+| No transfer accepted while the logic behind the port is in reset | `descriptor_in_ready` low while a slice's reset pin is low | low from F+1; a descriptor offered in every cycle across twelve core resets is never taken then | S63, S64, S68, bench `test=resets`, reset-ready part | 134df48 | met |
+| Old-path frames leave before new-path ones | in every case | also for a passed descriptor that waits in the match register across a new ARM of its entry | S63, S64, S68, bench `test=order`, hold-wait part | 134df48 | met |
+| Setup and hold, every mode, SS and FF, each level | slack at least 0 | slice +54.0 / +6.1 ps, drain engine +44.9 / +7.7 ps, top +34.4 / +8.6 ps (on the partitions' views) | S63, S64, S68 | 134df48 | met |
+| Flat setup and hold across the hierarchy, both modes, SS and FF | slack at least 0 | +34.4 ps setup (func at SS, a lockup latch; +44.9 ps flip-flop to flip-flop), +65.8 ps setup and +26.0 ps hold across the partition pins, +6.1 ps hold inside a partition | F20 | 134df48 | met |
+| Top timing on the views against flat timing | within a few ps | on the views' own extraction (F19): every row within 5 ps but the slices' `descriptor` hold at SS, 10.0 to 10.6 ps pessimistic on the views; against the sign-off runs' flat timing (F20): up to 12.1 ps pessimistic, three drain engine hold rows 5.1 to 5.3 ps optimistic | `make view-timing`, `make compare-flat-timing`, `make timing-compare` | 134df48 | met but the `descriptor` hold rows (pessimistic) |
+| Port registers within 5% of the period of the mean clock arrival | 50 ps | farthest 21.2 ps (SS, a `drained_event` register of the drain engine) | `make clock-report` | 134df48 | met |
+| Partition clock pins within 10 ps of each other (own aim) | 10 ps | 4.1 ps at SS, 4.0 at TT, 3.9 at FF | `make clock-report` | 134df48 | met |
+| AXI registers within 10 ps of their core partners (own aim) | 10 ps | +2.0 ps at SS, +0.3 at TT, -1.7 at FF | `make clock-report` | 134df48 | met |
+| Clock-pin slew at TT | at most 60 ps | 30.7 ps (slices) | `make clock-report` | 134df48 | met |
+| Static IR drop | 1.0% partition, 2.0% top | slice 0.82% (VDD) / 0.83% (VSS), drain engine 0.47% / 0.47%, top 1.09% / 1.22% | S63, S64, S68 | 134df48 | met |
+| Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | S63, S64, S68, `routing` | 134df48 | met |
+| DRC and LVS | no class beyond a stock block's | passed at every level | S63, S64, S68, `drc`, `lvs` | 134df48 | met |
+| SLVT share of cells, each level | at most 35% | slice 0.9%, drain engine 0.8%, top 6.7% (own cells), unit 1.5%; the unit's SLVT cells leak 23.2 uW at TT, 23.0 uW more than in RVT | `make slvt-share` | 134df48 | met |
+| Plain channels between top partitions | at most 10 um | 5.184 um, all four (bands 12.96 um from the die edge); pin order with no pin moved | `make check-floorplan-routed` | 134df48 | met |
 | Partition utilization at RTL freeze | 52% | 51.9% slice, 51.8% drain engine | P14, P15; `doc/specification.rst`, Floorplan | dcb769e | met |
-| Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | S67 (`runs/outline_52.rst` for the choice) | 11092d7 | met |
-| Coverage over all runs | 90% of lines and branches | 100% of lines and branches at every level | S63, S64, S67 | 11092d7 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S63, S64, S67 | 11092d7 | met |
-| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` | 11092d7 | met |
-| Control outputs after reset | never unknown | none unknown (RTL and top netlist); `descriptor_in_ready` known from F+1 | `make xcheck-netlist`; RTL in CI | 11092d7 | met |
-| Testbench time | under 40 s for all runs | 7.4 s (top), 9.3 s (slice), 10.2 s (drain engine): the simulator's wall times of the twelve runs, summed, with eight jobs sharing the machine | S67, S63, S64, `bench` | 11092d7 | met |
+| Strip aspect | about 6:1 | 664.4 x 110.2 um, 6.03:1 | S68 (`runs/outline_52.rst` for the choice) | 134df48 | met |
+| Coverage over all runs | 90% of lines and branches | 100% of lines and branches at every level | S63, S64, S68 | 134df48 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 30/30, 16/20; drain engine 30/30, 20/20; top 30/30, 20/20 | S63, S64, S68 | 134df48 | met |
+| Scan chains | eight a level, lockup latch at each partition end | every chain of the routed levels shifts its pattern | `make scan-shift` | 134df48 | met |
+| Control outputs after reset | never unknown | none unknown (RTL and top netlist); `descriptor_in_ready` known from F+1 | `make xcheck-netlist`; RTL in CI | 134df48 | met |
+| Testbench time | under 40 s for all runs | 10.0 s (top), 9.3 s (slice), 10.2 s (drain engine): the simulator's wall times of the twelve runs, summed, with eight jobs sharing the machine | S68, S63, S64, `bench` | 134df48 | met |
 
 Closed: the specification, the models, the RTL with the two mends, the
 testbench with a test for each and full coverage, constraints at 1.0 GHz
@@ -229,10 +244,10 @@ folder `build/` may be a link to a scratch disk.
 | `make place` | Floorplan, power grid, scan and placement of every level, with pictures |
 | `make early` | Early sign-off of every level's constraints |
 | `make handoff` | Every level to GDS, with the hand-off views (GDS, DEF, netlist, SPEF under each corner's name, SDC of each mode, and the partitions' LEF and Liberty for SS, TT and FF) in `build/LEVEL/final` and `build/LEVEL/views` |
-| `make signoff` | `make handoff`, then the whole sign-off of each level, partitions first, with flat timing on the hand-off files beside them, then scan shift, the four-state check, the clock report, the SLVT share and the routed floorplan check (channels, pin order) |
+| `make signoff` | `make handoff`, then the whole sign-off of each level, partitions first, then flat timing on their files, then scan shift, the four-state check, the clock report, the SLVT share, the routed floorplan check (channels, pin order) and the GDS black boxes |
 | `make release` | `make signoff` with the release bars: each level's run compares its figures with `runs/signoff.csv` and allows nothing open (`runs/release.rst`) |
 | `make flat-timing` | Flat timing of the whole unit in both modes at SS and FF, from the sign-off runs' files, or the hand-off files with `TIMING_FROM=final` |
-| `make view-timing`, `make timing-compare` | The top on the partitions' views, by partition and pin group, set beside flat timing |
+| `make view-timing`, `make compare-flat-timing`, `make timing-compare` | The top on the partitions' views, by partition and pin group, set beside flat timing with each partition on the extraction its views were written from |
 | `make hold-classes` | Hold buffers of every level by path class, with what makes each class short |
 | `make cell-classes` | The cells of every routed level by origin, and the inserted buffers by net tree (`runs/top_cells.rst`) |
 | `make gds-blackboxes` | The cells of each hand-off GDS that hold no layout (the register files alone) |
