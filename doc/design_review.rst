@@ -151,7 +151,7 @@ plusargs.
    * - K4
      - minor
      - The AXI copy's cells drive one branch where the originals drive two or more; sizing alone may not match their delays at every corner.
-     - The AXI registers are built into the control region's tree and then moved onto copies of the core clock's path to each sink's leaf. Sized to their originals' output at SS alone, the copies left the AXI registers 12 to 21 ps before their core partners after routing (releases 1.1 and 1.2, T43). Each copy is now sized, with its threshold-voltage flavour, so that its loads see the clock when the original's loads do at SS and FF, and a clock trim on the routed wires sets the copies' flavours at both corners: on T44 the AXI registers lie +2.0, +0.3 and -1.7 ps from their partners at SS, TT and FF.
+     - The AXI registers are built into the control region's tree and then moved onto copies of the core clock's path to each sink's leaf. Sized to their originals' output at SS alone, the copies left the AXI registers 12 to 21 ps before their core partners after routing (releases 1.1 and 1.2, T43). Each copy is now sized, with its threshold-voltage flavour, so that its loads see the clock when the original's loads do at SS and FF, and a clock trim on the routed wires sets the copies' flavours at both corners: on T44 the AXI registers lie +2.0, +0.2 and -1.7 ps from their partners at SS, TT and FF.
      - ``make clock-report`` (AXI registers within 10 ps of their core partners; fault case tight_axi_match); runs T27, T28, T30 (runs/clock_trunk.rst) and T44 with S68 (runs/slice_faults.rst)
    * - K5
      - minor

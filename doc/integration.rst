@@ -11,8 +11,8 @@ This guide gives what you need to place the block in the chip, connect it,
 feed it and time it. The ports and registers are described in
 ``doc/interface.rst`` and the behaviour in ``doc/specification.rst``.
 
-This guide describes the 1.4 candidate, the revision after release 1.3
-that mends two faults of the slice and lays the top out again with its
+This guide describes release 1.4 (commit 5fcd477, tag ``v1.4``), which
+mends two faults of release 1.3's slice and lays the top out again with its
 clock matched (``runs/slice_faults.rst``): a passed descriptor that waited
 in the match register could be held by a later ARM of its entry, and
 ``descriptor_in_ready`` was high in the first cycle of a slice's reset.
@@ -23,14 +23,30 @@ engine of run R14 (release 1.3's, rebuilt to the same bytes) by release
 matches the AXI clock's copies at both corners and trims the clock on the
 routed wires. The recorded sign-off runs S63, S64 and S68 judge them, and
 flat timing (run F20) and the clock report were taken on the sign-off
-runs' files. Release 1.3 (commit 637f708, tag ``v1.3``) is the last
-release: its release run rebuilt its three layouts to the same bytes and
-passed (S57 to S59, F14 and the own checks, ``runs/release.rst``). Release 1.3's figures are given in parentheses or in
+runs' files. Its release run rebuilt the three layouts to the same bytes
+and passed (S69 to S71, F21 and the own checks, ``runs/release.rst``), as
+release 1.3's had (S57 to S59, F14). Release 1.3's figures are given in parentheses or in
 the earlier rows of the tables below, and earlier runs are given here where
 these have no figure of their own.
 
 .. image:: images/iod_top_routed.jpg
    :alt: Routed top level, west end on the left
+
+What release 1.4 changes
+------------------------
+
+Release 1.4 keeps release 1.3's outline, pins, pin order, orientation,
+supply pins and bump pitch, so the chip's floorplan takes the new views
+unchanged. You see three things:
+
+* ``descriptor_in_ready`` is low from the first cycle in which a slice's
+  reset pin is low, F+1, where release 1.3 could take a descriptor in that
+  cycle and lose it (``doc/interface.rst``, Partition ports).
+* A passed descriptor that waits behind a stalled ``enqueue_out`` keeps its
+  decision, so it no longer waits for a later use of its entry.
+* The top's clock: the partition pins arrive within 4.1 ps of each other
+  and the AXI registers within 2.0 ps of their core partners at every
+  corner (Clocks). The slices' timing views are new (R15).
 
 What release 1.3 changes
 ------------------------
@@ -131,6 +147,10 @@ iod_top    S67   PASS         the top with the ready gates (T43): 29 passed, rec
                               two clock aims missed
 iod_top    S68   PASS         the top with its clock matched (T44): 29 passed, recorded
 flat       F20   PASS         every session at 1.000 ns, on S63, S64 and S68's files
+iod_slice  S69   PASS         release 1.4: 29 passed, record within 2% of S63
+iod_drain  S70   PASS         release 1.4: 29 passed, record within 2% of S64
+iod_top    S71   PASS         release 1.4: 30 passed, levels among them, record within 2% of S68
+flat       F21   PASS         every session at 1.000 ns, on the release build of 1.4
 =========  ====  ===========  ===================================================================
 
 The figures below are this revision's at 1.000 ns, from the recorded runs.
@@ -149,8 +169,8 @@ Die area                            9,862.1 um2         10,626.4 um2        73,1
 Synthesized cells                   23,107 (23,127)     17,231 (17,231)     10,665 (10,827)
 Placed cells                        26,771 (26,795)     22,437 (22,437)     15,081 (15,297)
 Registers                           5,475 (5,474)       3,458               3,434
-Mean clock arrival, level alone     193.0 ps at SS      210.3 ps at SS      331.7 ps at SS
-Clock skew, level alone             13.3 ps             14.1 ps             41.4 ps
+Mean clock arrival, level alone     193.0 ps at SS      210.3 ps at SS      330.9 ps at SS
+Clock skew, level alone             13.3 ps             14.1 ps             35.5 ps
 ==================================  ==================  ==================  ==================
 
 A partition's setup slack is that of the functional mode at SS, and its hold
@@ -444,7 +464,7 @@ On T44 the top's own registers arrive within 17.2 ps of each other at SS,
 their mean 3.4 ps after the unit's (330.8 ps against 327.4 ps). The
 partitions' clock pins arrive within 4.1 ps of each other at SS (4.0 ps at
 TT, 3.9 ps at FF), and the AXI registers 2.0 ps after their core partners
-at SS (0.3 ps after at TT, 1.7 ps before at FF), both within the clock
+at SS (0.2 ps at TT, 1.7 ps before at FF), both within the clock
 report's 10 ps. The port registers stay within 21.2 ps of the unit's mean
 at SS, against the budgets' 50 ps. Align the
 chip's ``axi_clk`` and ``core_clk`` pins as below; the crossings' slack in

@@ -30,7 +30,7 @@ The records that explain a decision are ``partition_placement.rst``,
 for the whole sign-off of the final layouts, ``release.rst`` for the release
 runs (S19, S21, S22 of release 1.0; S31, S32, S33 of release 1.1) and ``top_cells.rst`` for the top's cells by origin and
 the trial T19 (S20, S23), and ``clock_trunk.rst`` for the top of release 1.1
-(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7), ``release.rst`` for its release run (S39 to S41, F8), ``speed_grade.rst`` for the 1.0 GHz grade of release 1.3 (P16, P17, T36 to T41, R10 to R14, S42 to S56, F9 to F13), ``release.rst`` for release 1.3's release run (S57 to S59, F14), and ``slice_faults.rst`` for the two slice faults mended after it and the top's clock trim (R15, T42, T43, T44, S60 to S68, F15 to F20). S23 failed ``record`` alone, which has no recorded
+(T20 to T31, S24 to S30, F5), ``eco.rst`` for the ECO of release 1.2 (T32 to T35, S34 to S38, F7), ``release.rst`` for its release run (S39 to S41, F8), ``speed_grade.rst`` for the 1.0 GHz grade of release 1.3 (P16, P17, T36 to T41, R10 to R14, S42 to S56, F9 to F13), ``release.rst`` for release 1.3's release run (S57 to S59, F14), ``slice_faults.rst`` for release 1.4, the two slice faults mended after release 1.3 and the top's clock trim (R15, T42, T43, T44, S60 to S68, F15 to F20), and ``release.rst`` for release 1.4's release run (S69 to S71, F21). S23 failed ``record`` alone, which has no recorded
 row for a trial. ``signoff.csv``
 holds the figures of the last sign-off run of each level, and is written
 again by the next one. P1 to P3 have no record but this table.
@@ -187,6 +187,9 @@ S66  iod_top    T43, slack and electrical                          sign-off, par
 S67  iod_top    T43, ``make signoff-iod_top``, recorded            sign-off, PASS        +60.6   -       +8.8     -         passed   2362.8 um2 cells    11092d7  ``slice_faults.rst``
 T44  iod_top    AXI copies at both corners, clock trim             routed                +40     -       +0       -         0        -                   1b838b9  ``slice_faults.rst``
 S68  iod_top    T44, ``make signoff-iod_top``, recorded            sign-off, PASS        +34.4   -       +8.6     -         passed   2371.8 um2 cells    134df48  ``slice_faults.rst``
+S69  iod_slice  R15, ``make release`` of 1.4 in a clean clone      sign-off, PASS        +54.0   -       +6.1     -         passed   4092.6 um2 cells    5fcd477  ``release.rst``
+S70  iod_drain  R14, ``make release`` of 1.4 in a clean clone      sign-off, PASS        +44.9   -       +7.7     -         passed   3124.8 um2 cells    5fcd477  ``release.rst``
+S71  iod_top    T44, ``make release`` of 1.4 in a clean clone      sign-off, PASS        +34.4   -       +8.6     -         passed   2371.8 um2 cells    5fcd477  ``release.rst``
 ===  =========  =================================================  ====================  ======  ======  =======  ========  =======  ==================  =======  ===========================
 
 S1 failed ``equiv``, ``rtl`` and ``structure`` on the name of a scan output

@@ -8,6 +8,144 @@ own checks on the same files. A release run writes no figures; its
 ``record`` check holds the run's figures to the ``runs/signoff.csv`` of that
 commit within 2%, and it allows nothing open.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 5fcd477: release 1.3's 1.0 GHz grade with two faults
+of the slice mended and the top laid out again with its clock matched
+(``slice_faults.rst``). The RTL is that of commit 60e0d64; the slice and the
+drain engine are built by release 1.3's flow, the top by the flow of commit
+1b838b9, and ``make signoff`` runs flat timing on the sign-off runs'
+extraction from commit 134df48. ``runs/signoff.csv`` at 5fcd477 holds the
+rows of S63 (slice, R15), S64 (drain engine, R14) and S68 (top, T44).
+
+How it was run
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   git clone <repository> rel14 && cd rel14        # commit 5fcd477, nothing else in it
+   ln -s <scratch disk>/rel14 build                # an empty build folder
+   /usr/bin/time -v make release SIGNOFF_RUN_JOBS=8 SIGNOFF_TIMING_JOBS=4
+
+Threads are fixed as for release 1.3: four for each layout step and for
+synthesis, eight jobs a sign-off run, and four flat timing sessions, which
+now run after the three sign-off runs, on their files. The start and end
+of each step below are read from the files each step wrote last.
+
+============================  ===================  ======================================
+Step                          Started (UTC)        Took
+============================  ===================  ======================================
+``make handoff``, all levels  2026-12-27 15:29:34  about 8 min, synthesis to views
+S69, iod_slice ``--release``  about 15:37          about 24 min
+S70, iod_drain ``--release``  16:01                about 11 min
+S71, iod_top ``--release``    16:12                about 30 min
+Flat timing F21, 4 sessions   16:42:45             21 min 38 s
+Own checks                    17:04:23             5 min
+Whole run                     15:29:34             1 h 39 min 54 s, exit 0
+============================  ===================  ======================================
+
+A first start of the same run, in a clone kept in another folder, was
+stopped during its drain engine run: its slice run had passed with
+``lock`` not applicable, since the check could not find the lock from that
+folder. That start is not numbered and none of its files were kept. This
+run's ``lock`` passed at every level.
+
+The build against the recorded layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make build-compare COMPARE_BUILD=<release build>``, run from the build of
+S63, S64 and S68, passed with 26 files the same: every level's DEF,
+netlist, SPEF and SDC and the partitions' LEF and Liberty views at SS, TT
+and FF are the same bytes, and every GDS has the same records (4,401,327
+for the slice, 3,571,662 for the drain engine and 11,682,050 for the top),
+date stamps left out.
+
+Verdicts
+~~~~~~~~
+
+==========  =====  =============  =====================================================
+Level       Run    Verdict        Checks
+==========  =====  =============  =====================================================
+iod_slice   S69    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2% of S63;
+                                  frozen, antenna, rebuilt, levels and faults not
+                                  applicable
+iod_drain   S70    SIGNOFF PASS   29 passed, ``record`` 20 of 20 within 2% of S64;
+                                  frozen, antenna, rebuilt, levels and faults not
+                                  applicable
+iod_top     S71    SIGNOFF PASS   30 passed, ``levels`` among them, ``record`` 20 of
+                                  20 within 2% of S68; frozen, antenna, rebuilt and
+                                  faults not applicable
+flat        F21    PASS           func and shift at SS and FF, on the sign-off runs'
+                                  files
+own checks  -      PASS           scan shift, four-state reset, clock report, SLVT
+                                  share, routed floorplan, GDS black boxes
+==========  =====  =============  =====================================================
+
+Each run's figures equal its recorded run's: setup and hold +54.0 / +6.1 ps
+(slice), +44.9 / +7.7 ps (drain engine) and +34.4 / +8.6 ps (top); workload
+power 39.9, 89.6 and 254.6 mW; static IR drop 0.83%, 0.47% and 1.22% on the
+worse rail; 26,771, 22,437 and 15,081 placed cells. The top's worst setup is
+a lockup latch's D in the functional mode (``slice_faults.rst``).
+
+Flat timing F21 equals F20:
+
+======  ======  ========  ===============  ========  ===============  =============
+Mode    Corner  Setup ps  Flip-flop setup  Hold ps   Crossing setup   Crossing hold
+======  ======  ========  ===============  ========  ===============  =============
+func    SS      34.4      44.9             29.1      +65.8            +83.0
+func    FF      223.6     484.0            6.1       +286.2           +26.3
+shift   SS      4534.4    9044.9           29.1      +4596.2          +83.0
+shift   FF      4723.6    9484.0           6.1       +4789.9          +26.0
+======  ======  ========  ===============  ========  ===============  =============
+
+The process peaked at 9.0 GB resident (``/usr/bin/time``) and used 5.4
+cores on average.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff-checks`` ran on the release build after F21. Its verdict
+lines, with some columns' spacing closed up:
+
+.. code-block:: text
+
+   scan: iod_slice PASS          8 chains of 684 or 685 cells shift their pattern
+   scan: iod_drain PASS          8 chains of 432 or 433 cells
+   scan: iod_top PASS            8 chains of 3,595 to 3,603 cells across every level
+   xcheck: iod_top netlist PASS  8 control outputs known from the cycle required
+   mode   corner   clock     mean   skew  port offset  group    window  clock slew  level      verdict
+   func   slow     core_clk  327.4  31.1  21.2         u_drain  50.0    43.6        iod_slice  PASS
+   func   typical  core_clk  246.5  24.2  16.0         u_drain  50.0    30.7        iod_slice  PASS
+   func   fast     core_clk  201.3  21.8  13.1         u_drain  50.0    25.5        iod_top    PASS
+   shift  slow     scan_clk  327.4  33.8  23.9         iod_top  500.0   43.6        iod_slice  PASS
+   shift  typical  scan_clk  246.5  24.2  16.0         u_drain  500.0   30.7        iod_slice  PASS
+   shift  fast     scan_clk  201.3  21.8  13.1         u_drain  500.0   25.5        iod_top    PASS
+   clock report: PASS
+   PASS: func_slow: partition clock pins within 4.1 ps of each other, limit 10 ps
+   PASS: func_typical: partition clock pins within 4.0 ps of each other, limit 10 ps
+   PASS: func_fast: partition clock pins within 3.9 ps of each other, limit 10 ps
+   PASS: func_slow: axi_clk registers within 2.0 ps of their core_clk partners, limit 10 ps
+   PASS: func_typical: axi_clk registers within 0.2 ps of their core_clk partners, limit 10 ps
+   PASS: func_fast: axi_clk registers within 1.7 ps of their core_clk partners, limit 10 ps
+   slvt: iod_slice          26771   25075   1452  244   0.9%   3 memories                           pass
+   slvt: iod_drain          22437   21176   1089  172   0.8%   8 memories                           pass
+   slvt: iod_top            15081   13120   948   1013  6.7%   1 x iod_drain, 4 x iod_slice         pass
+   slvt: iod_top as a unit  144602  134596  7845  2161  1.5%   partitions counted once an instance  pass
+   check: channels    pass  5 partitions, 4 channels between them, widest 5.184 um (at most 10), 0 overlapping
+   check: pins:order  pass  6 items against views/pin_order/iod_top.pins, verdict PASS, exit status 0
+   check: iod_slice: every item passed
+   check: iod_drain: every item passed
+   check: iod_top: every item passed
+   blackboxes: PASS iod_slice, 3 places of 1 black boxes
+   blackboxes: PASS iod_drain, 8 places of 1 black boxes
+   blackboxes: PASS iod_top, 20 places of 1 black boxes
+
+``signoff/pending`` is empty. The testbench's twelve runs took 10.0 s
+(top), 10.2 s (slice) and 10.1 s (drain engine) of simulation in the three
+sign-off runs, the sum of the simulator's wall times, with eight jobs
+sharing the machine.
+
 Release 1.3
 -----------
 

@@ -1,14 +1,15 @@
-The 1.4 candidate: two slice faults mended, the top's clock matched
-===================================================================
+Release 1.4: two slice faults mended, the top's clock matched
+=============================================================
 
-The 1.4 candidate is release 1.3's 1.0 GHz grade with two faults of its
+Release 1.4 is release 1.3's 1.0 GHz grade with two faults of its
 RTL mended, both found after release 1.3 was signed off, each from a
 reproduction in simulation. The mends change the slice and the top; the
 drain engine's RTL, and so its layout, are those of release 1.3. The RTL
 is that of commit 60e0d64. The first top of the mended RTL (T43) missed
 two of the clock report's aims; the top's flow was then mended and the top
 laid out again (T44, commit 1b838b9), as the last part of this record
-says. No release has been made of the 1.4 candidate.
+says. The release run of commit 5fcd477 (S69 to S71, F21 and the own
+checks) is in ``release.rst``.
 
 The faults and the mends
 ------------------------
@@ -386,11 +387,11 @@ where flat timing gives it 26.0 ps of hold; 4.3 ps in the functional mode).
 Check                      Verdict    Figures
 =========================  =========  ==============================================================
 Scan shift                 PASS       8 chains a level: 684 or 685 cells in the slice, 432 or 433
-                                      in the drain engine, 3,595 to 3,601 across the top
+                                      in the drain engine, 3,595 to 3,603 across the top
 Four-state, top netlist    PASS       ``descriptor_in_ready`` known from F+1, every control output
                                       known from the cycle required
 Clock report               PASS       partition clock pins within 4.1 ps (SS), 4.0 (TT), 3.9 (FF);
-                                      AXI registers +2.0, +0.3, -1.7 ps from their core partners;
+                                      AXI registers +2.0, +0.2, -1.7 ps from their core partners;
                                       port registers within 21.2 ps of the mean at SS (window 50 ps);
                                       clock-pin slew 30.7 ps at TT (limit 60 ps)
 SLVT share                 PASS       slice 0.9%, drain engine 0.8%, top 6.7%, unit 1.5%
@@ -415,10 +416,10 @@ sign-off extraction spreads the pins about 0.7 ps more.
 Not done
 --------
 
-No single ``make signoff`` run and no release run (``make release`` in a
-clean clone) has been made of the 1.4 candidate; the level runs S63, S64
-and S68, flat timing F20 and the own checks are separate runs on the same
-files. The ECO stage's start was restored from this RTL and matched release
+The level runs S63, S64 and S68, flat timing F20 and the own checks above
+are separate runs on the same files; the one ``make signoff`` run that
+signs the unit off is the release run (``make release`` in a clean clone,
+``release.rst``). The ECO stage's start was restored from this RTL and matched release
 1.1's 23 digests, but the ECO itself was not run again. The gate-level
 runs of the sign-off (``gatesim``) passed at every level; the own
 four-state simulation ran on the top's routed netlist.

@@ -12,23 +12,25 @@ of four ingress slices and a drain engine under one top level, with 20
 
 ![Routed top level](doc/images/iod_top_routed.jpg)
 
-This revision, the 1.4 candidate, is release 1.3's 1.0 GHz grade with
-two faults of the slice mended and the top laid out again with its clock
-matched. The RTL is that of commit 60e0d64. The slice (R15) and the drain
+This is release 1.4 (commit 5fcd477, tag `v1.4`): release 1.3's 1.0 GHz
+grade with two faults of the slice mended and the top laid out again with
+its clock matched. The RTL is that of commit 60e0d64. The slice (R15) and the drain
 engine (R14, release 1.3's bytes) are laid out by release 1.3's flow on
 its outlines, pin order and orientation; the top (T44) by the flow of
 commit 1b838b9, which sizes the AXI clock's copies at both corners and
 trims the clock on the routed wires. The recorded whole sign-off runs pass
 at 1.000 ns (iod_slice S63, iod_drain S64, iod_top S68), flat timing on
 their files passes (F20), and so do the project's own checks, the clock
-report among them (`runs/slice_faults.rst`). These are separate runs; the
-unit is signed off only when one `make signoff` run passes, and that run
-has not been made. Release 1.3 (tag `v1.3`) remains the last release. The
-history below says how to rebuild each release.
+report among them (`runs/slice_faults.rst`). The unit is signed off: the
+release run, `make release` in a clean clone of commit 5fcd477, rebuilt
+every level to the same bytes and gave SIGNOFF PASS at every level (S69,
+S70, S71, with the release bars), and its flat timing (F21) and own checks
+passed (`runs/release.rst`). The history below says how to rebuild each
+release.
 
-## Since release 1.3
+## Release 1.4
 
-The 1.4 candidate mends two faults of release 1.3's RTL and changes no
+Release 1.4 mends two faults of release 1.3's RTL and changes no
 other behaviour (`doc/design_review.rst`, F1 and F2):
 
 * A passed descriptor that waited in the match register behind a stalled
@@ -73,10 +75,11 @@ trunk), and the flat timing of `make signoff` in one:
   views' comparison a flat run on the views' own extraction.
 
 Release 1.3's figures are from its recorded runs S49, S52 and S53 (commit
-d28d252), the 1.4 candidate's from S63, S64, S68 and F20 on the layouts
-R15 (slice), R14 (drain engine) and T44 (top), commit 134df48.
+d28d252), release 1.4's from S63, S64, S68 and F20 on the layouts R15
+(slice), R14 (drain engine) and T44 (top), commit 134df48, which its
+release run S69 to S71 and F21 repeated.
 
-| Figure | Release 1.3 | 1.4 candidate | Run | Commit |
+| Figure | Release 1.3 | Release 1.4 | Run | Commit |
 |---|---|---|---|---|
 | Setup / hold, worst mode and corner | slice +44.5 / +7.8, drain +44.9 / +7.7, top +91.1 / +8.9 ps | slice +54.0 / +6.1, drain +44.9 / +7.7, top +34.4 / +8.6 ps | S63, S64, S68 | 134df48 |
 | Flat timing, func and shift, SS and FF | func +34.1 ps at SS, hold +8.0 ps at FF; across the partition pins +88.4 / +30.9 ps | func +34.4 ps at SS (flip-flops +44.9), hold +6.1 ps at FF; across the partition pins +65.8 / +26.0 ps | F13; F20 | 134df48 |
@@ -85,7 +88,7 @@ R15 (slice), R14 (drain engine) and T44 (top), commit 134df48.
 | Static IR drop (VDD / VSS) | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.04% / 1.18% | slice 0.82% / 0.83%, drain engine 0.47% / 0.47%, top 1.09% / 1.22% | S63, S64, S68 | 134df48 |
 | Throughput, slowest slice | 989 descriptors per microsecond at 1.000 ns | 989.2 descriptors per 1000 cycles (927 million a second at 937.5 MHz) | bench `test=workload`; S63, S64, S68 | 134df48 |
 | Partition clock pins' spread | 8.7 ps at SS | 4.1 ps at SS, 4.0 at TT, 3.9 at FF | `make clock-report` | 134df48 |
-| AXI registers against their core partners | 0.8 ps at SS (5.2 TT, 8.5 FF) | +2.0 ps at SS (+0.3 TT, -1.7 FF) | `make clock-report` | 134df48 |
+| AXI registers against their core partners | 0.8 ps at SS (5.2 TT, 8.5 FF) | +2.0 ps at SS (+0.2 TT, -1.7 FF) | `make clock-report` | 134df48 |
 | Views against flat timing on the views' extraction | every row within 5 ps but one (5.2 ps) | every row within 5 ps but the slices' `descriptor` hold at SS, 10.0 to 10.6 ps pessimistic on the views | `make compare-flat-timing` (F19), `make timing-compare` | 134df48 |
 | SLVT share, each level and the unit | 0.6%, 0.8%, 5.8%; 1.1% | 0.9%, 0.8%, 6.7%; 1.5% | `make slvt-share` | 134df48 |
 
@@ -111,8 +114,6 @@ Open:
 * The top's worst setup, +34.4 ps (S68), is a lockup latch's D in the
   functional mode, a scan connection from the drain engine's
   `drained_event` station for `u_slice3`; T43's worst was +60.6 ps.
-* The unit is not signed off: no single `make signoff` run of this
-  revision has been made, and no release run.
 
 ## Targets and results
 
@@ -136,7 +137,7 @@ through `runs/README.rst`.
 | Top timing on the views against flat timing | within a few ps | on the views' own extraction (F19): every row within 5 ps but the slices' `descriptor` hold at SS, 10.0 to 10.6 ps pessimistic on the views; against the sign-off runs' flat timing (F20): up to 12.1 ps pessimistic, three drain engine hold rows 5.1 to 5.3 ps optimistic | `make view-timing`, `make compare-flat-timing`, `make timing-compare` | 134df48 | met but the `descriptor` hold rows (pessimistic) |
 | Port registers within 5% of the period of the mean clock arrival | 50 ps | farthest 21.2 ps (SS, a `drained_event` register of the drain engine) | `make clock-report` | 134df48 | met |
 | Partition clock pins within 10 ps of each other (own aim) | 10 ps | 4.1 ps at SS, 4.0 at TT, 3.9 at FF | `make clock-report` | 134df48 | met |
-| AXI registers within 10 ps of their core partners (own aim) | 10 ps | +2.0 ps at SS, +0.3 at TT, -1.7 at FF | `make clock-report` | 134df48 | met |
+| AXI registers within 10 ps of their core partners (own aim) | 10 ps | +2.0 ps at SS, +0.2 at TT, -1.7 at FF | `make clock-report` | 134df48 | met |
 | Clock-pin slew at TT | at most 60 ps | 30.7 ps (slices) | `make clock-report` | 134df48 | met |
 | Static IR drop | 1.0% partition, 2.0% top | slice 0.82% (VDD) / 0.83% (VSS), drain engine 0.47% / 0.47%, top 1.09% / 1.22% | S63, S64, S68 | 134df48 | met |
 | Routing layers | partitions M1-M6, top to M7, M8-M9 power | as required, no router violation | S63, S64, S68, `routing` | 134df48 | met |
@@ -156,37 +157,39 @@ testbench with a test for each and full coverage, constraints at 1.0 GHz
 with the 937.5 MHz grade from the same files and one revision of the
 partition budgets from flat timing at each grade, the whole layout flow to
 GDS with hand-off views for every level, the top's clock trunk with its
-taps set from their trees, hold repaired on routed wires, and the ECO stage
-for the next functional change. Open: the items listed under Since release
-1.3.
+taps set from their trees and its leaves and AXI copies trimmed on the
+routed wires, hold repaired on routed wires, and the ECO stage
+for the next functional change. Open: the items listed under Release 1.4.
 
 ## Release history
 
 | Release | Commit | Release runs | What it is |
 |---|---|---|---|
+| 1.4 | 5fcd477 (tag `v1.4`) | S69, S70, S71 SIGNOFF PASS with the release bars, F21 and the own checks (`runs/release.rst`) | Two slice faults mended (hold decision of a waiting descriptor, ready in a slice's reset) and the top laid out again with its clock matched: AXI copies sized at both corners, a clock trim on the routed wires (`runs/slice_faults.rst`) |
 | 1.3 | 637f708 (tag `v1.3`) | S57, S58, S59 SIGNOFF PASS with the release bars, F14 and the own checks (`runs/release.rst`) | The 1.0 GHz grade: every level re-implemented on the same outlines, the top's taps set from their trees, hold on routed wires, budgets revised at 1.0 GHz (`runs/speed_grade.rst`) |
 | 1.2 | 32bf589 (tag `v1.2`) | S39, S40, S41 SIGNOFF PASS with the release bars, `frozen` at the top, F8 and the own checks (`runs/release.rst`) | The store full error and the register map's revision, as an ECO of release 1.1's routed top (`runs/eco.rst`); partitions as in 1.1 |
 | 1.1 | 4128a0f (tag `v1.1`) | S31, S32, S33 SIGNOFF PASS with the release bars, F6 and the own checks (`runs/release.rst`) | The top re-implemented: clock trunk, scan enable tree, repairs at their causes; 14,971 placed cells at the top |
 | 1.0 | 074871d (tag `v1.0`) | S19, S21, S22 SIGNOFF PASS with the release bars, F4 and the own checks (`runs/release.rst`) | The first release; the top's tree was the tree builder's own, with 25,228 placed cells |
 
 To rebuild a release, check out its tag in a clean clone and build as
-then: `git checkout v1.3 && make release` for 1.3 (commit 637f708),
+then: `git checkout v1.4 && make release` for 1.4 (commit 5fcd477),
+`git checkout v1.3 && make release` for 1.3 (commit 637f708),
 `git checkout v1.2 && make release` for 1.2 (commit 32bf589),
 `git checkout v1.1 && make release` for 1.1 (4128a0f), or `git checkout
 v1.0 && make release` for 1.0 (074871d), each on a build folder of its own
-(1 h 33 min for 1.3 and about 2 to 3 hours for the others, on fixed threads). Release 1.2's run rebuilds
+(1 h 40 min for 1.4, 1 h 33 min for 1.3 and about 2 to 3 hours for the others, on fixed threads). Release 1.2's run rebuilds
 release 1.1's top as the ECO's start, compares it and the partitions with
 the committed digests of release 1.1's hand-off files, and applies the
 patch; from release 1.3 the top is built from its RTL again. A release run
 compares its figures with the `runs/signoff.csv` of its own commit.
-Every release's own limits files differ from today's lock, whose
-throughput goal is now counted per 1000 `core_clk` cycles
-(`bench_min_slice_descriptors_per_kcycle`), so that its `lock` check fails.
-Its testbench prints the figure per microsecond, so keep its own limits
-files for the rebuild, and read the `lock` check's failure as that change
-alone (release 1.0's files also differ in one comment line about the
-register files' power). The releases' testbenches lack the two tests of
-this revision, which fail on their RTL.
+The own limits files of releases 1.0 to 1.3 differ from today's lock,
+whose throughput goal is now counted per 1000 `core_clk` cycles
+(`bench_min_slice_descriptors_per_kcycle`), so that their `lock` check
+fails. Their testbenches print the figure per microsecond, so keep their own
+limits files for the rebuild, and read the `lock` check's failure as that
+change alone (release 1.0's files also differ in one comment line about the
+register files' power). Their testbenches lack the two tests of release
+1.4, which fail on their RTL. Release 1.4's limits are today's lock.
 
 The ECO stage (`flow/eco.mk`) made release 1.2 from release 1.1's routed
 top at commit 32bf589, where it runs as `runs/eco.rst` records. At this
@@ -225,7 +228,7 @@ Known limits:
 * No timing run counts crosstalk, and the top's layout was not repaired for
   it. Time the block's nets with coupling in the chip's sign-off
   (`doc/integration.rst`, Timing in the chip).
-* The open items under Since release 1.3.
+* The open items under Release 1.4.
 
 ## Using the repository
 
